@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, in three
+passes (normal operation, limits with errors and mode changes, and the
+budgets), and a second time later on the line-start, command and test
+rules. Each row below is a fault shown with a worked case. The specification
+carries every fix. The last column names the testbench run (``+test=``) or
+flow run that covers the row.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A two-word staging buffer with one read per frame and a read latency
+       of about four counts runs dry at 2 to 3 of the 32 delay phases with a
+       constant delay. Skips spend margin that one read per frame never
+       returns.
+     - high
+     - Three-word buffer with a fetch index that reads ahead by room and by
+       written words. Delay range 44 to 2047 and at most 24 skips below the
+       running maximum of the delay; a channel beyond them is faulted, adds
+       nothing and sets ``rf_error``. Margins derived in the specification,
+       section *Staging buffer*, and simulated by ``model/stage_margin.py``.
+     - ``delay_sweep`` (all 32 phases, both ends), ``skip_bound`` (24 and
+       25 skips)
+   * - R2
+     - A channel opening before its stage holds this line's data adds stale
+       words, and on the first line after reset adds rows never written (X),
+       which the integrator keeps to the end of the line.
+     - high
+     - The read position is the line count minus the delay from line start.
+       A term is zero unless the aperture is open and the read position is
+       not negative, so only samples of this line reach the sum.
+     - ``first_line`` (start depth 0, shortest and longest delay, four-state
+       check of ``rf_data``), ``delay_sweep`` (delay of 43)
+   * - R3
+     - The memory-test port cannot work: with no line the bank clock is
+       off; with a line running, BIST enable changes fall beside functional
+       slots, and test accesses steal the line's writes.
+     - high
+     - Bank clock also enabled by ``memtest_enable`` and by an access in
+       flight. Test accesses act only with the line idle, and arming is held
+       off while ``memtest_enable`` is high. Since case S3 below, test
+       accesses use the functional pins and the BIST inputs are tied off,
+       so the BIST enable never changes.
+     - ``memtest``
+   * - R4
+     - The quarter-load ratio cannot reach 45% while the whole spine runs
+       every cycle during a line (about 49 to 53%).
+     - high
+     - Spine registers clocked only on their sample strobes, command decoder
+       gated during a line, spine share budget 25% checked at the first
+       synthesis before ``FIR_TAPS`` was fixed.
+     - first-synthesis power estimate (runs record), power-ratio script on
+       the routed netlist with ``idle``, ``quarter`` and ``workload``
+   * - R5
+     - With ``cmd_ready`` high during drain, the next line's coefficients
+       land while the FIR still forms this line's last samples, and a header
+       accepted in drain cuts the line short.
+     - medium
+     - ``cmd_ready`` low from line start until the drain ends.
+     - ``commands`` (next line's packets sent as early as accepted)
+   * - R6
+     - A truncated packet shifts the parser into the next packet, and an
+       armed line whose transmit is cancelled can only be left by reset.
+     - medium
+     - Header with a flag bit, a fixed marker and a length bounded by type;
+       a bad header sets ``rf_error`` and words are discarded until a good
+       header. ``DISARM`` and replacement ``LINE`` packets while armed.
+     - ``commands``
+   * - R7
+     - The delay memory cannot serve delays below about 40 samples or above
+       about 2,050, while the plan implied 0 to 2,047.
+     - medium
+     - Range 44 to 2047 stated and checked by the hardware.
+     - ``delay_sweep``
+
+Points settled in the specification
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - point
+     - settled by
+   * - ``bs_valid`` low inside a line
+     - previous samples repeated, ``rf_error`` set; run ``bs_gaps``
+   * - frame slot phases from line to line
+     - frame slot counter restarts at line start
+   * - rate register overflow in a long line
+     - the rate saturates; run ``recursion``
+   * - command faults hidden by a line start
+     - ``rf_error`` sticky until reset or ``CLEAR``; run ``commands``
+   * - SRAM hold and setup
+     - hold on ``A_DIN`` binds at the slow corner, met in the layout
+   * - clock root fanout
+     - at most 8 at every level of the tree
+   * - FIR operand select and multiply in one cycle (6.5 to 7.0 ns of
+       6.94)
+     - operands and products registered
+   * - buffer trees push 48 taps near 39,000 cells
+     - ``FIR_TAPS`` set from the first synthesis
+   * - a command word in the first cycle of a line, a memory-test access
+       after reset
+     - outcomes in the interface document; runs ``commands`` and
+       ``reset_midline``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A slice armed after ``bs_valid`` has risen (its header delayed, or
+       arming held off by the memory test) starts at the next cycle with
+       ``bs_valid`` high, several cycles after the other slices, with no
+       error. The chip adds its RF samples on a fixed count, so the image is
+       wrong unflagged.
+     - high
+     - A line starts only on a rising ``bs_valid`` while armed. Armed with
+       ``bs_valid`` already high sets ``rf_error``, and the line waits for
+       the next rising edge.
+     - ``bs_gaps``
+   * - S2
+     - A replacement header or a ``DISARM`` meeting line start had no
+       defined outcome: words accepted in the cycles before ``cmd_ready``
+       falls could make the line run with either header or a mix.
+     - medium
+     - A packet affects the line only if its last word is accepted before
+       the line's first cycle. ``cmd_ready`` falls in the cycle after the
+       first ``bs_valid``, so at most one word is accepted in that cycle,
+       and it is held with the parser state until the drain ends.
+     - ``commands``
+   * - S3
+     - No production test reaches the SRAMs' functional input pins: the
+       memory test used the BIST pins, and scan cannot observe macro
+       inputs, so an open on one functional data pin ships.
+     - high
+     - Test accesses go through the bank controller's SRAM input registers
+       onto the functional pins; every BIST input is tied off.
+     - ``memtest``
+   * - S4
+     - After a bad header the parser hunts for the next header in payload
+       words, and payload is free data that can match a ``CLEAR``, a table
+       write or a line header.
+     - medium
+     - Bit 31 is 1 in every header and 0 in every payload word, and each
+       16-bit increment has a word of its own.
+     - ``commands`` (payload imitating headers after an overlong packet)

@@ -1,0 +1,523 @@
+Como-RBF specification
+======================
+
+Como-RBF is one 32-channel slice of a delta-sigma receive beamformer in IHP
+SG13G2. It delays each channel's one-bit modulator stream in SRAM, moves the
+focus along the line by holding or skipping single samples, weights every bit
+by its channel's apodization, sums the 32 channels and decimates the sum by 8
+to one 16-bit RF sample every 8 cycles of a 140 MHz clock (17.5 MS/s). Four
+slices serve a 128-element probe, and the chip adds their RF streams on a
+fixed count from line start.
+
+The ports, packets, registers and their cycle timing are in
+:doc:`interface`. This page gives the processing, the units and their
+pipeline, the clocking, the test structures and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - module
+     - count
+     - function
+   * - ``bitstream_input``
+     - 1
+     - pin register of ``bs_valid`` and ``bs_data``, line register that feeds
+       the banks
+   * - ``channel_packer``
+     - 32
+     - packs one channel's bits into 32-bit words, word boundary at its write
+       slot
+   * - ``bank_controller``
+     - 8
+     - slot schedule of one macro, memory-test access, SRAM input registers
+       and read-data register at the macro pins
+   * - ``delay_memory``
+     - 8
+     - wrapper of one ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+   * - ``focus_recursion``
+     - 32
+     - delay register, rate and phase accumulator, hold and skip decision,
+       range and skip checks
+   * - ``channel_stage``
+     - 32
+     - three-word staging buffer, fetch pointer, read pointer, staging bit
+   * - ``apodization_sum``
+     - 1
+     - signed weight per channel and the 32-input adder tree
+   * - ``cic_decimator``
+     - 1
+     - third-order CIC, decimation by 4
+   * - ``halfband_decimator``
+     - 1
+     - fixed 23-tap halfband, decimation by 2
+   * - ``fir_filter``
+     - 1
+     - ``FIR_TAPS`` programmable taps, ``FIR_TAPS``/8 multipliers
+   * - ``command_decoder``
+     - 1
+     - packet parser, channel tables, FIR coefficients
+   * - ``line_control``
+     - 1
+     - line states, line count, clock-gate enables, error flag
+   * - ``memory_test_port``
+     - 1
+     - memory-test input registers and read-data multiplexer
+   * - ``reset_sync``
+     - 1
+     - reset synchronizer with test bypass
+   * - ``clock_gate``
+     - many
+     - wrapper of ``sg13g2_slgcp_1``
+
+A bank is one macro with its controller and four channels. Bank *b* (0 to 7)
+serves channels 4 *b* + *k* for *k* = 0 to 3. ``FIR_TAPS`` is the only
+parameter of the design (32, 40, 48, 56 or 64). It was chosen after the first
+synthesis, as the section *Size* explains.
+
+Line count and notation
+-----------------------
+
+Within a line, *n* is the line count: input sample *x_c* [*n*] of channel *c*
+arrives on ``bs_data[c]`` in cycle *t0* + *n*. A gap in ``bs_valid`` makes
+*x_c* [*n*] equal to *x_c* [*n* - 1]. The line has *N* RF samples and 8 *N*
+input samples. The tables of channel *c* are its start delay *D0*, start depth
+*S*, weight *w*, rate *a* and rate step *b*, as written by ``CHANNEL``
+packets, and its enable *m* from the line's ``channel_mask``.
+
+Focus recursion
+---------------
+
+Each enabled channel has a delay *d* (*n*) in samples. Before its start depth
+the delay is constant, and from there on a second-order recursion moves it by
+single samples:
+
+* for *n* up to and including *S*: *d* = *D0*, phase *φ* = 32768, rate
+  *ρ* = *a*;
+* in every count *n* from *S* on: *s* = *φ* + *ρ* with *φ* taken as an
+  unsigned 16-bit number and *ρ* as a signed 16-bit number;
+* the carry *κ* is +1 when *s* ≥ 65536, -1 when *s* < 0, and 0 otherwise;
+* *d* (*n* + 1) = *d* (*n*) + *κ*, *φ* becomes *s* mod 65536, and *ρ*
+  becomes *ρ* + *b*, saturated to -32768 and 32767.
+
+A carry of +1 is a hold (the channel repeats a sample) and -1 a skip. Since
+\|*ρ*\| is at most 32768, two carries are never adjacent: the delay changes at
+most once every two counts. The rate saturates rather than wraps, so a long
+line whose rate step drives the rate past its range keeps the largest rate.
+
+The read position is *p* (*n*) = *n* - *d* (*n*). Its change from one count to
+the next is 1 - *κ*, so 0, 1 or 2.
+
+Delay range
+-----------
+
+The delay memory serves delays between 44 and 2047 samples, and skips only
+within 24 samples of the delay's running maximum. For each enabled channel,
+from *n* = 0 to 8 *N* - 1, the channel is faulted from the first count at
+which one of these holds:
+
+* *d* (*n*) < 44;
+* *d* (*n*) > 2047;
+* *e* (*n*) > 24, where *e* (*n*) = max(*d* (0) ... *d* (*n*)) - *d* (*n*).
+
+A faulted channel adds nothing to the sum from that count to the end of the
+line, and ``rf_error`` is set (see :doc:`interface`, section *Error flag*).
+The bounds come from the memory's timing, derived under *Staging buffer*
+below. The hardware tracks *e* with a 5-bit counter: a skip increments it, a
+hold decrements it unless it is zero.
+
+Channel term and sum
+--------------------
+
+The term of channel *c* at count *n* is
+
+* +*w* if the channel is enabled, open, valid and not faulted, and
+  *x_c* [*p* (*n*)] = 1;
+* -*w* under the same conditions when *x_c* [*p* (*n*)] = 0;
+* 0 otherwise,
+
+where open means *n* ≥ *S* and valid means *p* (*n*) ≥ 0. A bit with
+*p* < 0 was written before the line started, so rows of an earlier line, and
+rows never written since power-up, never reach the sum. The sum
+*y* [*n*] of the 32 terms lies within ±480.
+
+Signal processing
+-----------------
+
+The decimation chain starts from zero state at every line start, with
+*y* [*n*] = 0 for *n* < 0.
+
+CIC
+~~~
+
+A third-order CIC decimates by 4 in 16-bit wrapping arithmetic:
+
+* three integrators, each adding its input in every count;
+* the third integrator is taken at *n* = 4 *m* + 3;
+* three combs, each subtracting its previous input.
+
+The output *C* [*m*] equals Σ *h* [*i*] *y* [4 *m* + 3 - *i*] with *h* the
+coefficients of (1 + *z*\ :sup:`-1` + *z*\ :sup:`-2` + *z*\ :sup:`-3`)\ :sup:`3`,
+reduced to 16 bits. The gain is 64, so \|*C*\| ≤ 30720 and the wrap never
+changes the result of a valid line; the integrators' own values wrap.
+
+Halfband
+~~~~~~~~
+
+The halfband filter *H* [*j*] = Σ *h_k* *C* [2 *j* + 1 - *k*], *k* = 0 to 22,
+has 12-bit coefficients in units of 1/2048, symmetric about *k* = 11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - *k*
+     - 0, 22
+     - 2, 20
+     - 4, 18
+     - 6, 16
+     - 8, 14
+     - 10, 12
+     - 11
+     - odd *k* other than 11
+   * - *h_k*
+     - -1
+     - 8
+     - -27
+     - 72
+     - -177
+     - 637
+     - 1024
+     - 0
+
+They are a Kaiser-windowed (β = 6) halfband sinc rounded to 1/2048, with the
+centre tap fixed at 1024 so that the DC gain is exactly 1. The passband up to
+0.15 of the input rate (5.25 MHz) is flat within 0.01 dB, and the stopband
+from 0.35 (12.25 MHz) is 60 dB down. The sum is rounded half up and saturated:
+*H* = sat16(floor((Σ + 1024) / 2048)). Since Σ\|*h_k*\| = 2868, a full-scale
+CIC output can saturate.
+
+FIR
+~~~
+
+The FIR runs at the output rate with ``FIR_TAPS`` programmable coefficients
+*g_i* in units of 1/2048:
+
+*F* [*j*] = sat16(floor((Σ *g_i* *H* [*j* - *i*] + 1024) / 2048)), *i* = 0 to
+``FIR_TAPS`` - 1.
+
+RF sample *j* of the line is *F* [*j*]. Every output is exact in integer
+arithmetic, so the reference model reproduces it bit for bit.
+
+Delay memory
+------------
+
+Each channel owns a ring of 64 words (2,048 samples) in rows 64 *k* to
+64 *k* + 63 of its bank's macro. The frame slot counter *f* = *n* mod 32
+restarts at every line start. A bank accesses its macro at most once in four
+counts, in these slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - *f*
+     - 0
+     - 4
+     - 8
+     - 12
+     - 16
+     - 20
+     - 24
+     - 28
+   * - access
+     - write *k* = 0
+     - read *k* = 0
+     - write *k* = 1
+     - read *k* = 1
+     - write *k* = 2
+     - read *k* = 2
+     - write *k* = 3
+     - read *k* = 3
+
+The packer of channel *k* shifts in one sample in every count. In its write
+slot it hands over the last 32 samples, so word *q* of the channel holds
+*x* [32 *q* + 8 *k* + *i*] in bit *i*, and is written to row
+64 *k* + (*q* mod 64) in frame *q* + 1. A request registered in the slot's
+count reaches the macro's pins in the next count and is clocked by the macro
+at the end of it. Read data is registered at the macro pins one count later
+and loaded into the staging buffer in the count after that, so a word read in
+slot count *n_r* is usable from count *n_r* + 4.
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+The stage holds three words and a fetch index *F*, the next word to read. At
+line start *F* is 0 for *k* = 0 and -1 for the other channels, the first word
+that holds a sample of the line. In each read slot of frame *j* the stage
+reads word *F*, and increments *F*, when both hold:
+
+* *F* ≤ *j* - 1, so the word is written;
+* *F* ≤ *q* (*p*) + 2, with *q* (*p*) = floor((*p* - 8 *k*) / 32) the word
+  that holds the current read position, so the buffer has room.
+
+The stage then outputs *x* [*p* (*n*)] in every count.
+
+*Shortest delay.* The first sample of word *q* is taken at count 32 *q* + 8 *k*,
+the word is read in frame *q* + 1 at count 32 *q* + 8 *k* + 36 and usable at
+32 *q* + 8 *k* + 40. A constant delay of 40 is therefore the least that
+works at every phase; the bound of 44 leaves four counts.
+
+*Longest delay.* Word *q* is overwritten in frame *q* + 65, so it must be
+read by frame *q* + 64. With the room rule the stage reads it when the read
+position enters word *q* - 2, which for a constant delay *d* happens in time
+when *d* ≤ 2116. The bound of 2047 keeps the delay register at 11 bits in
+range and leaves 69 samples.
+
+*Skips.* With room to spare the stage reads one word in each frame, as fast
+as the channel consumes them, so a skip spends margin that only a later hold
+returns. From a full buffer, the least margin, at the worst phase of the read
+slot against the word boundary, is 29 samples. The bound of 24 on skips below
+the running maximum of the delay keeps five samples in hand.
+
+These figures were checked by simulating the fetch rule over every phase
+(``model/stage_margin.py``), and the testbench runs the delay sweep, both
+ends of the range and the skip bound (:doc:`design_review`).
+
+Pipeline and latency
+--------------------
+
+The table counts cycles from *t0*, the cycle that carries *x* [0], for a
+sample *x* [*n*] and for RF sample *j*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - cycle
+     - register loaded at the end of the cycle
+   * - *n*
+     - pin register of ``bs_data``
+   * - *n* + 1
+     - line register in ``bitstream_input``
+   * - *n* + 2
+     - packer shift; staging bit of count *n*; recursion state of count
+       *n* + 1; channel fault flag
+   * - *n* + 3
+     - signed term
+   * - *n* + 4
+     - bank partial sum of four channels
+   * - *n* + 5
+     - total of eight banks, *y* [*n*]
+   * - *n* + 6 to *n* + 8
+     - CIC integrators one, two and three
+   * - 4 *m* + 12 to 4 *m* + 14
+     - CIC combs one, two and three for *C* [*m*]
+   * - 8 *j* + 19 to 8 *j* + 22
+     - halfband pre-add, products, partial sums, final sum with rounding
+       and saturation, giving *H* [*j*]
+   * - 8 *j* + 23
+     - *H* [*j*] enters the FIR delay line
+   * - 8 *j* + 24 to 8 *j* + 34
+     - FIR groups 0 to 7 over eight cycles, each with operand, product,
+       product-sum and accumulate registers
+   * - 8 *j* + 35
+     - rounding and saturation into ``rf_data``
+
+The staging register is four register stages ahead of the first integrator,
+and the latency from the first sample of a line to ``rf_first`` is fixed at
+36 cycles. A channel fault found at count *n* is registered in cycle *n* + 2,
+ORed over the bank in *n* + 3 and reaches ``rf_error`` in *n* + 4.
+
+Clocking
+--------
+
+There is one clock domain, ``clk``. Every register runs at 140 MHz in
+``func`` and at 25 MHz in ``capture`` and ``shift``. Clock gating is the only
+means of saving power, and every gate is an ``sg13g2_slgcp_1`` behind the
+``clock_gate`` wrapper, with ``scan_en`` on its test input so that every
+register shifts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - gate
+     - count
+     - enable
+   * - bank
+     - 8
+     - line running and an enabled channel in the bank, or memory test,
+       or an SRAM access still in flight
+   * - channel write side
+     - 32
+     - line running and channel enabled
+   * - channel stage and recursion
+     - 32
+     - line running and channel enabled
+   * - recursion update
+     - 32
+     - channel open (*n* ≥ *S*) and not faulted
+   * - staging words
+     - 96
+     - the stage's word load
+   * - bitstream pin register
+     - 1
+     - ``bs_valid``
+   * - bitstream line register
+     - 1
+     - line armed or running
+   * - sum and CIC integrators
+     - 1
+     - line running or draining
+   * - CIC combs, halfband input
+     - 1
+     - every fourth count
+   * - halfband output, FIR delay line
+     - 1
+     - every eighth count
+   * - FIR datapath
+     - 1
+     - line running or draining
+   * - tables and coefficients
+     - 33
+     - a ``CHANNEL`` write to the channel, a ``COEF`` write
+   * - command decoder
+     - 1
+     - a word to process, outside a line
+
+The root enters at the centre of the pin window and a buffered trunk runs
+north along the centre spine, fanout 8 at most at every level, with branches
+east and west to the centre of each bank's logic. The bank gates sit at these
+taps. The SRAM clock ``A_CLK`` is behind its bank gate and is allowed to
+arrive early, which the read path needs.
+
+With no line, only the trunk, the gates and the command, line-control and
+memory-test registers are clocked, which sets the idle power. With 8 of 32
+channels open the ratio to full load is *S* + (1 - *S*) / 4, where *S* is the
+share of the spine (sum, decimation chain and control) in full-load
+standard-cell power. The target of 45% requires *S* < 26.7%, and the plan
+keeps *S* at 25% or less. The quarter-aperture workload opens channels 12
+to 19, which are banks 3 and 4.
+
+Timing plan
+-----------
+
+The period is 7.142 ns, with 0.2 ns of setup and 0.05 ns of hold uncertainty
+and 5% derates on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - path
+     - plan
+   * - SRAM ``A_CLK`` to ``A_DOUT`` to read-data register
+     - access 5.1 to 5.4 ns derated; register placed at the pins, macro
+       clock early
+   * - bank controller to SRAM inputs
+     - registered in the controller; hold on ``A_DIN`` binds at the slow
+       corner (0.9 ns), met with delay cells
+   * - recursion add, carry, pointer select
+     - one cycle, carry chain of 17 bits, no other logic in the loop
+   * - staging bit to first integrator
+     - exactly four register stages
+   * - FIR
+     - operand select, multiply, product sum and accumulate each registered
+   * - inputs to first register
+     - ``bs_`` 2.5 ns, ``cmd_`` and ``memtest_`` 3.6 ns before the edge,
+       registered in the pin window
+   * - last register to outputs
+     - ``rf_`` and ``memtest_`` 3.2 ns, ``cmd_ready`` 3.9 ns; outputs driven
+       from registers in the pin window
+
+Port delays count from the mean clock arrival at the registers; the minimum
+input and output delays are 0. Ports are driven by ``sg13g2_buf_4`` and
+outputs load 20 fF. In ``capture`` and ``shift`` the period is 40 ns and
+every port has 10 ns.
+
+Two inputs reach a register through logic in the pin window:
+``bs_valid`` and ``memtest_enable`` also feed the ``cmd_ready`` register, and
+``bs_valid`` enables the clock gate of the pin register. No multicycle or
+false path is used inside ``func``.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - ``test_mode``
+     - ``scan_en``
+   * - ``func``
+     - 7.142 ns
+     - 0
+     - 0
+   * - ``capture``
+     - 40 ns
+     - 1
+     - 0
+   * - ``shift``
+     - 40 ns
+     - 1
+     - 1
+
+Every flip-flop is a mux-D scan flop (``sg13g2_sdfrbpq_1``) after the scan
+swap. There are eight chains whose lengths differ by at most one, one for
+each bank with a share of the spine's registers, stitched by placement from
+``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` bypasses the reset
+synchronizer, and no chain ends on its first stage. The macros are tested
+through the memory-test port, which uses their functional pins, so scan is
+not needed for them. ``A_MEN`` is held low while ``test_mode`` is high, and
+every ``A_BIST_*`` input is tied off with ``A_BIST_EN`` low. ``A_DLY`` is
+tied high as the datasheet requires.
+
+Reset
+-----
+
+``rst_n`` clears every register asynchronously; its release passes the
+two-stage ``reset_sync``. The block has one reset, so a reset always acts on
+the whole block, and the SRAM contents survive it. The cycles at which ports
+come out of reset are given in :doc:`interface`, section *Reset*.
+
+Size
+----
+
+The first synthesis counted the cells and estimated the spine's power share,
+and ``FIR_TAPS`` was then set within 32 to 64 to come nearest 32,000 placed
+cells while keeping the spine within its budget. The run record
+``runs/`` keeps the counts and the decision.
+
+Floorplan
+---------
+
+The die is 2:1 with the long side south. The core is sized from the first
+synthesis at 53% utilization (standard cells and macros over the core area)
+and frozen with the RTL.
+
+The macros (416.64 by 118.78 um, pins on one long edge, Metal1 to Metal4
+blocked) sit in two rows along the long edges with their pins facing the
+central band. The north row lies at the north core edge in orientation N,
+the south row at the south core edge in orientation FS. Each row has a west
+and an east pair. Column *j* (0 to 3, west to east) holds bank 2 *j* in the
+north row and bank 2 *j* + 1 in the south row, so the channels run west to
+east in element order. The logic of each bank is placed in front of its
+macro's pins. The centre spine between the pairs holds the port registers,
+the command decoder, line control, the last adder stage, the CIC, the
+halfband and the FIR. The pin window lies in the gap between the south pairs.
+
+No signal has to cross a macro, so Metal5 and TopMetal1 over the macros serve
+the power grid. Signals route on Metal1 to Metal5 and TopMetal1; TopMetal2
+belongs to the chip grid and is never used.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails feed the cells, joined by Metal5 stripes to TopMetal1 straps,
+which are the block's supply pins for the chip's TopMetal2 grid. Metal5
+stripes over each macro join its Metal4 pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``). The strap pitch is derived in the flow's grid script from the
+full-load power and the static drop limit of 3% of 1.08 V on each rail.
