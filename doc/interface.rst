@@ -206,7 +206,8 @@ for a header.
      - see the packet table
    * - 19:8
      - index
-     - channel or first tap, by type; unused bits are ignored
+     - channel (``CHANNEL``) or first tap (``COEF``); ignored by the other
+       types
    * - 7:0
      - length *L*
      - number of payload words
@@ -309,8 +310,9 @@ not name are ignored.
      - FIR coefficient *g* of tap *index* + *i*, signed, in units of
        1/2048
 
-``line_samples`` of 0 is a length fault. The specification gives the meaning
-of every field in the processing.
+A ``LINE`` packet whose ``line_samples`` is 0 is abandoned at that word,
+which is a parser fault. The specification gives the meaning of every field in
+the processing.
 
 Parser
 ~~~~~~
@@ -327,6 +329,7 @@ Faults, each of which sets ``rf_error`` from cycle *c* + 2:
   of bounds;
 * a word with bit 31 high where a payload word is expected (a truncated
   packet);
+* a ``LINE`` payload word 0 with ``line_samples`` of 0;
 * a packet other than ``LINE`` or ``DISARM`` whose header is processed while a
   line is armed.
 
