@@ -1,0 +1,617 @@
+import os
+import random
+import sys
+import time
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import como_rbf_model as model  # noqa: E402
+
+
+class Bench:
+    def __init__(self, fir_taps=48):
+        self.dut = model.ComoRbfModel(fir_taps)
+        self.cycle = 0
+        self.trace = []
+
+    def step(self, **inputs):
+        inputs.setdefault("rst_n", 1)
+        outputs = self.dut.step(inputs)
+        self.trace.append(outputs)
+        self.cycle += 1
+        return outputs
+
+    def reset(self):
+        self.step(rst_n=0)
+        for _ in range(3):
+            self.step()
+        assert self.step()["cmd_ready"] == 1
+
+    def send(self, words):
+        accepted = []
+        for word in words:
+            while True:
+                cycle = self.cycle
+                if self.step(cmd_valid=1, cmd_data=word)["cmd_ready"]:
+                    accepted.append(cycle)
+                    break
+        return accepted
+
+    def idle(self, cycles, **inputs):
+        return [self.step(**inputs) for _ in range(cycles)]
+
+
+def literal_line(words, line_samples, mask, channels, coefs):
+    count = 8 * line_samples
+    y = [0] * count
+    for c in range(32):
+        if not (mask >> c) & 1:
+            continue
+        table = channels[c]
+        delay = table["start_delay"]
+        phase = 32768
+        rate = table["rate"]
+        below_max = 0
+        faulted = False
+        for n in range(count):
+            if delay < 44 or delay > 2047 or below_max > 24:
+                faulted = True
+            read = n - delay
+            if not faulted and n >= table["start_depth"] and read >= 0:
+                bit = (words[read] >> c) & 1
+                y[n] += table["weight"] if bit else -table["weight"]
+            if faulted or n < table["start_depth"]:
+                continue
+            total = phase + rate
+            carry = 1 if total >= 65536 else (-1 if total < 0 else 0)
+            delay += carry
+            phase = total % 65536
+            rate = max(-32768, min(32767, rate + table["rate_step"]))
+            if carry < 0:
+                below_max += 1
+            elif carry > 0 and below_max:
+                below_max -= 1
+
+    def wrap(value):
+        return ((value + 32768) & 0xFFFF) - 32768
+
+    def round_saturate(total):
+        return max(-32768, min(32767, (total + 1024) >> 11))
+
+    integrators = [0, 0, 0]
+    combs = [0, 0, 0]
+    cic_out = []
+    for n in range(count):
+        integrators[0] = wrap(integrators[0] + y[n])
+        integrators[1] = wrap(integrators[1] + integrators[0])
+        integrators[2] = wrap(integrators[2] + integrators[1])
+        if n % 4 == 3:
+            value = integrators[2]
+            for stage in range(3):
+                value, combs[stage] = wrap(value - combs[stage]), value
+            cic_out.append(value)
+    taps = model.HALFBAND_TAPS.tolist()
+    half = [round_saturate(sum(taps[k] * cic_out[2 * j + 1 - k]
+                               for k in range(23) if 2 * j + 1 - k >= 0))
+            for j in range(line_samples)]
+    return [round_saturate(sum(coefs[i] * half[j - i]
+                               for i in range(len(coefs)) if j - i >= 0))
+            for j in range(line_samples)]
+
+
+def program(bench, channels, coefs, line_samples, mask):
+    words = []
+    for c, table in enumerate(channels):
+        words += model.channel_packet(c, **table)
+    words += model.coef_packet(0, coefs)
+    words += model.line_packet(line_samples, mask)
+    return bench.send(words)
+
+
+# packet builders
+
+def test_header_fields():
+    word = model.header(model.COEF, 0x123, 17)
+    assert word >> 31 == 1
+    assert (word >> 24) & 0x7F == 0x5A
+    assert (word >> 20) & 0xF == 5
+    assert (word >> 8) & 0xFFF == 0x123
+    assert word & 0xFF == 17
+
+
+def test_packet_builders():
+    assert model.line_packet(8191, 0x89ABCDEF)[1:] == [8191, 0xCDEF, 0x89AB]
+    words = model.channel_packet(31, 0xBEEF, 2047, 15, -2, -32768)
+    assert words[0] == model.header(model.CHANNEL, 31, 3)
+    assert words[1] == 0xBEEF | (2047 << 16) | (15 << 27)
+    assert words[1] >> 31 == 0
+    assert words[2:] == [0xFFFE, 0x8000]
+    words = model.coef_packet(40, [-2048, 2047, -1])
+    assert words == [model.header(model.COEF, 40, 3), 0x800, 0x7FF, 0xFFF]
+    assert model.disarm() == [model.header(model.DISARM, 0, 0)]
+    assert model.clear() == [model.header(model.CLEAR, 0, 0)]
+
+
+# decimation arithmetic
+
+def test_cic_against_convolution():
+    rng = np.random.default_rng(1)
+    y = rng.integers(-480, 481, 4000)
+    full = np.convolve(y, model.CIC_TAPS)[3::4][:1000]
+    assert np.array_equal(model.cic(y), full)
+    assert model.CIC_TAPS.sum() == 64
+
+
+def test_cic_wraps_to_16_bits():
+    y = np.full(400, 30000)
+    expected = ((np.convolve(y, model.CIC_TAPS)[3::4][:100] + 32768) & 0xFFFF) - 32768
+    assert np.array_equal(model.cic(y), expected)
+
+
+def test_halfband_against_convolution():
+    rng = np.random.default_rng(2)
+    c = rng.integers(-30720, 30721, 2000)
+    totals = np.convolve(c, model.HALFBAND_TAPS)[1::2][:1000]
+    expected = np.clip(np.floor_divide(totals + 1024, 2048), -32768, 32767)
+    assert np.array_equal(model.halfband(c), expected)
+    assert model.HALFBAND_TAPS.sum() == 2048
+    assert np.abs(model.HALFBAND_TAPS).sum() == 2868
+
+
+def test_halfband_saturates():
+    c = np.tile(np.sign(model.HALFBAND_TAPS[::-1]) * 30720, 4)
+    h = model.halfband(c)
+    assert h.max() == 32767
+
+
+@pytest.mark.parametrize("taps", model.FIR_TAP_CHOICES)
+def test_fir_against_convolution(taps):
+    rng = np.random.default_rng(taps)
+    h = rng.integers(-32768, 32768, 500)
+    coefs = rng.integers(-2048, 2048, taps)
+    totals = np.convolve(h, coefs)[:500]
+    expected = np.clip(np.floor_divide(totals + 1024, 2048), -32768, 32767)
+    assert np.array_equal(model.fir(h, coefs), expected)
+
+
+def test_round_half_up_and_saturate():
+    cases = {1023: 0, 1024: 1, 3071: 1, 3072: 2, -1024: 0, -1025: -1,
+             -3072: -1, -3073: -2, 32767 * 2048 + 1023: 32767,
+             32767 * 2048 + 1024: 32767, 1 << 40: 32767,
+             -32768 * 2048 - 1024: -32768, -32768 * 2048 - 1025: -32768,
+             -(1 << 40): -32768}
+    for total, expected in cases.items():
+        assert model.round_saturate(total) == expected, total
+
+
+def test_ranges_join_up():
+    rng = np.random.default_rng(3)
+    y = rng.integers(-480, 481, 800)
+    c = model.cic(y)
+    parts = np.concatenate([model.cic_range(y, 0, 37), model.cic_range(y, 37, 200)])
+    assert np.array_equal(parts, c)
+    h = model.halfband(c)
+    coefs = rng.integers(-2048, 2048, 48)
+    parts = np.concatenate([model.fir_range(h, coefs, 0, 9),
+                            model.fir_range(h, coefs, 9, 100)])
+    assert np.array_equal(parts, model.fir(h, coefs))
+
+
+# focus recursion
+
+def test_carry_hold_every_four_counts():
+    d = model.delay_trajectory(100, 10, 16384, 0, 24)
+    expected = [100] * 12 + [101] * 4 + [102] * 4 + [103] * 4
+    assert d.tolist() == expected
+
+
+def test_carry_skip_every_four_counts():
+    d = model.delay_trajectory(100, 10, -16384, 0, 22)
+    expected = [100] * 13 + [99] * 4 + [98] * 4 + [97]
+    assert d.tolist() == expected
+
+
+def test_carries_never_adjacent():
+    d = model.delay_trajectory(500, 0, 32767, 0, 12)
+    assert d.tolist() == [500, 500, 501, 501, 502, 502, 503, 503, 504, 504, 505, 505]
+    d = model.delay_trajectory(500, 0, -32768, 0, 7)
+    assert d.tolist() == [500, 500, 499, 499, 498, 498, 497]
+
+
+def test_rate_saturates():
+    rising = model.delay_trajectory(1000, 0, 32000, 1000, 300)
+    falling = model.delay_trajectory(1000, 0, -32000, -1000, 300)
+    assert (np.diff(rising) >= 0).all() and rising[-1] - rising[0] == 149
+    assert (np.diff(falling) <= 0).all() and falling[0] - falling[-1] == 149
+
+
+def literal_delays(start_delay, start_depth, rate, rate_step, count):
+    delays = []
+    delay = start_delay
+    phase = 32768
+    for n in range(count):
+        delays.append(delay)
+        if n < start_depth:
+            continue
+        total = phase + rate
+        delay += 1 if total >= 65536 else (-1 if total < 0 else 0)
+        phase = total % 65536
+        rate = max(-32768, min(32767, rate + rate_step))
+    return delays
+
+
+def test_trajectory_against_literal_recursion():
+    rng = random.Random(4)
+    for _ in range(40):
+        args = (rng.randrange(2048), rng.randrange(300),
+                rng.randrange(-32768, 32768), rng.randrange(-400, 400), 1500)
+        assert model.delay_trajectory(*args).tolist() == literal_delays(*args)
+
+
+def test_fault_counts():
+    assert model.fault_count([43, 44]) == 0
+    assert model.fault_count([44] * 10) is None
+    assert model.fault_count([2046, 2047, 2047, 2048]) == 3
+    skips = [200 - i for i in range(30)]
+    assert model.fault_count(skips) == 25
+    up_down = [100, 101, 102] + [102 - i for i in range(1, 30)]
+    assert model.fault_count(up_down) == 2 + 25
+
+
+# reset and command stream
+
+def test_reset_release_timing():
+    bench = Bench()
+    bench.step(rst_n=0)
+    outputs = [bench.step(cmd_valid=1, cmd_data=model.clear()[0]) for _ in range(4)]
+    assert [o["cmd_ready"] for o in outputs] == [0, 0, 0, 1]
+    assert all(o == dict.fromkeys(model.OUTPUT_NAMES, 0) for o in outputs[:3])
+
+
+def test_parser_faults_set_error_two_cycles_later():
+    bad_words = [
+        0x00000000,
+        model.header(model.LINE, 0, 3) ^ (1 << 24),
+        model.header(9, 0, 0),
+        model.header(model.LINE, 0, 2),
+        model.header(model.DISARM, 0, 1),
+        model.header(model.CHANNEL, 32, 3),
+        model.header(model.COEF, 40, 9),
+        model.header(model.COEF, 0, 0),
+    ]
+    for word in bad_words:
+        bench = Bench()
+        bench.reset()
+        (cycle,) = bench.send([word])
+        bench.idle(3)
+        errors = [o["rf_error"] for o in bench.trace[cycle:cycle + 4]]
+        assert errors == [0, 0, 1, 1], hex(word)
+
+
+def test_good_headers_do_not_fault():
+    bench = Bench(fir_taps=32)
+    bench.reset()
+    bench.send(model.coef_packet(31, [5]) + model.coef_packet(0, range(32))
+               + model.channel_packet(31, 1, 2, 3, 4, 5) + model.disarm()
+               + model.clear())
+    bench.idle(4)
+    assert not any(o["rf_error"] for o in bench.trace)
+    assert bench.dut.coefs == list(range(32))
+    assert bench.dut.channels[31] == {"start_depth": 1, "start_delay": 2,
+                                      "weight": 3, "rate": 4, "rate_step": 5}
+
+
+def test_truncated_packet_and_recovery():
+    bench = Bench()
+    bench.reset()
+    words = model.coef_packet(0, [1, 2, 3, 4])
+    cycles = bench.send(words[:3] + model.channel_packet(7, 10, 300, 9, -5, 2))
+    bench.idle(3)
+    assert bench.trace[cycles[3] + 1]["rf_error"] == 0
+    assert bench.trace[cycles[3] + 2]["rf_error"] == 1
+    assert bench.dut.coefs[:4] == [1, 2, 0, 0]
+    assert bench.dut.channels[7]["start_delay"] == 300
+    assert bench.dut.channels[7]["rate"] == -5
+
+
+def test_discard_until_good_header():
+    bench = Bench()
+    bench.reset()
+    bench.send([0x1234, 0x5678, model.header(3, 0, 4)]
+               + model.channel_packet(2, 0, 77, 1, 0, 0)
+               + model.clear())
+    bench.idle(3)
+    assert bench.dut.channels[2]["start_delay"] == 77
+    assert bench.trace[-1]["rf_error"] == 0
+
+
+def test_clear_timing_and_priority():
+    bench = Bench()
+    bench.reset()
+    bench.send([0x1])
+    bench.idle(2)
+    (cycle,) = bench.send(model.clear())
+    bench.idle(3)
+    assert [o["rf_error"] for o in bench.trace[cycle:cycle + 3]] == [1, 1, 0]
+    bench.send(model.coef_packet(0, [1, 2])[:2])
+    (cycle,) = bench.send(model.clear())
+    bench.idle(3)
+    assert bench.trace[cycle + 2]["rf_error"] == 1
+
+
+def test_line_samples_zero_is_a_fault():
+    bench = Bench()
+    bench.reset()
+    cycles = bench.send(model.line_packet(0, 1))
+    bench.idle(3)
+    assert bench.trace[cycles[1] + 1]["rf_error"] == 0
+    assert bench.trace[cycles[1] + 2]["rf_error"] == 1
+    assert bench.dut.state == model.IDLE
+
+
+def test_refused_while_armed():
+    bench = Bench()
+    bench.reset()
+    bench.send(model.line_packet(4, 1))
+    bench.idle(2)
+    cycles = bench.send(model.channel_packet(0, 0, 100, 1, 0, 0))
+    bench.idle(3)
+    assert bench.trace[cycles[0] + 2]["rf_error"] == 1
+    assert bench.dut.channels[0]["start_delay"] == 0
+    assert bench.dut.state == model.ARMED
+    cycles = bench.send(model.line_packet(9, 3) + model.disarm())
+    bench.idle(2)
+    assert bench.dut.armed_samples == 9
+    assert bench.dut.state == model.IDLE
+
+
+# line control
+
+def start_line(bench, line_samples, mask, word=None):
+    bench.send(model.line_packet(line_samples, mask))
+    bench.idle(3)
+    t0 = bench.cycle
+    inputs = {"bs_valid": 1, "bs_data": 0}
+    if word is not None:
+        inputs.update(cmd_valid=1, cmd_data=word)
+    bench.step(**inputs)
+    return t0
+
+
+def test_cmd_ready_around_line_start_and_held_word():
+    bench = Bench()
+    bench.reset()
+    bench.send([0x1])
+    bench.idle(2)
+    t0 = start_line(bench, 4, 1, word=model.clear()[0])
+    assert bench.trace[t0]["cmd_ready"] == 1
+    bench.idle(8 * 4 + 40, bs_valid=1)
+    ready = [o["cmd_ready"] for o in bench.trace]
+    errors = [o["rf_error"] for o in bench.trace]
+    assert ready[t0 + 1:t0 + 32 + 29] == [0] * 60
+    assert ready[t0 + 32 + 29] == 1
+    assert errors[t0 + 32 + 29] == 1 and errors[t0 + 32 + 30] == 0
+    rf = [c - t0 for c, o in enumerate(bench.trace) if o["rf_valid"]]
+    assert rf == [36, 44, 52, 60]
+    assert bench.trace[t0 + 36]["rf_first"] == 1
+    assert sum(o["rf_first"] for o in bench.trace) == 1
+
+
+def test_line_packet_in_cycle_before_start_applies():
+    bench = Bench()
+    bench.reset()
+    words = model.line_packet(2, 1)
+    bench.send(words[:3])
+    bench.step(cmd_valid=1, cmd_data=words[3])
+    t0 = bench.cycle
+    bench.idle(8 * 2 + 40, bs_valid=1)
+    rf = [c - t0 for c, o in enumerate(bench.trace) if o["rf_valid"]]
+    assert rf == [36, 44]
+
+
+def test_disarm_before_start_and_at_start():
+    bench = Bench()
+    bench.reset()
+    bench.send(model.line_packet(2, 1))
+    bench.step(cmd_valid=1, cmd_data=model.disarm()[0])
+    bench.idle(60, bs_valid=1)
+    assert not any(o["rf_valid"] for o in bench.trace)
+    bench.idle(2)
+    t0 = start_line(bench, 2, 1, word=model.disarm()[0])
+    bench.idle(60, bs_valid=1)
+    rf = [c - t0 for c, o in enumerate(bench.trace) if o["rf_valid"]]
+    assert rf == [36, 44]
+
+
+def test_missed_edge_and_gap_errors():
+    bench = Bench()
+    bench.reset()
+    bench.idle(2, bs_valid=1)
+    for word in model.line_packet(2, 1):
+        assert bench.step(bs_valid=1, cmd_valid=1, cmd_data=word)["cmd_ready"]
+    armed = bench.cycle + 1
+    bench.idle(6, bs_valid=1)
+    errors = [o["rf_error"] for o in bench.trace]
+    assert bench.trace[armed]["cmd_ready"] == 0
+    assert errors[armed] == 0 and errors[armed + 1] == 1
+    assert not bench.dut.line
+
+    bench = Bench()
+    bench.reset()
+    t0 = start_line(bench, 2, 0)
+    bench.idle(5, bs_valid=1)
+    bench.step(bs_valid=0)
+    bench.idle(60, bs_valid=1)
+    errors = [o["rf_error"] for o in bench.trace]
+    assert errors[t0 + 7] == 0 and errors[t0 + 8] == 1
+    assert sum(o["rf_valid"] for o in bench.trace) == 2
+
+
+def test_channel_fault_error_timing():
+    for start_delay, fault in ((60, 34), (70, 50)):
+        bench = Bench()
+        bench.reset()
+        bench.send(model.channel_packet(9, 0, start_delay, 3, -32768, 0))
+        t0 = start_line(bench, 8, 1 << 9)
+        bench.idle(100, bs_valid=1)
+        errors = [o["rf_error"] for o in bench.trace]
+        delays = model.delay_trajectory(start_delay, 0, -32768, 0, 64)
+        assert model.fault_count(delays) == fault
+        assert errors[t0 + fault + 4] == 0 and errors[t0 + fault + 5] == 1
+
+
+def test_full_line_against_literal_reference():
+    rng = random.Random(8)
+    line_samples = 300
+    channels = [{"start_depth": rng.randrange(0, 1500),
+                 "start_delay": rng.randrange(50, 900),
+                 "weight": rng.randrange(16),
+                 "rate": rng.randrange(-20000, 20000),
+                 "rate_step": rng.randrange(-40, 40)} for _ in range(32)]
+    channels[4]["start_delay"] = 30
+    coefs = [rng.randrange(-2048, 2048) for _ in range(48)]
+    mask = rng.getrandbits(32) | 0x10
+    bench = Bench()
+    bench.reset()
+    program(bench, channels, coefs, line_samples, mask)
+    bench.idle(3)
+    t0 = bench.cycle
+    words = []
+    for n in range(8 * line_samples):
+        valid = int(n == 0 or rng.random() > 0.01)
+        word = rng.getrandbits(32)
+        words.append(word if valid else words[-1])
+        bench.step(bs_valid=valid, bs_data=word)
+    bench.idle(40)
+    rf = [(c, o["rf_data"]) for c, o in enumerate(bench.trace) if o["rf_valid"]]
+    assert [c - t0 for c, _ in rf] == [36 + 8 * j for j in range(line_samples)]
+    expected = literal_line(words, line_samples, mask, channels, coefs)
+    assert [value for _, value in rf] == [v & 0xFFFF for v in expected]
+    whole = model.line_rf_samples(words, line_samples, mask, channels, coefs)
+    assert whole.tolist() == expected
+
+
+def test_full_aperture_run_is_fast():
+    rng = np.random.default_rng(9)
+    line_samples = 2450
+    bench = Bench()
+    bench.reset()
+    channels = [{"start_depth": 0, "start_delay": 100 + 50 * c, "weight": 15,
+                 "rate": 3000, "rate_step": 0} for c in range(32)]
+    program(bench, channels, rng.integers(-2048, 2048, 48).tolist(),
+            line_samples, 0xFFFFFFFF)
+    words = rng.integers(0, 1 << 32, 20000).tolist()
+    start = time.process_time()
+    for word in words:
+        bench.step(bs_valid=1, bs_data=word)
+    assert time.process_time() - start < 10
+    assert sum(o["rf_valid"] for o in bench.trace) == line_samples
+
+
+# memory-test port
+
+def test_memtest_read_latency_and_hold():
+    bench = Bench()
+    bench.reset()
+    bench.step(memtest_enable=1, memtest_write=1, memtest_select=3,
+               memtest_address=200, memtest_write_data=0xDEADBEEF)
+    start = bench.cycle
+    bench.step(memtest_enable=1, memtest_read=1, memtest_select=3,
+               memtest_address=200)
+    bench.step(memtest_enable=1, memtest_read=1, memtest_select=3,
+               memtest_address=201)
+    bench.idle(8, memtest_enable=1)
+    data = [o["memtest_read_data"] for o in bench.trace[start:]]
+    assert data[:5] == [0] * 5
+    assert data[5] == 0xDEADBEEF
+    assert data[6:] == [None] * 4
+    ready = [o["cmd_ready"] for o in bench.trace[start - 1:]]
+    assert ready[:2] == [1, 0]
+
+
+def test_memtest_write_through_and_reset_window():
+    bench = Bench()
+    bench.step(rst_n=0)
+    for cycle in range(3):
+        bench.step(memtest_enable=1, memtest_write=1, memtest_read=1,
+                   memtest_address=cycle, memtest_write_data=cycle + 10)
+    bench.idle(6)
+    assert bench.dut.memory_row(0, 0) == (0, 0)
+    assert bench.dut.memory_row(0, 1) == (0, 0)
+    assert bench.dut.memory_row(0, 2) == (12, 0xFFFFFFFF)
+    assert bench.trace[3 + 5]["memtest_read_data"] == 12
+
+
+def test_memtest_ignored_while_armed():
+    bench = Bench()
+    bench.reset()
+    bench.send(model.line_packet(2, 1))
+    bench.idle(2)
+    bench.step(memtest_enable=1, memtest_write=1, memtest_write_data=5)
+    bench.idle(8)
+    assert bench.dut.memory_row(0, 0) == (0, 0)
+
+
+def test_line_writes_delay_memory_rows():
+    rng = random.Random(10)
+    line_samples = 20
+    bench = Bench()
+    bench.reset()
+    bench.step(memtest_enable=1, memtest_write=1, memtest_select=1,
+               memtest_address=0, memtest_write_data=0x1)
+    bench.step(memtest_enable=1, memtest_write=1, memtest_select=0,
+               memtest_address=5, memtest_write_data=0x5)
+    bench.step()
+    bench.send(model.channel_packet(6, 0, 100, 1, 0, 0))
+    t0 = start_line(bench, line_samples, 1 << 6)
+    words = [0]
+    for _ in range(8 * line_samples - 1):
+        words.append(rng.getrandbits(32))
+        bench.step(bs_valid=1, bs_data=words[-1])
+    bench.idle(40)
+    assert bench.dut.state == model.IDLE and t0 > 0
+    k = 2
+    for q in range(-1, 6):
+        value, known = bench.dut.memory_row(1, 64 * k + q % 64)
+        slot = 32 * (q + 1) + 8 * k
+        if slot >= 8 * line_samples:
+            assert known == 0
+            continue
+        expected = sum(((words[32 * q + 8 * k + i] >> 6) & 1) << i
+                       for i in range(32) if 32 * q + 8 * k + i >= 0)
+        assert value == expected
+        assert known == (0xFFFFFFFF if q >= 0 else 0xFFFF0000)
+    assert bench.dut.memory_row(1, 0) == (0, 0)
+    assert bench.dut.memory_row(0, 5) == (0x5, 0xFFFFFFFF)
+
+
+def test_reset_in_mid_line_keeps_memory():
+    rng = random.Random(11)
+    bench = Bench()
+    bench.reset()
+    for row in (0, 2, 40):
+        bench.step(memtest_enable=1, memtest_write=1, memtest_address=row,
+                   memtest_write_data=row + 1)
+    bench.step()
+    bench.send(model.channel_packet(0, 0, 100, 1, 0, 0))
+    t0 = start_line(bench, 100, 1)
+    words = [0] + [rng.getrandbits(32) for _ in range(99)]
+    for word in words[1:]:
+        bench.step(bs_valid=1, bs_data=word)
+    assert bench.cycle - t0 == 100
+    assert bench.step(rst_n=0) == dict.fromkeys(model.OUTPUT_NAMES, 0)
+    assert bench.dut.memory_row(0, 63) == (0, 0)
+    assert bench.dut.memory_row(0, 0) == (
+        sum((words[i] & 1) << i for i in range(32)), 0xFFFFFFFF)
+    assert bench.dut.memory_row(0, 2) == (0, 0)
+    assert bench.dut.memory_row(0, 40) == (41, 0xFFFFFFFF)
+    for _ in range(3):
+        bench.step()
+    bench.step(memtest_enable=1, memtest_read=1, memtest_address=63)
+    bench.step(memtest_enable=1, memtest_read=1, memtest_address=40)
+    bench.idle(6)
+    data = [o["memtest_read_data"] for o in bench.trace[-8:]]
+    assert data[:5] == [0] * 5 and data[5] is None and data[6:] == [41, 41]
