@@ -1,0 +1,148 @@
+module bank_controller #(
+  parameter int BANK = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             test_mode,
+  input  logic             line_run,
+  input  logic [3:0]       channel_enabled,
+  input  logic [10:0]      line_count,
+  input  logic [3:0][31:0] packer_word,
+  input  logic [3:0]       fetch,
+  input  logic [3:0][5:0]  fetch_row,
+  input  logic             memtest_access,
+  input  logic             memtest_enable_q,
+  input  logic [2:0]       memtest_select,
+  input  logic [7:0]       memtest_address,
+  input  logic [31:0]      memtest_write_data,
+  input  logic             memtest_write,
+  input  logic             memtest_read,
+  input  logic [31:0]      sram_dout,
+  output logic             bank_clk,
+  output logic             sram_men,
+  output logic             sram_wen,
+  output logic             sram_ren,
+  output logic [7:0]       sram_addr,
+  output logic [31:0]      sram_din,
+  output logic [31:0]      read_data,
+  output logic [3:0]       read_take
+);
+
+  logic        bank_enable;
+  logic        bank_enabled;
+  logic        request_clk;
+  logic        read_clk;
+  logic        memory_enable;
+  logic        read_pending;
+  logic        data_ready;
+  logic        run_tail;
+
+  logic [1:0]  slot_channel;
+  logic [5:0]  write_row;
+  logic        write_request;
+  logic        read_request;
+  logic        test_request;
+  logic        request;
+  logic [7:0]  address_next;
+  logic [31:0] data_next;
+
+  assign bank_enabled = |channel_enabled;
+
+  // bank gate, also open while an access is in flight and once after the line
+  assign bank_enable = (line_run & bank_enabled) | run_tail | memtest_enable_q | memory_enable | read_pending | data_ready;
+
+  clock_gate u_bank_gate (
+    .clk(clk),
+    .enable(bank_enable),
+    .test_enable(scan_en),
+    .gated_clk(bank_clk)
+  );
+
+  // slot schedule
+  // Channel k writes at slot 8 k and reads at 8 k + 4. Word q is written in frame
+  // q + 1, so the write row is the frame number minus one.
+  assign slot_channel = line_count[4:3];
+  assign write_row = line_count[10:5] - 6'd1;
+  assign write_request = line_run & (line_count[2:0] == 3'd0) & channel_enabled[slot_channel];
+  assign read_request = (line_count[2:0] == 3'd4) & fetch[slot_channel];
+  assign test_request = memtest_access & (memtest_select == 3'(BANK));
+  assign request = write_request | read_request | test_request;
+
+  // Test accesses are taken only with no line, so line_run selects them early.
+  always_comb begin
+    if (!line_run) begin
+      address_next = memtest_address;
+      data_next = memtest_write_data;
+    end else if (write_request) begin
+      address_next = {slot_channel, write_row};
+      data_next = packer_word[slot_channel];
+    end else begin
+      address_next = {slot_channel, fetch_row[slot_channel]};
+      data_next = packer_word[slot_channel];
+    end
+  end
+
+  // SRAM input registers, loaded only with a request
+  clock_gate u_request_gate (
+    .clk(bank_clk),
+    .enable(request),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_wen <= 1'b0;
+      sram_ren <= 1'b0;
+      sram_addr <= '0;
+      sram_din <= '0;
+    end else begin
+      sram_wen <= write_request | (test_request & memtest_write);
+      sram_ren <= read_request | (test_request & memtest_read);
+      sram_addr <= address_next;
+      sram_din <= data_next;
+    end
+  end
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_enable <= 1'b0;
+      read_pending <= 1'b0;
+      data_ready <= 1'b0;
+      run_tail <= 1'b0;
+    end else begin
+      memory_enable <= request;
+      read_pending <= memory_enable & sram_ren;
+      data_ready <= read_pending;
+      run_tail <= line_run & bank_enabled;
+    end
+  end
+
+  // scan capture must not reach the macro
+  assign sram_men = memory_enable & !test_mode;
+
+  // read-data register at the macro pins
+  clock_gate u_read_gate (
+    .clk(bank_clk),
+    .enable(read_pending),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= sram_dout;
+    end
+  end
+
+  // A fetch in slot 8 k + 4 is in read_data at slot 8 k + 7, so the slot names the channel.
+  always_comb begin
+    for (int channel = 0; channel < 4; channel++) begin
+      read_take[channel] = data_ready & line_run & (slot_channel == 2'(channel));
+    end
+  end
+
+endmodule

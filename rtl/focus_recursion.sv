@@ -1,0 +1,144 @@
+module focus_recursion (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        line_first,
+  input  logic        line_run,
+  input  logic        enabled,
+  input  logic [15:0] line_count,
+  input  logic [10:0] start_delay,
+  input  logic [15:0] start_depth,
+  input  logic [15:0] rate,
+  input  logic [15:0] rate_step,
+  output logic        hold,
+  output logic        skip,
+  output logic        open,
+  output logic        fault_now,
+  output logic        fault
+);
+
+  localparam logic [10:0] SHORTEST_DELAY = 11'd44;
+  localparam logic [4:0] LARGEST_EXCESS = 5'd24;
+
+  logic        update_clk;
+  logic        update_enable;
+  logic [15:0] phase;
+  logic [15:0] current_rate;
+  logic [10:0] delay;
+  logic [4:0]  excess;
+  logic        open_flag;
+
+  logic        depth_reached;
+  logic [16:0] phase_sum;
+  logic        carry_up;
+  logic        carry_down;
+  logic        advance;
+  logic [15:0] phase_next;
+  logic [15:0] rate_base;
+  logic [16:0] rate_sum;
+  logic [15:0] rate_stepped;
+  logic [15:0] rate_next;
+  logic [10:0] delay_base;
+  logic [10:0] delay_next;
+  logic [4:0]  excess_base;
+  logic [4:0]  excess_next;
+
+  // aperture, held open from the count that equals the start depth
+  assign depth_reached = line_count == start_depth;
+  assign open = (open_flag & !line_first) | depth_reached;
+
+  // carry of the phase accumulator
+  assign phase_sum = {1'b0, phase} + {1'b0, current_rate};
+  assign carry_up = !current_rate[15] & phase_sum[16];
+  assign carry_down = current_rate[15] & !phase_sum[16];
+
+  // count zero carries nothing, since one half plus any rate stays in range
+  assign advance = open & !line_first;
+  assign hold = advance & carry_up;
+  assign skip = advance & carry_down;
+
+  // phase update
+  always_comb begin
+    if (!line_first) begin
+      phase_next = phase_sum[15:0];
+    end else if (open) begin
+      phase_next = {!rate[15], rate[14:0]};
+    end else begin
+      phase_next = 16'h8000;
+    end
+  end
+
+  // rate update, saturated
+  assign rate_base = line_first ? rate : current_rate;
+  assign rate_sum = {rate_base[15], rate_base} + {rate_step[15], rate_step};
+
+  always_comb begin
+    if (rate_sum[16] == rate_sum[15]) begin
+      rate_stepped = rate_sum[15:0];
+    end else if (rate_sum[16]) begin
+      rate_stepped = 16'h8000;
+    end else begin
+      rate_stepped = 16'h7fff;
+    end
+  end
+
+  assign rate_next = open ? rate_stepped : rate;
+
+  // delay and excess below the running maximum
+  assign delay_base = line_first ? start_delay : delay;
+  assign excess_base = line_first ? 5'd0 : excess;
+
+  always_comb begin
+    if (hold) begin
+      delay_next = delay_base + 11'd1;
+    end else if (skip) begin
+      delay_next = delay_base - 11'd1;
+    end else begin
+      delay_next = delay_base;
+    end
+  end
+
+  always_comb begin
+    if (skip) begin
+      excess_next = excess_base + 5'd1;
+    end else if (hold && excess_base != 5'd0) begin
+      excess_next = excess_base - 5'd1;
+    end else begin
+      excess_next = excess_base;
+    end
+  end
+
+  // range and skip checks
+  // A hold past 2047 wraps the delay to zero, so the lower bound also catches the upper one.
+  assign fault_now = (fault & !line_first) | (delay_base < SHORTEST_DELAY) | (excess_base > LARGEST_EXCESS);
+
+  // update gate
+  // It also opens once after the line to clear a fault, so no flag is left over for the next line.
+  assign update_enable = (line_run & enabled & (line_first | depth_reached | (open & !fault))) | (!line_run & fault);
+
+  clock_gate u_update_gate (
+    .clk(clk),
+    .enable(update_enable),
+    .test_enable(scan_en),
+    .gated_clk(update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+      current_rate <= '0;
+      delay <= '0;
+      excess <= '0;
+      fault <= 1'b0;
+      open_flag <= 1'b0;
+    end else begin
+      phase <= phase_next;
+      current_rate <= rate_next;
+      delay <= delay_next;
+      excess <= excess_next;
+      fault <= line_run & fault_now;
+      open_flag <= open;
+    end
+  end
+
+endmodule
