@@ -1,0 +1,78 @@
+module memory_test_port (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             memtest_enable,
+  input  logic [2:0]       memtest_select,
+  input  logic [7:0]       memtest_address,
+  input  logic [31:0]      memtest_write_data,
+  input  logic             memtest_write,
+  input  logic             memtest_read,
+  input  logic             line_idle,
+  input  logic [7:0][31:0] bank_read_data,
+  output logic             request_enable,
+  output logic [2:0]       request_select,
+  output logic [7:0]       request_address,
+  output logic [31:0]      request_write_data,
+  output logic             request_write,
+  output logic             request_read,
+  output logic             access,
+  output logic [31:0]      memtest_read_data
+);
+
+  logic       output_clk;
+  logic [2:0] read_pending;
+  logic [2:0] read_select [3];
+
+  // input registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_enable <= 1'b0;
+      request_select <= '0;
+      request_address <= '0;
+      request_write_data <= '0;
+      request_write <= 1'b0;
+      request_read <= 1'b0;
+    end else begin
+      request_enable <= memtest_enable;
+      request_select <= memtest_select;
+      request_address <= memtest_address;
+      request_write_data <= memtest_write_data;
+      request_write <= memtest_write;
+      request_read <= memtest_read;
+    end
+  end
+
+  assign access = request_enable && (request_write || request_read) && line_idle;
+
+  // the bank's read data register is loaded three cycles after the access
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= '0;
+      for (int i = 0; i < 3; i++) begin
+        read_select[i] <= '0;
+      end
+    end else begin
+      read_pending <= {read_pending[1:0], access && request_read};
+      read_select[0] <= request_select;
+      read_select[1] <= read_select[0];
+      read_select[2] <= read_select[1];
+    end
+  end
+
+  clock_gate u_output_gate (
+    .clk(clk),
+    .enable(read_pending[2]),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memtest_read_data <= '0;
+    end else begin
+      memtest_read_data <= bank_read_data[read_select[2]];
+    end
+  end
+
+endmodule
