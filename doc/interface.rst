@@ -453,9 +453,12 @@ which holds off arming. A ``LINE`` packet whose last word was accepted before
 then still arms the line, and test accesses are then ignored until the line
 has ended.
 
-The delay memories are not cleared by reset or by a line. During a line,
-channel *k* (0 to 3) of bank *b* owns rows 64 *k* to 64 *k* + 63 of macro
-*b*, and the contents of all rows after a line are unspecified.
+The delay memories are not cleared by reset or by a line. Channel *k* (0 to
+3) of bank *b* owns rows 64 *k* to 64 *k* + 63 of macro *b*. A line writes,
+for each enabled channel, the word of every write slot at a count below
+8 *N* (specification, section *Delay memory*), and no other row. Bits of a
+word that hold samples from before the line are unspecified, and so are the
+rows written within eight counts of a reset that cuts a line short.
 
 Requests that meet
 ------------------

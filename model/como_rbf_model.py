@@ -328,15 +328,11 @@ class ComoRbfModel:
     unknown bit. A line writes the rows of its enabled channels as the
     specification's Delay memory section states (word q of channel k to row
     64 k + q mod 64 in frame q + 1, with bits of samples before the line
-    unknown) for every write slot before count 8 N. The rows of write slots
-    from count 8 N to 8 N + 31 are unknown after the line, because the
-    specification does not say whether those slots write. After a reset in
-    mid-line, the rows of write slots more than 8 counts before the reset
-    hold their words and those of slots up to 8 counts after it are unknown,
-    since the reset may cut a write short. The rows of a disabled channel
-    are unknown after a line that enables another channel of its bank, and
-    kept when no channel of the bank is enabled (the bank's clock is then
-    off).
+    unknown) for every write slot before count 8 N, and no other row. After
+    a reset in mid-line, the rows of write slots more than 8 counts before
+    the reset hold their words and those of slots up to 8 counts after it
+    are unknown, since the reset may cut a write short. The rows of a
+    disabled channel are kept.
 
     Readable state: cycle (number of step calls), last_t0 (first cycle of
     the latest line, None before the first), state (idle, armed or
@@ -600,22 +596,13 @@ class ComoRbfModel:
     def _write_line_rows(self, line, stop_count):
         # rows of write slots at or after written_end may or may not be written
         written_end = line.count
-        unknown_end = line.count + 32
+        unknown_end = line.count
         if stop_count is not None:
             written_end = max(0, min(written_end, stop_count - 8))
             unknown_end = min(unknown_end, stop_count + 8)
         datapath = line.datapath
         datapath.fill_bits(written_end)
         powers = np.left_shift(np.int64(1), np.arange(32, dtype=np.int64))
-
-        # disabled channels of a running bank may or may not use their slots
-        banks = {c // 4 for c in datapath.enabled}
-        for c in range(CHANNELS):
-            if c // 4 in banks and c not in datapath.enabled:
-                base = 64 * (c % 4)
-                for row in range(base, base + 64):
-                    self.memory_value[c // 4][row] = 0
-                    self.memory_known[c // 4][row] = 0
 
         for c in datapath.enabled:
             macro = c // 4

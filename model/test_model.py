@@ -584,7 +584,7 @@ def test_line_writes_delay_memory_rows():
                        for i in range(32) if 32 * q + 8 * k + i >= 0)
         assert value == expected
         assert known == (0xFFFFFFFF if q >= 0 else 0xFFFF0000)
-    assert bench.dut.memory_row(1, 0) == (0, 0)
+    assert bench.dut.memory_row(1, 0) == (0x1, 0xFFFFFFFF)
     assert bench.dut.memory_row(0, 5) == (0x5, 0xFFFFFFFF)
 
 
