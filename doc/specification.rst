@@ -209,7 +209,10 @@ The FIR runs at the output rate with ``FIR_TAPS`` programmable coefficients
 ``FIR_TAPS`` - 1.
 
 RF sample *j* of the line is *F* [*j*]. Every output is exact in integer
-arithmetic, so the reference model reproduces it bit for bit.
+arithmetic, so the reference model reproduces it bit for bit. The FIR delay
+line is not cleared at line start. A fill counter instead gives a zero
+coefficient to every tap that still holds a sample of the previous line,
+which has the same result at about 700 fewer cells.
 
 Delay memory
 ------------
@@ -341,51 +344,65 @@ register shifts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 60
+   :widths: 34 8 58
 
    * - gate
      - count
      - enable
    * - bank
      - 8
-     - line running and an enabled channel in the bank, or memory test,
-       or an SRAM access still in flight
-   * - channel write side
+     - line running and an enabled channel in the bank, memory test, an SRAM
+       access in flight, or the cycle after the line
+   * - SRAM input registers, read-data register
+     - 16
+     - a request in this cycle; a read two cycles earlier
+   * - channel write side (packer)
      - 32
      - line running and channel enabled
-   * - channel stage and recursion
+   * - channel stage
      - 32
-     - line running and channel enabled
-   * - recursion update
-     - 32
-     - channel open (*n* ≥ *S*) and not faulted
+     - line running and channel enabled, or the cycle after the line
    * - staging words
      - 96
      - the stage's word load
+   * - recursion update
+     - 32
+     - count 0, or channel open and not faulted; once after a faulted line
    * - bitstream pin register
      - 1
      - ``bs_valid``
    * - bitstream line register
      - 1
      - line armed or running
-   * - sum and CIC integrators
+   * - line counters
      - 1
+     - line start, running or draining
+   * - sum tree and CIC integrators
+     - 2
      - line running or draining
-   * - CIC combs, halfband input
+   * - CIC combs
+     - 3
+     - each in its own count of every fourth
+   * - halfband stages
+     - 5
+     - each in its own count of every eighth
+   * - FIR delay line, datapath, output
+     - 3
+     - every eighth count; line running or draining; an RF sample
+   * - command word, parser, staging
+     - 4
+     - ``cmd_ready``; a word to process outside a line; first and second
+       payload word
+   * - line fields, channel tables, coefficients
+     - 1 + 32 + ``FIR_TAPS``
+     - the ``LINE``, ``CHANNEL`` or ``COEF`` write that loads them
+   * - memory-test read data
      - 1
-     - every fourth count
-   * - halfband output, FIR delay line
-     - 1
-     - every eighth count
-   * - FIR datapath
-     - 1
-     - line running or draining
-   * - tables and coefficients
-     - 33
-     - a ``CHANNEL`` write to the channel, a ``COEF`` write
-   * - command decoder
-     - 1
-     - a word to process, outside a line
+     - a performed read reaching the port
+
+With ``FIR_TAPS`` at 32 the block has 302 gates. A register that is loaded on
+every cycle of its gate's enable needs no hold multiplexer, which is why the
+tables and coefficients have a gate each.
 
 The root enters at the centre of the pin window and a buffered trunk runs
 north along the centre spine, fanout 8 at most at every level, with branches
