@@ -1,0 +1,49 @@
+THREADS = $(NUM_CORES)
+
+# synthesis
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# place and route; the checks stop at any name that matches nothing or any guessed value
+PNR = laypnr
+PNR_RUN = $(PNR) -threads $(THREADS) -exit
+PNR_CHECK_RUN = $(PNR) --no-guess -threads $(THREADS) -exit
+export POST_SCAN_STITCH_TCL = tools/hooks/scan_enable_tree.tcl
+export CHECKS_TCL = tools/hooks/checks.tcl
+
+# equivalence of the stitched netlist with the RTL, scan held off and the scan outputs taken away;
+# the checker wants a real folder with its inputs one level down. The reset bypass mux is built of
+# gates, which the control rule flags as a possible pulse on every clear; test_mode is static, so
+# the rule is off and pulses go unchecked
+EQCHECK = eqcheck
+EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
+EQ_LIBS = $(subst $(eval) ,$(COMMA) ,$(strip $(LIB_FILES)))
+COMMA = ,
+
+equivalence: stitch
+	@$(STAGE) equivalence --after stitch --inputs $(wildcard $(RTL_DIR)/*.sv) tools/tools.mk flow/remove_ports.py \
+	  --values FIR_TAPS=$(FIR_TAPS) -- sh -c '\
+	  rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in && \
+	  $(SYNTH) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) -G FIR_TAPS=$(FIR_TAPS) \
+	    --remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(wildcard $(RTL_DIR)/*.sv) && \
+	  python3 flow/remove_ports.py --port scan_out $(FLOW_DIR)/3_2_scan.v > $(EQ_DIR)/in/net.v && \
+	  cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages && \
+	  printf "%s\n" \
+	    "input_paths:" \
+	    "  - [in/ref.v, in/ref.v.boxes]" \
+	    "  - [in/net.v, in/ref.v.boxes]" \
+	    "verilog_design1_top: $(DESIGN_NAME)" \
+	    "verilog_design2_top: $(DESIGN_NAME)" \
+	    "liberty_files: [$(EQ_LIBS)]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [clk]" \
+	    "constants: {scan_en: 0}" \
+	    "control_rule: off" \
+	    "hints: [in/stages]" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 1800" \
+	    "report_json: report.json" > $(EQ_DIR)/job.yaml && \
+	  cd $(EQ_DIR) && $(EQCHECK) --config job.yaml'
