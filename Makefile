@@ -1,0 +1,120 @@
+SETTINGS ?= flow/settings.mk
+include $(SETTINGS)
+include tools/tools.mk
+
+FLOW_DIR ?= build/flow
+RTL_DIR ?= rtl
+STAGE = python3 flow/stage.py --dir $(FLOW_DIR)
+SYNTH_DIR = $(FLOW_DIR)/synth
+NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+export RESULTS_DIR = $(FLOW_DIR)
+
+.PHONY: all synth outline floorplan macros pins scan_swap grid place stitch detail report pictures \
+  checks ci equivalence early_def signoff_early taps clean_flow
+
+.DEFAULT_GOAL := all
+all: report
+
+synth:
+	@$(STAGE) synth --inputs $(wildcard $(RTL_DIR)/*.sv) constraints $(SYNTH_SCRIPT) \
+	  --values FIR_TAPS=$(FIR_TAPS) "$(LIB_FILES)" "$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" --outputs $(NETLIST) -- \
+	  $(SYNTH_RUN) $(SYNTH_DIR) $(FIR_TAPS) $(RTL_DIR)
+
+# the outline is computed once, from the first synthesis, and then stays in the settings
+outline: synth
+	python3 flow/outline.py --settings $(SETTINGS) --netlist $(NETLIST) --write
+
+floorplan: synth
+	@$(STAGE) floorplan --after synth --inputs flow/floorplan.tcl $(SETTINGS) constraints \
+	  --outputs $(FLOW_DIR)/2_1_floorplan.odb -- \
+	  env NETLIST=$(NETLIST) OUTPUT_DB=$(FLOW_DIR)/2_1_floorplan.odb $(PNR_RUN) flow/floorplan.tcl
+
+macros: floorplan
+	@$(STAGE) macros --after floorplan --inputs flow/macros.tcl flow/macros.py flow/settings.py $(SETTINGS) \
+	  --outputs $(FLOW_DIR)/2_2_macros.odb -- sh -c '\
+	  python3 flow/macros.py --settings $(SETTINGS) --output $(FLOW_DIR)/macro_sites.tcl && \
+	  env MACRO_SITES=$(FLOW_DIR)/macro_sites.tcl INPUT_DB=$(FLOW_DIR)/2_1_floorplan.odb \
+	    OUTPUT_DB=$(FLOW_DIR)/2_2_macros.odb $(PNR_RUN) flow/macros.tcl'
+
+pins: macros
+	@$(STAGE) pins --after macros --inputs flow/pins.tcl flow/pins.py flow/macros.py flow/settings.py $(SETTINGS) \
+	  --outputs $(FLOW_DIR)/2_3_pins.odb -- sh -c '\
+	  python3 flow/pins.py --settings $(SETTINGS) --netlist $(NETLIST) --output $(FLOW_DIR)/pin_sites.tcl && \
+	  env PIN_SITES=$(FLOW_DIR)/pin_sites.tcl INPUT_DB=$(FLOW_DIR)/2_2_macros.odb \
+	    OUTPUT_DB=$(FLOW_DIR)/2_3_pins.odb $(PNR_RUN) flow/pins.tcl'
+
+# before the grid, after which scan replacement is known to crash
+scan_swap: pins
+	@$(STAGE) scan_swap --after pins --inputs flow/scan_swap.tcl $(SETTINGS) \
+	  --outputs $(FLOW_DIR)/2_4_scan_swap.odb -- \
+	  env INPUT_DB=$(FLOW_DIR)/2_3_pins.odb OUTPUT_DB=$(FLOW_DIR)/2_4_scan_swap.odb $(PNR_RUN) flow/scan_swap.tcl
+
+grid: scan_swap
+	@$(STAGE) grid --after scan_swap --inputs flow/pdn.tcl $(SETTINGS) \
+	  --outputs $(FLOW_DIR)/2_5_grid.odb -- \
+	  env INPUT_DB=$(FLOW_DIR)/2_4_scan_swap.odb OUTPUT_DB=$(FLOW_DIR)/2_5_grid.odb $(PNR_RUN) flow/pdn.tcl
+
+place: grid
+	@$(STAGE) place --after grid --inputs flow/global_place.tcl flow/open.tcl $(SETTINGS) constraints \
+	  --outputs $(FLOW_DIR)/3_1_place_global.odb $(FLOW_DIR)/3_1_place_global.def -- \
+	  env INPUT_DB=$(FLOW_DIR)/2_5_grid.odb OUTPUT_DB=$(FLOW_DIR)/3_1_place_global.odb \
+	    OUTPUT_DEF=$(FLOW_DIR)/3_1_place_global.def $(PNR_RUN) flow/global_place.tcl
+
+stitch: place
+	@$(STAGE) stitch --after place --inputs flow/scan_stitch.tcl flow/scan_chains.py flow/open.tcl \
+	  $(POST_SCAN_STITCH_TCL) $(SETTINGS) constraints \
+	  --outputs $(FLOW_DIR)/3_2_scan.odb $(FLOW_DIR)/3_2_scan.v -- \
+	  env INPUT_DB=$(FLOW_DIR)/3_1_place_global.odb OUTPUT_DB=$(FLOW_DIR)/3_2_scan.odb \
+	    OUTPUT_NETLIST=$(FLOW_DIR)/3_2_scan.v $(PNR_RUN) flow/scan_stitch.tcl
+
+detail: stitch
+	@$(STAGE) detail --after stitch --inputs flow/detail_place.tcl flow/open.tcl $(SETTINGS) constraints \
+	  --outputs $(FLOW_DIR)/3_3_place_detail.odb $(FLOW_DIR)/3_3_place_detail.def -- \
+	  env INPUT_DB=$(FLOW_DIR)/3_2_scan.odb OUTPUT_DB=$(FLOW_DIR)/3_3_place_detail.odb \
+	    OUTPUT_DEF=$(FLOW_DIR)/3_3_place_detail.def $(PNR_RUN) flow/detail_place.tcl
+
+report: detail
+	@$(STAGE) report --after detail --inputs flow/report.tcl flow/open.tcl flow/paths_by_unit.py $(SETTINGS) constraints \
+	  --outputs $(FLOW_DIR)/reports/timing.txt $(FLOW_DIR)/reports/units.txt -- sh -c '\
+	  env INPUT_DB=$(FLOW_DIR)/3_3_place_detail.odb $(PNR_RUN) flow/report.tcl && \
+	  python3 flow/paths_by_unit.py $(FLOW_DIR)/reports/timing.txt --slack 0.5 > $(FLOW_DIR)/reports/units.txt'
+	@$(STAGE) pictures --after detail --inputs flow/picture.tcl \
+	  --outputs $(FLOW_DIR)/reports/3_1_place_global.png $(FLOW_DIR)/reports/3_3_place_detail.png -- sh -c '\
+	  for stage in 3_1_place_global 3_3_place_detail; do \
+	    env QT_QPA_PLATFORM=offscreen INPUT_DEF=$(FLOW_DIR)/$$stage.def OUTPUT_IMAGE=$(FLOW_DIR)/reports/$$stage.png \
+	      openroad -no_init -exit flow/picture.tcl || exit 1; \
+	  done'
+
+# tool checks on the placed design: constraints, legal placement with the macros, supplies
+checks: detail
+	@$(STAGE) checks --after detail --inputs flow/checks.tcl flow/open.tcl $(SETTINGS) constraints -- \
+	  env INPUT_DB=$(FLOW_DIR)/3_3_place_detail.odb $(PNR_CHECK_RUN) flow/checks.tcl
+	python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(FLOW_DIR)/3_3_place_detail.def \
+	  --netlist $(NETLIST) > $(FLOW_DIR)/reports/floorplan_check.txt; status=$$?; \
+	  cat $(FLOW_DIR)/reports/floorplan_check.txt; exit $$status
+
+ci: checks equivalence signoff_early
+
+early_def: detail
+
+signoff_early: early_def
+	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/3_3_place_detail.def
+
+clean_flow:
+	rm -rf $(FLOW_DIR)/stamps
+
+# size and spine share of full-load power for each FIR length, to choose FIR_TAPS
+TAPS = 32 40 48 56 64
+taps:
+	@for taps in $(TAPS); do \
+	  mkdir -p $(FLOW_DIR)/taps/$$taps && \
+	  $(SYNTH_RUN) $(FLOW_DIR)/taps/$$taps $$taps $(RTL_DIR) > $(FLOW_DIR)/taps/$$taps/synth.log 2>&1 && \
+	  env NETLIST=$(FLOW_DIR)/taps/$$taps/$(DESIGN_NAME).v POWER_JSON=$(FLOW_DIR)/taps/$$taps/power.json \
+	    $(PNR_RUN) flow/power.tcl > $(FLOW_DIR)/taps/$$taps/power.log 2>&1 || exit 1; \
+	done
+	@printf "FIR_TAPS\tcells\tno buffers\tflops\tgates\tarea um2\tpower mW\tspine %%\n" > $(FLOW_DIR)/taps/table.tsv
+	@for taps in $(TAPS); do \
+	  python3 flow/size_report.py --settings $(SETTINGS) --netlist $(FLOW_DIR)/taps/$$taps/$(DESIGN_NAME).v \
+	    --power $(FLOW_DIR)/taps/$$taps/power.json --label $$taps >> $(FLOW_DIR)/taps/table.tsv; \
+	done
+	@cat $(FLOW_DIR)/taps/table.tsv

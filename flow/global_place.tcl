@@ -1,0 +1,11 @@
+source [file join [file dirname [info script]] open.tcl]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
