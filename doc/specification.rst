@@ -503,17 +503,60 @@ come out of reset are given in :doc:`interface`, section *Reset*.
 Size
 ----
 
-The first synthesis counted the cells and estimated the spine's power share,
-and ``FIR_TAPS`` was then set within 32 to 64 to come nearest 32,000 placed
-cells while keeping the spine within its budget. The run record
-``runs/`` keeps the counts and the decision.
+The first synthesis counted the cells and estimated the spine's share of
+full-load power for each allowed ``FIR_TAPS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FIR_TAPS``
+     - cells
+     - without buffers and ties
+     - flip-flops
+     - spine share
+   * - 32
+     - 46,070
+     - 41,761
+     - 11,491
+     - 20.0%
+   * - 40
+     - 47,404
+     - 42,816
+     - 11,772
+     - 24.7%
+   * - 48
+     - 48,856
+     - 44,153
+     - 12,052
+     - 20.9%
+   * - 56
+     - 50,290
+     - 45,452
+     - 12,332
+     - 21.3%
+   * - 64
+     - 51,737
+     - 46,782
+     - 12,616
+     - 26.0%
+
+Every size lies well above the planned 32,000 placed cells. The plan had left
+out the 2,016 flip-flops of the channel tables, and a channel maps to about
+870 cells against the 750 planned. ``FIR_TAPS`` is therefore 32, the size
+nearest the plan, which also keeps the spine share under its 25% budget, and
+the planned size is corrected to what the layout places (about 55,000 cells
+with buffers, ties and the clock tree) rather than cutting the function. The
+spine shares are estimates with a fixed switching activity and carry about
+1.5 mW of noise between netlists; the run record of the first synthesis in
+``runs/`` gives the method.
 
 Floorplan
 ---------
 
 The die is 2:1 with the long side south. The core is sized from the first
-synthesis at 53% utilization (standard cells and macros over the core area)
-and frozen with the RTL.
+synthesis at 53% utilization (standard cells, counted as scan flip-flops, and
+macros over the core area) and frozen with the RTL: the die is 2388.96 by
+1194.48 um and the core 2365.92 by 1171.80 um.
 
 The macros (416.64 by 118.78 um, pins on one long edge, Metal1 to Metal4
 blocked) sit in two rows along the long edges with their pins facing the
@@ -533,8 +576,12 @@ belongs to the chip grid and is never used.
 Power grid
 ~~~~~~~~~~
 
-Metal1 rails feed the cells, joined by Metal5 stripes to TopMetal1 straps,
-which are the block's supply pins for the chip's TopMetal2 grid. Metal5
-stripes over each macro join its Metal4 pins (``VDD!``, ``VDDARRAY!``,
-``VSS!``). The strap pitch is derived in the flow's grid script from the
-full-load power and the static drop limit of 3% of 1.08 V on each rail.
+Metal1 rails feed the cells and join the TopMetal1 straps through via stacks,
+and the straps are the block's supply pins for the chip's TopMetal2 grid.
+Metal5 stripes over each macro join its Metal4 pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) and the straps above. Metal5 stripes across the
+core would block the other net's rail vias, so the core has none. The strap
+pitch of 205 um is set by the need for two straps of each net over every
+macro; the drop limit of 3% of 1.08 V on each rail alone would allow straps
+about 1,190 um apart at the estimated full-load power of 22 mW. The
+derivation stands in the flow settings.
