@@ -89,6 +89,7 @@ report: detail
 checks: detail
 	@$(STAGE) checks --after detail --inputs flow/checks.tcl flow/open.tcl $(SETTINGS) constraints -- \
 	  env INPUT_DB=$(FLOW_DIR)/3_3_place_detail.odb $(PNR_CHECK_RUN) flow/checks.tcl
+	@mkdir -p $(FLOW_DIR)/reports
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(FLOW_DIR)/3_3_place_detail.def \
 	  --netlist $(NETLIST) > $(FLOW_DIR)/reports/floorplan_check.txt; status=$$?; \
 	  cat $(FLOW_DIR)/reports/floorplan_check.txt; exit $$status
