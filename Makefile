@@ -94,7 +94,12 @@ checks: detail
 	  --netlist $(NETLIST) > $(FLOW_DIR)/reports/floorplan_check.txt; status=$$?; \
 	  cat $(FLOW_DIR)/reports/floorplan_check.txt; exit $$status
 
-ci: checks equivalence signoff_early
+ci: checks floorplan_fault equivalence signoff_early
+
+# the floorplan check must fail on a placed design with planted faults
+floorplan_fault: detail
+	python3 tests/faults/floorplan_fault.py --settings $(SETTINGS) --def $(FLOW_DIR)/3_3_place_detail.def \
+	  --netlist $(NETLIST)
 
 early_def: detail
 
@@ -119,3 +124,13 @@ taps:
 	    --power $(FLOW_DIR)/taps/$$taps/power.json --label $$taps >> $(FLOW_DIR)/taps/table.tsv; \
 	done
 	@cat $(FLOW_DIR)/taps/table.tsv
+
+# the README's test command, which CI runs
+.PHONY: test model_tests function floorplan_fault
+test: model_tests function ci
+
+model_tests:
+	python3 -m pytest -q model/test_model.py
+
+function:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
