@@ -1,3 +1,6 @@
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 SETTINGS ?= flow/settings.mk
 include $(SETTINGS)
 include tools/tools.mk
@@ -10,7 +13,8 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 export RESULTS_DIR = $(FLOW_DIR)
 
 .PHONY: all synth outline floorplan macros pins scan_swap grid place stitch detail report pictures \
-  checks ci equivalence early_def signoff_early taps clean_flow
+  checks ci equivalence early_def signoff_early taps clean_flow \
+  cts clock_repair global_route detail_route fill final route final_report signoff
 
 .DEFAULT_GOAL := all
 all: report
@@ -85,6 +89,64 @@ report: detail
 	      openroad -no_init -exit flow/picture.tcl || exit 1; \
 	  done'
 
+# clock tree: trunk and taps placed by the script, trees below the taps by the tool
+cts: detail
+	@$(STAGE) cts --after detail --inputs flow/clock_tree.tcl flow/open.tcl $(SETTINGS) constraints \
+	  --outputs $(FLOW_DIR)/4_1_cts.odb -- \
+	  env INPUT_DB=$(FLOW_DIR)/3_3_place_detail.odb OUTPUT_DB=$(FLOW_DIR)/4_1_cts.odb $(PNR_RUN) flow/clock_tree.tcl
+
+# limits, setup and hold at both corners with the clocks propagated
+clock_repair: cts
+	@$(STAGE) clock_repair --after cts --inputs flow/clock_repair.tcl flow/open_corners.tcl $(SETTINGS) constraints \
+	  --outputs $(FLOW_DIR)/4_2_clock_repair.odb -- \
+	  env INPUT_DB=$(FLOW_DIR)/4_1_cts.odb OUTPUT_DB=$(FLOW_DIR)/4_2_clock_repair.odb $(PNR_RUN) flow/clock_repair.tcl
+
+global_route: clock_repair
+	@$(STAGE) global_route --after clock_repair --inputs flow/global_route.tcl flow/open_corners.tcl $(SETTINGS) constraints \
+	  --outputs $(FLOW_DIR)/5_1_global_route.odb -- \
+	  env INPUT_DB=$(FLOW_DIR)/4_2_clock_repair.odb OUTPUT_DB=$(FLOW_DIR)/5_1_global_route.odb \
+	    $(PNR_RUN) flow/global_route.tcl
+
+detail_route: global_route
+	@$(STAGE) detail_route --after global_route --inputs flow/detail_route.tcl flow/open_corners.tcl $(SETTINGS) \
+	  constraints --outputs $(FLOW_DIR)/5_2_detail_route.odb -- \
+	  env INPUT_DB=$(FLOW_DIR)/5_1_global_route.odb OUTPUT_DB=$(FLOW_DIR)/5_2_detail_route.odb \
+	    $(PNR_RUN) flow/detail_route.tcl
+
+fill: detail_route
+	@$(STAGE) fill --after detail_route --inputs flow/fill.tcl flow/open_corners.tcl $(SETTINGS) constraints \
+	  --outputs $(FLOW_DIR)/5_3_fill.odb -- \
+	  env INPUT_DB=$(FLOW_DIR)/5_2_detail_route.odb OUTPUT_DB=$(FLOW_DIR)/5_3_fill.odb $(PNR_RUN) flow/fill.tcl
+
+# the routed database, the DEF that sign-off reads, the netlist and the GDS
+FINAL_DIR = $(FLOW_DIR)/final
+final: fill
+	@$(STAGE) final --after fill --inputs flow/final.tcl $(WRITE_GDS_TCL) $(SETTINGS) \
+	  --outputs $(FLOW_DIR)/6_final.odb $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v \
+	    $(FINAL_DIR)/$(DESIGN_NAME).gds -- \
+	  env INPUT_DB=$(FLOW_DIR)/5_3_fill.odb OUTPUT_DB=$(FLOW_DIR)/6_final.odb \
+	    OUTPUT_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def OUTPUT_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v \
+	    OUTPUT_GDS=$(FINAL_DIR)/$(DESIGN_NAME).gds $(PNR_RUN) flow/final.tcl
+
+route: final
+
+# timing on extracted wires and a picture of the final layout
+final_report: final
+	@$(STAGE) final_report --after final --inputs flow/final_report.tcl flow/open_corners.tcl $(SETTINGS) constraints \
+	  --outputs $(FLOW_DIR)/reports/final_summary.txt $(FINAL_DIR)/$(DESIGN_NAME).spef -- \
+	  env INPUT_DB=$(FLOW_DIR)/6_final.odb OUTPUT_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef \
+	    $(PNR_RUN) flow/final_report.tcl
+	@$(STAGE) final_picture --after final --inputs flow/picture.tcl \
+	  --outputs $(FLOW_DIR)/reports/6_final.png -- \
+	  env QT_QPA_PLATFORM=offscreen INPUT_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def \
+	    OUTPUT_IMAGE=$(FLOW_DIR)/reports/6_final.png IMAGE_WIDTH=1200 openroad -no_init -exit flow/picture.tcl
+
+# the whole sign-off on the final layout, then the project's own checks
+SIGNOFF_DIR ?= build/signoff_full
+signoff: final final_report
+	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR); status=$$?; \
+	  $(MAKE) own-checks || status=1; exit $$status
+
 # tool checks on the placed design: constraints, legal placement with the macros, supplies
 checks: detail
 	@$(STAGE) checks --after detail --inputs flow/checks.tcl flow/open.tcl $(SETTINGS) constraints -- \
@@ -105,6 +167,8 @@ early_def: detail
 
 signoff_early: early_def
 	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/3_3_place_detail.def
+
+-include scripts/checks.mk
 
 clean_flow:
 	rm -rf $(FLOW_DIR)/stamps
