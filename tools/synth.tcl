@@ -22,7 +22,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $::env(DESIGN_NAME) -parameter FIR_TAPS=$fir_taps [lsort [glob $rtl_dir/*.sv]]
+# array registers are named by their flat bit index, as the sign-off RTL reader names them
+read_rtl -arrays registers -top $::env(DESIGN_NAME) -parameter FIR_TAPS=$fir_taps [lsort [glob $rtl_dir/*.sv]]
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # clock gates are placed by hand in the RTL

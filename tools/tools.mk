@@ -11,6 +11,8 @@ PNR_RUN = $(PNR) -threads $(THREADS) -exit
 PNR_CHECK_RUN = $(PNR) --no-guess -threads $(THREADS) -exit
 export POST_SCAN_STITCH_TCL = tools/hooks/scan_enable_tree.tcl
 export CHECKS_TCL = tools/hooks/checks.tcl
+export REPAIR_DESIGN_TCL = tools/hooks/scan_enable_tree.tcl
+export WRITE_GDS_TCL = tools/hooks/write_gds.tcl
 
 # equivalence of the stitched netlist with the RTL, scan held off and the scan outputs taken away;
 # the checker wants a real folder with its inputs one level down. The reset bypass mux is built of
