@@ -59,10 +59,13 @@ grid: scan_swap
 	  env INPUT_DB=$(FLOW_DIR)/2_4_scan_swap.odb OUTPUT_DB=$(FLOW_DIR)/2_5_grid.odb $(PNR_RUN) flow/pdn.tcl
 
 place: grid
-	@$(STAGE) place --after grid --inputs flow/global_place.tcl flow/open.tcl $(SETTINGS) constraints \
-	  --outputs $(FLOW_DIR)/3_1_place_global.odb $(FLOW_DIR)/3_1_place_global.def -- \
-	  env INPUT_DB=$(FLOW_DIR)/2_5_grid.odb OUTPUT_DB=$(FLOW_DIR)/3_1_place_global.odb \
-	    OUTPUT_DEF=$(FLOW_DIR)/3_1_place_global.def $(PNR_RUN) flow/global_place.tcl
+	@$(STAGE) place --after grid --inputs flow/global_place.tcl flow/regions.tcl flow/regions.py flow/macros.py \
+	  flow/settings.py flow/open.tcl $(SETTINGS) constraints \
+	  --outputs $(FLOW_DIR)/3_1_place_global.odb $(FLOW_DIR)/3_1_place_global.def -- sh -c '\
+	  python3 flow/regions.py --settings $(SETTINGS) --output $(FLOW_DIR)/region_boxes.tcl && \
+	  env REGION_BOXES=$(FLOW_DIR)/region_boxes.tcl INPUT_DB=$(FLOW_DIR)/2_5_grid.odb \
+	    OUTPUT_DB=$(FLOW_DIR)/3_1_place_global.odb OUTPUT_DEF=$(FLOW_DIR)/3_1_place_global.def \
+	    $(PNR_RUN) flow/global_place.tcl'
 
 stitch: place
 	@$(STAGE) stitch --after place --inputs flow/scan_stitch.tcl flow/scan_chains.py flow/open.tcl \
@@ -97,13 +100,13 @@ cts: detail
 
 # limits, setup and hold at both corners with the clocks propagated
 clock_repair: cts
-	@$(STAGE) clock_repair --after cts --inputs flow/clock_repair.tcl flow/open_corners.tcl $(SETTINGS) constraints \
-	  --outputs $(FLOW_DIR)/4_2_clock_repair.odb -- \
+	@$(STAGE) clock_repair --after cts --inputs flow/clock_repair.tcl flow/open_corners.tcl $(REPAIR_DESIGN_TCL) \
+	    $(SETTINGS) constraints --outputs $(FLOW_DIR)/4_2_clock_repair.odb -- \
 	  env INPUT_DB=$(FLOW_DIR)/4_1_cts.odb OUTPUT_DB=$(FLOW_DIR)/4_2_clock_repair.odb $(PNR_RUN) flow/clock_repair.tcl
 
 global_route: clock_repair
-	@$(STAGE) global_route --after clock_repair --inputs flow/global_route.tcl flow/open_corners.tcl $(SETTINGS) constraints \
-	  --outputs $(FLOW_DIR)/5_1_global_route.odb -- \
+	@$(STAGE) global_route --after clock_repair --inputs flow/global_route.tcl flow/open_corners.tcl $(REPAIR_DESIGN_TCL) \
+	    $(SETTINGS) constraints --outputs $(FLOW_DIR)/5_1_global_route.odb -- \
 	  env INPUT_DB=$(FLOW_DIR)/4_2_clock_repair.odb OUTPUT_DB=$(FLOW_DIR)/5_1_global_route.odb \
 	    $(PNR_RUN) flow/global_route.tcl
 
@@ -144,7 +147,7 @@ final_report: final
 # the whole sign-off on the final layout, then the project's own checks
 SIGNOFF_DIR ?= build/signoff_full
 signoff: final final_report
-	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR); status=$$?; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_DIR); status=$$?; \
 	  $(MAKE) own-checks || status=1; exit $$status
 
 # tool checks on the placed design: constraints, legal placement with the macros, supplies
@@ -191,7 +194,7 @@ taps:
 
 # the README's test command, which CI runs
 .PHONY: test model_tests function floorplan_fault
-test: model_tests function ci
+test: model_tests ci function
 
 model_tests:
 	python3 -m pytest -q model/test_model.py

@@ -3,4 +3,5 @@ foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(INPUT_DEF)
 
-save_image -width 2400 $::env(OUTPUT_IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2400}]
+save_image -width $width $::env(OUTPUT_IMAGE)

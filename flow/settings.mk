@@ -13,6 +13,9 @@ export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS = $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 export LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+# the fast corner for hold after the clock tree; the SRAM's fast view is characterized at -55 C
+export FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 export SDC_FILE = constraints/func.sdc
 export PLACE_SITE = CoreSite
 export SCAN_FLOP = sg13g2_sdfrbpq_1
@@ -54,3 +57,33 @@ export PDN_STRAP_PITCH = 205.20
 export PDN_STRAP_WIDTH = 4.0
 export PDN_STRIPE_WIDTH = 2.0
 export PDN_MACRO_STRIPE_PITCH = 20.0
+
+# clock tree: buffers of the trunk and branches, repeaters every 400 um of branch; leaves of 2 and
+# up keep register clock edges sharp; the skew bound keeps gated and free branches level for hold
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export MACRO_CLOCK_PIN = A_CLK
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_BRANCH_CELL = sg13g2_buf_8
+export CLOCK_LEAF_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_MAX_SKEW = 0.1
+export CLOCK_REPEATER_DISTANCE = 400
+
+# repair after the tree: hold into the SRAM inputs and between gated and free branches at the fast
+# corner needs a margin of about 0.1 ns, as a margin of 0.03 left nothing at sign-off
+export HOLD_MARGIN = 0.1
+# a buffer at each input that reaches more than registers and buffers
+export PORT_BUFFER_CELL = sg13g2_buf_4
+export PORT_BUFFER_PATTERN = sg13g2_buf_*
+
+# global route: capacity kept back on each layer, and antenna diodes with a margin for detailed routing
+export ROUTING_LAYER_ADJUSTMENTS = Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+
+# fill cells only, no decap cells, which break the Metal1 spacing rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# layouts of the cells and the SRAM for the GDS
+export GDS_FILES = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+export GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr)
