@@ -1,0 +1,77 @@
+ifndef KIT_DIR
+include flow/settings.mk
+endif
+include tools/sim.mk
+
+CHECKS_DIR ?= build/checks
+FLOW_OUT ?= build/flow
+
+# kit models for gate-level simulation
+CELL_MODELS ?= $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+CHECKS_LEFS ?= $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+CHECKS_RC ?= $(PLATFORM_DIR)/setRC.tcl
+# corners: the SRAM's fast view is characterized at -55 C
+SRAM_LIB = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+SLOW_LIBS ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib,$(SRAM_LIB)_slow_1p08V_125C.lib
+TYPICAL_LIBS ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib
+FAST_LIBS ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib,$(SRAM_LIB)_fast_1p32V_m55C.lib
+
+# inputs: the final layout once the flow has written it, else the placed one; the reports name them
+FINAL_OUT ?= $(FLOW_OUT)/final
+LATEST_NETLIST := $(or $(wildcard $(FINAL_OUT)/$(DESIGN_NAME).v),$(FLOW_OUT)/3_2_scan.v)
+LATEST_DEF := $(or $(wildcard $(FINAL_OUT)/$(DESIGN_NAME).def),$(FLOW_OUT)/3_3_place_detail.def)
+LATEST_SPEF := $(wildcard $(FINAL_OUT)/$(DESIGN_NAME).spef)
+
+SCAN_NETLIST ?= $(LATEST_NETLIST)
+SCAN_CHAIN_LIST ?= $(FLOW_OUT)/scan_chains.tcl
+XCHECK_NETLISTS ?= $(FLOW_OUT)/synth/$(DESIGN_NAME).v $(LATEST_NETLIST)
+XCHECK_RUN ?= first_line
+POWER_NETLIST ?= $(LATEST_NETLIST)
+POWER_DEF ?= $(LATEST_DEF)
+POWER_SPEF ?= $(LATEST_SPEF)
+FIGURES_LAYOUT ?= $(LATEST_DEF)
+FIGURES_SPEF ?= $(LATEST_SPEF)
+CHECKS_SDC ?= constraints/func.sdc
+
+.PHONY: own-checks scan-shift xcheck power-ratio layout-figures own-checks-faults
+
+# every check runs, and the target fails if any of them failed
+own-checks:
+	@status=0; \
+	for check in scan-shift xcheck power-ratio layout-figures; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	exit $$status
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chain-list $(SCAN_CHAIN_LIST) \
+	  --simulator "$(SIM_RUN)" --models $(CELL_MODELS) --bench tests/scan/scan_shift_tb.sv --lef $(CHECKS_LEFS) \
+	  --output $(CHECKS_DIR)/scan
+
+xcheck:
+	python3 scripts/xcheck.py --netlist $(XCHECK_NETLISTS) --simulator "$(SIM_RUN)" --models $(CELL_MODELS) \
+	  --bench tests/xcheck/xcheck_tb.sv --stimulus tests/cases/$(XCHECK_RUN).stim --output $(CHECKS_DIR)/xcheck
+
+POWER_RATIO = python3 scripts/power_ratio.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
+  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc $(CHECKS_SDC) --lef $(CHECKS_LEFS) --lib $(TYPICAL_LIBS) \
+  --rc $(CHECKS_RC) --simulator "$(SIM_RUN)" --activity-options "$(SIM_ACTIVITY)" --models $(CELL_MODELS) \
+  --bench tb/como_rbf_tb.sv
+
+power-ratio:
+	$(POWER_RATIO) --output $(CHECKS_DIR)/power
+
+layout-figures:
+	python3 scripts/layout_figures.py --layout $(FIGURES_LAYOUT) $(if $(FIGURES_SPEF),--spef $(FIGURES_SPEF)) \
+	  --lef $(CHECKS_LEFS) --sdc $(CHECKS_SDC) --rc $(CHECKS_RC) --corner slow=$(SLOW_LIBS) fast=$(FAST_LIBS) \
+	  --output $(CHECKS_DIR)/layout
+
+# each script once on a faulty input, which must fail; the power run takes minutes, so it stays out of the
+# tests: with the full workload standing in for idle, the idle ratio must miss
+own-checks-faults:
+	python3 -m pytest -q tests/test_own_checks.py
+	$(POWER_RATIO) --idle-test workload --output $(CHECKS_DIR)/faults/power; status=$$?; \
+	  test $$status -eq 1 || { echo "power ratio exit code $$status with a busy idle, 1 expected"; exit 1; }

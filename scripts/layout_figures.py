@@ -1,0 +1,209 @@
+"""Layout figures that sign-off does not judge, from a DEF or database with its parasitics."""
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+from power_ratio import digest
+
+# Judged or measured here: utilization of the core by cells and macros, the die's 2:1 aspect, and the
+# clock tree's insertion delay and skew at each corner. Sign-off judges timing, port budgets, skew at the
+# port registers, slew, capacitance, fanout, routing layers and IR drop; the floorplan check holds macro
+# rows and orientations, the pin window and the utilization at floorplan; the scan chains and the power
+# ratios have scripts of their own.
+ASPECT = 2.0
+ASPECT_TOLERANCE = 0.001
+
+# a built tree leaves only its root buffers on the clock port, within the kit's fanout limit
+TREE_ROOT_SINKS_MAX = 8
+
+
+class CheckError(Exception):
+    pass
+
+
+def number(text, what):
+    try:
+        return float(text)
+    except ValueError:
+        raise CheckError(f"unparsed {what}: {text}")
+
+
+def parse(log):
+    figures = {}
+    sections = {}
+    current = None
+    for line in open(log, errors="replace"):
+        words = line.split()
+        if words[:1] == ["figure"] and len(words) == 3:
+            figures[words[1]] = number(words[2], words[1])
+        elif words[:1] == ["section"] and len(words) == 2:
+            current = words[1]
+            sections[current] = []
+        elif current:
+            sections[current].append(line.rstrip("\n"))
+    for name in ("core_area_um2", "cell_area_um2", "macro_area_um2", "die_width_um", "die_height_um",
+                 "clock_root_sinks"):
+        if name not in figures:
+            raise CheckError(f"no {name} in {log}")
+    if "end" not in sections:
+        raise CheckError(f"the clock reports did not finish (see {log})")
+    return figures, sections
+
+
+def clock_figures(sections, log):
+    skew = {}
+    for line in sections.get("skew", []):
+        match = re.match(r"^\s*(-?\d+\.\d+)\s+(setup|hold) skew\s*$", line)
+        if match:
+            skew[match.group(2)] = float(match.group(1))
+    if set(skew) != {"setup", "hold"}:
+        raise CheckError(f"no setup and hold skew in the clock skew report (see {log})")
+
+    # the rise to rise table: minimum and maximum insertion delay to the clock pins
+    lines = sections.get("latency", [])
+    try:
+        start = next(index for index, line in enumerate(lines) if line.strip() == "rise -> rise")
+    except StopIteration:
+        raise CheckError(f"no rise to rise table in the clock latency report (see {log})")
+    latency = None
+    pins = []
+    for line in lines[start + 1:]:
+        match = re.match(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+latency\s*$", line)
+        pin = re.search(r"network latency (\S+)\s*$", line)
+        if pin:
+            pins.append(pin.group(1))
+        if match:
+            latency = (float(match.group(1)), float(match.group(2)))
+            break
+        if "->" in line:
+            break
+    if latency is None or len(pins) != 2:
+        raise CheckError(f"no latency line or no pins in the rise to rise table (see {log})")
+    return {
+        "insertion_min_ns": f"{latency[0]:.3f}",
+        "insertion_min_pin": pins[0],
+        "insertion_max_ns": f"{latency[1]:.3f}",
+        "insertion_max_pin": pins[1],
+        "skew_ns": f"{latency[1] - latency[0]:.3f}",
+        "setup_skew_ns": f"{skew['setup']:.3f}",
+        "hold_skew_ns": f"{skew['hold']:.3f}",
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--layout", required=True, help="DEF, or an OpenROAD database")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--spef", help="extracted parasitics; without them they are estimated from the placement")
+    parser.add_argument("--rc", required=True, help="layer resistance and capacitance for the estimate")
+    parser.add_argument("--corner", nargs="+", required=True, metavar="NAME=LIB,LIB",
+                        help="each corner's name and Liberty files")
+    parser.add_argument("--clock-port", default="clk")
+    parser.add_argument("--tcl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "layout_figures.tcl"))
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for each corner")
+    arguments = parser.parse_args()
+
+    started = time.time()
+    values = {"layout": arguments.layout, "parasitics": arguments.spef or "estimated from placement"}
+    failures = []
+    misses = []
+    processes = []
+    try:
+        corners = []
+        for corner in arguments.corner:
+            name, _, libs = corner.partition("=")
+            if not name or not libs:
+                raise CheckError(f"corner {corner} is not NAME=LIB,LIB")
+            corners.append((name, libs.split(",")))
+        inputs = [arguments.layout, arguments.sdc, arguments.rc, arguments.tcl, *arguments.lef]
+        inputs += [lib for _, libs in corners for lib in libs]
+        if arguments.spef:
+            inputs.append(arguments.spef)
+        for path in inputs:
+            if not os.path.isfile(path):
+                raise CheckError(f"missing input {path}")
+        os.makedirs(arguments.output, exist_ok=True)
+        values["layout_sha256"] = digest(arguments.layout)
+        if arguments.spef:
+            values["parasitics_sha256"] = digest(arguments.spef)
+
+        for name, libs in corners:
+            log = os.path.join(arguments.output, f"{name}.log")
+            environment = dict(os.environ)
+            environment.update({
+                "LEF_FILES": " ".join(arguments.lef),
+                "LIB_FILES": " ".join(libs),
+                "LAYOUT_FILE": arguments.layout,
+                "SDC_FILE": arguments.sdc,
+                "SPEF_FILE": arguments.spef or "",
+                "RC_FILE": arguments.rc,
+                "CLOCK_PORT": arguments.clock_port,
+            })
+            handle = open(log, "w")
+            command = ["openroad", "-no_init", "-threads", "1", "-exit", arguments.tcl]
+            processes.append((name, log, handle, subprocess.Popen(command, env=environment, stdout=handle,
+                                                                  stderr=subprocess.STDOUT)))
+        results = []
+        for name, log, handle, process in processes:
+            try:
+                status = process.wait(timeout=max(1, arguments.timeout - (time.time() - started)))
+            except subprocess.TimeoutExpired:
+                for _, _, _, other in processes:
+                    other.kill()
+                raise CheckError(f"{name}: timed out after {arguments.timeout} s")
+            handle.close()
+            if status != 0:
+                raise CheckError(f"{name}: OpenROAD exit code {status} (see {log})")
+            results.append((name, log, *parse(log)))
+
+        name, log, figures, _ = results[0]
+        used = figures["cell_area_um2"] + figures["macro_area_um2"]
+        values["core_area_um2"] = f"{figures['core_area_um2']:.0f}"
+        values["cell_area_um2"] = f"{figures['cell_area_um2']:.0f}"
+        values["macro_area_um2"] = f"{figures['macro_area_um2']:.0f}"
+        values["utilization_pct"] = f"{100 * used / figures['core_area_um2']:.2f}"
+        aspect = figures["die_width_um"] / figures["die_height_um"]
+        values["die_um"] = f"{figures['die_width_um']:.2f} x {figures['die_height_um']:.2f}"
+        values["die_aspect"] = f"{aspect:.4f}"
+        if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
+            misses.append(f"die is {aspect:.4f}:1, the outline is {ASPECT:.0f}:1 with the long side south")
+
+        clock = {name: clock_figures(sections, log) for name, log, _, sections in results}
+        sinks = int(figures["clock_root_sinks"])
+        values["clock_root_sinks"] = sinks
+        if sinks > TREE_ROOT_SINKS_MAX:
+            raise CheckError(f"no clock tree: the clock port drives {sinks} pins directly, so insertion delay "
+                             f"and skew are not measured")
+        for name, corner_values in clock.items():
+            for key, value in corner_values.items():
+                values[f"{name}_{key}"] = value
+    except CheckError as error:
+        failures.append(f"cannot run: {error}")
+    # a fault of this script is a failure to run as well, never a miss
+    except Exception as error:
+        failures.append(f"cannot run: {type(error).__name__}: {error}")
+    finally:
+        for *_, process in processes:
+            process.kill()
+
+    # 0 when the figures are made and the die is 2:1, 1 when it is not, 2 when a figure could not be made
+    status = 2 if failures else 1 if misses else 0
+    values["seconds"] = round(time.time() - started)
+    values["result"] = ["PASS", "MISS", "ERROR"][status]
+    lines = [f"{key}={value}" for key, value in values.items()]
+    lines += [f"miss={miss}" for miss in misses] + [f"error={failure}" for failure in failures]
+    os.makedirs(arguments.output, exist_ok=True)
+    open(os.path.join(arguments.output, "layout_figures.txt"), "w").write(
+        "# generated by scripts/layout_figures.py\n" + "\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print("LAYOUT FIGURES " + values["result"])
+    sys.exit(status)
+
+
+if __name__ == "__main__":
+    main()

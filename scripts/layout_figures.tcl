@@ -1,0 +1,53 @@
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# a database carries its own technology and cells
+if {[string match *.odb $::env(LAYOUT_FILE)]} {
+  read_db $::env(LAYOUT_FILE)
+} else {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_def $::env(LAYOUT_FILE)
+}
+set block [ord::get_db_block]
+
+# areas: cells without fill and decap, macros, core
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set die [$block getDieArea]
+puts "figure core_area_um2 [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]"
+puts "figure cell_area_um2 $cell_area"
+puts "figure macro_area_um2 $macro_area"
+puts "figure die_width_um [ord::dbu_to_microns [$die dx]]"
+puts "figure die_height_um [ord::dbu_to_microns [$die dy]]"
+
+# pins that the clock port drives directly; a built tree leaves only its root buffers there
+set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+puts "figure clock_root_sinks [llength [$clock_net getITerms]]"
+
+read_sdc $::env(SDC_FILE)
+if {$::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  source $::env(RC_FILE)
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+puts "section skew"
+report_clock_skew -setup -digits 4
+report_clock_skew -hold -digits 4
+puts "section latency"
+report_clock_latency -digits 4
+puts "section end"

@@ -1,0 +1,341 @@
+"""Shifts flush patterns through every scan chain of a netlist and one capture cycle between them."""
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+import numpy
+
+from power_ratio import CheckError, Netlist, digest, read_lef
+
+CHAINS = 8
+RESET_ROWS = 2
+UNKNOWN = 2
+BUFFER_DEPTH = 16
+
+
+def sequential(netlist, name):
+    return "CLK" in netlist.pins[name]
+
+
+# scan_in to scan_out through SCD and Q, past any buffers that the layout put between them
+def structural_chains(netlist, outputs):
+    loads = {}
+    for name, pins in netlist.pins.items():
+        for pin, net in pins.items():
+            if net is not None and pin not in outputs[netlist.cells[name]]:
+                loads.setdefault(net, []).append((name, pin))
+
+    def single_input(name):
+        inputs = [pin for pin in netlist.pins[name] if pin not in outputs[netlist.cells[name]]]
+        return not sequential(netlist, name) and len(inputs) == 1
+
+    chains = []
+    for chain in range(CHAINS):
+        flops = []
+        net = f"scan_in[{chain}]"
+        while net is not None:
+            shift = []
+            reached = [net]
+            for depth in range(BUFFER_DEPTH):
+                shift += [name for each in reached for name, pin in loads.get(each, []) if pin == "SCD"]
+                reached = [output for each in reached for name, pin in loads.get(each, []) if single_input(name)
+                           for pin, output in netlist.pins[name].items() if pin in outputs[netlist.cells[name]]]
+            if len(shift) != 1 or shift[0] in flops:
+                break
+            flops.append(shift[0])
+            net = netlist.pins[shift[0]].get("Q")
+        chains.append(flops)
+    return chains
+
+
+# flops whose functional input comes from a macro output through logic alone; the macros are tested
+# through their own port, so these capture whatever the macro model holds
+def macro_fed(netlist, outputs, macros):
+    driver = {}
+    for name, pins in netlist.pins.items():
+        for pin, net in pins.items():
+            if net is not None and pin in outputs[netlist.cells[name]]:
+                driver[net] = name
+    reaches = {}
+    for flop in netlist.pins:
+        if netlist.cells[flop] in macros or not sequential(netlist, flop):
+            continue
+        stack = [netlist.pins[flop].get("D")]
+        waiting_nets = set(stack)
+        while stack:
+            net = stack[-1]
+            name = driver.get(net)
+            if net is None or name is None or net in reaches:
+                reaches.setdefault(net, False)
+                stack.pop()
+                waiting_nets.discard(net)
+                continue
+            if netlist.cells[name] in macros or sequential(netlist, name):
+                reaches[net] = netlist.cells[name] in macros
+                stack.pop()
+                waiting_nets.discard(net)
+                continue
+            inputs = [input_net for pin, input_net in netlist.pins[name].items()
+                      if pin not in outputs[netlist.cells[name]] and input_net is not None]
+            waiting = [input_net for input_net in inputs if input_net not in reaches and input_net not in waiting_nets]
+            if waiting:
+                stack.extend(waiting)
+                waiting_nets.update(waiting)
+                continue
+            reaches[net] = any(reaches.get(input_net, False) for input_net in inputs)
+            stack.pop()
+            waiting_nets.discard(net)
+    return {flop for flop in netlist.pins if netlist.cells[flop] not in macros and sequential(netlist, flop)
+            and reaches.get(netlist.pins[flop].get("D"), False)}
+
+
+def listed_lengths(path):
+    lengths = []
+    text = open(path).read()
+    for block in re.finditer(r"\{scan_in\[(\d+)\]\}\s+\{scan_out\[\d+\]\}\s+\{(.*?)\n\s*\}", text, re.S):
+        lengths.append(len([line for line in block.group(2).splitlines() if line.strip()]))
+    if len(lengths) != CHAINS:
+        raise CheckError(f"{path}: {len(lengths)} chains listed, expected {CHAINS}")
+    return lengths
+
+
+def alternating(rows, chain):
+    return numpy.array([(row + chain) % 2 for row in range(rows)], dtype=numpy.int8)
+
+
+# ones at gaps that grow by one, so that only the true lag lines the pattern up
+def walking(rows, chain):
+    stream = numpy.zeros(rows, dtype=numpy.int8)
+    position = chain
+    gap = 2
+    while position < rows:
+        stream[position] = 1
+        position += gap
+        gap += 1
+    return stream
+
+
+def build_stimulus(bound):
+    shift_rows = 3 * bound
+    unload_rows = 2 * bound
+    streams = []
+    for chain in range(CHAINS):
+        before = numpy.concatenate([alternating(bound, chain), walking(bound, chain), alternating(bound, chain + 1)])
+        after = alternating(unload_rows, chain + 1)
+        streams.append((before, after))
+
+    rows = []
+    for row in range(RESET_ROWS):
+        rows.append((0, 1, [0] * CHAINS))
+    for row in range(shift_rows):
+        rows.append((1, 1, [int(streams[chain][0][row]) for chain in range(CHAINS)]))
+    capture_row = len(rows)
+    rows.append((1, 0, [0] * CHAINS))
+    for row in range(unload_rows):
+        rows.append((1, 1, [int(streams[chain][1][row]) for chain in range(CHAINS)]))
+    return rows, streams, capture_row
+
+
+def write_stimulus(rows, path):
+    with open(path, "w") as stimulus:
+        stimulus.write("// generated by scripts/scan_shift.py: {rst_n, scan_en, scan_in[7:0]} per cycle\n")
+        for reset, enable, bits in rows:
+            value = (reset << 9) | (enable << 8) | sum(bit << chain for chain, bit in enumerate(bits))
+            stimulus.write(f"{value:03x}\n")
+
+
+def read_outputs(log, cycles):
+    outputs = numpy.full((CHAINS, cycles), UNKNOWN, dtype=numpy.int8)
+    seen = numpy.zeros(cycles, dtype=bool)
+    started = ended = False
+    for line in open(log, errors="replace"):
+        words = line.split()
+        if not words or words[0] != "SCAN":
+            continue
+        if words[1] == "ERROR":
+            raise CheckError("bench: " + line.strip())
+        if words[1] == "START":
+            started = True
+        elif words[1] == "END":
+            ended = True
+        elif len(words) == 3 and words[1].isdigit() and len(words[2]) == CHAINS:
+            row = int(words[1])
+            for chain in range(CHAINS):
+                bit = words[2][CHAINS - 1 - chain]
+                outputs[chain, row] = int(bit) if bit in "01" else UNKNOWN
+            seen[row] = True
+        else:
+            raise CheckError(f"unparsed bench line: {line.strip()}")
+    if not started or not ended or not seen.all():
+        raise CheckError(f"simulation incomplete: {int(seen.sum())} of {cycles} cycles printed (see {log})")
+    return outputs
+
+
+# scan_out in row r shows the bit that scan_in carried in row r - length
+def expected_before(stream, length, rows):
+    expected = numpy.zeros(rows, dtype=numpy.int8)
+    expected[RESET_ROWS + length:rows] = stream[: rows - RESET_ROWS - length]
+    return expected
+
+
+def measure_length(outputs, stream, capture_row, bound):
+    window = outputs[:capture_row]
+    best = None
+    for length in range(1, bound + 1):
+        misses = int(numpy.count_nonzero(window != expected_before(stream, length, capture_row)))
+        if best is None or misses < best[1]:
+            best = (length, misses)
+        if misses == 0:
+            return length, 0
+    return best
+
+
+def first_misses(actual, expected, offset, count=5):
+    rows = numpy.nonzero(actual != expected)[0][:count]
+    symbol = "01x"
+    return ", ".join(f"cycle {offset + row}: {symbol[actual[row]]} for {symbol[expected[row]]}" for row in rows)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--simulator", required=True, help="simulator command line, options included")
+    parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
+    parser.add_argument("--bench", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF, for pin directions")
+    parser.add_argument("--chain-list", help="the flow's chain listing, whose lengths must agree")
+    parser.add_argument("--output", required=True, help="folder for the stimulus, log and report")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds")
+    arguments = parser.parse_args()
+
+    started = time.time()
+    report = os.path.join(arguments.output, "scan_shift.txt")
+    lines = [f"netlist {arguments.netlist}"]
+    failures = []
+    try:
+        for path in [arguments.netlist, arguments.bench] + arguments.models + arguments.lef:
+            if not os.path.isfile(path):
+                raise CheckError(f"missing input {path}")
+        os.makedirs(arguments.output, exist_ok=True)
+
+        lines[0] += f" (sha256 {digest(arguments.netlist)})"
+        netlist = Netlist(arguments.netlist)
+        outputs, macros = read_lef(arguments.lef)
+        missing = sorted({cell for cell in netlist.cells.values() if cell not in outputs})
+        if missing:
+            raise CheckError(f"cells with no LEF: {' '.join(missing[:5])}")
+        scan_flops = sum(1 for pins in netlist.pins.values() if "SCD" in pins)
+        plain_flops = [name for name, pins in netlist.pins.items()
+                       if "Q" in pins and "SCD" not in pins and netlist.cells[name] not in macros]
+        if scan_flops == 0:
+            raise CheckError(f"{arguments.netlist}: no scan flops found")
+        lines.append(f"scan flops {scan_flops}, flops without scan {len(plain_flops)}")
+        if plain_flops:
+            failures.append(f"{len(plain_flops)} flops without scan, such as {plain_flops[0]}")
+        structure = structural_chains(netlist, outputs)
+        fed = macro_fed(netlist, outputs, macros)
+
+        # a chain more than a few flops over its share fails the balance anyway
+        bound = -(-scan_flops // CHAINS) + 16
+        rows, streams, capture_row = build_stimulus(bound)
+        stimulus = os.path.join(arguments.output, "scan_shift.hex")
+        write_stimulus(rows, stimulus)
+
+        log = os.path.join(arguments.output, "scan_shift.log")
+        command = shlex.split(arguments.simulator) + [
+            "--top", "scan_shift_tb", arguments.bench, arguments.netlist, *arguments.models,
+            f"+stimulus={stimulus}", f"+cycles={len(rows)}",
+        ]
+        with open(log, "w") as output:
+            output.write(" ".join(command) + "\n")
+            output.flush()
+            try:
+                status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
+                                        timeout=arguments.timeout).returncode
+            except subprocess.TimeoutExpired:
+                raise CheckError(f"simulation timed out after {arguments.timeout} s (see {log})")
+            except OSError as error:
+                raise CheckError(f"simulator did not start: {error}")
+        if status != 0:
+            raise CheckError(f"simulator exit code {status} (see {log})")
+        observed = read_outputs(log, len(rows))
+        lines.append(f"cycles {len(rows)} at 40 ns: reset {RESET_ROWS}, shift {3 * bound} (alternating, walking, "
+                     f"alternating), capture 1 in cycle {capture_row}, shift {2 * bound}")
+
+        lengths = []
+        for chain in range(CHAINS):
+            before, after = streams[chain]
+            length, misses = measure_length(observed[chain], before, capture_row, bound)
+            if misses:
+                expected = expected_before(before, length, capture_row)
+                examples = first_misses(observed[chain, :capture_row], expected, 0)
+                failures.append(f"chain {chain}: scan_out repeats scan_in at no lag up to {bound}; nearest lag "
+                                f"{length} misses {misses} cycles ({examples})")
+                lengths.append(None)
+                continue
+            lengths.append(length)
+
+            # after the capture edge the chain first unloads its captured bits, then repeats scan_in again
+            captured = observed[chain, capture_row + 1: capture_row + 1 + length]
+            unknown = int(numpy.count_nonzero(captured == UNKNOWN))
+            ones = int(numpy.count_nonzero(captured == 1))
+            start = capture_row + 1 + length
+            actual = observed[chain, start:]
+            expected = after[: len(actual)]
+            zeros = length - ones - unknown
+            line = f"chain {chain}: length {length}, captured {ones} ones, {zeros} zeros, {unknown} unknown"
+            if len(structure[chain]) != length:
+                failures.append(f"chain {chain}: {len(structure[chain])} flops from scan_in along SCD and Q in the "
+                                f"netlist, {length} shifted")
+            elif unknown:
+                # the first bit out is the last flop of the chain
+                names = [structure[chain][length - 1 - row] for row in numpy.nonzero(captured == UNKNOWN)[0]]
+                unexplained = [name for name in names if name not in fed]
+                line += f" ({len(names) - len(unexplained)} fed by macro outputs)"
+                if unexplained:
+                    failures.append(f"chain {chain}: {len(unexplained)} flops not fed by a macro captured an unknown, "
+                                    f"such as {unexplained[0]}")
+            if numpy.any(actual != expected):
+                failures.append(f"chain {chain}: after capture scan_out does not repeat scan_in at lag {length} "
+                                f"({first_misses(actual, expected, start)})")
+            lines.append(line)
+
+        measured = [length for length in lengths if length is not None]
+        if len(measured) == CHAINS:
+            lines.append(f"lengths {min(measured)} to {max(measured)}, total {sum(measured)}")
+            if max(measured) - min(measured) > 1:
+                failures.append(f"chain lengths differ by {max(measured) - min(measured)} flops, at most 1 allowed")
+            if sum(measured) != scan_flops:
+                failures.append(f"chains hold {sum(measured)} flops of the netlist's {scan_flops}")
+        if arguments.chain_list:
+            listed = listed_lengths(arguments.chain_list)
+            lines.append(f"listed in {arguments.chain_list}: {' '.join(map(str, listed))}")
+            for chain, (length, expected_length) in enumerate(zip(lengths, listed)):
+                if length is not None and length != expected_length:
+                    failures.append(f"chain {chain}: {length} flops shifted, {expected_length} listed")
+    except CheckError as error:
+        failures.append(f"cannot run: {error}")
+        status = 2
+    # a fault of this script is a failure to run as well, never a miss
+    except Exception as error:
+        failures.append(f"cannot run: {type(error).__name__}: {error}")
+        status = 2
+    else:
+        status = 1 if failures else 0
+
+    lines.append(f"seconds {time.time() - started:.0f}")
+    lines += [f"FAIL {failure}" for failure in failures]
+    lines.append("SCAN SHIFT " + ("PASS" if status == 0 else "FAIL"))
+    os.makedirs(arguments.output, exist_ok=True)
+    open(report, "w").write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    # 1 when a chain fails, 2 when the check could not run
+    sys.exit(status)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,133 @@
+"""Own checks on good inputs and on faulty copies of them, all taken from the flow's outputs in build/flow."""
+import os
+import re
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FLOW = os.path.join(ROOT, "build", "flow")
+STITCHED = os.path.join(FLOW, "3_2_scan.v")
+SYNTHESIZED = os.path.join(FLOW, "synth", "como_rbf.v")
+PLACED = os.path.join(FLOW, "3_3_place_detail.def")
+ROUTED = os.path.join(FLOW, "final", "como_rbf.def")
+FLOP = re.compile(r"(sg13g2_sdfrbpq_\d+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+
+
+def make_value(name):
+    result = subprocess.run(["make", "-s", "-f", "scripts/checks.mk", "--eval", "show-%: ; @echo $($*)",
+                             f"show-{name}"], cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    return result.stdout.strip()
+
+
+def need(path):
+    if not os.path.isfile(path):
+        pytest.fail(f"{path} is missing: run the flow to the final layout first")
+    return path
+
+
+def run(arguments):
+    result = subprocess.run([sys.executable] + arguments, cwd=ROOT, capture_output=True, text=True)
+    print(result.stdout[-3000:], result.stderr[-3000:])
+    return result.returncode
+
+
+def linked_flops(text):
+    """Pairs of scan flops in which the first one's Q drives the second one's SCD directly."""
+    flops = []
+    for match in FLOP.finditer(text):
+        flops.append((match, {pin: net.strip() for pin, net in PIN.findall(match.group(3))}))
+    by_output = {pins["Q"]: (match, pins) for match, pins in flops}
+    return [(by_output[pins["SCD"]], (match, pins)) for match, pins in flops if pins["SCD"] in by_output]
+
+
+def rewire(text, match, pin, net):
+    body = re.sub(r"\." + pin + r"\(\s*(\\\S+\s|[^()\s]*)\s*\)", lambda found: f".{pin}({net})", match.group(0))
+    return text[:match.start()] + body + text[match.end():]
+
+
+def scan_shift(netlist, output):
+    return run(["scripts/scan_shift.py", "--netlist", netlist, "--simulator", make_value("SIM_RUN"),
+                "--models", *make_value("CELL_MODELS").split(), "--bench", "tests/scan/scan_shift_tb.sv",
+                "--lef", *make_value("CHECKS_LEFS").split(), "--output", str(output)])
+
+
+def xcheck(netlist, output):
+    return run(["scripts/xcheck.py", "--netlist", netlist, "--simulator", make_value("SIM_RUN"),
+                "--models", *make_value("CELL_MODELS").split(), "--bench", "tests/xcheck/xcheck_tb.sv",
+                "--stimulus", "tests/cases/first_line.stim", "--output", str(output)])
+
+
+def test_scan_shift_passes_on_the_stitched_netlist(tmp_path):
+    assert scan_shift(need(STITCHED), tmp_path) == 0
+
+
+def test_scan_shift_fails_on_a_broken_chain(tmp_path):
+    text = open(need(STITCHED)).read()
+    (before, after) = linked_flops(text)[700]
+    netlist = tmp_path / "broken.v"
+    netlist.write_text(rewire(text, after[0], "SCD", ""))
+    assert scan_shift(str(netlist), tmp_path / "out") == 1
+    assert "scan_out repeats scan_in at no lag" in (tmp_path / "out" / "scan_shift.txt").read_text()
+
+
+def test_scan_shift_fails_on_a_shortened_chain(tmp_path):
+    text = open(need(STITCHED)).read()
+    (before, after) = linked_flops(text)[700]
+    netlist = tmp_path / "shortened.v"
+    netlist.write_text(rewire(text, after[0], "SCD", before[1]["SCD"] + " "))
+    assert scan_shift(str(netlist), tmp_path / "out") == 1
+    assert "chains hold" in (tmp_path / "out" / "scan_shift.txt").read_text()
+
+
+def test_xcheck_passes_on_the_synthesized_netlist(tmp_path):
+    assert xcheck(need(SYNTHESIZED), tmp_path) == 0
+
+
+def test_xcheck_fails_when_a_control_flop_has_no_reset(tmp_path):
+    text = open(need(SYNTHESIZED)).read()
+    start = text.index("\\u_line.rf_valid$_DFF_PP0_ ")
+    end = text.index(");", start)
+    netlist = tmp_path / "no_reset.v"
+    netlist.write_text(text[:start] + re.sub(r"\.RESET_B\([^)]*\)", ".RESET_B(1'b1)", text[start:end]) + text[end:])
+    assert xcheck(str(netlist), tmp_path / "out") == 1
+    assert "rf_valid" in (tmp_path / "out" / "xcheck.txt").read_text()
+
+
+def power_ratio(output, *extra):
+    return run(["scripts/power_ratio.py", "--netlist", need(STITCHED), "--sdc", "constraints/func.sdc",
+                "--lef", *make_value("CHECKS_LEFS").split(), "--lib", *make_value("TYPICAL_LIBS").split(),
+                "--rc", make_value("CHECKS_RC"), "--simulator", make_value("SIM_RUN"),
+                "--activity-options", make_value("SIM_ACTIVITY"), "--models", *make_value("CELL_MODELS").split(),
+                "--bench", "tb/como_rbf_tb.sv", "--output", str(output), *extra])
+
+
+def test_power_ratio_cannot_run_without_its_layout(tmp_path):
+    assert power_ratio(tmp_path, "--def", str(tmp_path / "missing.def")) == 2
+
+
+def layout_figures(layout, sdc, output):
+    slow = make_value("SLOW_LIBS")
+    return run(["scripts/layout_figures.py", "--layout", layout, "--lef", *make_value("CHECKS_LEFS").split(),
+                "--sdc", sdc, "--rc", make_value("CHECKS_RC"), "--corner", f"slow={slow}",
+                "--output", str(output)])
+
+
+def test_layout_figures_fail_before_the_clock_tree(tmp_path):
+    assert layout_figures(need(PLACED), "constraints/func.sdc", tmp_path) == 2
+    assert "error=cannot run: no clock tree" in (tmp_path / "layout_figures.txt").read_text()
+
+
+def test_layout_figures_fail_without_a_clock_report(tmp_path):
+    sdc = tmp_path / "no_clock.sdc"
+    sdc.write_text("set_load 0.020 [all_outputs]\n")
+    assert layout_figures(need(PLACED), str(sdc), tmp_path) == 2
+    assert "no setup and hold skew" in (tmp_path / "layout_figures.txt").read_text()
+
+
+def test_layout_figures_pass_after_the_clock_tree(tmp_path):
+    assert layout_figures(need(ROUTED), "constraints/func.sdc", tmp_path) == 0
+    assert "slow_skew_ns=" in (tmp_path / "layout_figures.txt").read_text()
