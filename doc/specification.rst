@@ -405,10 +405,14 @@ every cycle of its gate's enable needs no hold multiplexer, which is why the
 tables and coefficients have a gate each.
 
 The root enters at the centre of the pin window and a buffered trunk runs
-north along the centre spine, fanout 8 at most at every level, with branches
-east and west to the centre of each bank's logic. The bank gates sit at these
-taps. The SRAM clock ``A_CLK`` is behind its bank gate and is allowed to
-arrive early, which the read path needs.
+north along the centre spine, with nodes at a quarter, half and three
+quarters of the core's height. Each node has an east and a west branch, with
+repeaters every 400 um, to the centre of each bank's registers, where the bank
+gate sits, and to the centre of each shared unit's registers. Every level
+drives 8 at most. The tool's tree builds and levels the leaves below the taps.
+The SRAM clock ``A_CLK`` hangs on its bank gate through one buffer beside the
+gate, so it arrives about 1.3 ns before the bank's registers at the slow
+corner, which the read path and the hold of the SRAM inputs both want.
 
 With no line, only the trunk, the gates and the command, line-control and
 memory-test registers are clocked, which sets the idle power. With 8 of 32
@@ -564,10 +568,14 @@ central band. The north row lies at the north core edge in orientation N,
 the south row at the south core edge in orientation FS. Each row has a west
 and an east pair. Column *j* (0 to 3, west to east) holds bank 2 *j* in the
 north row and bank 2 *j* + 1 in the south row, so the channels run west to
-east in element order. The logic of each bank is placed in front of its
-macro's pins. The centre spine between the pairs holds the port registers,
-the command decoder, line control, the last adder stage, the CIC, the
-halfband and the FIR. The pin window lies in the gap between the south pairs.
+east in element order. The logic of each bank, with its four channels'
+tables, is placed in front of its macro's pins, in the half of the central
+band on its macro's side and as wide as the macro. The centre spine between
+the pairs holds the port registers, the command decoder, line control, the
+sum tree, the CIC, the halfband and the FIR. The pin window lies in the gap
+between the south pairs. Global placement holds each unit to its region;
+gates that synthesis leaves without a unit's name join the unit of most of
+their neighbours, and the regions are lifted before the repairs.
 
 No signal has to cross a macro, so Metal5 and TopMetal1 over the macros serve
 the power grid. Signals route on Metal1 to Metal5 and TopMetal1; TopMetal2
