@@ -1,10 +1,13 @@
 include = "signoff/como_rbf.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/como_rbf.v"
-def = "build/flow/final/como_rbf.def"
-gds = "build/flow/final/como_rbf.gds"
+synth = "$flow/synth/como_rbf.v"
+def = "$flow/final/como_rbf.def"
+gds = "$flow/final/como_rbf.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -23,3 +26,26 @@ sdc = ["constraints/shift.sdc"]
 
 [power]
 workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and the eight chains are stitched by placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "test_mode bypasses the reset synchronizer, so in the test modes the tester drives every reset pin from rst_n"
+
+# the kit's extra rules run on one core for over an hour at this size; a release leaves them out
+# above 10,000 cells too
+[decks]
+extra_rules = false
