@@ -9,10 +9,10 @@ ports is in :doc:`interface`; the processing and floorplan are in
 Hand-off views
 --------------
 
-``make views`` builds the hand-off set under ``build/views/``: the GDS, the
-abstract LEF, Liberty views at the slow and fast corners, the final netlist,
-the extracted SPEF of each corner and the SDC of each mode. The run records
-in ``runs/`` name the commit and run that each set came from.
+``make final`` writes the GDS, the DEF, the final netlist and the extracted
+parasitics under ``build/flow/final``, and the constraints of each mode are
+in ``constraints/``. The abstract LEF and the Liberty views at the slow and
+fast corners are not built yet.
 
 Placement in the chip
 ---------------------
