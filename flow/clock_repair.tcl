@@ -38,7 +38,7 @@ repair_limits
 
 # setup, then hold with its margin, at both corners; limits again, as sizing for area leaves the
 # nets under case analysis behind
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_limits
 

@@ -19,7 +19,7 @@ report_worst_slack -min -digits 3
 # repair what the routes show, then route the changed nets again
 global_route -start_incremental
 repair_limits
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_limits
 detailed_placement

@@ -68,8 +68,11 @@ export CLOCK_LEAF_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_MAX_SKEW = 0.1
 export CLOCK_REPEATER_DISTANCE = 400
 
-# repair after the tree: hold into the SRAM inputs and between gated and free branches at the fast
-# corner needs a margin of about 0.1 ns, as a margin of 0.03 left nothing at sign-off
+# repair after the tree: sign-off reads the slow corner with 12% more wire capacitance than the
+# layout's extraction, which cost a long net 0.23 ns, so setup is repaired with a margin; hold into
+# the SRAM inputs and between gated and free branches at the fast corner needs a margin of about
+# 0.1 ns, as a margin of 0.03 left nothing at sign-off
+export SETUP_MARGIN = 0.15
 export HOLD_MARGIN = 0.1
 # a buffer at each input that reaches more than registers and buffers
 export PORT_BUFFER_CELL = sg13g2_buf_4
