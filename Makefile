@@ -146,9 +146,12 @@ final_report: final
 
 # the whole sign-off on the final layout, then the project's own checks
 SIGNOFF_DIR ?= build/signoff_full
+# the sign-off command stays off the line that calls make, which make -n would run
 signoff: final final_report
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_DIR); status=$$?; \
-	  $(MAKE) own-checks || status=1; exit $$status
+	@rm -f $(FLOW_DIR)/signoff.failed
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_DIR) || touch $(FLOW_DIR)/signoff.failed
+	$(MAKE) own-checks
+	@test ! -e $(FLOW_DIR)/signoff.failed
 
 # tool checks on the placed design: constraints, legal placement with the macros, supplies
 checks: detail
