@@ -22,12 +22,12 @@ floorplan took 98 s on 8 threads.
      - -0.088
      - 2,733 clock buffers
    * - repair after the tree
-     - 58,225
+     - 57,732
      - +0.786
      - +0.100
      - 755 hold buffers, 7,018 cells resized
    * - global route
-     -
+     - 58,344
      - +0.671
      - +0.100
      - 1,478 overflowing tracks at first, 0 after four rounds

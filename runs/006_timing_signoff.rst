@@ -13,12 +13,12 @@ the final layout (101 s for those stages), then the sign-off timing groups.
      - hold WNS ns
      - other
    * - repair after the tree
-     - 58,225
+     - 58,173
      - +0.039
      - +0.056
      - 511 limit buffers, 8 port buffers, 756 hold buffers
    * - global route
-     - 58,840
+     - 58,796
      - +0.478
      - +0.101
      - no overflow at the end, 18 antenna nets mended

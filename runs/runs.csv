@@ -1,8 +1,9 @@
 run,commit,stage reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,instances,note
 001_first_synthesis,b259080,synthesis,,,,,,902309,46070,FIR_TAPS sweep 32 to 64; 32 chosen
 002_placement,a5ca8e3,detailed placement,0.457,0.000,-0.553,0 (global route estimate),,1126853,54544,ideal clocks before the tree; hold not yet repaired
-003_clock_tree,a5ca8e3,clock tree (scratch trials),-0.761,,-0.088,,,,,four tree structures on the placed database; D taken
-004_first_route,a5ca8e3,GDS,0.883,0.000,0.082,0,0,1593592 with macros,58225,sign-off timing; electrical failed on scan_en slew and port buffers
-005_scan_enable,a5ca8e3,GDS,0.243,0.000,0.068,0,0,,,flow figures; scan_en left free after the tree
-006_timing_signoff,a5ca8e3,GDS and whole sign-off,0.608,0.000,0.073,0,0,1203900,,whole sign-off failed rtl (register names) and record; drc with the extra rules passed
+003_clock_tree,a5ca8e3 (scratch sessions),clock tree (scratch trials),-0.761,,-0.088,,,,,four tree structures on the placed database; D taken
+004_first_route,a5ca8e3 with the route stages uncommitted,GDS,0.883,0.000,0.082,0,0,1197684,58347,sign-off timing; electrical failed on scan_en slew and port buffers
+005_scan_enable,a5ca8e3 with the route stages uncommitted,GDS,0.243,0.000,0.068,0,0,,,flow figures; scan_en left free after the tree
+006_timing_signoff,a5ca8e3 with the route stages uncommitted,GDS and whole sign-off,0.608,0.000,0.073,0,0,1203900,58796,whole sign-off failed rtl (register names) and record; drc with the extra rules passed
 007_regions,023e493,GDS,0.036,0.000,0.069,0,0,1220084,60522,placement regions and flat register names; timing and rtl groups passed
+008_signoff,a048e05,GDS and whole sign-off,0.463,0.000,0.081,0,0,1218281,60767,setup margin 0.15 ns in the repairs; sign-off passes; own checks pass
