@@ -63,3 +63,7 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_rf_sample"
 max = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 2853565.0
