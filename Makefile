@@ -14,7 +14,7 @@ export RESULTS_DIR = $(FLOW_DIR)
 
 .PHONY: all synth outline floorplan macros pins scan_swap grid place stitch detail report pictures \
   checks ci equivalence early_def signoff_early taps clean_flow \
-  cts clock_repair global_route detail_route fill final route final_report signoff
+  cts clock_repair global_route detail_route fill final route final_report layer_rc signoff
 
 .DEFAULT_GOAL := all
 all: report
@@ -60,7 +60,7 @@ grid: scan_swap
 
 place: grid
 	@$(STAGE) place --after grid --inputs flow/global_place.tcl flow/regions.tcl flow/regions.py flow/macros.py \
-	  flow/settings.py flow/open.tcl $(SETTINGS) constraints \
+	  flow/settings.py flow/open.tcl $(LAYER_RC_TCL) $(SETTINGS) constraints \
 	  --outputs $(FLOW_DIR)/3_1_place_global.odb $(FLOW_DIR)/3_1_place_global.def -- sh -c '\
 	  python3 flow/regions.py --settings $(SETTINGS) --output $(FLOW_DIR)/region_boxes.tcl && \
 	  env REGION_BOXES=$(FLOW_DIR)/region_boxes.tcl INPUT_DB=$(FLOW_DIR)/2_5_grid.odb \
@@ -68,20 +68,20 @@ place: grid
 	    $(PNR_RUN) flow/global_place.tcl'
 
 stitch: place
-	@$(STAGE) stitch --after place --inputs flow/scan_stitch.tcl flow/scan_chains.py flow/open.tcl \
+	@$(STAGE) stitch --after place --inputs flow/scan_stitch.tcl flow/scan_chains.py flow/open.tcl $(LAYER_RC_TCL) \
 	  $(POST_SCAN_STITCH_TCL) $(SETTINGS) constraints \
 	  --outputs $(FLOW_DIR)/3_2_scan.odb $(FLOW_DIR)/3_2_scan.v -- \
 	  env INPUT_DB=$(FLOW_DIR)/3_1_place_global.odb OUTPUT_DB=$(FLOW_DIR)/3_2_scan.odb \
 	    OUTPUT_NETLIST=$(FLOW_DIR)/3_2_scan.v $(PNR_RUN) flow/scan_stitch.tcl
 
 detail: stitch
-	@$(STAGE) detail --after stitch --inputs flow/detail_place.tcl flow/open.tcl $(SETTINGS) constraints \
+	@$(STAGE) detail --after stitch --inputs flow/detail_place.tcl flow/open.tcl $(LAYER_RC_TCL) $(SETTINGS) constraints \
 	  --outputs $(FLOW_DIR)/3_3_place_detail.odb $(FLOW_DIR)/3_3_place_detail.def -- \
 	  env INPUT_DB=$(FLOW_DIR)/3_2_scan.odb OUTPUT_DB=$(FLOW_DIR)/3_3_place_detail.odb \
 	    OUTPUT_DEF=$(FLOW_DIR)/3_3_place_detail.def $(PNR_RUN) flow/detail_place.tcl
 
 report: detail
-	@$(STAGE) report --after detail --inputs flow/report.tcl flow/open.tcl flow/paths_by_unit.py $(SETTINGS) constraints \
+	@$(STAGE) report --after detail --inputs flow/report.tcl flow/open.tcl $(LAYER_RC_TCL) flow/paths_by_unit.py $(SETTINGS) constraints \
 	  --outputs $(FLOW_DIR)/reports/timing.txt $(FLOW_DIR)/reports/units.txt -- sh -c '\
 	  env INPUT_DB=$(FLOW_DIR)/3_3_place_detail.odb $(PNR_RUN) flow/report.tcl && \
 	  python3 flow/paths_by_unit.py $(FLOW_DIR)/reports/timing.txt --slack 0.5 > $(FLOW_DIR)/reports/units.txt'
@@ -94,35 +94,38 @@ report: detail
 
 # clock tree: trunk and taps placed by the script, trees below the taps by the tool
 cts: detail
-	@$(STAGE) cts --after detail --inputs flow/clock_tree.tcl flow/open.tcl $(SETTINGS) constraints \
+	@$(STAGE) cts --after detail --inputs flow/clock_tree.tcl flow/open.tcl $(LAYER_RC_TCL) $(SETTINGS) constraints \
 	  --outputs $(FLOW_DIR)/4_1_cts.odb -- \
 	  env INPUT_DB=$(FLOW_DIR)/3_3_place_detail.odb OUTPUT_DB=$(FLOW_DIR)/4_1_cts.odb $(PNR_RUN) flow/clock_tree.tcl
 
 # limits, setup and hold at both corners with the clocks propagated
 clock_repair: cts
-	@$(STAGE) clock_repair --after cts --inputs flow/clock_repair.tcl flow/open_corners.tcl $(REPAIR_DESIGN_TCL) \
+	@$(STAGE) clock_repair --after cts --inputs flow/clock_repair.tcl flow/open_corners.tcl $(LAYER_RC_TCL) $(REPAIR_DESIGN_TCL) \
 	    $(SETTINGS) constraints --outputs $(FLOW_DIR)/4_2_clock_repair.odb -- \
 	  env INPUT_DB=$(FLOW_DIR)/4_1_cts.odb OUTPUT_DB=$(FLOW_DIR)/4_2_clock_repair.odb $(PNR_RUN) flow/clock_repair.tcl
 
 global_route: clock_repair
-	@$(STAGE) global_route --after clock_repair --inputs flow/global_route.tcl flow/open_corners.tcl $(REPAIR_DESIGN_TCL) \
+	@$(STAGE) global_route --after clock_repair --inputs flow/global_route.tcl flow/open_corners.tcl $(LAYER_RC_TCL) $(REPAIR_DESIGN_TCL) \
 	    $(SETTINGS) constraints --outputs $(FLOW_DIR)/5_1_global_route.odb -- \
 	  env INPUT_DB=$(FLOW_DIR)/4_2_clock_repair.odb OUTPUT_DB=$(FLOW_DIR)/5_1_global_route.odb \
 	    $(PNR_RUN) flow/global_route.tcl
 
 detail_route: global_route
-	@$(STAGE) detail_route --after global_route --inputs flow/detail_route.tcl flow/open_corners.tcl $(SETTINGS) \
+	@$(STAGE) detail_route --after global_route --inputs flow/detail_route.tcl flow/open_corners.tcl $(LAYER_RC_TCL) $(SETTINGS) \
 	  constraints --outputs $(FLOW_DIR)/5_2_detail_route.odb -- \
 	  env INPUT_DB=$(FLOW_DIR)/5_1_global_route.odb OUTPUT_DB=$(FLOW_DIR)/5_2_detail_route.odb \
 	    $(PNR_RUN) flow/detail_route.tcl
 
 fill: detail_route
-	@$(STAGE) fill --after detail_route --inputs flow/fill.tcl flow/open_corners.tcl $(SETTINGS) constraints \
+	@$(STAGE) fill --after detail_route --inputs flow/fill.tcl flow/open_corners.tcl $(LAYER_RC_TCL) $(SETTINGS) constraints \
 	  --outputs $(FLOW_DIR)/5_3_fill.odb -- \
 	  env INPUT_DB=$(FLOW_DIR)/5_2_detail_route.odb OUTPUT_DB=$(FLOW_DIR)/5_3_fill.odb $(PNR_RUN) flow/fill.tcl
 
 # the routed database, the DEF that sign-off reads, the netlist and the GDS
 FINAL_DIR = $(FLOW_DIR)/final
+# extraction in OpenROAD from the DEF, as sign-off extracts, since the router's own extraction reads about 2.5%
+# more wire capacitance from the same layout and rules (tools/README.rst)
+EXTRACT_RUN = openroad -no_init -threads $(THREADS) -exit
 final: fill
 	@$(STAGE) final --after fill --inputs flow/final.tcl $(WRITE_GDS_TCL) $(SETTINGS) \
 	  --outputs $(FLOW_DIR)/6_final.odb $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v \
@@ -133,29 +136,45 @@ final: fill
 
 route: final
 
-# timing on extracted wires and a picture of the final layout
+# timing on extracted wires, each mode at each corner, and a picture of the final layout
+MODES = func capture shift
 final_report: final
-	@$(STAGE) final_report --after final --inputs flow/final_report.tcl flow/open_corners.tcl $(SETTINGS) constraints \
-	  --outputs $(FLOW_DIR)/reports/final_summary.txt $(FINAL_DIR)/$(DESIGN_NAME).spef -- \
-	  env INPUT_DB=$(FLOW_DIR)/6_final.odb OUTPUT_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef \
+	@$(STAGE) extract --after final --inputs flow/extract.tcl $(SETTINGS) \
+	  --outputs $(FINAL_DIR)/$(DESIGN_NAME).spef $(FINAL_DIR)/$(DESIGN_NAME)_slow.spef $(FINAL_DIR)/$(DESIGN_NAME)_fast.spef -- \
+	  env INPUT_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def OUTPUT_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef $(EXTRACT_RUN) flow/extract.tcl
+	@$(STAGE) final_report --after extract --inputs flow/final_report.tcl flow/open_corners.tcl $(LAYER_RC_TCL) \
+	    $(SETTINGS) constraints --outputs $(FLOW_DIR)/reports/final_summary.txt -- \
+	  env INPUT_DB=$(FLOW_DIR)/6_final.odb SPEF_FILE=$(FINAL_DIR)/$(DESIGN_NAME).spef \
 	    $(PNR_RUN) flow/final_report.tcl
+	@$(STAGE) mode_timing --after extract --inputs flow/mode_timing.tcl constraints \
+	  --outputs $(foreach mode,$(MODES),$(foreach corner,slow fast,$(FLOW_DIR)/reports/timing_$(mode)_$(corner).txt)) -- \
+	  sh -c 'for mode in $(MODES); do for corner in slow fast; do \
+	    env INPUT_DB=$(FLOW_DIR)/6_final.odb MODE=$$mode CORNER=$$corner \
+	      SPEF_FILE=$(FINAL_DIR)/$(DESIGN_NAME)_$$corner.spef $(PNR_RUN) flow/mode_timing.tcl || exit 1; \
+	  done; done'
 	@$(STAGE) final_picture --after final --inputs flow/picture.tcl \
 	  --outputs $(FLOW_DIR)/reports/6_final.png -- \
 	  env QT_QPA_PLATFORM=offscreen INPUT_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def \
 	    OUTPUT_IMAGE=$(FLOW_DIR)/reports/6_final.png IMAGE_WIDTH=1200 openroad -no_init -exit flow/picture.tcl
+
+# layer values for the estimates before routing, fitted again to the final layout's extraction
+layer_rc: final_report
+	python3 flow/layer_rc.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --spef $(FINAL_DIR)/$(DESIGN_NAME).spef \
+	  --output $(LAYER_RC_TCL)
 
 # the whole sign-off on the final layout, then the project's own checks
 SIGNOFF_DIR ?= build/signoff_full
 # the sign-off command stays off the line that calls make, which make -n would run
 signoff: final final_report
 	@rm -f $(FLOW_DIR)/signoff.failed
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_DIR) || touch $(FLOW_DIR)/signoff.failed
-	$(MAKE) own-checks
+	signoff run signoff/$(DESIGN_NAME).toml -D flow=$(FLOW_DIR) -j $(THREADS) --out $(SIGNOFF_DIR) \
+	  || touch $(FLOW_DIR)/signoff.failed
+	$(MAKE) own-checks FLOW_OUT=$(FLOW_DIR) || touch $(FLOW_DIR)/signoff.failed
 	@test ! -e $(FLOW_DIR)/signoff.failed
 
 # tool checks on the placed design: constraints, legal placement with the macros, supplies
 checks: detail
-	@$(STAGE) checks --after detail --inputs flow/checks.tcl flow/open.tcl $(SETTINGS) constraints -- \
+	@$(STAGE) checks --after detail --inputs flow/checks.tcl flow/open.tcl $(LAYER_RC_TCL) $(SETTINGS) constraints -- \
 	  env INPUT_DB=$(FLOW_DIR)/3_3_place_detail.odb $(PNR_CHECK_RUN) flow/checks.tcl
 	@mkdir -p $(FLOW_DIR)/reports
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(FLOW_DIR)/3_3_place_detail.def \

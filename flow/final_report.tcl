@@ -2,10 +2,9 @@ source [file join [file dirname [info script]] open_corners.tcl]
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
-# both corners on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUTPUT_SPEF)
-read_spef $::env(OUTPUT_SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(SPEF_FILE)]_$corner.spef
+}
 
 set summary $reports/final_summary.txt
 report_worst_slack -max -digits 3 > $summary

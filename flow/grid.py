@@ -33,7 +33,7 @@ def grid_block(settings, power_mw):
     drop = per_um * (RAIL_RESISTANCE * pitch ** 2 / 8 + STACK_RESISTANCE * pitch)
 
     lines = [
-        f"# grid from a full-load power of {power_mw:.1f} mW (flow/grid.py)",
+        f"# grid from the full-load standard-cell power of {power_mw:.1f} mW at the slow corner (flow/grid.py)",
         f"#   {PEAK:.0f} x the mean current density over {cell_region:.0f} um2 of cell rows: {density * 1e9:.2f} nA/um2",
         f"#   rail of {RAIL_RESISTANCE:.3f} ohm/um feeding {RAIL_PITCH} um, via stack of {STACK_RESISTANCE:.0f} ohm",
         f"#   half of the 3% drop ({1000 * budget:.1f} mV) allows straps {reach:.0f} um apart;",

@@ -3,4 +3,4 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_RC_TCL)

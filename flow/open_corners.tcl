@@ -15,9 +15,13 @@ proc read_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports scan_en]
+
+  # scan_en switches only in the test modes, where sign-off times it at the tester's 40 ns. Here its setup
+  # counts without the input budget, so that its tree is sized but never holds up the repair
+  set_input_delay {*}$::outside -max 0 [get_ports scan_en]
 }
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_RC_TCL)
 
 # slew, load and fanout on every net, also on those that test_mode holds constant, which sign-off
 # judges too and which the repairs leave alone or size down under case analysis

@@ -18,6 +18,14 @@ export FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_
   $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 export SDC_FILE = constraints/func.sdc
 export PLACE_SITE = CoreSite
+
+# wires: the kit's extraction rules and cut resistances, which sign-off uses too, and layer values fitted
+# to that extraction for the estimates before routing (flow/layer_rc.py, make layer_rc)
+export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export LAYER_RC_TCL = flow/layer_rc.tcl
+# sign-off reads the slow corner with the extracted capacitance scaled up by 12% and the fast one scaled down
+export CORNER_CAPACITANCE_SCALE = slow 1.12 fast 0.88
 export SCAN_FLOP = sg13g2_sdfrbpq_1
 export MACRO_MASTER = RM_IHPSG13_1P_256x32_c2_bm_bist
 
@@ -47,12 +55,12 @@ export SCAN_CHAINS = 8
 export CORE_AREA = 11.52 11.34 2377.44 1183.14
 export DIE_AREA = 0 0 2388.96 1194.48
 
-# grid from a full-load power of 22.2 mW (flow/grid.py)
-#   3 x the mean current density over 2376477 um2 of cell rows: 25.95 nA/um2
+# grid from the full-load standard-cell power of 56.9 mW at the slow corner (flow/grid.py)
+#   3 x the mean current density over 2376477 um2 of cell rows: 66.51 nA/um2
 #   rail of 0.307 ohm/um feeding 7.56 um, via stack of 24 ohm
-#   half of the 3% drop (16.2 mV) allows straps 1187 um apart;
+#   half of the 3% drop (16.2 mV) allows straps 656 um apart;
 #   two straps of each net over every macro (416.64 um) allow 208 um;
-#   pitch 205.20 um on the TopMetal1 track pair, rail drop 1.28 mV
+#   pitch 205.20 um on the TopMetal1 track pair, rail drop 3.29 mV
 export PDN_STRAP_PITCH = 205.20
 export PDN_STRAP_WIDTH = 4.0
 export PDN_STRIPE_WIDTH = 2.0
@@ -68,11 +76,12 @@ export CLOCK_LEAF_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_MAX_SKEW = 0.1
 export CLOCK_REPEATER_DISTANCE = 400
 
-# repair after the tree: sign-off reads the slow corner with 12% more wire capacitance than the
-# layout's extraction, which cost a long net 0.23 ns, so setup is repaired with a margin; hold into
-# the SRAM inputs and between gated and free branches at the fast corner needs a margin of about
-# 0.1 ns, as a margin of 0.03 left nothing at sign-off
-export SETUP_MARGIN = 0.15
+# repair after the tree: the final extraction and timing read as sign-off's, within 12 ps in setup and 2 ps in
+# hold (run 009), and the estimates at global route read setup 0.29 ns worse and hold 0.02 ns better than that
+# extraction. Setup needs no margin for the wires, and 0.05 ns covers the flow's difference from sign-off.
+# Hold loses 0.02 ns from global route to the end; a margin of 0.1 ns keeps about 0.08 ns at sign-off for the port
+# paths, whose hold the chip's clock tree to the slices spends too
+export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.1
 # a buffer at each input that reaches more than registers and buffers
 export PORT_BUFFER_CELL = sg13g2_buf_4

@@ -1,0 +1,18 @@
+# one mode at one corner in a session of its own, as sign-off times them
+set libraries [dict get [list slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)] $::env(CORNER)]
+foreach lib $libraries {
+  read_liberty $lib
+}
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc constraints/$::env(MODE).sdc
+read_spef $::env(SPEF_FILE)
+
+set report $::env(RESULTS_DIR)/reports/timing_$::env(MODE)_$::env(CORNER).txt
+report_worst_slack -max -digits 4 > $report
+report_worst_slack -min -digits 4 >> $report
+report_checks -path_delay max -group_path_count 20 -format end -digits 4 >> $report
+report_checks -path_delay min -group_path_count 20 -format end -digits 4 >> $report
+report_checks -path_delay max -format full_clock_expanded -digits 4 >> $report
+report_checks -path_delay min -format full_clock_expanded -digits 4 >> $report
+puts [exec head -2 $report]
