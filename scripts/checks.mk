@@ -33,8 +33,15 @@ XCHECK_RUN ?= first_line
 POWER_NETLIST ?= $(LATEST_NETLIST)
 POWER_DEF ?= $(LATEST_DEF)
 POWER_SPEF ?= $(LATEST_SPEF)
+# the slow corner's maximum RC extraction beside the nominal one, which a routed layout must have
+POWER_SLOW_SPEF ?= $(if $(POWER_SPEF),$(FINAL_OUT)/$(DESIGN_NAME)_slow.spef)
+comma := ,
+POWER_SLOW_LIBS ?= $(subst $(comma), ,$(SLOW_LIBS))
 FIGURES_LAYOUT ?= $(LATEST_DEF)
 FIGURES_SPEF ?= $(LATEST_SPEF)
+# each corner's scaled extraction, which a routed layout must have
+FIGURES_SLOW_SPEF ?= $(if $(FIGURES_SPEF),$(FINAL_OUT)/$(DESIGN_NAME)_slow.spef)
+FIGURES_FAST_SPEF ?= $(if $(FIGURES_SPEF),$(FINAL_OUT)/$(DESIGN_NAME)_fast.spef)
 CHECKS_SDC ?= constraints/func.sdc
 
 .PHONY: own-checks scan-shift xcheck power-ratio layout-figures own-checks-faults
@@ -56,8 +63,10 @@ xcheck:
 	python3 scripts/xcheck.py --netlist $(XCHECK_NETLISTS) --simulator "$(SIM_RUN)" --models $(CELL_MODELS) \
 	  --bench tests/xcheck/xcheck_tb.sv --stimulus tests/cases/$(XCHECK_RUN).stim --output $(CHECKS_DIR)/xcheck
 
+# judged at the slow corner, with the typical corner reported beside it
 POWER_RATIO = python3 scripts/power_ratio.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
-  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc $(CHECKS_SDC) --lef $(CHECKS_LEFS) --lib $(TYPICAL_LIBS) \
+  $(if $(POWER_SLOW_SPEF),--slow-spef $(POWER_SLOW_SPEF)) $(if $(POWER_SPEF),--typical-spef $(POWER_SPEF)) \
+  --sdc $(CHECKS_SDC) --lef $(CHECKS_LEFS) --slow-lib $(POWER_SLOW_LIBS) --typical-lib $(TYPICAL_LIBS) \
   --rc $(CHECKS_RC) --simulator "$(SIM_RUN)" --activity-options "$(SIM_ACTIVITY)" --models $(CELL_MODELS) \
   --bench tb/como_rbf_tb.sv
 
@@ -66,6 +75,8 @@ power-ratio:
 
 layout-figures:
 	python3 scripts/layout_figures.py --layout $(FIGURES_LAYOUT) $(if $(FIGURES_SPEF),--spef $(FIGURES_SPEF)) \
+	  $(if $(FIGURES_SLOW_SPEF)$(FIGURES_FAST_SPEF),--corner-spef $(if $(FIGURES_SLOW_SPEF),slow=$(FIGURES_SLOW_SPEF)) \
+	    $(if $(FIGURES_FAST_SPEF),fast=$(FIGURES_FAST_SPEF))) \
 	  --lef $(CHECKS_LEFS) --sdc $(CHECKS_SDC) --rc $(CHECKS_RC) --corner slow=$(SLOW_LIBS) fast=$(FAST_LIBS) \
 	  --output $(CHECKS_DIR)/layout
 

@@ -9,10 +9,11 @@ import time
 from power_ratio import digest
 
 # Judged or measured here: utilization of the core by cells and macros, the die's 2:1 aspect, and the
-# clock tree's insertion delay and skew at each corner. Sign-off judges timing, port budgets, skew at the
-# port registers, slew, capacitance, fanout, routing layers and IR drop; the floorplan check holds macro
-# rows and orientations, the pin window and the utilization at floorplan; the scan chains and the power
-# ratios have scripts of their own.
+# clock tree's insertion delay and skew at each corner, with the clock arrival at the registers and the
+# macros and its mean over the registers, from which the port budgets count. Sign-off judges timing, port
+# budgets, skew at the port registers, slew, capacitance, fanout, routing layers and IR drop; the floorplan
+# check holds macro rows and orientations, the pin window and the utilization at floorplan; the scan chains
+# and the power ratios have scripts of their own.
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.001
 
@@ -93,12 +94,57 @@ def clock_figures(sections, log):
     }
 
 
+def arrival_figures(sections, log):
+    # each pin's arrival is taken midway between early and late, as the port budgets take it, which with
+    # equal early and late derates is the arrival without them
+    edge = None
+    arrivals = {"register": [], "macro": []}
+    for line in sections.get("arrivals", []):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "edge" and len(words) == 2:
+            edge = number(words[1], "clock edge")
+        elif words[0] in arrivals and len(words) >= 4 and edge is not None:
+            early = number(words[-2], f"early arrival at {words[1]}")
+            late = number(words[-1], f"late arrival at {words[1]}")
+            arrivals[words[0]].append(((early + late) / 2 - edge, " ".join(words[1:-2])))
+        else:
+            raise CheckError(f"unparsed line in the clock arrivals: {line.strip()} (see {log})")
+    registers = sorted(arrivals["register"])
+    macros = sorted(arrivals["macro"])
+    if not registers:
+        raise CheckError(f"no register clock pin reached by the clock (see {log})")
+
+    figures = {
+        "register_clock_pins": len(registers),
+        "register_earliest_ns": f"{registers[0][0]:.3f}",
+        "register_earliest_pin": registers[0][1],
+        "register_latest_ns": f"{registers[-1][0]:.3f}",
+        "register_latest_pin": registers[-1][1],
+        "register_spread_ns": f"{registers[-1][0] - registers[0][0]:.3f}",
+        # the reference of the port budgets
+        "register_mean_ns": f"{sum(time for time, _ in registers) / len(registers):.3f}",
+        "macro_clock_pins": len(macros),
+    }
+    if macros:
+        figures.update({
+            "macro_earliest_ns": f"{macros[0][0]:.3f}",
+            "macro_earliest_pin": macros[0][1],
+            "macro_latest_ns": f"{macros[-1][0]:.3f}",
+            "macro_latest_pin": macros[-1][1],
+        })
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", required=True, help="DEF, or an OpenROAD database")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--spef", help="extracted parasitics; without them they are estimated from the placement")
+    parser.add_argument("--corner-spef", nargs="+", default=[], metavar="NAME=SPEF",
+                        help="a corner's own parasitics, which take the place of --spef at that corner")
     parser.add_argument("--rc", required=True, help="layer resistance and capacitance for the estimate")
     parser.add_argument("--corner", nargs="+", required=True, metavar="NAME=LIB,LIB",
                         help="each corner's name and Liberty files")
@@ -120,10 +166,15 @@ def main():
             if not name or not libs:
                 raise CheckError(f"corner {corner} is not NAME=LIB,LIB")
             corners.append((name, libs.split(",")))
+        corner_spef = {}
+        for corner in arguments.corner_spef:
+            name, _, spef = corner.partition("=")
+            if name not in [corner_name for corner_name, _ in corners] or not spef:
+                raise CheckError(f"corner parasitics {corner} are not NAME=SPEF for one of the corners")
+            corner_spef[name] = spef
         inputs = [arguments.layout, arguments.sdc, arguments.rc, arguments.tcl, *arguments.lef]
         inputs += [lib for _, libs in corners for lib in libs]
-        if arguments.spef:
-            inputs.append(arguments.spef)
+        inputs += [spef for spef in [arguments.spef, *corner_spef.values()] if spef]
         for path in inputs:
             if not os.path.isfile(path):
                 raise CheckError(f"missing input {path}")
@@ -133,6 +184,14 @@ def main():
             values["parasitics_sha256"] = digest(arguments.spef)
 
         for name, libs in corners:
+            spef = corner_spef.get(name, arguments.spef or "")
+            if name in corner_spef:
+                values[f"{name}_parasitics"] = spef
+                values[f"{name}_parasitics_sha256"] = digest(spef)
+            elif spef:
+                values[f"{name}_parasitics"] = f"{spef}, not scaled to the corner, as none of its own was given"
+            else:
+                values[f"{name}_parasitics"] = "estimated from placement"
             log = os.path.join(arguments.output, f"{name}.log")
             environment = dict(os.environ)
             environment.update({
@@ -140,7 +199,7 @@ def main():
                 "LIB_FILES": " ".join(libs),
                 "LAYOUT_FILE": arguments.layout,
                 "SDC_FILE": arguments.sdc,
-                "SPEF_FILE": arguments.spef or "",
+                "SPEF_FILE": spef,
                 "RC_FILE": arguments.rc,
                 "CLOCK_PORT": arguments.clock_port,
             })
@@ -173,7 +232,8 @@ def main():
         if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
             misses.append(f"die is {aspect:.4f}:1, the outline is {ASPECT:.0f}:1 with the long side south")
 
-        clock = {name: clock_figures(sections, log) for name, log, _, sections in results}
+        clock = {name: {**clock_figures(sections, log), **arrival_figures(sections, log)}
+                 for name, log, _, sections in results}
         sinks = int(figures["clock_root_sinks"])
         values["clock_root_sinks"] = sinks
         if sinks > TREE_ROOT_SINKS_MAX:

@@ -16,11 +16,13 @@ set block [ord::get_db_block]
 # areas: cells without fill and decap, macros, core
 set cell_area 0
 set macro_area 0
+set macro_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    dict set macro_masters [$master getName] 1
   } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -50,4 +52,20 @@ report_clock_skew -setup -digits 4
 report_clock_skew -hold -digits 4
 puts "section latency"
 report_clock_latency -digits 4
+
+# rising-edge clock pins of registers and macros, early and late arrival after the clock's edge
+puts "section arrivals"
+foreach clock [all_clocks] {
+  if {$::env(CLOCK_PORT) ni [lmap source [$clock sources] {get_full_name $source}]} {
+    continue
+  }
+  puts "edge [sta::time_sta_ui [lindex [$clock waveform] 0]]"
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set kind register
+    if {[dict exists $macro_masters [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set kind macro
+    }
+    puts "$kind [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+  }
+}
 puts "section end"

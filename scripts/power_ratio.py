@@ -10,6 +10,8 @@ import sys
 import time
 
 RUNS = ("idle", "quarter", "workload")
+CORNERS = ("slow", "typical")
+JUDGED = "slow"
 IDLE_RATIO_MAX = 15.0
 QUARTER_RATIO_MAX = 45.0
 SPINE_SHARE_BUDGET = 25.0
@@ -309,16 +311,16 @@ def run_bench(run, test, arguments, output, period_ps):
     return start_ps, activity
 
 
-def power_command(arguments, run, output, pin_activity):
-    files = {name: os.path.join(output, f"{run}.{name}")
+def power_command(arguments, run, corner, libraries, parasitics, pin_activity):
+    files = {name: os.path.join(arguments.output, f"{run}.{corner}.{name}")
              for name in ("power.rpt", "instances.json", "annotation.rpt", "sta.log")}
     environment = dict(os.environ)
     environment.update({
         "LEF_FILES": " ".join(arguments.lef),
-        "LIB_FILES": " ".join(arguments.lib),
+        "LIB_FILES": " ".join(libraries),
         "DEF_FILE": arguments.def_file,
         "SDC_FILE": arguments.sdc,
-        "SPEF_FILE": arguments.spef or "",
+        "SPEF_FILE": parasitics or "",
         "RC_FILE": arguments.rc,
         "SAIF_FILE": pin_activity,
         "SAIF_SCOPE": "/".join(SCOPE),
@@ -333,50 +335,69 @@ def power_command(arguments, run, output, pin_activity):
     return command, environment, files
 
 
-def read_power(files, netlist, part, macros):
-    annotation = open(files["annotation.rpt"]).read()
+def read_annotation(path):
+    annotation = open(path).read()
     annotated = re.search(r"^saif\s+(\d+)", annotation, re.M)
     missing = re.search(r"^unannotated\s+(\d+)", annotation, re.M)
     if not annotated or not missing:
-        raise CheckError(f"{files['annotation.rpt']}: no annotation counts")
-    coverage = 100.0 * int(annotated.group(1)) / (int(annotated.group(1)) + int(missing.group(1)))
+        raise CheckError(f"{path}: no annotation counts")
+    return 100.0 * int(annotated.group(1)) / (int(annotated.group(1)) + int(missing.group(1)))
 
-    total = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", open(files["power.rpt"]).read(), re.M)
+
+def read_power(report, instances, netlist, part, macros):
+    total = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", open(report).read(), re.M)
     if not total:
-        raise CheckError(f"{files['power.rpt']}: no Total line")
-    figures = {"bank": 0.0, "spine": 0.0, "macro": 0.0, "layout_only": 0.0}
+        raise CheckError(f"{report}: no Total line")
+    figures = {"bank": 0.0, "spine": 0.0, "macro": 0.0, "layout_only": 0.0, "leakage": 0.0}
     layout_only = 0
     # the layout tool may add buffers after writing the netlist; they count as spine here
-    text = re.sub(r'\\(?=[^"\\/bfnrtu])', "", open(files["instances.json"]).read())
+    text = re.sub(r'\\(?=[^"\\/bfnrtu])', "", open(instances).read())
     for item in json.loads(text):
         name = item["name"].replace("\\", "")
         if name not in netlist.cells:
             layout_only += 1
             figures["layout_only"] += item["total"]
             figures["spine"] += item["total"]
+            figures["leakage"] += item["leakage"]
         elif netlist.cells[name] in macros:
             figures["macro"] += item["total"]
         else:
             figures[part[name]] += item["total"]
+            figures["leakage"] += item["leakage"]
     if figures["layout_only"] > 0.01 * (figures["bank"] + figures["spine"]):
-        raise CheckError(f"{layout_only} instances of the layout that the netlist lacks draw "
+        raise CheckError(f"{instances}: {layout_only} instances of the layout that the netlist lacks draw "
                          f"{1000 * figures['layout_only']:.3f} mW, over 1% of the cells' power")
     report_total = float(total.group(4))
     added = figures["bank"] + figures["spine"] + figures["macro"]
     if abs(added - report_total) > 1e-3 * report_total:
-        raise CheckError(f"instance power adds up to {added:.6g} W, the report says {report_total:.6g} W")
-    return coverage, layout_only, {key: 1000.0 * value for key, value in figures.items()}
+        raise CheckError(f"{instances}: instance power adds up to {added:.6g} W, the report says {report_total:.6g} W")
+    return layout_only, {key: 1000.0 * value for key, value in figures.items()}
 
+
+def table(values):
+    rows = [f"{'power mW':<18}{'slow, judged':>18}    {'typical':>18}",
+            f"{'':<18}" + "    ".join(f"{'cells':>9}{'macros':>9}" for _ in CORNERS)]
+    for run in RUNS:
+        rows.append(f"{run:<18}" + "    ".join(f"{values.get(f'{corner}_{run}_cells_mw', '-'):>9}"
+                                              f"{values.get(f'{corner}_{run}_macro_mw', '-'):>9}"
+                                              for corner in CORNERS))
+    for name in ("idle_ratio", "quarter_ratio", "spine_share"):
+        rows.append(f"{name.replace('_', ' ') + ' %':<18}" + "    ".join(
+            f"{values.get(f'{corner}_{name}_pct', '-'):>9}{'':9}" for corner in CORNERS).rstrip())
+    return rows
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="netlist that the runs simulate")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed layout of that netlist")
-    parser.add_argument("--spef", help="extracted parasitics; without it they are estimated from the placement")
+    parser.add_argument("--slow-spef", help="extracted parasitics at maximum RC for the slow corner")
+    parser.add_argument("--typical-spef", help="nominal extracted parasitics for the typical corner; "
+                        "without both they are estimated from the placement")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--lib", nargs="+", required=True, help="Liberty files of the typical corner")
+    parser.add_argument("--slow-lib", nargs="+", required=True, help="Liberty files of the slow corner, judged")
+    parser.add_argument("--typical-lib", nargs="+", required=True, help="Liberty files of the typical corner")
     parser.add_argument("--rc", required=True, help="layer resistance and capacitance for the estimate")
     parser.add_argument("--simulator", required=True, help="simulator command line, options included")
     parser.add_argument("--activity-options", required=True,
@@ -396,25 +417,33 @@ def main():
     arguments = parser.parse_args()
 
     started = time.time()
-    values = {"netlist": arguments.netlist, "layout": arguments.def_file,
-              "parasitics": arguments.spef or "estimated from placement",
-              "liberty": " ".join(os.path.basename(path) for path in arguments.lib)}
+    libraries = {"slow": arguments.slow_lib, "typical": arguments.typical_lib}
+    parasitics = {"slow": arguments.slow_spef, "typical": arguments.typical_spef}
+    values = {"netlist": arguments.netlist, "layout": arguments.def_file, "judged_corner": JUDGED}
+    for corner in CORNERS:
+        values[f"{corner}_liberty"] = " ".join(os.path.basename(path) for path in libraries[corner])
+        values[f"{corner}_parasitics"] = parasitics[corner] or "estimated from placement"
     failures = []
     misses = []
     processes = {}
     try:
+        if bool(arguments.slow_spef) != bool(arguments.typical_spef):
+            raise CheckError("extracted parasitics for one corner only, both or neither needed")
         inputs = [arguments.netlist, arguments.def_file, arguments.sdc, arguments.rc, arguments.tcl,
-                  *arguments.lef, *arguments.lib, *arguments.models, *arguments.bench]
-        if arguments.spef:
-            inputs.append(arguments.spef)
+                  *arguments.lef, *arguments.slow_lib, *arguments.typical_lib, *arguments.models, *arguments.bench]
+        inputs += [path for path in parasitics.values() if path]
         for path in inputs:
             if not os.path.isfile(path):
                 raise CheckError(f"missing input {path}")
         os.makedirs(arguments.output, exist_ok=True)
         values["netlist_sha256"] = digest(arguments.netlist)
         values["layout_sha256"] = digest(arguments.def_file)
-        if arguments.spef:
-            values["parasitics_sha256"] = digest(arguments.spef)
+        for corner in CORNERS:
+            if parasitics[corner]:
+                values[f"{corner}_parasitics_sha256"] = digest(parasitics[corner])
+        # before the flow writes a maximum RC extraction, the slow corner can only read the nominal one
+        if arguments.slow_spef and values["slow_parasitics_sha256"] == values["typical_parasitics_sha256"]:
+            values["slow_parasitics_note"] = "the nominal extraction, not maximum RC"
 
         netlist = Netlist(arguments.netlist)
         outputs, blocks = read_lef(arguments.lef)
@@ -443,59 +472,77 @@ def main():
             pin_activity[run] = os.path.join(arguments.output, f"{run}.pins.saif")
             write_pin_activity(netlist, nets, duration, pin_activity[run])
 
-        pending = list(RUNS)
+        # one analysis for each run and corner on the same activity. The corners are not read into one tool
+        # run, because it would take cell_leakage_power from the first library read for every corner.
+        pending = [(run, corner) for run in RUNS for corner in CORNERS]
         results = {}
         while pending or processes:
             while pending and len(processes) < arguments.jobs:
-                run = pending.pop(0)
-                command, environment, files = power_command(arguments, run, arguments.output, pin_activity[run])
+                run, corner = pending.pop(0)
+                command, environment, files = power_command(arguments, run, corner, libraries[corner],
+                                                            parasitics[corner], pin_activity[run])
                 log = open(files["sta.log"], "w")
-                processes[run] = (subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT),
-                                  files, time.time(), log)
-            for run, (process, files, begun, log) in list(processes.items()):
+                processes[run, corner] = (subprocess.Popen(command, env=environment, stdout=log,
+                                                           stderr=subprocess.STDOUT), files, time.time(), log)
+            for (run, corner), (process, files, begun, log) in list(processes.items()):
                 if process.poll() is None:
                     if time.time() - begun > arguments.timeout:
                         process.kill()
-                        raise CheckError(f"{run}: power analysis timed out after {arguments.timeout} s")
+                        raise CheckError(f"{run}, {corner} corner: power analysis timed out after "
+                                         f"{arguments.timeout} s")
                     continue
                 log.close()
-                del processes[run]
+                del processes[run, corner]
                 if process.returncode != 0:
-                    raise CheckError(f"{run}: power analysis exit code {process.returncode} (see {files['sta.log']})")
-                results[run] = read_power(files, netlist, part, macros)
+                    raise CheckError(f"{run}, {corner} corner: power analysis exit code {process.returncode} "
+                                     f"(see {files['sta.log']})")
+                results[run, corner] = (read_annotation(files["annotation.rpt"]),
+                                        *read_power(files["power.rpt"], files["instances.json"], netlist, part,
+                                                    macros))
             time.sleep(1)
 
         for run in RUNS:
-            coverage, layout_only, figures = results[run]
+            coverage = min(results[run, corner][0] for corner in CORNERS)
             values[f"{run}_annotated_pct"] = f"{coverage:.1f}"
-            values["layout_only_instances"] = layout_only
             if coverage < ANNOTATED_MIN:
                 raise CheckError(f"{run}: activity on {coverage:.1f}% of the pins, {ANNOTATED_MIN}% needed")
-            cells = figures["bank"] + figures["spine"]
-            values[f"{run}_cells_mw"] = f"{cells:.3f}"
-            values[f"{run}_spine_mw"] = f"{figures['spine']:.3f}"
-            values[f"{run}_bank_mw"] = f"{figures['bank']:.3f}"
-            values[f"{run}_macro_mw"] = f"{figures['macro']:.3f}"
-            values[f"{run}_layout_only_mw"] = f"{figures['layout_only']:.4f}"
+        for corner in CORNERS:
+            for run in RUNS:
+                _, layout_only, figures = results[run, corner]
+                values["layout_only_instances"] = layout_only
+                cells = figures["bank"] + figures["spine"]
+                values[f"{corner}_{run}_cells_mw"] = f"{cells:.3f}"
+                values[f"{corner}_{run}_spine_mw"] = f"{figures['spine']:.3f}"
+                values[f"{corner}_{run}_bank_mw"] = f"{figures['bank']:.3f}"
+                values[f"{corner}_{run}_cells_leakage_mw"] = f"{figures['leakage']:.3f}"
+                values[f"{corner}_{run}_macro_mw"] = f"{figures['macro']:.3f}"
+                values[f"{corner}_{run}_layout_only_mw"] = f"{figures['layout_only']:.4f}"
 
-        full = float(values["workload_cells_mw"])
-        idle_ratio = 100.0 * float(values["idle_cells_mw"]) / full
-        quarter_ratio = 100.0 * float(values["quarter_cells_mw"]) / full
-        spine_share = 100.0 * float(values["workload_spine_mw"]) / full
-        values["idle_ratio_pct"] = f"{idle_ratio:.1f}"
         values["idle_ratio_max_pct"] = IDLE_RATIO_MAX
-        values["quarter_ratio_pct"] = f"{quarter_ratio:.1f}"
         values["quarter_ratio_max_pct"] = QUARTER_RATIO_MAX
-        values["spine_share_pct"] = f"{spine_share:.1f}"
         values["spine_share_budget_pct"] = SPINE_SHARE_BUDGET
-        if idle_ratio > IDLE_RATIO_MAX:
-            misses.append(f"idle power is {idle_ratio:.1f}% of full load, at most {IDLE_RATIO_MAX}% allowed")
-        if quarter_ratio > QUARTER_RATIO_MAX:
-            misses.append(f"quarter-aperture power is {quarter_ratio:.1f}% of full load, "
-                          f"at most {QUARTER_RATIO_MAX}% allowed")
-        # the share is the plan's budget behind the quarter ratio, reported beside it but not judged alone
-        if spine_share > SPINE_SHARE_BUDGET:
-            values["spine_share_note"] = f"over the {SPINE_SHARE_BUDGET}% budget"
+        for corner in CORNERS:
+            full = float(values[f"{corner}_workload_cells_mw"])
+            idle_ratio = 100.0 * float(values[f"{corner}_idle_cells_mw"]) / full
+            quarter_ratio = 100.0 * float(values[f"{corner}_quarter_cells_mw"]) / full
+            spine_share = 100.0 * float(values[f"{corner}_workload_spine_mw"]) / full
+            values[f"{corner}_idle_ratio_pct"] = f"{idle_ratio:.1f}"
+            values[f"{corner}_quarter_ratio_pct"] = f"{quarter_ratio:.1f}"
+            values[f"{corner}_spine_share_pct"] = f"{spine_share:.1f}"
+            over = []
+            if idle_ratio > IDLE_RATIO_MAX:
+                over.append(f"idle power is {idle_ratio:.1f}% of full load, at most {IDLE_RATIO_MAX}% allowed")
+            if quarter_ratio > QUARTER_RATIO_MAX:
+                over.append(f"quarter-aperture power is {quarter_ratio:.1f}% of full load, "
+                            f"at most {QUARTER_RATIO_MAX}% allowed")
+            # the typical corner is reported, not judged
+            if corner == JUDGED:
+                misses += [f"{corner} corner: {text}" for text in over]
+            elif over:
+                values[f"{corner}_note"] = "; ".join(over) + " (not judged)"
+            # the share is the plan's budget behind the quarter ratio, reported beside it but not judged alone
+            if spine_share > SPINE_SHARE_BUDGET:
+                values[f"{corner}_spine_share_note"] = f"over the {SPINE_SHARE_BUDGET}% budget"
     except CheckError as error:
         failures.append(f"cannot run: {error}")
     # a fault of this script is a failure to run as well, never a miss
@@ -505,7 +552,7 @@ def main():
         for process, *_ in processes.values():
             process.kill()
 
-    # 0 when both ratios hold, 1 when one misses its target, 2 when the figures could not be made
+    # 0 when both slow ratios hold, 1 when one misses its target, 2 when the figures could not be made
     status = 2 if failures else 1 if misses else 0
     values["seconds"] = round(time.time() - started)
     values["result"] = ["PASS", "MISS", "ERROR"][status]
@@ -513,8 +560,10 @@ def main():
     lines += [f"miss={miss}" for miss in misses] + [f"error={failure}" for failure in failures]
     os.makedirs(arguments.output, exist_ok=True)
     open(os.path.join(arguments.output, "power_ratio.txt"), "w").write(
-        "# generated by scripts/power_ratio.py, power in mW at the typical corner\n" + "\n".join(lines) + "\n")
+        "# generated by scripts/power_ratio.py, power in mW, judged at the slow corner with the typical corner "
+        "beside it\n" + "\n".join(lines) + "\n")
     print("\n".join(lines))
+    print("\n".join(table(values)))
     print("POWER RATIO " + values["result"])
     sys.exit(status)
 
