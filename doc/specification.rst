@@ -504,6 +504,61 @@ two-stage ``reset_sync``. The block has one reset, so a reset always acts on
 the whole block, and the SRAM contents survive it. The cycles at which ports
 come out of reset are given in :doc:`interface`, section *Reset*.
 
+Verification
+------------
+
+The testbench compares every functional output in every cycle with the
+reference model, ``rf_data`` between samples included. The sign-off's
+mutation check also draws changes of the RTL that no port can show, because
+the changed value is always replaced before it is used or reaches only bits
+that :doc:`interface` leaves unspecified. No testbench run can catch these:
+
+* The packer word without its reset. The packer is not cleared between lines
+  either, and its earlier content reaches only the bits that hold samples
+  from before the line in the first word that a line writes for the channel.
+  The stage never makes those bits live, since their read position is below
+  zero, and the interface leaves them unspecified when they are read through
+  the memory-test port.
+* The packer gate of a disabled channel held open (its ``channel_mask`` bit
+  stuck at 1 in the gate enable). The packer then shifts during lines in
+  which its channel is disabled, but it writes no row in them, and its
+  content again reaches only the unspecified bits above. It costs power.
+* A staging word without its reset. The staging words keep the last line's
+  data at line start as well. A bit is live only when its read position is
+  at least zero and its word was loaded in this line, as the stage's
+  assertion on landed words checks.
+* The stage's fetch index without its reset. It is loaded at line start.
+  Before that load it feeds only the fetch, whose read slot is never count 0,
+  and the staging bit of count 0. That bit is never live, because a bit is
+  valid at count 0 only for a start delay of 0, which faults the channel.
+* The recursion's excess counter without its reset. Count 0 takes the
+  excess as zero and loads the register, so an earlier value is never read.
+  The counter of a disabled channel has no effect, because the channel's
+  fetch, terms and fault are all masked.
+* The halfband's even delay line without its reset. It is cleared at every
+  line start, before the partial sum first reads it in count 3.
+* The halfband's inner partial sum without its reset. It is loaded in every
+  count 8 *i* + 3 of a line, and the output register reads it only in the
+  count after each load.
+* A bank's SRAM input-register gate enabled in every cycle (the request stuck
+  at 1). The input registers then load in every cycle of the bank clock, with
+  neither a write nor a read outside the slots and test accesses, and the
+  memory-enable register keeps ``A_MEN`` and the bank gate on. The macro's
+  simulation model treats ``A_MEN`` high with ``A_WEN`` and ``A_REN`` low as
+  no access, so the rows and the read data are unchanged. The bank clock then
+  runs while the block is idle, which costs power.
+
+Scan can show each of them on the netlist. The scan shift simulation applies
+a reset pattern for the missing resets. It shifts ones into all eight chains,
+holds the clock low, pulses ``rst_n`` low for three cycles with ``test_mode``
+high and shifts the chains out. Every flip-flop must then read 0, and a
+flip-flop whose reset pin is tied off fails the check. A gate enable stuck
+at 1 would show in a capture cycle in which the correct enable is low, since
+the registers behind the gate capture instead of holding (for the bank
+request, the memory-enable register captures a one). No such capture pattern
+is applied, so the gate enables rest on the equivalence check of the netlist
+against the RTL.
+
 Size
 ----
 
@@ -590,6 +645,7 @@ Metal5 stripes over each macro join its Metal4 pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``) and the straps above. Metal5 stripes across the
 core would block the other net's rail vias, so the core has none. The strap
 pitch of 205 um is set by the need for two straps of each net over every
-macro; the drop limit of 3% of 1.08 V on each rail alone would allow straps
-about 1,190 um apart at the estimated full-load power of 22 mW. The
-derivation stands in the flow settings.
+macro. The drop limit of 3% of 1.08 V on each rail alone would allow straps
+about 656 um apart at the full-load standard-cell power of 56.9 mW, measured
+at the slow corner on the routed layout (run 009). The derivation stands in
+the flow settings, and the static drop itself is sign-off's figure.

@@ -83,6 +83,21 @@ def test_scan_shift_fails_on_a_shortened_chain(tmp_path):
     assert "chains hold" in (tmp_path / "out" / "scan_shift.txt").read_text()
 
 
+def test_scan_shift_fails_when_flops_keep_a_one_through_reset(tmp_path):
+    text = open(need(STITCHED)).read()
+    high = re.search(r"sg13g2_tiehi\s+(\\\S+\s|\S+)\s*\(\.L_HI\(([^()\s]+)\)\);", text).group(2)
+    flops = list(FLOP.finditer(text))
+    tied, follower = flops[700], flops[5000]
+    # test_mode stays high through the pulse, so only the simulation can tell that flop from a reset one
+    text = rewire(text, follower, "RESET_B", "test_mode")
+    netlist = tmp_path / "unreset.v"
+    netlist.write_text(rewire(text, tied, "RESET_B", high))
+    assert scan_shift(str(netlist), tmp_path / "out") == 1
+    report = (tmp_path / "out" / "scan_shift.txt").read_text()
+    assert "1 flops without a reset" in report and tied.group(2).strip().lstrip("\\") in report
+    assert follower.group(2).strip().lstrip("\\") + " reads 1" in report
+
+
 def test_xcheck_passes_on_the_synthesized_netlist(tmp_path):
     assert xcheck(need(SYNTHESIZED), tmp_path) == 0
 
@@ -99,7 +114,8 @@ def test_xcheck_fails_when_a_control_flop_has_no_reset(tmp_path):
 
 def power_ratio(output, *extra):
     return run(["scripts/power_ratio.py", "--netlist", need(STITCHED), "--sdc", "constraints/func.sdc",
-                "--lef", *make_value("CHECKS_LEFS").split(), "--lib", *make_value("TYPICAL_LIBS").split(),
+                "--lef", *make_value("CHECKS_LEFS").split(), "--slow-lib", *make_value("SLOW_LIBS").split(","),
+                "--typical-lib", *make_value("TYPICAL_LIBS").split(),
                 "--rc", make_value("CHECKS_RC"), "--simulator", make_value("SIM_RUN"),
                 "--activity-options", make_value("SIM_ACTIVITY"), "--models", *make_value("CELL_MODELS").split(),
                 "--bench", "tb/como_rbf_tb.sv", "--output", str(output), *extra])

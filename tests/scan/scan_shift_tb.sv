@@ -4,9 +4,10 @@ module scan_shift_tb;
 
   localparam int MAX_CYCLES = 32768;
 
-  // stimulus row: {rst_n, scan_en, scan_in[7:0]}
+  // stimulus row: {clock_held, rst_n, scan_en, scan_in[7:0]}
   localparam int ROW_SCAN_EN = 8;
   localparam int ROW_RST_N = 9;
+  localparam int ROW_CLOCK_HELD = 10;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -47,7 +48,7 @@ module scan_shift_tb;
     .scan_out(scan_out)
   );
 
-  logic [9:0] stimulus [0:MAX_CYCLES - 1];
+  logic [10:0] stimulus [0:MAX_CYCLES - 1];
   string stimulus_file;
   real period_ns = 40.0;
   int cycles = 0;
@@ -66,13 +67,14 @@ module scan_shift_tb;
 
     // apply each row 20% into its cycle, sample scan_out 10% before the next edge
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      if (cycle > 0)
-        clk = 1'b1;
-      #(period_ns * 0.2);
       if ($isunknown(stimulus[cycle])) begin
         $display("SCAN ERROR stimulus row %0d unreadable", cycle);
         $finish;
       end
+      // a row with the clock held starts without a rising edge
+      if (cycle > 0 && !stimulus[cycle][ROW_CLOCK_HELD])
+        clk = 1'b1;
+      #(period_ns * 0.2);
       rst_n = stimulus[cycle][ROW_RST_N];
       scan_en = stimulus[cycle][ROW_SCAN_EN];
       scan_in = stimulus[cycle][7:0];
