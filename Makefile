@@ -14,7 +14,7 @@ export RESULTS_DIR = $(FLOW_DIR)
 
 .PHONY: all synth outline floorplan macros pins scan_swap grid place stitch detail report pictures \
   checks ci equivalence early_def signoff_early taps clean_flow \
-  cts clock_repair global_route detail_route fill final route final_report layer_rc signoff
+  cts clock_repair global_route detail_route fill final route final_report layer_rc signoff views views-fault
 
 .DEFAULT_GOAL := all
 all: report
@@ -170,6 +170,7 @@ signoff: final final_report
 	signoff run signoff/$(DESIGN_NAME).toml -D flow=$(FLOW_DIR) -j $(THREADS) --out $(SIGNOFF_DIR) \
 	  || touch $(FLOW_DIR)/signoff.failed
 	$(MAKE) own-checks FLOW_OUT=$(FLOW_DIR) || touch $(FLOW_DIR)/signoff.failed
+	$(MAKE) views || touch $(FLOW_DIR)/signoff.failed
 	@test ! -e $(FLOW_DIR)/signoff.failed
 
 # tool checks on the placed design: constraints, legal placement with the macros, supplies
@@ -194,6 +195,9 @@ signoff_early: early_def
 	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/3_3_place_detail.def
 
 -include scripts/checks.mk
+include flow/views.mk
+views: final final_report
+views-fault: final final_report
 
 clean_flow:
 	rm -rf $(FLOW_DIR)/stamps
