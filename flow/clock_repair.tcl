@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] open_corners.tcl]
 
 estimate_parasitics -placement
+# the register that the port budgets count from is chosen with the wires, as sign-off chooses it
+read_constraints
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

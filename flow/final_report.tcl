@@ -5,6 +5,7 @@ file mkdir $reports
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $::env(SPEF_FILE)]_$corner.spef
 }
+read_constraints
 
 set summary $reports/final_summary.txt
 report_worst_slack -max -digits 3 > $summary

@@ -11,6 +11,8 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+# the register that the port budgets count from is chosen with the wires, as sign-off chooses it
+read_constraints
 puts "global route: before repair"
 report_worst_slack -max -digits 3
 report_tns -digits 3

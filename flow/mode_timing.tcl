@@ -4,9 +4,11 @@ foreach lib $libraries {
   read_liberty $lib
 }
 read_db $::env(INPUT_DB)
+read_spef $::env(SPEF_FILE)
+
+# after the parasitics, which move the register that the port budgets count from
 set ::clock_tree_built 1
 read_sdc constraints/$::env(MODE).sdc
-read_spef $::env(SPEF_FILE)
 
 set report $::env(RESULTS_DIR)/reports/timing_$::env(MODE)_$::env(CORNER).txt
 report_worst_slack -max -digits 4 > $report

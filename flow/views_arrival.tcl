@@ -2,11 +2,11 @@ foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(INPUT_DB)
+read_spef $::env(SPEF_FILE)
 
 # the mode's own constraints, driving cells included, as sign-off reads them
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
-read_spef $::env(SPEF_FILE)
 
 set arrival [mean_clock_arrival clk]
 set handle [open $::env(OUTPUT_ARRIVAL) a]

@@ -2,13 +2,13 @@ foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(INPUT_DB)
+read_spef $::env(SPEF_FILE)
 
 # the constraints come without set_driving_cell, which the model would count into every arc.
 # scan_en is left free, as in the flow after the tree, so that its setup and hold reach the model
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 unset_case_analysis [get_ports scan_en]
-read_spef $::env(SPEF_FILE)
 
 file mkdir [file dirname $::env(OUTPUT_LIB)]
 write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $::env(DESIGN_NAME) $::env(OUTPUT_LIB)
