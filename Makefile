@@ -117,9 +117,11 @@ detail_route: global_route
 	    $(PNR_RUN) flow/detail_route.tcl
 
 fill: detail_route
-	@$(STAGE) fill --after detail_route --inputs flow/fill.tcl flow/open_corners.tcl $(LAYER_RC_TCL) $(SETTINGS) constraints \
-	  --outputs $(FLOW_DIR)/5_3_fill.odb -- \
-	  env INPUT_DB=$(FLOW_DIR)/5_2_detail_route.odb OUTPUT_DB=$(FLOW_DIR)/5_3_fill.odb $(PNR_RUN) flow/fill.tcl
+	@$(STAGE) fill --after detail_route --inputs flow/fill.tcl flow/fill_rules.py $(FILL_CONFIG) flow/open_corners.tcl \
+	    $(LAYER_RC_TCL) $(SETTINGS) constraints --outputs $(FLOW_DIR)/5_3_fill.odb -- sh -c '\
+	  python3 flow/fill_rules.py --rules $(FILL_CONFIG) --free $(FILL_FREE_LAYERS) --output $(FLOW_DIR)/fill_rules.json && \
+	  env FILL_RULES=$(FLOW_DIR)/fill_rules.json INPUT_DB=$(FLOW_DIR)/5_2_detail_route.odb \
+	    OUTPUT_DB=$(FLOW_DIR)/5_3_fill.odb $(PNR_RUN) flow/fill.tcl'
 
 # the routed database, the DEF that sign-off reads, the netlist and the GDS
 FINAL_DIR = $(FLOW_DIR)/final

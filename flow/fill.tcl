@@ -5,4 +5,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# metal fill to the kit's density rules on Metal1 to TopMetal1, with TopMetal2 left to the chip's fill
+density_fill -rules $::env(FILL_RULES)
+
 write_db $::env(OUTPUT_DB)

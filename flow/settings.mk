@@ -94,6 +94,9 @@ export ANTENNA_MARGIN = 10
 
 # fill cells only, no decap cells, which break the Metal1 spacing rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# metal fill by the flow platform's rules for the kit's density rules; TopMetal2 is filled with the chip grid
+export FILL_CONFIG = $(PLATFORM_DIR)/fill.json
+export FILL_FREE_LAYERS = TopMetal2
 
 # layouts of the cells and the SRAM for the GDS
 export GDS_FILES = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
