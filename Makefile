@@ -119,7 +119,9 @@ detail_route: global_route
 fill: detail_route
 	@$(STAGE) fill --after detail_route --inputs flow/fill.tcl flow/fill_rules.py $(FILL_CONFIG) flow/open_corners.tcl \
 	    $(LAYER_RC_TCL) $(SETTINGS) constraints --outputs $(FLOW_DIR)/5_3_fill.odb -- sh -c '\
-	  python3 flow/fill_rules.py --rules $(FILL_CONFIG) --free $(FILL_FREE_LAYERS) --output $(FLOW_DIR)/fill_rules.json && \
+	  python3 flow/fill_rules.py --rules $(FILL_CONFIG) --free $(FILL_FREE_LAYERS) --layers $(FILL_LAYERS) \
+	    --sizes $(FILL_SIZES) --space-to-fill $(FILL_SPACE) --space-to-non-fill $(FILL_WIRE_SPACE) \
+	    --output $(FLOW_DIR)/fill_rules.json && \
 	  env FILL_RULES=$(FLOW_DIR)/fill_rules.json INPUT_DB=$(FLOW_DIR)/5_2_detail_route.odb \
 	    OUTPUT_DB=$(FLOW_DIR)/5_3_fill.odb $(PNR_RUN) flow/fill.tcl'
 
@@ -166,14 +168,21 @@ layer_rc: final_report
 
 # the whole sign-off on the final layout, then the project's own checks
 SIGNOFF_DIR ?= build/signoff_full
+# --record for the run of record, --release for a release
+SIGNOFF_FLAGS ?=
 # the sign-off command stays off the line that calls make, which make -n would run
 signoff: final final_report
 	@rm -f $(FLOW_DIR)/signoff.failed
-	signoff run signoff/$(DESIGN_NAME).toml -D flow=$(FLOW_DIR) -j $(THREADS) --out $(SIGNOFF_DIR) \
+	signoff run signoff/$(DESIGN_NAME).toml -D flow=$(FLOW_DIR) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) \
 	  || touch $(FLOW_DIR)/signoff.failed
 	$(MAKE) own-checks FLOW_OUT=$(FLOW_DIR) || touch $(FLOW_DIR)/signoff.failed
 	$(MAKE) views || touch $(FLOW_DIR)/signoff.failed
 	@test ! -e $(FLOW_DIR)/signoff.failed
+
+# the kit's extra and density DRC rules on the final layout, which the whole sign-off leaves out at this size
+DECKS_DIR ?= build/signoff_decks
+decks: final
+	signoff run signoff/$(DESIGN_NAME)_decks.toml -D flow=$(FLOW_DIR) --only drc -j $(THREADS) --out $(DECKS_DIR)
 
 # tool checks on the placed design: constraints, legal placement with the macros, supplies
 checks: detail
@@ -221,11 +230,11 @@ taps:
 	@cat $(FLOW_DIR)/taps/table.tsv
 
 # the README's test command, which CI runs
-.PHONY: test model_tests function floorplan_fault
+.PHONY: test model_tests function floorplan_fault decks
 test: model_tests ci function
 
 model_tests:
-	python3 -m pytest -q model/test_model.py
+	python3 -m pytest -q model/test_model.py tests/test_pin_table.py
 
 function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
