@@ -165,3 +165,57 @@ Second review
      - Bit 31 is 1 in every header and 0 in every payload word, and each
        16-bit increment has a word of its own.
      - ``commands`` (payload imitating headers after an overlong packet)
+
+Closure review
+--------------
+
+The routed design of run 008 was read again against its sign-off. The rows
+below changed the flow or the sign-off configuration; the layout's logic is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The power ratios were measured at the typical corner only, while
+       every target stands at the slow corner.
+     - medium
+     - The power check reports idle, quarter-aperture and full-load power at
+       the slow corner with maximum RC, which it judges, and at typical,
+       with the macros apart.
+     - run 010
+   * - C2
+     - The flow's final extraction read 2.5% more wire capacitance than
+       sign-off's and scaled no corner, sign-off read an older cell
+       Liberty than synthesis, and the port budgets' reference register was
+       chosen before the parasitics. The repairs carried a 0.15 ns setup
+       margin for the gap.
+     - medium
+     - Extraction as sign-off's, scaled by corner; layer values fitted to
+       it; the kit's Liberty in sign-off; constraints read after the
+       parasitics; ``scan_en`` timed without its input budget in the flow.
+       Setup margin 0.05 ns.
+     - run 009 (flow within 12 ps of sign-off)
+   * - C3
+     - The worst path of runs 007 and 008 ran about 1 mm from the line
+       counter on the spine to bank 0's request gate.
+     - low
+     - None. With the kit's Liberty and the correlated extraction the
+       counter's paths to the request gates keep 0.99 to 1.38 ns, and the
+       worst paths lie inside the channels.
+     - run 009
+   * - C5
+     - The layout failed the kit's minimum-density rules on every metal, and
+       the extra rules had run only on an older layout.
+     - medium
+     - Metal fill on Metal1 to TopMetal1 in the fill stage, with shapes
+       0.45 um from wires. Every window rule passes; the global Metal2 and
+       Activ rules (34.7% and 34.3% against 35%) and TopMetal2 are left to
+       the chip's fill.
+     - run 010 (extra and density rules on the final layout)

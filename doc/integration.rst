@@ -1,71 +1,586 @@
 Integration notes
 =================
 
-These notes are for the chip team that places four Como-RBF slices above the
-analog front end and adds their RF streams. The block's behaviour at its
-ports is in :doc:`interface`; the processing and floorplan are in
-:doc:`specification`.
+These notes are for the chip team that places four Como-RBF slices in a row
+above the analog front end and adds their RF streams. The block's behaviour
+at its ports is in :doc:`interface`; the processing, clocking and floorplan
+are in :doc:`specification`.
+
+Every figure below comes from the layout of run 010, built by ``make
+signoff`` from a clean checkout of commit ``b537632``, the layout that passed
+the whole sign-off. The pin tables and the clock
+figures are written by scripts and are regenerated from the final layout by
+the commands given with them.
 
 Hand-off views
 --------------
 
-``make final`` writes the GDS, the DEF, the final netlist and the extracted
-parasitics under ``build/flow/final``, and the constraints of each mode are
-in ``constraints/``. The abstract LEF and the Liberty views at the slow and
-fast corners are not built yet.
+``make views`` builds the views from the final layout under
+``build/flow/final`` and from the constraints, writes them to
+``build/flow/views`` and then checks them. The final layout itself is built
+by ``make final`` and ``make final_report``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - view
+     - file
+     - made from
+   * - layout
+     - ``como_rbf.gds``
+     - the GDS of the final layout, with the kit's cell and SRAM layouts
+   * - abstract
+     - ``como_rbf.lef``
+     - the final database; pins as placed, and every layer that the block
+       uses blocked over the whole outline
+   * - timing, slow and fast
+     - ``como_rbf_slow.lib``, ``como_rbf_fast.lib``
+     - a timing model of the final layout at each corner, in a session of
+       its own with only that corner loaded, from the functional
+       constraints without their driving cells. The model leaves
+       ``scan_en`` free, so that the scan paths are in it too.
+   * - netlist
+     - ``como_rbf.v``
+     - the final netlist, without fill cells
+   * - parasitics, slow and fast
+     - ``como_rbf_slow.spef``, ``como_rbf_fast.spef``
+     - the extraction of the final layout with the wire capacitance scaled
+       by 1.12 at the slow corner and by 0.88 at the fast corner
+   * - constraints
+     - ``como_rbf_func.sdc``, ``como_rbf_capture.sdc``,
+       ``como_rbf_shift.sdc``
+     - each mode's constraints in one file that reads nothing else, with the
+       mean clock arrival of the layout at both corners written in as
+       figures
+
+The mode constraints of the views count the port budgets from the mean clock
+arrival at the registers as a figure, 2.194 ns at the slow corner and
+0.913 ns at the fast one in run 010. The project's own constraints count
+them from a register whose arrival is near that mean, with its early and
+late arrival under the 5% derates, so they are up to about 0.2 ns stricter
+at each end of a port path than the views' constraints. The block's sign-off
+holds the stricter form.
+
+The slow corner is 1.08 V and 125 C with maximum RC, the fast corner 1.32 V
+and -40 C with minimum RC. The SRAM's fast view is characterized at -55 C,
+and the fast timing view uses it. The mode constraints take the slow
+corner's clock arrival unless ``::timing_corner`` is set to ``fast`` before
+they are read.
+
+The timing views time every port from the ``clk`` pin, so the block's
+clock insertion delay is inside their arcs. The abstract blocks Metal1 to
+TopMetal1 over the whole outline and leaves TopMetal2 free, so the chip
+routes no signal over the block.
+
+The sign-off of run 010 checked the GDS by DRC and by LVS against the
+layout database (the SRAM layouts as the kit's black boxes). It ran the
+testbench on the final netlist and compared that netlist with the
+synthesized one and with the RTL, with ``scan_en`` at 0 and the scan outputs
+not compared. Of the 35,765 compare points against the RTL, 109 rest on
+20,000 random cycles rather than a proof. It timed the layout in every mode
+at the slow, typical and fast corners from an extraction of its own. The
+project's own checks then shifted every scan chain of the final netlist and
+found no control output unknown after reset.
+Sign-off reads neither the abstract, the timing views, the SPEF files nor
+the mode constraints of the views.
+
+The views check (``scripts/check_views.py``, the last step of
+``make views``) holds the abstract, the timing views, the netlist and the
+mode constraints to one another and to the final DEF. It requires the
+abstract to be a block of the die's size with the netlist's ports, every
+signal pin in the pin window on the south edge, the supply straps of the
+DEF and obstructions over Metal1 to TopMetal1 with nothing on TopMetal2. It
+requires each timing view to carry the netlist's ports, the die's area, a
+leakage figure, its own corner's voltage and temperature, setup and hold of
+every input and clock-to-output of every output, all related to ``clk``,
+and to meet every port budget of every mode from the mean clock arrival. It
+requires each mode's constraints to read nothing from outside and to keep
+the budgets of the project's constraints. Of the GDS and the SPEF files it
+checks only that they are there and not empty. Before the check,
+``make views`` reads the views back as the chip team would, each timing
+view at its corner, the abstract beside the kit's cells and the netlist under
+each mode's constraints, and stops at any warning or error.
+``make views-fault`` shows the check failing on views with planted faults.
+
+On the views of run 010 the check passed all 73 of its items, and
+``make views-fault`` saw it fail on each of six planted faults: a pin moved
+off the south edge, a slow clock-to-output of 5 ns, a fast input hold of
+1.5 ns, the slow timing of one output in the fast view, a port missing from
+the fast view, and a line the abstract reader does not know. The abstract
+and the timing views read back into the layout tool with no warning.
 
 Placement in the chip
 ---------------------
 
-Every pin lies in one window at the centre of the south edge, so the four
-slices sit side by side in a row with their windows facing the summing
-spine. Signals and clocks inside the block use Metal1 to Metal5 and
-TopMetal1. TopMetal2 is free for the chip grid over the whole block.
+The die is 2388.96 by 1194.48 um with the long side south, and four slices
+side by side take at least 9555.84 um. Every signal pin lies in one window at the
+centre of the south edge, facing the summing spine below the row. Signals
+and clocks inside the block use Metal1 to Metal5 and TopMetal1. TopMetal2
+belongs to the chip grid, and the block has no wire on it.
 
-The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``. The chip's
-TopMetal2 grid joins them with vias only. The block's own static drop is held
-to 3% of the supply on each rail at full load; since drops add, the chip grid
-must keep its own share within the chip's total budget.
+Pins
+----
 
-Clock and reset
----------------
+Every signal pin is a Metal2 shape at the die's south edge. The tables below
+give them from west to east and were generated by ``scripts/pin_table.py``
+from the final DEF of run 010. A range such as ``bs_data[0:3]`` lists its
+bits from west to east at the common pitch. ``bs_data`` runs in the bank's
+element order, bit *c* carrying element *c* of the slice, so that each row of
+four bits is the input of one bank of the block (channels 4 *b* to
+4 *b* + 3). West of ``clk`` lie the scan ports of chains 0 to 3, the
+memory-test inputs and the bitstream. East of it lie the reset, the command
+stream, the RF output, the memory-test read data, the scan controls and the
+scan ports of chains 4 to 7.
+
+The tables are regenerated from the final layout by::
+
+    python3 scripts/pin_table.py --def build/flow/final/como_rbf.def --split bs_data=4 --update doc/integration.rst
+
+.. pin tables generated by scripts/pin_table.py from build/flow/final/como_rbf.def (sha256 99295b8d6c93)
+
+.. list-table:: Signal pins from west to east, 0.20 by 0.80 um, at a pitch of 1.92 um
+   :header-rows: 1
+   :widths: 32 14 14 40
+
+   * - pins
+     - direction
+     - layer
+     - x of the pin centres (um)
+   * - ``scan_in[0:3]``
+     - in
+     - Metal2
+     - 1027.20 to 1032.96
+   * - ``scan_out[0:3]``
+     - out
+     - Metal2
+     - 1034.88 to 1040.64
+   * - ``memtest_enable``
+     - in
+     - Metal2
+     - 1042.56
+   * - ``memtest_select[0:2]``
+     - in
+     - Metal2
+     - 1044.48 to 1048.32
+   * - ``memtest_address[0:7]``
+     - in
+     - Metal2
+     - 1050.24 to 1063.68
+   * - ``memtest_write``
+     - in
+     - Metal2
+     - 1065.60
+   * - ``memtest_read``
+     - in
+     - Metal2
+     - 1067.52
+   * - ``memtest_write_data[0:31]``
+     - in
+     - Metal2
+     - 1069.44 to 1128.96
+   * - ``bs_valid``
+     - in
+     - Metal2
+     - 1130.88
+   * - ``bs_data[0:3]``
+     - in
+     - Metal2
+     - 1132.80 to 1138.56
+   * - ``bs_data[4:7]``
+     - in
+     - Metal2
+     - 1140.48 to 1146.24
+   * - ``bs_data[8:11]``
+     - in
+     - Metal2
+     - 1148.16 to 1153.92
+   * - ``bs_data[12:15]``
+     - in
+     - Metal2
+     - 1155.84 to 1161.60
+   * - ``bs_data[16:19]``
+     - in
+     - Metal2
+     - 1163.52 to 1169.28
+   * - ``bs_data[20:23]``
+     - in
+     - Metal2
+     - 1171.20 to 1176.96
+   * - ``bs_data[24:27]``
+     - in
+     - Metal2
+     - 1178.88 to 1184.64
+   * - ``bs_data[28:31]``
+     - in
+     - Metal2
+     - 1186.56 to 1192.32
+   * - ``clk``
+     - in
+     - Metal2
+     - 1194.24
+   * - ``rst_n``
+     - in
+     - Metal2
+     - 1196.16
+   * - ``cmd_valid``
+     - in
+     - Metal2
+     - 1198.08
+   * - ``cmd_data[0:31]``
+     - in
+     - Metal2
+     - 1200.00 to 1259.52
+   * - ``cmd_ready``
+     - out
+     - Metal2
+     - 1261.44
+   * - ``rf_valid``
+     - out
+     - Metal2
+     - 1263.36
+   * - ``rf_first``
+     - out
+     - Metal2
+     - 1265.28
+   * - ``rf_data[0:15]``
+     - out
+     - Metal2
+     - 1267.20 to 1296.00
+   * - ``rf_error``
+     - out
+     - Metal2
+     - 1297.92
+   * - ``memtest_read_data[0:31]``
+     - out
+     - Metal2
+     - 1299.84 to 1359.36
+   * - ``test_mode``
+     - in
+     - Metal2
+     - 1361.28
+   * - ``scan_en``
+     - in
+     - Metal2
+     - 1363.20
+   * - ``scan_in[4:7]``
+     - in
+     - Metal2
+     - 1365.12 to 1370.88
+   * - ``scan_out[4:7]``
+     - out
+     - Metal2
+     - 1372.80 to 1378.56
+
+.. list-table:: Supply pins, straps from the south to the north core edge
+   :header-rows: 1
+   :widths: 10 14 10 22 10 10 24
+
+   * - net
+     - layer
+     - straps
+     - x of the centres (um)
+     - pitch (um)
+     - width (um)
+     - y (um)
+   * - ``VDD``
+     - TopMetal1
+     - 12
+     - 117.18 to 2374.38
+     - 205.20
+     - 4.00
+     - 11.12 to 1183.36
+   * - ``VSS``
+     - TopMetal1
+     - 11
+     - 219.78 to 2271.78
+     - 205.20
+     - 4.00
+     - 10.71 to 1183.77
+
+.. end of the pin tables
+
+Power
+-----
+
+The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS`` in the second
+table above, which run over the full height of the core at a pitch of
+205.20 um for each net, the two nets interleaved 102.60 um apart. Metal1
+rails feed the cells and join the straps through via stacks, and Metal5
+stripes join the SRAMs' supply pins to the straps. The chip's TopMetal2 grid,
+whose straps run east to west across the block, joins it by vias onto the
+straps only. It must join every strap of each net, since the block's drop
+below was computed with each strap held at the supply over its whole
+length.
+
+Since the drops of the levels add, the chip's budget is shared out between
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - level
+     - budget, share of the supply
+     - measured
+   * - chip, at the sign-off of the top
+     - 5% on each rail
+     -
+   * - block, specification section *Power grid*
+     - 3% on each rail
+     - 0.14% (1.65 mV), sign-off of run 010
+   * - chip grid down to the block's straps
+     - 2% with the block at its budget
+     -
+
+The block's drop was measured by the sign-off at the typical corner with the
+full-aperture workload, at which the slice draws 69.9 mW, macros included.
+With the measured drop, the chip grid may spend up to 4.86% over a slice.
+
+The three power figures of a slice, from the routed netlist with its
+extracted parasitics and the testbench's ``idle``, ``quarter`` (channels 12
+to 19 open) and ``workload`` runs at 140 MHz, measured by
+``scripts/power_ratio.py`` in run 010 (commit ``b537632``). The slow corner
+is the one of record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - workload
+     - slow, cells (mW)
+     - slow, SRAMs (mW)
+     - typical, cells (mW)
+     - typical, SRAMs (mW)
+   * - idle, clock running, no line
+     - 2.83 (5.0%)
+     - 0.005
+     - 3.42 (5.0%)
+     - 0.001
+   * - 8 channels open
+     - 24.83 (43.6%)
+     - 1.50
+     - 29.66 (43.8%)
+     - 1.81
+   * - full load, 32 channels
+     - 56.89
+     - 6.00
+     - 67.78
+     - 7.24
+
+The percentages are of full-load cell power, against the limits of 15% idle
+and 45% with 8 channels open. The slow figures are lower than the typical
+ones because the supply is 1.08 V against 1.2 V. Glitch power is not
+counted.
+
+Clock
+-----
 
 ``clk`` is one domain at 140 MHz in operation and 25 MHz on the tester. The
-block's tree starts at the ``clk`` pin; the port budgets count from the mean
-arrival at the block's registers, so the chip's tree to the four ``clk`` pins
-must be balanced like any other sink group. ``rst_n`` may be asynchronous;
-the block synchronizes its release. All four slices should leave reset
-together, or be reset while idle.
+block's tree starts at the ``clk`` pin, which drives one ``sg13g2_buf_16``.
+The SRAM clocks hang on their bank gates through one buffer and arrive 0.7
+to 0.9 ns ahead of the mean at the slow corner, as the read path and the
+hold of the SRAM inputs want. The port budgets count from the mean arrival
+at the block's registers, so the chip's tree must treat each slice's ``clk``
+pin as a sink with that insertion delay, and balance it with the chip's
+own registers like any other sink group.
+
+.. list-table:: Clock arrival after the edge at the ``clk`` pin, run 010 layout
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - clock pins
+     - slow corner (ns)
+     - fast corner (ns)
+   * - registers, earliest
+     - 2.097
+     - 0.852
+   * - registers, latest
+     - 2.288
+     - 0.954
+   * - registers, mean, from which the port budgets count
+     - 2.194
+     - 0.913
+   * - SRAM ``A_CLK``, earliest and latest of the eight
+     - 1.281 to 1.479
+     - 0.538 to 0.632
+
+The figures were measured by ``scripts/layout_figures.py`` over the 11,491
+register clock pins and the eight SRAM clock pins, with the functional
+constraints and the flow's extraction of the layout, its capacitance scaled
+by 1.12 at the slow corner and by 0.88 at the fast one as sign-off scales it
+(``como_rbf_slow.spef`` and ``como_rbf_fast.spef``). Each arrival lies
+midway between its early and late arrival, as the port budgets take it,
+which with the equal 5% derates is the arrival without derates. They are
+regenerated with ``make layout-figures``, which writes
+``build/checks/layout/layout_figures.txt`` (keys ``slow_register_mean_ns``
+and the like). The sign-off of run 010 put the mean at 2.194 ns at the slow
+corner, with 0.191 ns of skew between registers.
+
+The port budgets are those of the specification, section *Timing plan*. The
+scan and test inputs and ``rst_n`` have 3.6 ns and ``scan_out`` 3.2 ns in
+``func``, and every port has 10 ns in ``capture`` and ``shift``. The
+minimum input and output delays are 0, so an input must not change before
+the edge at the mean arrival, and an output may change right after it.
+
+Reset
+-----
+
+``rst_n`` clears every register at once, whatever the clock does, and its
+release passes a two-stage synchronizer, so the block takes inputs from the
+second cycle after ``rst_n`` is first sampled high and raises ``cmd_ready``
+in the third (:doc:`interface`, section *Reset*). In ``func`` the release has
+the 3.6 ns input budget and must reach every reset pin within one clock
+period of the pin. A reset ends a running line at once and leaves the SRAM
+contents as they are.
+
+All four slices share one ``rst_n``. With an asynchronous release a slice
+may leave reset one cycle after another, which is harmless, since the
+slices are aligned by the start of each line and not by reset. A reset that
+reaches only some slices during a line ends their lines alone, so the sum of
+that line is lost.
 
 Lines across four slices
 ------------------------
 
 The chip adds the four RF streams on a fixed count from line start, which
-works because every slice has the same fixed latency of 36 cycles from its
-first ``bs_valid`` to ``rf_first``. To keep the slices aligned:
+works because every slice has the same fixed latency of 36 cycles from the
+first ``bs_valid`` of a line (*t0*) to ``rf_first``. RF sample *j* appears in
+cycle *t0* + 36 + 8 *j* at every slice. To keep the slices aligned:
 
-* send each slice its ``LINE`` packet so that its last word is accepted at
-  least one cycle before ``bs_valid`` rises;
+* send each slice its ``LINE`` packet, with the same ``line_samples`` at
+  every slice, so that its last word is accepted at least one cycle before
+  ``bs_valid`` rises;
 * hold ``bs_valid`` low between lines, raise it on the same cycle at all four
   slices and keep it high for the whole line (8 *N* cycles);
-* watch ``rf_error`` of every slice; a slice armed too late flags the missed
-  edge and does not start.
+* watch ``rf_error`` of every slice, since a slice armed too late flags the
+  missed edge and does not start.
 
 ``cmd_ready`` is low during a line and its drain, so tables for the next line
-can be sent from the cycle after the last RF sample.
-
-Memory test
------------
-
-The SRAM macros are tested through the memory-test port, not by scan. Tests
-run with no line armed. Raising ``memtest_enable`` also holds off the command
-stream from the next cycle. A read returns its data five cycles after the
-request.
+can be sent from cycle *t0* + 8 *N* + 29, the cycle after the last RF sample.
 
 Scan
 ----
 
-Eight chains of equal length (within one flop) run from ``scan_in[i]`` to
-``scan_out[i]`` at 25 MHz with ``test_mode`` and ``scan_en`` high. In
-``capture`` ``scan_en`` is low. ``test_mode`` bypasses the reset
-synchronizer, so ``rst_n`` acts directly in test modes.
+Every flip-flop is a scan flip-flop on one of eight chains from
+``scan_in[i]`` to ``scan_out[i]``. Chain *i* holds the registers of bank *i*
+and a share of the spine's registers nearest to it. The tester runs ``clk``
+at 25 MHz in the test modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - operation, and the memory test
+   * - ``capture``
+     - 1
+     - 0
+     - the flip-flops load their functional data wherever the functional
+       enable of their clock gate is high
+   * - ``shift``
+     - 1
+     - 1
+     - every flip-flop loads the previous flip-flop of its chain
+
+``test_mode`` bypasses the reset synchronizer, so ``rst_n`` drives every
+reset pin directly and must be held high while the chains shift and capture.
+It also holds the SRAMs' memory enables low, so in ``capture`` the
+read-data registers at the SRAM outputs load unknown values wherever their
+clock gate is open, and the tester must mask them. (The capture pattern of
+the scan shift simulation of run 010 left those gates closed, so that none
+was unknown; an earlier pattern found 96.)
+``scan_en`` selects the scan input of every flip-flop and opens every clock
+gate through its test input, so that every register shifts.
+
+.. list-table:: Chain lengths in run 010, from ``build/flow/scan_chains.tcl``
+   :header-rows: 1
+
+   * - chains
+     - flip-flops each
+   * - 0, 1, 2
+     - 1,437
+   * - 3, 4, 5, 6, 7
+     - 1,436
+
+One load or unload of the chains takes 1,437 cycles, 57.5 us at 25 MHz. The
+scan shift simulation of run 010 passed the flush, the capture and a reset
+pattern through every chain of the final netlist. For the reset pattern the
+chains are loaded with ones, the clock is held, ``rst_n`` is pulsed low for
+three cycles with ``test_mode`` high, and all 11,491 flip-flops then read 0.
+
+Memory test
+-----------
+
+The SRAM macros are tested through the memory-test port in ``func``, not by
+scan. With ``memtest_enable`` high and no line armed or running, a request
+on ``memtest_write`` or ``memtest_read`` reaches row ``memtest_address`` of
+macro ``memtest_select`` (0 to 7, 256 rows of 32 bits each). A read returns
+its data on ``memtest_read_data`` five cycles after the request. Requests may
+be given in every cycle, from the second cycle after reset on, with no wait
+after ``memtest_enable`` rises. Raising ``memtest_enable`` also holds off the
+command stream from the next cycle. Reset leaves the SRAM contents as they
+are. The four slices can be tested side by side.
+
+Fill, density and checks not run
+--------------------------------
+
+Every free site of the core holds a fill cell (``sg13g2_fill_1`` to
+``sg13g2_fill_8``). The flow places no decap cells, which break the Metal1
+spacing rule M1.b. Metal1 to Metal5 and TopMetal1 carry floating metal fill
+(datatype 22), shapes of 1 to 5 um placed 0.45 um from wires and 0.5 um
+apart on Metal1 to Metal5, and the flow platform's 10 by 5 um shapes on
+TopMetal1. The block has no TopMetal2 and no Activ or GatPoly fill. The
+routed layout uses 58.0% of the core for cells and macros.
+
+The kit's main, extra and density rules ran on the final GDS in run 010
+(``make decks``). Every main and extra rule passed, and every density rule
+over 800 um windows. Three global rules did not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - rule
+     - over the block
+     - minimum
+     - left to
+   * - M2.j, Metal2
+     - 34.69%
+     - 35%
+     - the chip's fill outside the slices
+   * - AFil.g, Activ
+     - 34.25%
+     - 35%
+     - the chip's front-end fill
+   * - TM2.c, TopMetal2
+     - 0%
+     - 25%
+     - the chip grid and its fill
+
+The global rules judge the whole chip. With four slices in the chip, the
+chip's fill elsewhere must bring Metal2 and Activ above 35% over the whole
+die, and its TopMetal2 grid and fill must cover the slices too. The fill is
+not in the extracted parasitics, as sign-off's extraction leaves it out as
+well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - check
+     - state on run 010
+   * - the SRAM layouts in DRC and LVS
+     - taken as the kit's black boxes
+   * - glitch power
+     - not counted, since the activity comes from a simulation without
+       delays
+   * - capture patterns for the clock-gate enables
+     - not applied; the scan shift simulation flushes, captures once and
+       applies a reset pattern

@@ -647,5 +647,14 @@ core would block the other net's rail vias, so the core has none. The strap
 pitch of 205 um is set by the need for two straps of each net over every
 macro. The drop limit of 3% of 1.08 V on each rail alone would allow straps
 about 656 um apart at the full-load standard-cell power of 56.9 mW, measured
-at the slow corner on the routed layout (run 009). The derivation stands in
+at the slow corner on the routed layout (run 010). The derivation stands in
 the flow settings, and the static drop itself is sign-off's figure.
+
+Fill
+~~~~
+
+Every free site holds a fill cell without decoupling capacitors. Metal1 to
+Metal5 and TopMetal1 get metal fill after routing, to the kit's density
+rules, with shapes 0.45 um from wires and 0.5 um apart. TopMetal2, and the
+Activ and GatPoly fill, belong to the chip's fill. The fill is floating and
+is left out of the extraction, as sign-off leaves it out.

@@ -7,3 +7,5 @@ run,commit,stage reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,in
 006_timing_signoff,a5ca8e3 with the route stages uncommitted,GDS and whole sign-off,0.608,0.000,0.073,0,0,1203900,58796,whole sign-off failed rtl (register names) and record; drc with the extra rules passed
 007_regions,023e493,GDS,0.036,0.000,0.069,0,0,1220084,60522,placement regions and flat register names; timing and rtl groups passed
 008_signoff,a048e05,GDS and whole sign-off,0.463,0.000,0.081,0,0,1218281,60767,setup margin 0.15 ns in the repairs; sign-off passes; own checks pass
+009_extraction,51fdb25 to 0da6b37 (working tree),GDS and sign-off timing,0.736,0.000,0.073,0,,1212172,58993,flow extraction and timing within 12 ps of sign-off; kit Liberty in sign-off; setup margin 0.05 ns
+010_signoff,b537632,GDS and whole sign-off from a clean checkout,0.737,0.000,0.073,0,0,1212172,58993,sign-off passes with --record; own checks and views pass; extra and density rules run apart
