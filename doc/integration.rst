@@ -8,7 +8,8 @@ are in :doc:`specification`.
 
 Every figure below comes from the layout of run 010, built by ``make
 signoff`` from a clean checkout of commit ``b537632``, the layout that passed
-the whole sign-off. The pin tables and the clock
+the whole sign-off. Release 1.0 (commit ``94d1551``, tag ``v1.0``, run 011)
+builds the same GDS. The pin tables and the clock
 figures are written by scripts and are regenerated from the final layout by
 the commands given with them.
 
