@@ -125,11 +125,11 @@ def test_power_ratio_cannot_run_without_its_layout(tmp_path):
     assert power_ratio(tmp_path, "--def", str(tmp_path / "missing.def")) == 2
 
 
-def layout_figures(layout, sdc, output):
+def layout_figures(layout, sdc, output, *extra):
     slow = make_value("SLOW_LIBS")
     return run(["scripts/layout_figures.py", "--layout", layout, "--lef", *make_value("CHECKS_LEFS").split(),
                 "--sdc", sdc, "--rc", make_value("CHECKS_RC"), "--corner", f"slow={slow}",
-                "--output", str(output)])
+                "--output", str(output), *extra])
 
 
 def test_layout_figures_fail_before_the_clock_tree(tmp_path):
@@ -147,3 +147,9 @@ def test_layout_figures_fail_without_a_clock_report(tmp_path):
 def test_layout_figures_pass_after_the_clock_tree(tmp_path):
     assert layout_figures(need(ROUTED), "constraints/func.sdc", tmp_path) == 0
     assert "slow_skew_ns=" in (tmp_path / "layout_figures.txt").read_text()
+
+
+def test_layout_figures_fail_without_the_corner_parasitics(tmp_path):
+    missing = tmp_path / "missing_slow.spef"
+    assert layout_figures(need(ROUTED), "constraints/func.sdc", tmp_path, "--corner-spef", f"slow={missing}") == 2
+    assert "missing input" in (tmp_path / "layout_figures.txt").read_text()
