@@ -16,9 +16,18 @@ Verdict of the release run, as printed::
     SIGNOFF PASS como_rbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The release leaves out the kit's extra DRC rules above 10,000 cells and the
-density rules; both ran on this layout in run 010 (``make decks``), where
-every extra rule passed and the global Metal2 and Activ density and
-TopMetal2 were left to the chip's fill.
+density rules. Both ran on this layout in run 010, and again here by
+``make decks`` in the same checkout, after the three global density rules had
+been listed in ``signoff/pending`` (67 minutes with ``-j 8``)::
+
+    OPEN  drc          3 of 6 items passed, 4020 s
+            fail rule/AFil.g: ... [open: chip fill: Activ covers 34.25% of the block ...]
+            fail rule/M2.j: ... [open: chip fill: Metal2 covers 34.69% of the block ...]
+            fail rule/TM2.c: ... [open: chip fill: TopMetal2 belongs to the chip grid ...]
+    SIGNOFF PARTIAL como_rbf_decks (not signed off): 0 passed; open: drc; not run: ...
+
+Every main and extra rule passed; the verdict is PARTIAL because the run
+holds the DRC check alone.
 
 ``make signoff`` in the same checkout gave the same sign-off verdict,
 ``SIGNOFF PASS como_rbf: 30 passed; not applicable: frozen, rebuilt, levels,
