@@ -234,7 +234,7 @@ taps:
 test: model_tests ci function
 
 model_tests:
-	python3 -m pytest -q model/test_model.py tests/test_pin_table.py
+	python3 -m pytest -q model/test_model.py tests/test_pin_table.py tests/test_power_breakdown.py
 
 function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/function

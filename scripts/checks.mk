@@ -44,7 +44,7 @@ FIGURES_SLOW_SPEF ?= $(if $(FIGURES_SPEF),$(FINAL_OUT)/$(DESIGN_NAME)_slow.spef)
 FIGURES_FAST_SPEF ?= $(if $(FIGURES_SPEF),$(FINAL_OUT)/$(DESIGN_NAME)_fast.spef)
 CHECKS_SDC ?= constraints/func.sdc
 
-.PHONY: own-checks scan-shift xcheck power-ratio layout-figures own-checks-faults
+.PHONY: own-checks scan-shift xcheck power-ratio power-breakdown layout-figures own-checks-faults
 
 # every check runs, and the target fails if any of them failed
 own-checks:
@@ -72,6 +72,14 @@ POWER_RATIO = python3 scripts/power_ratio.py --netlist $(POWER_NETLIST) --def $(
 
 power-ratio:
 	$(POWER_RATIO) --output $(CHECKS_DIR)/power
+
+# classes, units and clock tree behind the power check's figures, read from its folder; it fails when that
+# folder is missing or was made from another netlist or layout
+BREAKDOWN_SYNTH_NETLIST ?= $(wildcard $(FLOW_OUT)/synth/$(DESIGN_NAME).v)
+power-breakdown:
+	python3 scripts/power_breakdown.py --power $(CHECKS_DIR)/power --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
+	  --lef $(CHECKS_LEFS) --liberty $(POWER_SLOW_LIBS) \
+	  $(if $(BREAKDOWN_SYNTH_NETLIST),--synthesized $(BREAKDOWN_SYNTH_NETLIST)) --output $(CHECKS_DIR)/breakdown
 
 layout-figures:
 	python3 scripts/layout_figures.py --layout $(FIGURES_LAYOUT) $(if $(FIGURES_SPEF),--spef $(FIGURES_SPEF)) \
