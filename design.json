@@ -9,6 +9,8 @@
     "rtl/channel_stage.sv",
     "rtl/bank_controller.sv",
     "rtl/bitstream_input.sv",
+    "rtl/bank_input.sv",
+    "rtl/bank_sum.sv",
     "rtl/apodization_sum.sv",
     "rtl/cic_decimator.sv",
     "rtl/halfband_decimator.sv",

@@ -25,8 +25,10 @@ Units
      - function
    * - ``bitstream_input``
      - 1
-     - pin register of ``bs_valid`` and ``bs_data``, line register that feeds
-       the banks
+     - pin register of ``bs_valid`` and ``bs_data``
+   * - ``bank_input``
+     - 8
+     - line register of a bank's four bitstreams
    * - ``channel_packer``
      - 32
      - packs one channel's bits into 32-bit words, word boundary at its write
@@ -45,9 +47,12 @@ Units
    * - ``channel_stage``
      - 32
      - three-word staging buffer, fetch pointer, read pointer, staging bit
+   * - ``bank_sum``
+     - 8
+     - signed weight of a bank's four channels and their partial sum
    * - ``apodization_sum``
      - 1
-     - signed weight per channel and the 32-input adder tree
+     - total of the eight bank partial sums
    * - ``cic_decimator``
      - 1
      - third-order CIC, decimation by 4
@@ -244,8 +249,11 @@ counts, in these slots:
      - write *k* = 3
      - read *k* = 3
 
-The packer of channel *k* shifts in one sample in every count. In its write
-slot it hands over the last 32 samples, so word *q* of the channel holds
+The packer of channel *k* takes one sample in every count. Each byte of its
+word is a shift register of its own, clocked only in the eight counts that
+fill it, so byte *g* shifts while bits [4:3] of the count equal
+*k* + *g* modulo 4, and the other three bytes hold. In its write slot the
+packer hands over the last 32 samples, so word *q* of the channel holds
 *x* [32 *q* + 8 *k* + *i*] in bit *i*, and is written to row
 64 *k* + (*q* mod 64) in frame *q* + 1. A request registered in the slot's
 count reaches the macro's pins in the next count and is clocked by the macro
@@ -303,16 +311,16 @@ sample *x* [*n*] and for RF sample *j*.
    * - *n*
      - pin register of ``bs_data``
    * - *n* + 1
-     - line register in ``bitstream_input``
+     - line register in ``bank_input``
    * - *n* + 2
      - packer shift; staging bit of count *n*; recursion state of count
        *n* + 1; channel fault flag
    * - *n* + 3
-     - signed term
+     - signed term in ``bank_sum``
    * - *n* + 4
-     - bank partial sum of four channels
+     - bank partial sum of four channels in ``bank_sum``
    * - *n* + 5
-     - total of eight banks, *y* [*n*]
+     - total of eight banks in ``apodization_sum``, *y* [*n*]
    * - *n* + 6 to *n* + 8
      - CIC integrators one, two and three
    * - 4 *m* + 12 to 4 *m* + 14
@@ -323,7 +331,7 @@ sample *x* [*n*] and for RF sample *j*.
    * - 8 *j* + 23
      - *H* [*j*] enters the FIR delay line
    * - 8 *j* + 24 to 8 *j* + 34
-     - FIR groups 0 to 7 over eight cycles, each with operand, product,
+     - FIR groups 0 to 7 over eight cycles, each with operand, group-sum,
        product-sum and accumulate registers
    * - 8 *j* + 35
      - rounding and saturation into ``rf_data``
@@ -351,14 +359,20 @@ register shifts.
      - enable
    * - bank
      - 8
-     - line running and an enabled channel in the bank, memory test, an SRAM
-       access in flight, or the cycle after the line
+     - an enabled channel in the bank from the line start to the end of the
+       drain, memory test, or an SRAM access in flight
+   * - bank line register (below the bank gate)
+     - 8
+     - line armed or running, and an enabled channel in the bank
+   * - bank sum (below the bank gate)
+     - 8
+     - line running or draining, and an enabled channel in the bank
    * - SRAM input registers, read-data register
      - 16
      - a request in this cycle; a read two cycles earlier
-   * - channel write side (packer)
-     - 32
-     - line running and channel enabled
+   * - channel write side (packer bytes)
+     - 128
+     - line running, channel enabled, and the byte's quarter of the frame
    * - channel stage
      - 32
      - line running and channel enabled, or the cycle after the line
@@ -371,13 +385,10 @@ register shifts.
    * - bitstream pin register
      - 1
      - ``bs_valid``
-   * - bitstream line register
-     - 1
-     - line armed or running
    * - line counters
      - 1
      - line start, running or draining
-   * - sum tree and CIC integrators
+   * - total and CIC integrators
      - 2
      - line running or draining
    * - CIC combs
@@ -389,20 +400,29 @@ register shifts.
    * - FIR delay line, datapath, output
      - 3
      - every eighth count; line running or draining; an RF sample
-   * - command word, parser, staging
-     - 4
-     - ``cmd_ready``; a word to process outside a line; first and second
-       payload word
-   * - line fields, channel tables, coefficients
-     - 1 + 32 + ``FIR_TAPS``
-     - the ``LINE``, ``CHANNEL`` or ``COEF`` write that loads them
+   * - command word, parser
+     - 2
+     - ``cmd_ready``; a word to process outside a line
+   * - staging, line fields, channel tables, coefficients (below the parser
+       gate)
+     - 2 + 1 + 32 + ``FIR_TAPS``
+     - first and second payload word; the ``LINE``, ``CHANNEL`` or ``COEF``
+       write that loads them
+   * - memory-test requests and read selects
+     - 1
+     - ``memtest_enable``, its register, or a read in flight
    * - memory-test read data
      - 1
      - a performed read reaching the port
 
-With ``FIR_TAPS`` at 32 the block has 302 gates. A register that is loaded on
+With ``FIR_TAPS`` at 32 the block has 414 gates. A register that is loaded on
 every cycle of its gate's enable needs no hold multiplexer, which is why the
-tables and coefficients have a gate each.
+tables and coefficients have a gate each. A gate below another opens only
+in cycles in which its parent is open, so the gates whose enables are rare
+hang below one that is closed during a line. The tables and coefficients hang
+below the parser gate, and a bank's line register and partial sum below its
+bank gate, which is why the bank gate stays open from the line start edge to
+the end of the drain.
 
 The root enters at the centre of the pin window and a buffered trunk runs
 north along the centre spine, with nodes at a quarter, half and three
@@ -414,8 +434,9 @@ The SRAM clock ``A_CLK`` hangs on its bank gate through one buffer beside the
 gate, so it arrives about 1.3 ns before the bank's registers at the slow
 corner, which the read path and the hold of the SRAM inputs both want.
 
-With no line, only the trunk, the gates and the command, line-control and
-memory-test registers are clocked, which sets the idle power. With 8 of 32
+With no line, only the trunk, the first-level gates and the command word,
+line-control and memory-test enable registers are clocked, which sets the
+idle power. With 8 of 32
 channels open the ratio to full load is *S* + (1 - *S*) / 4, where *S* is the
 share of the spine (sum, decimation chain and control) in full-load
 standard-cell power. The target of 45% requires *S* < 26.7%, and the plan
@@ -445,7 +466,9 @@ and 5% derates on cells and nets.
    * - staging bit to first integrator
      - exactly four register stages
    * - FIR
-     - operand select, multiply, product sum and accumulate each registered
+     - operand select registered; the four products summed in the cycle that
+       multiplies them and registered as one 30-bit group sum, which a second
+       register delays by a cycle ahead of the accumulator
    * - inputs to first register
      - ``bs_`` 2.5 ns, ``cmd_`` and ``memtest_`` 3.6 ns before the edge,
        registered in the pin window

@@ -6,6 +6,7 @@ module bank_controller #(
   input  logic             scan_en,
   input  logic             test_mode,
   input  logic             line_run,
+  input  logic             chain_enable,
   input  logic [3:0]       channel_enabled,
   input  logic [10:0]      line_count,
   input  logic [3:0][31:0] packer_word,
@@ -36,7 +37,6 @@ module bank_controller #(
   logic        memory_enable;
   logic        read_pending;
   logic        data_ready;
-  logic        run_tail;
 
   logic [1:0]  slot_channel;
   logic [5:0]  write_row;
@@ -49,8 +49,9 @@ module bank_controller #(
 
   assign bank_enabled = |channel_enabled;
 
-  // bank gate, also open while an access is in flight and once after the line
-  assign bank_enable = (line_run & bank_enabled) | run_tail | memtest_enable_q | memory_enable | read_pending | data_ready;
+  // bank gate, open from the line start edge to the end of the drain for an enabled bank, which the line
+  // register and the bank sum below it need, and while an access is in flight
+  assign bank_enable = (chain_enable & bank_enabled) | memtest_enable_q | memory_enable | read_pending | data_ready;
 
   clock_gate u_bank_gate (
     .clk(clk),
@@ -110,12 +111,10 @@ module bank_controller #(
       memory_enable <= 1'b0;
       read_pending <= 1'b0;
       data_ready <= 1'b0;
-      run_tail <= 1'b0;
     end else begin
       memory_enable <= request;
       read_pending <= memory_enable & sram_ren;
       data_ready <= read_pending;
-      run_tail <= line_run & bank_enabled;
     end
   end
 

@@ -4,14 +4,11 @@ module bitstream_input (
   input  logic        scan_en,
   input  logic        bs_valid,
   input  logic [31:0] bs_data,
-  input  logic        line_enable,
   output logic        pin_valid,
-  output logic [31:0] line_bits
+  output logic [31:0] pin_data
 );
 
   logic        pin_clk;
-  logic        line_clk;
-  logic [31:0] pin_data;
 
   // pin register holds its sample through a bs_valid gap
   clock_gate u_pin_gate (
@@ -19,13 +16,6 @@ module bitstream_input (
     .enable(bs_valid),
     .test_enable(scan_en),
     .gated_clk(pin_clk)
-  );
-
-  clock_gate u_line_gate (
-    .clk(clk),
-    .enable(line_enable),
-    .test_enable(scan_en),
-    .gated_clk(line_clk)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -41,14 +31,6 @@ module bitstream_input (
       pin_data <= '0;
     end else begin
       pin_data <= bs_data;
-    end
-  end
-
-  always_ff @(posedge line_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_bits <= '0;
-    end else begin
-      line_bits <= pin_data;
     end
   end
 

@@ -138,6 +138,8 @@ module command_decoder #(
   assign clear = process_word && good_header && !refused && header_type == TYPE_CLEAR;
 
   // parser state
+  // The staging, line and table gates hang on the parser clock, since each of
+  // them opens only on a processed word, so that none is clocked during a line.
   clock_gate u_parser_gate (
     .clk(clk),
     .enable(process_word),
@@ -176,14 +178,14 @@ module command_decoder #(
   assign load_second = process_word && in_payload && kind != KIND_COEF && remaining == REMAINING_WIDTH'(2);
 
   clock_gate u_first_gate (
-    .clk(clk),
+    .clk(parser_clk),
     .enable(load_first),
     .test_enable(scan_en),
     .gated_clk(first_clk)
   );
 
   clock_gate u_second_gate (
-    .clk(clk),
+    .clk(parser_clk),
     .enable(load_second),
     .test_enable(scan_en),
     .gated_clk(second_clk)
@@ -209,7 +211,7 @@ module command_decoder #(
   assign commit_line = arm;
 
   clock_gate u_line_gate (
-    .clk(clk),
+    .clk(parser_clk),
     .enable(commit_line),
     .test_enable(scan_en),
     .gated_clk(line_clk)
@@ -235,7 +237,7 @@ module command_decoder #(
     logic [15:0] table_step;
 
     clock_gate u_table_gate (
-      .clk(clk),
+      .clk(parser_clk),
       .enable(commit_channel && pointer[4:0] == 5'(c)),
       .test_enable(scan_en),
       .gated_clk(table_clk)
@@ -268,7 +270,7 @@ module command_decoder #(
     logic [11:0] coefficient;
 
     clock_gate u_coefficient_gate (
-      .clk(clk),
+      .clk(parser_clk),
       .enable(write_coefficient && pointer == POINTER_WIDTH'(i)),
       .test_enable(scan_en),
       .gated_clk(coefficient_clk)

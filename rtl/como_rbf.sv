@@ -28,6 +28,7 @@ module como_rbf #(
   logic                      reset_n;
 
   logic                      pin_valid;
+  logic [31:0]               pin_data;
   logic [31:0]               line_bits;
 
   logic [31:0][10:0]         start_delay;
@@ -50,8 +51,10 @@ module como_rbf #(
   logic                      line_first;
   logic                      line_run;
   logic                      chain_run;
+  logic                      chain_enable;
   logic [15:0]               line_count;
   logic [2:0]                line_phase;
+  logic [3:0]                line_quarter;
   logic                      rf_load;
 
   logic                      memtest_enable_q;
@@ -77,6 +80,7 @@ module como_rbf #(
   logic [31:0]               stage_bit;
   logic [31:0]               stage_live;
 
+  logic [7:0][6:0]           bank_sum;
   logic signed [9:0]         total;
   logic signed [15:0]        comb_out;
   logic signed [15:0]        halfband_out;
@@ -98,9 +102,8 @@ module como_rbf #(
     .scan_en(scan_en),
     .bs_valid(bs_valid),
     .bs_data(bs_data),
-    .line_enable(line_enable),
     .pin_valid(pin_valid),
-    .line_bits(line_bits)
+    .pin_data(pin_data)
   );
 
   command_decoder #(
@@ -150,6 +153,7 @@ module como_rbf #(
     .line_first(line_first),
     .line_run(line_run),
     .chain_run(chain_run),
+    .chain_enable(chain_enable),
     .line_count(line_count),
     .line_phase(line_phase),
     .rf_load(rf_load),
@@ -198,6 +202,7 @@ module como_rbf #(
       .scan_en(scan_en),
       .test_mode(test_mode),
       .line_run(line_run),
+      .chain_enable(chain_enable),
       .channel_enabled(channel_mask[4 * b +: 4]),
       .line_count(line_count[10:0]),
       .packer_word(packer_word[4 * b +: 4]),
@@ -231,19 +236,50 @@ module como_rbf #(
       .dout(sram_dout)
     );
 
+    // line register of the bank's bitstreams
+    bank_input u_input (
+      .clk(bank_clk[b]),
+      .rst_n(reset_n),
+      .scan_en(scan_en),
+      .line_enable(line_enable),
+      .enabled(|channel_mask[4 * b +: 4]),
+      .pin_data(pin_data[4 * b +: 4]),
+      .line_bits(line_bits[4 * b +: 4])
+    );
+
+    // signed terms and partial sum of the bank's four channels
+    bank_sum u_sum (
+      .clk(bank_clk[b]),
+      .rst_n(reset_n),
+      .scan_en(scan_en),
+      .chain_run(chain_run),
+      .line_first(line_first),
+      .enabled(|channel_mask[4 * b +: 4]),
+      .stage_bit(stage_bit[4 * b +: 4]),
+      .stage_live(stage_live[4 * b +: 4]),
+      .weight(weight[4 * b +: 4]),
+      .sum(bank_sum[b])
+    );
+
     for (genvar k = 0; k < 4; k++) begin : g_word
       assign read_word[4 * b + k] = bank_read_data[b];
       assign read_take[4 * b + k] = bank_take[k];
     end
   end
 
+  // quarter of the frame, which picks the packer byte that shifts
+  assign line_quarter = 4'b0001 << line_count[4:3];
+
   // channels, channel c in bank c / 4
   for (genvar c = 0; c < 32; c++) begin : g_channel
-    channel_packer u_packer (
+    channel_packer #(
+      .K(c % 4)
+    ) u_packer (
       .clk(bank_clk[c / 4]),
       .rst_n(reset_n),
       .scan_en(scan_en),
       .enable(line_run && channel_mask[c]),
+      .quarter(line_quarter),
       .sample(line_bits[c]),
       .word(packer_word[c])
     );
@@ -298,9 +334,7 @@ module como_rbf #(
     .scan_en(scan_en),
     .chain_run(chain_run),
     .line_first(line_first),
-    .stage_bit(stage_bit),
-    .stage_live(stage_live),
-    .weight(weight),
+    .bank_sum(bank_sum),
     .total(total)
   );
 

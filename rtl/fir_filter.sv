@@ -27,9 +27,9 @@ module fir_filter #(
   logic [FILL_WIDTH-1:0]               fill;
   logic signed [15:0]                  operand_sample [MULTIPLIERS];
   logic signed [11:0]                  operand_coefficient [MULTIPLIERS];
-  logic signed [27:0]                  product [MULTIPLIERS];
+  logic signed [PRODUCT_SUM_WIDTH-1:0] group_sum;
+  logic signed [PRODUCT_SUM_WIDTH-1:0] group_sum_next;
   logic signed [PRODUCT_SUM_WIDTH-1:0] product_sum;
-  logic signed [PRODUCT_SUM_WIDTH-1:0] product_sum_next;
   logic signed [ACCUMULATOR_WIDTH-1:0] accumulator;
   logic signed [ROUNDED_WIDTH-1:0]     rounded;
 
@@ -89,29 +89,31 @@ module fir_filter #(
       if (!rst_n) begin
         operand_sample[k] <= '0;
         operand_coefficient[k] <= '0;
-        product[k] <= '0;
       end else begin
         operand_sample[k] <= group_samples[line_phase];
         operand_coefficient[k] <= tap_loaded ? group_coefficients[line_phase] : '0;
-        product[k] <= operand_sample[k] * operand_coefficient[k];
       end
     end
   end
 
+  // The four products are summed in the cycle that multiplies, and the sum takes
+  // the pipeline stage that the products had, which is 30 bits wide in place of 112.
   always_comb begin
-    product_sum_next = '0;
+    group_sum_next = '0;
     for (int k = 0; k < MULTIPLIERS; k++) begin
-      product_sum_next = product_sum_next + PRODUCT_SUM_WIDTH'(product[k]);
+      group_sum_next = group_sum_next + PRODUCT_SUM_WIDTH'(operand_sample[k] * operand_coefficient[k]);
     end
   end
 
   // group 0 restarts the sum with the rounding constant
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
+      group_sum <= '0;
       product_sum <= '0;
       accumulator <= '0;
     end else begin
-      product_sum <= product_sum_next;
+      group_sum <= group_sum_next;
+      product_sum <= group_sum;
       if (line_phase == 3'd3) begin
         accumulator <= ACCUMULATOR_WIDTH'(product_sum) + ACCUMULATOR_WIDTH'(1024);
       end else begin

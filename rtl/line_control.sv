@@ -20,6 +20,7 @@ module line_control (
   output logic        line_first,
   output logic        line_run,
   output logic        chain_run,
+  output logic        chain_enable,
   output logic [15:0] line_count,
   output logic [2:0]  line_phase,
   output logic        rf_load,
@@ -60,6 +61,7 @@ module line_control (
 
   // count phase and rf strobe
   assign chain_run = line_run || draining;
+  assign chain_enable = line_start || chain_run;
   assign line_phase = line_count[2:0] + 3'd2;
   assign rf_load = chain_run && line_phase == 3'd3 && (rf_started || line_count[5]);
   assign first_sample = chain_run && line_phase == 3'd3 && line_count[5] && !rf_started;
@@ -102,7 +104,7 @@ module line_control (
   // counters run from line start to drain end
   clock_gate u_count_gate (
     .clk(clk),
-    .enable(line_start || chain_run),
+    .enable(chain_enable),
     .test_enable(scan_en),
     .gated_clk(count_clk)
   );

@@ -21,20 +21,40 @@ module memory_test_port (
 );
 
   logic       output_clk;
+  logic       port_clk;
+  logic       port_enable;
   logic [2:0] read_pending;
   logic [2:0] read_select [3];
 
-  // input registers
+  // enable register, free running
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_enable <= 1'b0;
+    end else begin
+      request_enable <= memtest_enable;
+    end
+  end
+
+  // The request and read-select registers are clocked only around a test, while
+  // memtest_enable or its register is high or a read is in flight, so that no
+  // line clocks them. Outside that window they are never read.
+  assign port_enable = memtest_enable | request_enable | (|read_pending);
+
+  clock_gate u_port_gate (
+    .clk(clk),
+    .enable(port_enable),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
       request_select <= '0;
       request_address <= '0;
       request_write_data <= '0;
       request_write <= 1'b0;
       request_read <= 1'b0;
     end else begin
-      request_enable <= memtest_enable;
       request_select <= memtest_select;
       request_address <= memtest_address;
       request_write_data <= memtest_write_data;
@@ -49,11 +69,17 @@ module memory_test_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= '0;
+    end else begin
+      read_pending <= {read_pending[1:0], access && request_read};
+    end
+  end
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
         read_select[i] <= '0;
       end
     end else begin
-      read_pending <= {read_pending[1:0], access && request_read};
       read_select[0] <= request_select;
       read_select[1] <= read_select[0];
       read_select[2] <= read_select[1];
