@@ -59,7 +59,7 @@ grid: scan_swap
 	  env INPUT_DB=$(FLOW_DIR)/2_4_scan_swap.odb OUTPUT_DB=$(FLOW_DIR)/2_5_grid.odb $(PNR_RUN) flow/pdn.tcl
 
 place: grid
-	@$(STAGE) place --after grid --inputs flow/global_place.tcl flow/regions.tcl flow/regions.py flow/macros.py \
+	@$(STAGE) place --after grid --inputs flow/global_place.tcl flow/ties.tcl flow/regions.tcl flow/regions.py flow/macros.py \
 	  flow/settings.py flow/open.tcl $(LAYER_RC_TCL) $(SETTINGS) constraints \
 	  --outputs $(FLOW_DIR)/3_1_place_global.odb $(FLOW_DIR)/3_1_place_global.def -- sh -c '\
 	  python3 flow/regions.py --settings $(SETTINGS) --output $(FLOW_DIR)/region_boxes.tcl && \

@@ -14,6 +14,9 @@ foreach group [$block getGroups] {
   odb::dbRegion_destroy $region
 }
 
+source [file join [file dirname [info script]] ties.tcl]
+share_ties $::env(TIE_GROUP) $::env(TIE_SPAN)
+
 # a buffer at every output, which the repairs leave in place; inputs get theirs after the tree
 buffer_ports -outputs
 

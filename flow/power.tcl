@@ -25,7 +25,8 @@ proc gate_duty {pattern duty} {
 gate_duty {g_bank*.u_controller.u_bank_gate.u_cell} 1
 gate_duty {g_bank*.u_controller.u_request_gate.u_cell} 0.25
 gate_duty {g_bank*.u_controller.u_read_gate.u_cell} 0.125
-gate_duty {g_channel*.u_packer.u_gate.u_cell} 1
+gate_duty {g_bank*.u_sum.u_sum_gate.u_cell} 1
+gate_duty {g_channel*.u_packer.g_group*.u_gate.u_cell} 0.25
 gate_duty {g_channel*.u_recursion.u_update_gate.u_cell} 1
 gate_duty {g_channel*.u_stage.u_stage_gate.u_cell} 1
 gate_duty {g_channel*.u_stage.g_word*.u_gate.u_cell} [expr {1.0 / 32}]

@@ -40,6 +40,9 @@ export MACRO_PLACE_HALO = 10 10
 
 # placement: the cells fill 0.49 of the free rows after timing repair, so 0.60 leaves room to spread
 export PLACE_DENSITY = 0.60
+# tied pins: up to the kit's fanout limit on one tie cell, within 40 um along a macro's pin row
+export TIE_GROUP = 8
+export TIE_SPAN = 40
 
 # scan: one chain for each bank
 export SCAN_CHAINS = 8
@@ -67,13 +70,16 @@ export PDN_STRIPE_WIDTH = 2.0
 export PDN_MACRO_STRIPE_PITCH = 20.0
 
 # clock tree: buffers of the trunk and branches, repeaters every 400 um of branch; leaves of 2 and
-# up keep register clock edges sharp; the skew bound keeps gated and free branches level for hold
+# up keep register clock edges sharp. The skew bound keeps the tree from spending skew on timing. At
+# 0.1 ns the builder padded the short branches with delay buffers above their gates, which run in every
+# cycle; at 0.25 ns the tree comes out at 0.16 ns with 400 fewer buffers, and hold repair at the fast
+# corner closes the gated branches (run 012).
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export MACRO_CLOCK_PIN = A_CLK
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
 export CLOCK_BRANCH_CELL = sg13g2_buf_8
 export CLOCK_LEAF_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
-export CLOCK_MAX_SKEW = 0.1
+export CLOCK_MAX_SKEW = 0.25
 export CLOCK_REPEATER_DISTANCE = 400
 
 # repair after the tree: the final extraction and timing read as sign-off's, within 12 ps in setup and 2 ps in
