@@ -87,5 +87,7 @@ proc share_ties {group_size span} {
     odb::dbNet_destroy $net
     incr removed
   }
+  # supplies of the new cells
+  global_connect
   puts "ties: $removed tie cells over $group_size loads replaced by $added, one for each group of neighbours"
 }
