@@ -219,3 +219,63 @@ unchanged.
        Activ rules (34.7% and 34.3% against 35%) and TopMetal2 are left to
        the chip's fill.
      - run 010 (extra and density rules on the final layout)
+
+Power and area review
+---------------------
+
+Release 1.0 was read against a breakdown of its power and cells by class and
+by unit (``make power-breakdown``, run 012). The rows below changed the RTL or
+the flow after the freeze; each names the breakdown row behind it. The bench,
+coverage, mutation and equivalence checks ran again on the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The channel packers drew 13.9 mW of 56.9 mW at full load, because all
+       1,024 word registers were clocked in every count for a word written
+       once in 32 counts.
+     - medium
+     - Each byte of the packer word shifts behind its own gate, only in the
+       eight counts that fill it.
+     - every bench run (bit-exact words); run 012
+   * - W2
+     - A saving in the banks alone raises the quarter ratio: with the packer
+       change only, the spine share rose to 31.2% and the quarter ratio to
+       48.2%, over the 45% target.
+     - high
+     - Spine registers that ran during lines without need get gates: the
+       table and coefficient gates hang below the parser gate, and the
+       memory-test requests are clocked only around a test. The FIR sums its
+       four products before the pipeline register (30 registers in place of
+       112), with unchanged latency.
+     - bench ``commands``, ``memtest``, ``workload``; run 012
+   * - W3
+     - The signed terms, bank partial sums and bitstream line register served
+       one bank each but were spine registers, clocked in every cycle of a
+       line in every bank whatever the aperture.
+     - medium
+     - ``bank_sum`` and ``bank_input`` in each bank, below the bank gate,
+       which stays open from the line-start edge to the end of the drain for
+       a bank with an enabled channel.
+     - bench ``quarter``, ``masks_saturation``, ``first_line``; run 012
+   * - W4
+     - 880 of the 882 tie cells held one SRAM pin each, since the repair
+       splits every tie net past the fanout limit into single loads.
+     - low
+     - Up to eight neighbouring pins share one tie cell, on a net the repair
+       leaves whole.
+     - run 012 (155 tie cells); sign-off ``lvs``
+   * - W5
+     - The clock tree's 0.1 ns skew bound padded short branches with delay
+       buffers above their gates, which run in every cycle.
+     - low
+     - Skew bound 0.25 ns; the tree comes out at 0.16 ns and the hold repair
+       at the fast corner closes the gated branches.
+     - run 012 (2,320 tree buffers in place of 2,614); sign-off ``slack``

@@ -542,10 +542,6 @@ that :doc:`interface` leaves unspecified. No testbench run can catch these:
   The stage never makes those bits live, since their read position is below
   zero, and the interface leaves them unspecified when they are read through
   the memory-test port.
-* The packer gate of a disabled channel held open (its ``channel_mask`` bit
-  stuck at 1 in the gate enable). The packer then shifts during lines in
-  which its channel is disabled, but it writes no row in them, and its
-  content again reaches only the unspecified bits above. It costs power.
 * A staging word without its reset. The staging words keep the last line's
   data at line start as well. A bit is live only when its read position is
   at least zero and its word was loaded in this line, as the stage's
@@ -570,6 +566,11 @@ that :doc:`interface` leaves unspecified. No testbench run can catch these:
   simulation model treats ``A_MEN`` high with ``A_WEN`` and ``A_REN`` low as
   no access, so the rows and the read data are unchanged. The bank clock then
   runs while the block is idle, which costs power.
+* A bank gate enabled in every cycle (its enable stuck at 1). Every gate
+  below it keeps its own enable, so only the registers that sit on the bank
+  clock itself are clocked more often: the memory-enable, read-pending and
+  data-ready registers, which then reload the values they hold, and the SRAM
+  clock, with ``A_MEN`` low. It costs power.
 
 Scan can show each of them on the netlist. The scan shift simulation applies
 a reset pattern for the missing resets. It shifts ones into all eight chains,
