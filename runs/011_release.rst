@@ -5,7 +5,9 @@ A clean checkout of commit ``94d1551``, the release commit, with ``build/``
 empty, ran ``make signoff`` (the flow, the whole sign-off, the own checks and
 ``make views``) and, beside it on the same layout,
 ``signoff run signoff/como_rbf.toml --release`` with its own output folder.
-The GDS has the same checksum as run 010's. The commit is tagged ``v1.0``.
+The GDS has the same checksum as run 010's. The commit was tagged ``v1.0`` in
+the working repository, but the tag did not reach ``main``, so the release
+is named by its commit alone.
 
 Verdict of the release run, as printed::
 

@@ -9,4 +9,6 @@ run,commit,stage reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,in
 008_signoff,a048e05,GDS and whole sign-off,0.463,0.000,0.081,0,0,1218281,60767,setup margin 0.15 ns in the repairs; sign-off passes; own checks pass
 009_extraction,51fdb25 to 0da6b37 (working tree),GDS and sign-off timing,0.736,0.000,0.073,0,,1212172,58993,flow extraction and timing within 12 ps of sign-off; kit Liberty in sign-off; setup margin 0.05 ns
 010_signoff,b537632,GDS and whole sign-off from a clean checkout,0.737,0.000,0.073,0,0,1212172,58993,sign-off passes with --record; own checks and views pass; extra and density rules run apart
-011_release,94d1551 (v1.0),GDS and whole sign-off and --release from a clean checkout,0.737,0.000,0.073,0,0,1212172,58993,release 1.0; make signoff and --release both SIGNOFF PASS; own checks and views pass; same GDS as run 010
+011_release,94d1551 (release 1.0),GDS and whole sign-off and --release from a clean checkout,0.737,0.000,0.073,0,0,1212172,58993,release 1.0; make signoff and --release both SIGNOFF PASS; own checks and views pass; same GDS as run 010
+012_power_recovery,dd2c719 to 33f8bd1 (trials p1 to p8 from the working tree),GDS and power check on each trial; whole sign-off on p8,0.332,0.000,0.075,0,0,1187882,58386,full load 56.89 to 42.24 mW at slow; spine 23.8%; quarter 43.4%; idle 3.4%; 155 tie cells; skew bound 0.25 ns
+013_release_record,c893f8a,GDS and whole sign-off with --record from a clean checkout,0.332,0.000,0.075,0,0,1187882,58386,release 1.1 layout; SIGNOFF PASS (29 passed) on the second attempt; first attempt failed in LVS on an extractor crash with HOME unset; own checks and views pass

@@ -1,15 +1,15 @@
 name,figure,value
 como_rbf,bench_cycles_per_rf_sample,8
-como_rbf,cell_area_um2,1.21217e+06
+como_rbf,cell_area_um2,1.18788e+06
 como_rbf,core_area_um2,2.77239e+06
 como_rbf,die_area_um2,2.85356e+06
-como_rbf,excepted_endpoints,45970
+como_rbf,excepted_endpoints,45610
 como_rbf,exceptions,8
-como_rbf,hold_slack_ns,0.07319
+como_rbf,hold_slack_ns,0.075355
 como_rbf,max_delays_ns,47.142
 como_rbf,period_ns,7.142
-como_rbf,power_mw,69.866
-como_rbf,setup_slack_ns,0.736498
-como_rbf,synth_cells,46070
-como_rbf,timed_endpoints,104838
-como_rbf,wire_length_um,3.82153e+06
+como_rbf,power_mw,53.5509
+como_rbf,setup_slack_ns,0.331655
+como_rbf,synth_cells,46176
+como_rbf,timed_endpoints,104364
+como_rbf,wire_length_um,3.81872e+06
