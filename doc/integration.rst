@@ -549,24 +549,24 @@ TopMetal1. The block has no TopMetal2 and no Activ or GatPoly fill. The
 routed layout uses 57.1% of the core for cells and macros.
 
 The sign-off of run 013 ran the kit's main rules on the final GDS, and
-every one passed. The extra and density rules (``make decks``) were not run
-on this layout. On release 1.0's GDS in run 010 every extra rule passed, and
-every density rule over 800 um windows, but three global rules did not:
+every one passed. ``make decks`` then ran the extra and density rules on the
+same GDS (run 014). Every extra rule passed, and every density rule over
+800 um windows, but three global rules did not:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 20 20 40
 
    * - rule
-     - over the block, run 010
+     - over the block, run 014
      - minimum
      - left to
    * - M2.j, Metal2
-     - 34.69%
+     - 34.78%
      - 35%
      - the chip's fill outside the slices
    * - AFil.g, Activ
-     - 34.25%
+     - 34.00%
      - 35%
      - the chip's front-end fill
    * - TM2.c, TopMetal2
@@ -588,8 +588,6 @@ well.
      - state on run 013
    * - the SRAM layouts in DRC and LVS
      - taken as the kit's black boxes
-   * - the kit's extra and density rules
-     - not run on this layout; the densities above are release 1.0's
    * - glitch power
      - not counted, since the activity comes from a simulation without
        delays
