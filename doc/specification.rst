@@ -671,8 +671,10 @@ core would block the other net's rail vias, so the core has none. The strap
 pitch of 205 um is set by the need for two straps of each net over every
 macro. The drop limit of 3% of 1.08 V on each rail alone would allow straps
 about 656 um apart at the full-load standard-cell power of 56.9 mW, measured
-at the slow corner on the routed layout (run 010). The derivation stands in
-the flow settings, and the static drop itself is sign-off's figure.
+at the slow corner on the routed layout (run 010). Release 1.1 draws
+42.2 mW there (run 013), so the pitch keeps more margin than derived. The
+derivation stands in the flow settings, and the static drop itself is
+sign-off's figure.
 
 Fill
 ~~~~
