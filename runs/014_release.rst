@@ -9,6 +9,9 @@ its own output folder. The GDS has the same checksum as runs 012 and 013
 (``b117727520e179810f0964ccb2b1c5eb``), so the figures of record stay those
 of run 013.
 
+.. image:: images/final_05.png
+   :width: 600
+
 Verdict of ``make signoff``, as printed::
 
     PASS  record       16 of 16 items passed
