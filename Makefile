@@ -60,10 +60,11 @@ grid: scan_swap
 
 place: grid
 	@$(STAGE) place --after grid --inputs flow/global_place.tcl flow/ties.tcl flow/regions.tcl flow/regions.py flow/macros.py \
-	  flow/settings.py flow/open.tcl $(LAYER_RC_TCL) $(SETTINGS) constraints \
+	  flow/spares.tcl flow/spares.py flow/settings.py flow/open.tcl $(LAYER_RC_TCL) $(SETTINGS) constraints \
 	  --outputs $(FLOW_DIR)/3_1_place_global.odb $(FLOW_DIR)/3_1_place_global.def -- sh -c '\
 	  python3 flow/regions.py --settings $(SETTINGS) --output $(FLOW_DIR)/region_boxes.tcl && \
-	  env REGION_BOXES=$(FLOW_DIR)/region_boxes.tcl INPUT_DB=$(FLOW_DIR)/2_5_grid.odb \
+	  python3 flow/spares.py --settings $(SETTINGS) --output $(FLOW_DIR)/spare_plan.tcl && \
+	  env REGION_BOXES=$(FLOW_DIR)/region_boxes.tcl SPARE_PLAN=$(FLOW_DIR)/spare_plan.tcl INPUT_DB=$(FLOW_DIR)/2_5_grid.odb \
 	    OUTPUT_DB=$(FLOW_DIR)/3_1_place_global.odb OUTPUT_DEF=$(FLOW_DIR)/3_1_place_global.def \
 	    $(PNR_RUN) flow/global_place.tcl'
 
@@ -75,7 +76,7 @@ stitch: place
 	    OUTPUT_NETLIST=$(FLOW_DIR)/3_2_scan.v $(PNR_RUN) flow/scan_stitch.tcl
 
 detail: stitch
-	@$(STAGE) detail --after stitch --inputs flow/detail_place.tcl flow/open.tcl $(LAYER_RC_TCL) $(SETTINGS) constraints \
+	@$(STAGE) detail --after stitch --inputs flow/detail_place.tcl flow/spares.tcl flow/open.tcl $(LAYER_RC_TCL) $(SETTINGS) constraints \
 	  --outputs $(FLOW_DIR)/3_3_place_detail.odb $(FLOW_DIR)/3_3_place_detail.def -- \
 	  env INPUT_DB=$(FLOW_DIR)/3_2_scan.odb OUTPUT_DB=$(FLOW_DIR)/3_3_place_detail.odb \
 	    OUTPUT_DEF=$(FLOW_DIR)/3_3_place_detail.def $(PNR_RUN) flow/detail_place.tcl

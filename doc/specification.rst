@@ -660,6 +660,77 @@ No signal has to cross a macro, so Metal5 and TopMetal1 over the macros serve
 the power grid. Signals route on Metal1 to Metal5 and TopMetal1; TopMetal2
 belongs to the chip grid and is never used.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare cells, so that a late change of a few tens of
+gates can be made on the metal and via masks alone. The mix follows what such
+a change is built of: two-input NAND and NOR gates and inverters for most
+control terms, AOI21 and OAI21 for and-or terms in one stage, XOR2 and XNOR2
+for compares, MUX2 for a select on a data bit, ``sg13g2_buf_1`` for hold
+delay and local fanout, ``sg13g2_buf_4`` for a long wire or a wide fanout, and
+a reset flip-flop (``sg13g2_dfrbp_1``) for a new state bit. All are the
+smallest drive of their kind but the strong buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - where
+     - count
+     - cells in each
+   * - light
+     - a grid of 4 columns by 5 rows over each pair of banks' half of the
+       central band (``west_r<row>_c<col>``, ``east_r<row>_c<col>``)
+     - 40
+     - NAND2, NOR2, INV, AOI21, OAI21, XOR2, MUX2, BUF4 (8)
+   * - full
+     - a grid of 3 columns by 6 rows over the spine (``spine_r<row>_c<col>``),
+       which holds the port registers, command decoder, line control, sum,
+       CIC, halfband and FIR
+     - 18
+     - 2 NAND2, 2 NOR2, 2 INV, AOI21, OAI21, XOR2, XNOR2, MUX2, BUF1, BUF4,
+       DFFR (14)
+   * - full
+     - at the centre of each bank controller's cells after global placement
+       (``bank<b>``)
+     - 8
+     - as above (14)
+
+That is 684 spare cells, about 1.2% of the placed cells, and 224 tie cells.
+The spine holds 252 of them (37%) on 32% of the standard-cell area, since most of
+the block's control logic sits there. The grids are spread by rule, not by
+any known change: no point of a grid's cell is more than 144.5 um from its
+cluster, and the project's spare check fails when any point of the
+standard-cell area, outside the macros and their halos, lies more than 150 um
+from the nearest placed cluster. An instance is named
+``spare_<cluster>_<kind>_<n>``, such as ``spare_spine_r2_c1_nand2_0`` or
+``spare_bank3_dfrbp_0``, and its tie cells ``spare_<cluster>_tie_<n>`` with
+the nets ``spare_<cluster>_tie_<n>_net``.
+
+The flow makes the spares right after global placement and lays each cluster
+out as a block of rows about 24 um wide at its point. Every input goes to a
+tie-low cell of its cluster, shared by up to 8 pins (the kit's fanout limit),
+and every output stays open. The spares, their tie cells and the tie nets are
+dont_touch, so that the repairs, the clock tree and the hold repair leave them
+as they are; detailed placement legalizes them and then fixes them (FIXED in
+the DEF) before the clock tree. A spare flip-flop has its clock, data and
+reset pins tied low, so it holds 0 and draws no clock power. It is a plain
+flip-flop, made after the scan swap, and the chains take only scan flip-flops,
+so it stays out of them until a change uses it. A change that uses one joins
+it to a chain in the same change and keeps the chains within one flip-flop of
+each other.
+
+The spares drive nothing, so the sign-off's equivalence check compares the
+same registers and outputs as without them, and its structure check needs no
+entry for them. Their inputs never switch, so the power check counts only
+their leakage, and the power breakdown reports them, with their tie cells, as
+a class of their own. ``make spare-report`` counts the spares by kind and
+cluster region and those in use (any output connected), checks that each
+planned spare is in the layout, fixed and of its planned cell, gives the
+farthest point of the standard-cell area from a cluster, and draws where they
+sit.
+
 Power grid
 ~~~~~~~~~~
 

@@ -6,6 +6,8 @@ repair_design
 
 detailed_placement
 check_placement -verbose
+source [file join [file dirname [info script]] spares.tcl]
+fix_spares
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

@@ -17,6 +17,10 @@ foreach group [$block getGroups] {
 source [file join [file dirname [info script]] ties.tcl]
 share_ties $::env(TIE_GROUP) $::env(TIE_SPAN)
 
+# spare cells where the plan puts them, before any repair can take their rows
+source [file join [file dirname [info script]] spares.tcl]
+place_spares $::env(SPARE_PLAN) $::env(TIE_GROUP)
+
 # a buffer at every output, which the repairs leave in place; inputs get theirs after the tree
 buffer_ports -outputs
 

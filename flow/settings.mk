@@ -44,6 +44,10 @@ export PLACE_DENSITY = 0.60
 export TIE_GROUP = 8
 export TIE_SPAN = 40
 
+# spare cells: clusters on a grid of 4 x 5 over each pair of banks and 3 x 6 over the spine, and one beside
+# each bank controller (flow/spares.py); no point of a grid is more than 145 um from its cluster
+export SPARE_SPREAD = 4 5 3 6
+
 # scan: one chain for each bank
 export SCAN_CHAINS = 8
 

@@ -44,12 +44,12 @@ FIGURES_SLOW_SPEF ?= $(if $(FIGURES_SPEF),$(FINAL_OUT)/$(DESIGN_NAME)_slow.spef)
 FIGURES_FAST_SPEF ?= $(if $(FIGURES_SPEF),$(FINAL_OUT)/$(DESIGN_NAME)_fast.spef)
 CHECKS_SDC ?= constraints/func.sdc
 
-.PHONY: own-checks scan-shift xcheck power-ratio power-breakdown layout-figures own-checks-faults
+.PHONY: own-checks scan-shift xcheck power-ratio power-breakdown layout-figures spare-report own-checks-faults
 
 # every check runs, and the target fails if any of them failed
 own-checks:
 	@status=0; \
-	for check in scan-shift xcheck power-ratio layout-figures; do \
+	for check in scan-shift xcheck power-ratio layout-figures spare-report; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -87,6 +87,16 @@ layout-figures:
 	    $(if $(FIGURES_FAST_SPEF),fast=$(FIGURES_FAST_SPEF))) \
 	  --lef $(CHECKS_LEFS) --sdc $(CHECKS_SDC) --rc $(CHECKS_RC) --corner slow=$(SLOW_LIBS) fast=$(FAST_LIBS) \
 	  --output $(CHECKS_DIR)/layout
+
+# spare cells by kind and region, those in use, the farthest point of the cell area from a cluster, and a picture
+SPARE_PLAN ?= $(FLOW_OUT)/spare_plan.tcl
+SPARE_REACH ?= 150
+spare-report:
+	@mkdir -p $(CHECKS_DIR)/spares
+	python3 scripts/spare_report.py --def $(LATEST_DEF) --plan $(SPARE_PLAN) --lef $(CHECKS_LEFS) --core "$(CORE_AREA)" \
+	  --halo $(firstword $(MACRO_PLACE_HALO)) --netlist $(LATEST_NETLIST) --reach $(SPARE_REACH) \
+	  --picture $(CHECKS_DIR)/spares/spares.png > $(CHECKS_DIR)/spares/spares.txt; status=$$?; \
+	  cat $(CHECKS_DIR)/spares/spares.txt; exit $$status
 
 # each script once on a faulty input, which must fail; the power run takes minutes, so it stays out of the
 # tests: with the full workload standing in for idle, the idle ratio must miss

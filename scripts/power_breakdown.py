@@ -26,13 +26,13 @@ NET_CLASSES = ("reset", "scan enable", "test mode", "broadcast", "data")
 DESIGN_RULE = tuple(f"design-rule buffers, {net_class}" for net_class in NET_CLASSES)
 PHYSICAL = ("antenna cells", "fill cells", "decap cells", "tap cells")
 CLASSES = ("registers", "clock gates", "clock-tree buffers", "hold buffers", *DESIGN_RULE, "tie cells", "logic",
-           *PHYSICAL, "layout-only cells")
+           "spare cells", *PHYSICAL, "layout-only cells")
 MACROS = "SRAM macros"
 NAMED_CLASSES = ("registers", "clock gates", "tie cells")
 SINKS = ("registers", "clock gates", MACROS)
 CROSS_COLUMNS = (("regs", ("registers",)), ("gates", ("clock gates",)), ("clk buf", ("clock-tree buffers",)),
                  ("hold", ("hold buffers",)), ("DR buf", DESIGN_RULE), ("ties", ("tie cells",)),
-                 ("logic", ("logic",)), ("other", (*PHYSICAL, "layout-only cells")))
+                 ("logic", ("logic",)), ("spare", ("spare cells",)), ("other", (*PHYSICAL, "layout-only cells")))
 
 UNIT_NAMES = (
     (r"g_channel\[(\d+)\]\.u_packer\.", "channel packer", "channel"),
@@ -561,7 +561,10 @@ class Design:
         self.cell_class = {}
         roots = {}
         for name, kind in self.kind.items():
-            if kind == "macro":
+            # spare cells and their ties, in use or not, by the names that the flow gives them
+            if name.startswith("spare_"):
+                cell_class = "spare cells"
+            elif kind == "macro":
                 cell_class = MACROS
             elif kind in ("antenna", "fill", "decap", "tap"):
                 cell_class = f"{kind} cells"

@@ -153,3 +153,35 @@ def test_layout_figures_fail_without_the_corner_parasitics(tmp_path):
     missing = tmp_path / "missing_slow.spef"
     assert layout_figures(need(ROUTED), "constraints/func.sdc", tmp_path, "--corner-spef", f"slow={missing}") == 2
     assert "missing input" in (tmp_path / "layout_figures.txt").read_text()
+
+
+def spare_report(layout, output, *extra):
+    return run(["scripts/spare_report.py", "--def", layout, "--plan", need(os.path.join(FLOW, "spare_plan.tcl")),
+                "--lef", *make_value("CHECKS_LEFS").split(), "--core", make_value("CORE_AREA"),
+                "--netlist", need(os.path.join(FLOW, "final", "como_rbf.v")), "--picture", str(output), *extra])
+
+
+def test_spare_report_passes_on_the_routed_layout(tmp_path):
+    assert spare_report(need(ROUTED), tmp_path / "spares.png") == 0
+
+
+def test_spare_report_fails_when_a_spare_is_not_fixed(tmp_path):
+    text = open(need(ROUTED)).read()
+    changed, count = re.subn(r"(- spare_spine_r2_c1_nand2_0 \S+ \+ )FIXED", r"\1PLACED", text)
+    assert count == 1
+    layout = tmp_path / "unfixed.def"
+    layout.write_text(changed)
+    assert spare_report(str(layout), tmp_path / "spares.png") == 1
+
+
+def test_spare_report_fails_when_a_cluster_is_missing(tmp_path):
+    text = open(need(ROUTED)).read()
+    changed, count = re.subn(r"\n\s*- spare_west_r2_c1_\w+ [^;]*;", "", text)
+    assert count > 0
+    layout = tmp_path / "missing.def"
+    layout.write_text(changed)
+    assert spare_report(str(layout), tmp_path / "spares.png") == 1
+
+
+def test_spare_report_fails_when_part_of_the_area_is_out_of_reach(tmp_path):
+    assert spare_report(need(ROUTED), tmp_path / "spares.png", "--reach", "100") == 1
