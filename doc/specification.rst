@@ -565,23 +565,43 @@ that :doc:`interface` leaves unspecified. No testbench run can catch these:
   memory-enable register keeps ``A_MEN`` and the bank gate on. The macro's
   simulation model treats ``A_MEN`` high with ``A_WEN`` and ``A_REN`` low as
   no access, so the rows and the read data are unchanged. The bank clock then
-  runs while the block is idle, which costs power.
+  runs while the block is idle, which costs power but changes no port.
 * A bank gate enabled in every cycle (its enable stuck at 1). Every gate
   below it keeps its own enable, so only the registers that sit on the bank
   clock itself are clocked more often: the memory-enable, read-pending and
   data-ready registers, which then reload the values they hold, and the SRAM
-  clock, with ``A_MEN`` low. It costs power.
+  clock, with ``A_MEN`` low. It costs power but changes no port.
 
-Scan can show each of them on the netlist. The scan shift simulation applies
-a reset pattern for the missing resets. It shifts ones into all eight chains,
-holds the clock low, pulses ``rst_n`` low for three cycles with ``test_mode``
-high and shifts the chains out. Every flip-flop must then read 0, and a
-flip-flop whose reset pin is tied off fails the check. A gate enable stuck
-at 1 would show in a capture cycle in which the correct enable is low, since
-the registers behind the gate capture instead of holding (for the bank
-request, the memory-enable register captures a one). No such capture pattern
-is applied, so the gate enables rest on the equivalence check of the netlist
-against the RTL.
+Scan can show the missing resets on the netlist. The scan shift simulation
+applies a reset pattern for them. It shifts ones into all eight chains, holds
+the clock low, pulses ``rst_n`` low for three cycles with ``test_mode`` high
+and shifts the chains out. Every flip-flop must then read 0, and a flip-flop
+whose reset pin is tied off fails the check.
+
+The sign-off's testbench may only drive and observe the ports, and its
+mutation check removes assertions, so neither can see the two stuck gate
+enables. They are covered by the project's gate-activity check
+(``make gate-activity``). It replays every case of the testbench on the RTL
+in a testbench of its own, which reads each bank's gate enables inside the
+design and asserts in every cycle after reset:
+
+* A bank gate is open only from a line start to three cycles after the end
+  of its drain, or in the four cycles after a cycle with ``memtest_enable``
+  high (the enable register and a test access in flight).
+* During a line, a bank gate is open only if the line's channel enable mask
+  has a channel in the bank, or in memory test as above.
+* A bank's request gate is open only in a count of a line that is a multiple
+  of four, with an enabled channel in the bank (section *Delay memory*), or
+  in the cycle after a test access to that bank is requested at the port
+  (:doc:`interface`, section *Memory-test port*).
+
+Its fault run (``make gate-activity-fault``) plants faults in copies of the
+RTL: the bank gate enable of bank 2 stuck at 1 and the request of bank 6
+stuck at 1, which are the two gate enables that the mutation check draws, and
+a bank gate that ignores the mask. Each of them must fail at least one run,
+and both stuck enables fail every run. On the netlist the gate enables rest
+on the equivalence check against the RTL, since no scan capture pattern is
+applied for them.
 
 Size
 ----

@@ -44,7 +44,8 @@ FIGURES_SLOW_SPEF ?= $(if $(FIGURES_SPEF),$(FINAL_OUT)/$(DESIGN_NAME)_slow.spef)
 FIGURES_FAST_SPEF ?= $(if $(FIGURES_SPEF),$(FINAL_OUT)/$(DESIGN_NAME)_fast.spef)
 CHECKS_SDC ?= constraints/func.sdc
 
-.PHONY: own-checks scan-shift xcheck power-ratio power-breakdown layout-figures spare-report own-checks-faults
+.PHONY: own-checks scan-shift xcheck power-ratio power-breakdown layout-figures spare-report own-checks-faults \
+  gate-activity gate-activity-fault
 
 # every check runs, and the target fails if any of them failed
 own-checks:
@@ -62,6 +63,17 @@ scan-shift:
 xcheck:
 	python3 scripts/xcheck.py --netlist $(XCHECK_NETLISTS) --simulator "$(SIM_RUN)" --models $(CELL_MODELS) \
 	  --bench tests/xcheck/xcheck_tb.sv --stimulus tests/cases/$(XCHECK_RUN).stim --output $(CHECKS_DIR)/xcheck
+
+# bank and request gate enables asserted on the RTL over every case; the fault run plants stuck enables and an
+# ignored mask in copies of rtl/, and fails if any of them passes
+GATE_ACTIVITY = python3 scripts/gate_activity.py --simulator "$(SIM_RUN)" --models $(CELL_MODELS) \
+  --bench tests/gates/gate_activity_tb.sv --design design.json --runs tb/runs.txt
+
+gate-activity:
+	$(GATE_ACTIVITY) --output $(CHECKS_DIR)/gates
+
+gate-activity-fault:
+	$(GATE_ACTIVITY) --faults --output $(CHECKS_DIR)/gates_faults
 
 # judged at the slow corner, with the typical corner reported beside it
 POWER_RATIO = python3 scripts/power_ratio.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) \

@@ -1,0 +1,204 @@
+"""Bank and request clock-gate enables asserted on the RTL over every case, or on planted faults that must fail."""
+import argparse
+import glob
+import json
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# name, file under rtl/, text, replacement; the stuck enables are the two that the sign-off's mutation check
+# draws, in the same banks
+FAULTS = [
+    ("bank_gate_stuck", "bank_controller.sv",
+     "assign bank_enable = (chain_enable & bank_enabled)",
+     "assign bank_enable = (BANK == 2) | (chain_enable & bank_enabled)"),
+    ("request_gate_stuck", "bank_controller.sv",
+     "assign request = write_request | read_request | test_request;",
+     "assign request = (BANK == 6) | write_request | read_request | test_request;"),
+    ("mask_ignored", "bank_controller.sv",
+     "assign bank_enabled = |channel_enabled;",
+     "assign bank_enabled = 1'b1;"),
+]
+
+
+class CheckError(Exception):
+    pass
+
+
+def case_names(run_list, cases):
+    names = []
+    for line in open(run_list):
+        match = re.fullmatch(r"\+test=(\w+)", line.strip())
+        if match:
+            names.append(match.group(1))
+        elif line.strip():
+            raise CheckError(f"unparsed line in {run_list}: {line.strip()}")
+    for path in sorted(glob.glob(os.path.join(cases, "*.stim"))):
+        name = os.path.basename(path)[:-len(".stim")]
+        if name not in names:
+            names.append(name)
+    if not names:
+        raise CheckError(f"no case in {run_list} or {cases}")
+    for name in names:
+        for suffix in (".stim", ".expect"):
+            if not os.path.isfile(os.path.join(cases, name + suffix)):
+                raise CheckError(f"case {name}: {os.path.join(cases, name + suffix)} is missing")
+    return names
+
+
+def sources(design, rtl):
+    description = json.load(open(design))
+    files = []
+    for path in description["files"]:
+        if rtl:
+            path = os.path.join(rtl, os.path.relpath(path, "rtl"))
+        if not os.path.isfile(path):
+            raise CheckError(f"missing source {path}")
+        files.append(path)
+    return [f"+incdir+{folder}" for folder in description.get("inc", [])] + files
+
+
+def run(name, files, arguments, log):
+    command = shlex.split(arguments.simulator) + [
+        "--top", "gate_activity_tb", arguments.bench, *files, *arguments.models, f"+test={name}",
+    ]
+    with open(log, "w") as output:
+        output.write(" ".join(command) + "\n")
+        output.flush()
+        try:
+            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
+                                    timeout=arguments.timeout).returncode
+        except subprocess.TimeoutExpired:
+            return "error", f"timed out after {arguments.timeout} s"
+        except OSError as error:
+            raise CheckError(f"simulator did not start: {error}")
+
+    passed = None
+    failed = None
+    asserted = None
+    counts = None
+    for line in open(log, errors="replace"):
+        if line.startswith("GATES PASS"):
+            passed = line.strip()
+        elif line.startswith("GATES FAIL"):
+            failed = line.strip()
+        elif line.startswith("GATES "):
+            return "error", f"unparsed bench line: {line.strip()}"
+        elif asserted is None and " gate open " in line:
+            asserted = line.strip()
+        elif re.match(r"\d+ cycles checked", line):
+            counts = line.strip()
+    if failed and re.fullmatch(r"GATES FAIL test \w+: \d+ assertion failures in cycle \d+", failed):
+        return "fail", asserted or failed
+    if failed:
+        return "error", failed
+    if status != 0:
+        return "error", f"simulator exit code {status}"
+    if passed != f"GATES PASS test {name}" or counts is None:
+        return "error", "no PASS line"
+    return "pass", counts
+
+
+def run_cases(names, files, arguments, folder):
+    os.makedirs(folder, exist_ok=True)
+    results = []
+    for name in names:
+        outcome, detail = run(name, files, arguments, os.path.join(folder, f"{name}.log"))
+        results.append((name, outcome, detail))
+    return results
+
+
+def plant(fault, source, folder):
+    name, file, text, replacement = fault
+    copy = os.path.join(folder, "rtl")
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(source, copy)
+    path = os.path.join(copy, file)
+    content = open(path).read()
+    if content.count(text) != 1:
+        raise CheckError(f"fault {name}: '{text}' found {content.count(text)} times in {file}, 1 expected")
+    open(path, "w").write(content.replace(text, replacement))
+    return copy
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--simulator", required=True, help="simulator command line, options included")
+    parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
+    parser.add_argument("--bench", default="tests/gates/gate_activity_tb.sv")
+    parser.add_argument("--design", default="design.json", help="RTL file list")
+    parser.add_argument("--runs", default="tb/runs.txt", help="the testbench's run list")
+    parser.add_argument("--faults", action="store_true", help="run on planted faults, each of which must fail")
+    parser.add_argument("--output", required=True, help="folder for the logs, fault copies and report")
+    parser.add_argument("--timeout", type=int, default=300, help="seconds for each run")
+    arguments = parser.parse_args()
+
+    for option in ("bench", "design", "runs", "output"):
+        setattr(arguments, option, os.path.abspath(getattr(arguments, option)))
+    arguments.models = [os.path.abspath(path) for path in arguments.models]
+    # the bench reads its cases from tests/cases under the working folder
+    os.chdir(ROOT)
+    started = time.time()
+    lines = []
+    failures = []
+    status = 0
+    try:
+        for path in arguments.models + [arguments.bench, arguments.design, arguments.runs]:
+            if not os.path.isfile(path):
+                raise CheckError(f"missing input {path}")
+        names = case_names(arguments.runs, "tests/cases")
+
+        # the fault run starts on the unchanged RTL, so that a fault is judged by a bench that passes
+        folder = os.path.join(arguments.output, "unchanged") if arguments.faults else arguments.output
+        results = run_cases(names, sources(arguments.design, None), arguments, folder)
+        for name, outcome, detail in results:
+            lines.append(f"{'unchanged RTL, ' if arguments.faults else ''}{name}: {outcome}, {detail}")
+            if outcome != "pass":
+                failures.append(f"{name}: {detail}")
+        if any(outcome == "error" for name, outcome, detail in results):
+            status = 2
+        if failures and arguments.faults:
+            raise CheckError("the unchanged RTL fails, so no fault was planted")
+
+        for fault in FAULTS if arguments.faults else []:
+            folder = os.path.join(arguments.output, fault[0])
+            copy = plant(fault, "rtl", folder)
+            results = run_cases(names, sources(arguments.design, copy), arguments, folder)
+            caught = [name for name, outcome, detail in results if outcome == "fail"]
+            errors = [f"{name}: {detail}" for name, outcome, detail in results if outcome == "error"]
+            lines.append(f"fault {fault[0]} ({fault[1]}: '{fault[3]}'): failed {len(caught)} of {len(names)} runs "
+                         f"({', '.join(caught)})")
+            lines += [f"  {name}: {detail}" for name, outcome, detail in results if outcome == "fail"][:3]
+            if errors:
+                failures.append(f"fault {fault[0]}: runs that could not run: {'; '.join(errors)}")
+                status = 2
+            elif not caught:
+                failures.append(f"fault {fault[0]} passed every run")
+    except CheckError as error:
+        failures.append(f"cannot run: {error}")
+        status = 2
+    # a fault of this script is a failure to run as well, never a pass
+    except Exception as error:
+        failures.append(f"cannot run: {type(error).__name__}: {error}")
+        status = 2
+    if failures and status == 0:
+        status = 1
+
+    lines.append(f"seconds {time.time() - started:.0f}")
+    lines += [f"FAIL {failure}" for failure in failures]
+    lines.append("GATE ACTIVITY " + ("FAULTS " if arguments.faults else "") + ("PASS" if status == 0 else "FAIL"))
+    os.makedirs(arguments.output, exist_ok=True)
+    open(os.path.join(arguments.output, "gate_activity.txt"), "w").write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    # 1 when an assertion failed or a fault passed, 2 when the check could not run
+    sys.exit(status)
+
+
+if __name__ == "__main__":
+    main()
