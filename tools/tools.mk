@@ -5,6 +5,10 @@ SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
+# a metal-only change's patch, mapped onto the spare kinds by synthesis
+ECO_MAP_SCRIPT = tools/eco_map.sh
+ECO_MAP_RUN = sh $(ECO_MAP_SCRIPT) $(firstword $(LIB_FILES)) {input} {output} {top} {sdc} $(SPARE_LOGIC_MASTERS)
+
 # place and route; the checks stop at any name that matches nothing or any guessed value
 PNR = laypnr
 PNR_RUN = $(PNR) -threads $(THREADS) -exit
