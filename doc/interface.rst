@@ -414,6 +414,20 @@ cycle, which wins.
    * - channel fault at line count *n* (specification, section *Delay
        range*)
      - *t0* + *n* + 5
+   * - halfband output *H* [*j*], *j* = 0 to *N*, rounded to a value outside
+       -32768 to 32767 and saturated (specification, section *Halfband*)
+     - *t0* + 8 *j* + 23
+   * - RF sample *j* rounded to a value outside -32768 to 32767 and saturated
+       (specification, section *FIR*)
+     - *t0* + 8 *j* + 36, with the sample
+
+*H* [*N*] is formed in the drain and no RF sample uses it, but it sets
+``rf_error`` like the others. The rule on a ``CLEAR`` holds for the
+saturation causes as well, although the two cannot meet in one cycle, since a
+``CLEAR`` is processed in cycle *t0* at the latest or from cycle
+*t0* + 8 *N* + 29 on, and a saturation is flagged only between these cycles.
+A ``CLEAR`` accepted in *t0* is held until the drain ends, so it makes
+``rf_error`` low from cycle *t0* + 8 *N* + 30 after a saturation in its line.
 
 Memory-test port
 ----------------

@@ -34,9 +34,9 @@ class CheckError(Exception):
 def case_names(run_list, cases):
     names = []
     for line in open(run_list):
-        match = re.fullmatch(r"\+test=(\w+)", line.strip())
+        match = re.fullmatch(r"\+test=(\w+(?:,\w+)*)", line.strip())
         if match:
-            names.append(match.group(1))
+            names.extend(name for name in match.group(1).split(",") if name not in names)
         elif line.strip():
             raise CheckError(f"unparsed line in {run_list}: {line.strip()}")
     for path in sorted(glob.glob(os.path.join(cases, "*.stim"))):
