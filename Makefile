@@ -14,7 +14,8 @@ export RESULTS_DIR = $(FLOW_DIR)
 
 .PHONY: all synth outline floorplan macros pins scan_swap grid place stitch detail report pictures \
   checks ci equivalence early_def signoff_early taps clean_flow \
-  cts clock_repair global_route detail_route fill final route final_report layer_rc signoff views views-fault
+  cts clock_repair global_route detail_route fill final route final_report layer_rc signoff views views-fault \
+  base eco_patch eco
 
 .DEFAULT_GOAL := all
 all: report
@@ -131,8 +132,56 @@ FINAL_DIR = $(FLOW_DIR)/final
 # extraction in OpenROAD from the DEF, as sign-off extracts, since the router's own extraction reads about 2.5%
 # more wire capacitance from the same layout and rules (tools/README.rst)
 EXTRACT_RUN = openroad -no_init -threads $(THREADS) -exit
-final: fill
-	@$(STAGE) final --after fill --inputs flow/final.tcl $(WRITE_GDS_TCL) $(SETTINGS) \
+# a metal-only change starts from the routed base release, which is built from its own commit
+# (ECO_BASE_COMMIT in the settings); without one the final layout follows the fill stage
+ifeq ($(ECO_BASE_COMMIT),)
+FINAL_FROM = fill
+else
+FINAL_FROM = eco
+endif
+
+BASE_SRC = build/base/src
+BASE_FLOW = $(BASE_SRC)/build/flow
+BASE_FINAL = $(BASE_FLOW)/final
+base:
+	@test -n "$(ECO_BASE_COMMIT)" || { echo "base: no ECO_BASE_COMMIT in $(SETTINGS)"; exit 1; }
+	@$(STAGE) base --values $(ECO_BASE_COMMIT) $(ECO_BASE_GDS_MD5) \
+	  --outputs $(BASE_FLOW)/6_final.odb $(BASE_FINAL)/$(DESIGN_NAME).def $(BASE_FINAL)/$(DESIGN_NAME).v \
+	    $(BASE_FINAL)/$(DESIGN_NAME).gds -- sh -c '\
+	  rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC) && git archive $(ECO_BASE_COMMIT) | tar -x -C $(BASE_SRC) && \
+	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_SRC) final_report && \
+	  echo "$(ECO_BASE_GDS_MD5)  $(BASE_FINAL)/$(DESIGN_NAME).gds" | md5sum -c -'
+
+# the new RTL's synthesis against the base's routed netlist: the points that differ and the nets of the base
+# that the patch can start from; their timing on the base; then the patch, mapped onto spare kinds for that
+# timing and given to the nearest free spares, with spare buffers on long nets
+ECO_DIR = $(FLOW_DIR)/eco
+ECO_PATCH = python3 flow/eco_patch.py --base $(BASE_FINAL)/$(DESIGN_NAME).v --new $(NETLIST) \
+  --def $(BASE_FINAL)/$(DESIGN_NAME).def $(foreach lib,$(LIB_FILES),--liberty $(lib)) \
+  $(foreach lef,$(SC_LEF),--lef $(lef)) --hold scan_en=0 --hold test_mode=0 --ignore-port scan_out
+eco_patch: synth base
+	@$(STAGE) eco_patch --after synth base --inputs flow/eco_patch.py flow/eco_timing.tcl $(ECO_MAP_SCRIPT) $(SETTINGS) \
+	  constraints --outputs $(ECO_DIR)/edits.tcl $(ECO_DIR)/report.txt -- sh -c '\
+	  mkdir -p $(ECO_DIR) && \
+	  $(ECO_PATCH) --map-run "$(ECO_MAP_RUN)" --cuts-only $(ECO_DIR)/cuts.txt --out $(ECO_DIR) && \
+	  env INPUT_DB=$(BASE_FLOW)/6_final.odb SPEF_FILE=$(BASE_FINAL)/$(DESIGN_NAME)_slow.spef SDC_FILE=$(SDC_FILE) \
+	    CUTS=$(ECO_DIR)/cuts.txt ARRIVALS=$(ECO_DIR)/arrivals.txt $(PNR_RUN) flow/eco_timing.tcl && \
+	  $(ECO_PATCH) --map-run "$(ECO_MAP_RUN)" --arrivals $(ECO_DIR)/arrivals.txt --out $(ECO_DIR)'
+
+# the edits on the base's routed database, the touched nets routed again and the metal fill laid again
+eco: eco_patch
+	@$(STAGE) eco --after eco_patch --inputs flow/eco.tcl flow/fill_rules.py $(FILL_CONFIG) flow/open_corners.tcl \
+	    $(LAYER_RC_TCL) $(SETTINGS) constraints --outputs $(FLOW_DIR)/5_3_fill.odb $(FLOW_DIR)/scan_chains.tcl \
+	    $(FLOW_DIR)/spare_plan.tcl -- sh -c '\
+	  cp $(BASE_FLOW)/scan_chains.tcl $(BASE_FLOW)/spare_plan.tcl $(FLOW_DIR)/ && \
+	  python3 flow/fill_rules.py --rules $(FILL_CONFIG) --free $(FILL_FREE_LAYERS) --layers $(FILL_LAYERS) \
+	    --sizes $(FILL_SIZES) --space-to-fill $(FILL_SPACE) --space-to-non-fill $(FILL_WIRE_SPACE) \
+	    --output $(FLOW_DIR)/fill_rules.json && \
+	  env ECO_EDITS=$(ECO_DIR)/edits.tcl FILL_RULES=$(FLOW_DIR)/fill_rules.json INPUT_DB=$(BASE_FLOW)/6_final.odb \
+	    OUTPUT_DB=$(FLOW_DIR)/5_3_fill.odb $(PNR_RUN) flow/eco.tcl'
+
+final: $(FINAL_FROM)
+	@$(STAGE) final --after $(FINAL_FROM) --inputs flow/final.tcl $(WRITE_GDS_TCL) $(SETTINGS) \
 	  --outputs $(FLOW_DIR)/6_final.odb $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v \
 	    $(FINAL_DIR)/$(DESIGN_NAME).gds -- \
 	  env INPUT_DB=$(FLOW_DIR)/5_3_fill.odb OUTPUT_DB=$(FLOW_DIR)/6_final.odb \
@@ -152,11 +201,18 @@ final_report: final
 	  env INPUT_DB=$(FLOW_DIR)/6_final.odb SPEF_FILE=$(FINAL_DIR)/$(DESIGN_NAME).spef \
 	    $(PNR_RUN) flow/final_report.tcl
 	@$(STAGE) mode_timing --after extract --inputs flow/mode_timing.tcl constraints \
-	  --outputs $(foreach mode,$(MODES),$(foreach corner,slow fast,$(FLOW_DIR)/reports/timing_$(mode)_$(corner).txt)) -- \
+	  --outputs $(foreach mode,$(MODES),$(foreach corner,slow fast,$(FLOW_DIR)/reports/timing_$(mode)_$(corner).txt \
+	    $(FLOW_DIR)/reports/paths_$(mode)_$(corner)_max.txt)) -- \
 	  sh -c 'for mode in $(MODES); do for corner in slow fast; do \
 	    env INPUT_DB=$(FLOW_DIR)/6_final.odb MODE=$$mode CORNER=$$corner \
 	      SPEF_FILE=$(FINAL_DIR)/$(DESIGN_NAME)_$$corner.spef $(PNR_RUN) flow/mode_timing.tcl || exit 1; \
 	  done; done'
+	@$(STAGE) units --after mode_timing --inputs flow/paths_by_unit.py \
+	  --outputs $(FLOW_DIR)/reports/units_setup.txt $(FLOW_DIR)/reports/units_hold.txt -- sh -c '\
+	  python3 flow/paths_by_unit.py $(FLOW_DIR)/reports/paths_func_slow_max.txt --slack 1.0 \
+	    > $(FLOW_DIR)/reports/units_setup.txt && \
+	  python3 flow/paths_by_unit.py $(FLOW_DIR)/reports/paths_func_fast_min.txt --slack 0.2 \
+	    > $(FLOW_DIR)/reports/units_hold.txt'
 	@$(STAGE) final_picture --after final --inputs flow/picture.tcl \
 	  --outputs $(FLOW_DIR)/reports/6_final.png -- \
 	  env QT_QPA_PLATFORM=offscreen INPUT_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def \
@@ -235,7 +291,8 @@ taps:
 test: model_tests ci function gate-activity gate-activity-fault
 
 model_tests:
-	python3 -m pytest -q model/test_model.py tests/test_pin_table.py tests/test_power_breakdown.py
+	python3 -m pytest -q model/test_model.py tests/test_pin_table.py tests/test_power_breakdown.py \
+	  tests/test_eco_patch.py tests/test_gds_diff.py
 
 function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/function

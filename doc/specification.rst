@@ -202,7 +202,10 @@ centre tap fixed at 1024 so that the DC gain is exactly 1. The passband up to
 0.15 of the input rate (5.25 MHz) is flat within 0.01 dB, and the stopband
 from 0.35 (12.25 MHz) is 60 dB down. The sum is rounded half up and saturated:
 *H* = sat16(floor((Σ + 1024) / 2048)). Since Σ\|*h_k*\| = 2868, a full-scale
-CIC output can saturate.
+CIC output can saturate, and a saturated output sets ``rf_error``
+(:doc:`interface`, section *Error flag*). The chain runs on through the drain
+with *y* [*n*] = 0 for *n* ≥ 8 *N*, so the halfband also forms *H* [*N*].
+No RF sample uses it, but its saturation is flagged all the same.
 
 FIR
 ~~~
@@ -213,11 +216,12 @@ The FIR runs at the output rate with ``FIR_TAPS`` programmable coefficients
 *F* [*j*] = sat16(floor((Σ *g_i* *H* [*j* - *i*] + 1024) / 2048)), *i* = 0 to
 ``FIR_TAPS`` - 1.
 
-RF sample *j* of the line is *F* [*j*]. Every output is exact in integer
-arithmetic, so the reference model reproduces it bit for bit. The FIR delay
-line is not cleared at line start. A fill counter instead gives a zero
-coefficient to every tap that still holds a sample of the previous line,
-which has the same result at about 700 fewer cells.
+RF sample *j* of the line is *F* [*j*], and a saturated *F* [*j*] sets
+``rf_error`` with the sample. Every output is exact in integer arithmetic, so
+the reference model reproduces it bit for bit. The FIR delay line is not
+cleared at line start. A fill counter instead gives a zero coefficient to
+every tap that still holds a sample of the previous line, which has the same
+result at about 700 fewer cells.
 
 Delay memory
 ------------
@@ -339,7 +343,14 @@ sample *x* [*n*] and for RF sample *j*.
 The staging register is four register stages ahead of the first integrator,
 and the latency from the first sample of a line to ``rf_first`` is fixed at
 36 cycles. A channel fault found at count *n* is registered in cycle *n* + 2,
-ORed over the bank in *n* + 3 and reaches ``rf_error`` in *n* + 4.
+ORed over the bank in *n* + 3 and reaches ``rf_error`` in *n* + 4. A halfband
+or FIR result out of the 16-bit range is found by the output register's load
+enable and a range test on the value before saturation, and ``rf_error`` is
+loaded at the same edge as the saturated value, which is the end of cycle
+8 *j* + 22 for *H* [*j*] and of cycle 8 *j* + 35 for *F* [*j*]
+(:doc:`interface`, section *Error flag*). The halfband output register also
+loads in cycles 6 and 14, as for *j* = -2 and -1, from the chain cleared at
+line start, so these loads are zero and never flagged.
 
 Clocking
 --------
@@ -750,6 +761,55 @@ cluster region and those in use (any output connected), checks that each
 planned spare is in the layout, fixed and of its planned cell, gives the
 farthest point of the standard-cell area from a cluster, and draws where they
 sit.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change of the function after the base layers are frozen is made on the
+routed database of the base release by scripted stages, and ``make`` runs
+them from committed files alone:
+
+#. ``base``: the base release's commit (``ECO_BASE_COMMIT`` in the flow
+   settings) is unpacked under ``build/base`` and its flow rebuilds its
+   layout, which must match the base release's GDS checksum.
+#. ``synth``: the new RTL is synthesized as for any release; this netlist is
+   the one that the sign-off's equivalence check compares with.
+#. ``eco_patch`` (``flow/eco_patch.py``): both netlists are simulated from
+   the same register and input values, with ``scan_en`` and ``test_mode``
+   held at 0. The register inputs, gate enables, macro inputs and outputs
+   whose values differ are the points to change. From each point the new
+   netlist's cone is walked back until it meets a net of the base that
+   carries the same function (same values and the same registers and inputs
+   behind it, compared exhaustively up to 20 of them), at the kit's fanout
+   limit of 8 at most. The gates in between form the patch. Its cut nets'
+   arrival and the points' required times are read on the base at the slow
+   corner (``flow/eco_timing.tcl``), and synthesis maps the patch onto the
+   spare kinds for them, so that late inputs enter near the output. Each
+   gate goes to the nearest free spare of its kind, and the choice is then
+   improved by moves and swaps that shorten the wires, with the late path's
+   wires weighted up and paid for by their squared length. Spare
+   ``sg13g2_buf_4`` cells go in beside the driver of a long net (over 250 um,
+   or 150 um on the late path). The script then applies the edits to the base
+   netlist in memory and fails unless every point equals the new netlist.
+#. ``eco`` (``flow/eco.tcl``): the edits on the routed database. A used
+   spare's input pins leave their tie nets (the tie cells stay), the spares
+   and the changed pins take the patch's nets, and only the nets whose pins
+   changed lose their wires. Incremental global routing and detailed routing
+   route them again, and the metal fill is laid again. The stage fails if
+   any cell was added, removed, moved, resized or turned, fill cells
+   included.
+
+The final stage, extraction and timing then run as for any layout. The
+sign-off's ``frozen`` check compares the final DEF with the base's: ports,
+base layers (every cell and its place), pins, pin order and outline, and
+the layers above TopMetal1, must be unchanged. ``make mask-diff`` compares
+the two GDS files layer by layer and fails if any layer but the metal and via
+layers from Metal1 to TopMetal1 and their fill differs.
+
+The stages build combinational patches only: a change that needs a new
+register stops in ``eco_patch``. Using a spare flip-flop, and joining it to a
+scan chain in the same change with the chains kept within one flip-flop of
+each other, is not scripted yet.
 
 Power grid
 ~~~~~~~~~~

@@ -18,3 +18,7 @@ report_checks -path_delay min -group_path_count 20 -format end -digits 4 >> $rep
 report_checks -path_delay max -format full_clock_expanded -digits 4 >> $report
 report_checks -path_delay min -format full_clock_expanded -digits 4 >> $report
 puts [exec head -2 $report]
+
+# full paths for the tables of worst paths by unit (flow/paths_by_unit.py)
+report_checks -path_delay max -group_path_count 300 -digits 4 > $::env(RESULTS_DIR)/reports/paths_$::env(MODE)_$::env(CORNER)_max.txt
+report_checks -path_delay min -group_path_count 300 -digits 4 > $::env(RESULTS_DIR)/reports/paths_$::env(MODE)_$::env(CORNER)_min.txt

@@ -17,14 +17,22 @@ MODULES = {
     "u_line": "line_control",
     "u_memtest": "memory_test_port",
     "u_reset": "reset_sync",
+    "u_input": "bank_input",
 }
+# a bank's own sum has the top-level sum's instance name
+BANK_MODULES = {"u_sum": "bank_sum"}
 
 
 def unit(point):
     name = point.replace("\\", "")
     if "/" not in name and "." not in name and "$" not in name:
         return "port"
-    for part in name.split("."):
+    if name.startswith("spare_"):
+        return "spare cells"
+    parts = name.split(".")
+    for index, part in enumerate(parts):
+        if index > 0 and parts[0].startswith("g_bank[") and part in BANK_MODULES:
+            return BANK_MODULES[part]
         if part in MODULES:
             return MODULES[part]
     return "como_rbf"

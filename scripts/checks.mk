@@ -44,13 +44,13 @@ FIGURES_SLOW_SPEF ?= $(if $(FIGURES_SPEF),$(FINAL_OUT)/$(DESIGN_NAME)_slow.spef)
 FIGURES_FAST_SPEF ?= $(if $(FIGURES_SPEF),$(FINAL_OUT)/$(DESIGN_NAME)_fast.spef)
 CHECKS_SDC ?= constraints/func.sdc
 
-.PHONY: own-checks scan-shift xcheck power-ratio power-breakdown layout-figures spare-report own-checks-faults \
+.PHONY: own-checks scan-shift xcheck power-ratio power-breakdown layout-figures spare-report mask-diff own-checks-faults \
   gate-activity gate-activity-fault
 
 # every check runs, and the target fails if any of them failed
 own-checks:
 	@status=0; \
-	for check in scan-shift xcheck power-ratio layout-figures spare-report; do \
+	for check in scan-shift xcheck power-ratio layout-figures spare-report $(if $(ECO_BASE_COMMIT),mask-diff); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -109,6 +109,17 @@ spare-report:
 	  --halo $(firstword $(MACRO_PLACE_HALO)) --netlist $(LATEST_NETLIST) --reach $(SPARE_REACH) \
 	  --picture $(CHECKS_DIR)/spares/spares.png > $(CHECKS_DIR)/spares/spares.txt; status=$$?; \
 	  cat $(CHECKS_DIR)/spares/spares.txt; exit $$status
+
+# the mask layers that differ from the base release's GDS, for a metal-only change: only the metal and via
+# layers from Metal1 to TopMetal1 and their fill may
+BASE_GDS ?= build/base/src/build/flow/final/$(DESIGN_NAME).gds
+LATEST_GDS ?= $(FINAL_OUT)/$(DESIGN_NAME).gds
+MASK_ALLOW = $(foreach layer,Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1,$(layer).drawing) \
+  $(foreach layer,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1,$(layer).filler)
+mask-diff:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/gds_diff.py $(BASE_GDS) $(LATEST_GDS) --lyp $(PLATFORM_DIR)/sg13g2.lyp --allow $(MASK_ALLOW) \
+	  > $(CHECKS_DIR)/mask_diff.txt; status=$$?; cat $(CHECKS_DIR)/mask_diff.txt; exit $$status
 
 # each script once on a faulty input, which must fail; the power run takes minutes, so it stays out of the
 # tests: with the full workload standing in for idle, the idle ratio must miss
