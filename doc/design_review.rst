@@ -279,3 +279,98 @@ coverage, mutation and equivalence checks ran again on the changed RTL.
      - Skew bound 0.25 ns; the tree comes out at 0.16 ns and the hold repair
        at the fast corner closes the gated branches.
      - run 012 (2,320 tree buffers in place of 2,614); sign-off ``slack``
+
+Spare cells and metal-only change review
+----------------------------------------
+
+Release 1.1 was read again for a late change on the metal masks, and
+release 1.2.1's change was read against its sign-off. Rows E1 to E5 changed
+the base layers, the flow or the function; R1 to R4 answer the review of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Release 1.1 had no spare cells, so any change of function after the
+       base masks needed new base masks.
+     - high
+     - 684 spare cells in 66 clusters (light ones on a grid over the banks,
+       full ones on the spine and beside each bank controller), inputs tied,
+       outputs open, dont_touch and fixed after placement (specification,
+       section *Spare cells*).
+     - ``make spare-report`` (farthest point 144.7 um from a cluster);
+       run 015
+   * - E2
+     - A slice that clipped its RF output gave the top no sign of it.
+     - high
+     - A halfband or FIR result rounded outside 16 bits sets ``rf_error``
+       in the cycle that loads it (interface, section *Error flag*), made as
+       a metal-only change of release 1.2 (release 1.2.1).
+     - bench ``masks_saturation`` chained with ``sat_halfband``,
+       ``sat_fir``, ``sat_clear``, ``full_scale``; sign-off ``frozen``,
+       ``equiv``; ``make mask-diff``; run 016
+   * - E3
+     - The change's first layout missed setup by 0.50 ns: mapped for area
+       and placed on the nearest spares, the halfband's late saturation
+       signal passed five weak spare gates over about 900 um of wire to
+       ``u_line.rf_error``, 540 um south of the halfband.
+     - high
+     - The patch is mapped for the cut nets' arrival times on the base, its
+       gates move to spares that shorten the late path's wires (weighted by
+       their squared length), and spare ``sg13g2_buf_4`` cells drive the
+       long nets from beside their drivers.
+     - run 016 (setup +0.159 ns on the new path)
+   * - E4
+     - The next layouts broke the electrical limits: two cut nets already
+       at the fanout limit of 8 got a ninth load, and a repeater 577 um from
+       a weak driver of the base left a 1.9 ns slew on that net.
+     - medium
+     - Cut nets at the fanout limit are passed over for an equal net, and a
+       net's first repeater stands within 150 um of its driver or is left
+       out.
+     - sign-off ``electrical``; run 016
+   * - E5
+     - Each spine cluster holds one ``sg13g2_buf_4``, and release 1.2.1's
+       change used the three in the column it crosses; the patch report then
+       shows nets that wanted a repeater and found none nearby.
+     - low
+     - Not changed in 1.2.1, which meets timing without them. A later base
+       release should give the spine clusters a second strong buffer.
+     - run 016 (patch report)
+   * - R1
+     - Setup slack at slow fell from +0.737 ns (1.0) to +0.332 ns (1.1).
+     - medium
+     - Release 1.2 keeps +0.293 ns (0.039 ns less than 1.1); the run
+       records give the worst paths by unit (``flow/paths_by_unit.py`` on the
+       final timing reports). Release 1.2.1's new path sets +0.159 ns.
+     - runs 015 and 016
+   * - R2
+     - The planted-fault runs of the own checks and the view check were not
+       run for release 1.1.
+     - medium
+     - ``make own-checks-faults`` and ``make views-fault`` run on each
+       release's checkout.
+     - runs 015 and 016
+   * - R3
+     - Two control mutants (a bank gate and a bank request enabled in every
+       cycle) survive because they cost only power.
+     - medium
+     - The sign-off's bench may only use the ports and its mutation check
+       drops assertions, so its score cannot move by them (85% control,
+       unchanged). The project's gate-activity check asserts the gate
+       conditions on the RTL in every case and fails on both faults planted.
+     - ``make gate-activity``, ``make gate-activity-fault`` (in ``make
+       test``)
+   * - R4
+     - Run 013's first LVS crashed with the home folder unset.
+     - low
+     - It repeats on the same GDS, and passes with an empty home folder;
+       the tools notes give the log line, and every run sets ``HOME``.
+     - run 015

@@ -13,3 +13,4 @@ run,commit,stage reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,in
 012_power_recovery,dd2c719 to 33f8bd1 (trials p1 to p8 from the working tree),GDS and power check on each trial; whole sign-off on p8,0.332,0.000,0.075,0,0,1187882,58386,full load 56.89 to 42.24 mW at slow; spine 23.8%; quarter 43.4%; idle 3.4%; 155 tie cells; skew bound 0.25 ns
 013_release_record,c893f8a,GDS and whole sign-off with --record from a clean checkout,0.332,0.000,0.075,0,0,1187882,58386,release 1.1 layout; SIGNOFF PASS (29 passed) on the second attempt; first attempt failed in LVS on an extractor crash with HOME unset; own checks and views pass
 014_release,6f0fc55 (release 1.1),GDS and whole sign-off and --release from a clean checkout; extra and density rules,0.332,0.000,0.075,0,0,1187882,58386,release 1.1; make signoff and --release both SIGNOFF PASS (30 passed); own checks and views pass; same GDS as run 013; decks: drc open on the three density rows only
+015_release_1_2,e930cb6 (release 1.2),GDS and whole sign-off with --record and --release from a clean checkout; extra and density rules; planted faults,0.293,0.000,0.050,0,0,1193227,58816,release 1.2 with 684 spare cells; SIGNOFF PASS (29 and 30 passed); own checks and views pass; full load 42.34 mW slow; decks: M2.j now passes (pending row stale and removed); AFil.g and TM2.c open
