@@ -7,6 +7,26 @@ if {[info exists ::env(CHECKS_TCL)]} {
 with_output_to_variable setup_text {
   check_setup -verbose
 }
+# the spare flip-flops have their clock pin tied low until a change uses one (specification, section
+# Spare cells): their pins, and only theirs, may stand in the list of unclocked registers
+set kept [list]
+set spare_pins 0
+set unclocked 0
+foreach line [split $setup_text \n] {
+  if {[regexp {There are (\d+) unclocked register/latch pins} $line -> unclocked]} {
+    continue
+  }
+  if {[regexp {^\s*spare_\S+/CLK\s*$} $line]} {
+    incr spare_pins
+    continue
+  }
+  lappend kept $line
+}
+if {$unclocked != $spare_pins} {
+  lappend kept "$unclocked unclocked register pins, of which $spare_pins are spare flip-flops'"
+}
+puts "checks: $spare_pins unclocked pins of spare flip-flops left out"
+set setup_text [join $kept \n]
 if {[string trim $setup_text] ne ""} {
   puts $setup_text
   error "checks: check_setup is not clean"

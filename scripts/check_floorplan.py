@@ -247,8 +247,14 @@ def main():
     flops_total = sum(1 for master, *_ in layout.components.values() if master.startswith("sg13g2_sdfrbpq"))
     check(lengths and max(lengths) - min(lengths) <= 1, f"chain lengths within one flop: {lengths}")
     check(sum(lengths) == flops_total, f"chains hold every scan flop ({sum(lengths)} of {flops_total})")
-    plain = sum(1 for master, *_ in layout.components.values() if re.match(r"sg13g2_df", master))
-    check(plain == 0, f"no flop without scan ({plain})")
+    # spare flip-flops stay out of the chains, with their clock tied off, until a change uses one
+    plain = [name for name, (master, *_) in layout.components.items() if re.match(r"sg13g2_df", master)]
+    spares = [name for name in plain if name.startswith("spare_")]
+    check(len(plain) == len(spares), f"no flop without scan but the spares ({len(plain) - len(spares)})")
+    tied = [name for name in spares
+            if any(layout.components.get(instance, ("",))[0].startswith("sg13g2_tie")
+                   for instance, _ in layout.nets.get(net_of.get((name, "CLK"), ""), []))]
+    check(len(tied) == len(spares), f"spare flops with the clock on a tie cell ({len(tied)} of {len(spares)})")
 
     print(f"{check.failures} failed" if check.failures else "floorplan and scan targets met")
     sys.exit(1 if check.failures else 0)

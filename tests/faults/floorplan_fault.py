@@ -11,8 +11,16 @@ def spoil(text):
     text, turned = re.subn(r"(- g_bank\\\[2\\\]\.u_memory\.u_sram \S+ \+ FIXED \( [0-9-]+ [0-9-]+ \) )N ;",
                            r"\1FS ;", text)
     text, moved = re.subn(r"(- clk \+ NET clk .*?\+ LAYER )Metal2", r"\1TopMetal2", text, flags=re.S)
-    if turned != 1 or moved != 1:
-        sys.exit(f"floorplan fault: could not plant the faults (macro {turned}, pin {moved})")
+    # a plain flop that is no spare, and a spare flop whose clock no tie cell holds
+    text, stray = re.subn(r"\bspare_bank3_dfrbp_0\b", "stray_bank3_dfrbp_0", text)
+    clock = re.search(r"- (\S+) [^;]*\( spare_bank5_dfrbp_0 CLK \)", text)
+    tie = re.search(r"\( (spare_bank5_tie_\d+) L_LO \)", clock.group(0)) if clock else None
+    retied = 0
+    if tie:
+        text, retied = re.subn(r"(- %s )sg13g2_tielo\b" % re.escape(tie.group(1)), r"\1sg13g2_buf_1", text)
+    if turned != 1 or moved != 1 or stray < 2 or retied != 1:
+        sys.exit(f"floorplan fault: could not plant the faults (macro {turned}, pin {moved}, "
+                 f"stray flop {stray}, spare clock {retied})")
     return text
 
 
@@ -32,6 +40,8 @@ with tempfile.TemporaryDirectory() as folder:
 failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
 print("\n".join(failures))
 if result.returncode != 1 or not any("bank 2" in line for line in failures) \
-        or not any("TopMetal2" in line for line in failures):
+        or not any("TopMetal2" in line for line in failures) \
+        or not any("no flop without scan but the spares (1)" in line for line in failures) \
+        or not any("spare flops with the clock on a tie cell (24 of 25)" in line for line in failures):
     sys.exit("floorplan fault: the check did not catch the planted faults")
 print("floorplan check fails on the planted faults, as it should")
