@@ -123,7 +123,8 @@ mask-diff:
 
 # each script once on a faulty input, which must fail; the power run takes minutes, so it stays out of the
 # tests: with the full workload standing in for idle, the idle ratio must miss
+PLACED_FLOW ?= $(if $(ECO_BASE_COMMIT),build/base/src/build/flow,$(FLOW_OUT))
 own-checks-faults:
-	python3 -m pytest -q tests/test_own_checks.py
+	env OWN_CHECKS_PLACED_FLOW=$(PLACED_FLOW) python3 -m pytest -q tests/test_own_checks.py
 	$(POWER_RATIO) --idle-test workload --output $(CHECKS_DIR)/faults/power; status=$$?; \
 	  test $$status -eq 1 || { echo "power ratio exit code $$status with a busy idle, 1 expected"; exit 1; }

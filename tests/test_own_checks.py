@@ -8,9 +8,11 @@ import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW = os.path.join(ROOT, "build", "flow")
-STITCHED = os.path.join(FLOW, "3_2_scan.v")
+# a metal-only change keeps the base release's placement and stitched netlist (make passes their folder)
+PLACED_FLOW = os.path.join(ROOT, os.environ.get("OWN_CHECKS_PLACED_FLOW", os.path.join("build", "flow")))
+STITCHED = os.path.join(PLACED_FLOW, "3_2_scan.v")
 SYNTHESIZED = os.path.join(FLOW, "synth", "como_rbf.v")
-PLACED = os.path.join(FLOW, "3_3_place_detail.def")
+PLACED = os.path.join(PLACED_FLOW, "3_3_place_detail.def")
 ROUTED = os.path.join(FLOW, "final", "como_rbf.def")
 FLOP = re.compile(r"(sg13g2_sdfrbpq_\d+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
