@@ -6,11 +6,161 @@ above the analog front end and adds their RF streams. The block's behaviour
 at its ports is in :doc:`interface`; the processing, clocking and floorplan
 are in :doc:`specification`.
 
-Every figure below comes from the layout of run 013, built by ``make
-signoff`` from a clean checkout of commit ``c893f8a``. Release 1.1 is
-described in the README. The pin tables and the clock figures are written by
-scripts and are regenerated from the final layout by the commands given with
-them.
+The next section gives what release 1.2.1 changes for the chip. Every
+figure in the sections after it comes from release 1.1's layout of run 013,
+built by ``make signoff`` from a clean checkout of commit ``c893f8a``; the
+pins, pin order, outline and supply straps are the same in releases 1.2 and
+1.2.1, which the sign-off's ``frozen`` check holds for 1.2.1 against 1.2.
+The releases are described in the README. The pin tables and the clock
+figures are written by scripts and are regenerated from the final layout by
+the commands given with them.
+
+Release 1.2.1
+-------------
+
+**Interface change.** ``rf_error`` has one more cause: a halfband output
+*H* [*j*] (*j* = 0 to *N*) or an RF sample *j* rounded outside -32768 to
+32767 and saturated. It sets the flag from cycle *t0* + 8 *j* + 23 for the
+halfband and from *t0* + 8 *j* + 36 for the RF sample, the cycle in which
+that sample is on ``rf_data`` (:doc:`interface`, section *Error flag*).
+Nothing else changes at the ports: the RF samples themselves, every output's
+timing, the packets and the pins are those of release 1.1. A beam sequencer
+that reads ``rf_error`` after every line now also sees a slice that clipped.
+
+**Views.** ``make views`` rebuilt every view from the release 1.2.1 layout
+(run 016), and the views check passed on them. They were not compared arc by
+arc with release 1.2's views.
+
+**Masks.** ``make mask-diff`` read release 1.2's and release 1.2.1's GDS
+layer by layer (run 016):
+
+.. list-table:: Layers that differ between release 1.2 and 1.2.1 (``make mask-diff``, run 016)
+   :header-rows: 1
+
+   * - layer
+     - GDS layer
+     - shapes in 1.2
+     - shapes in 1.2.1
+     - XOR area, um2
+   * - Metal1.drawing
+     - 8/0
+     - 2,825,001
+     - 2,825,008
+     - 2.950
+   * - Metal1.filler
+     - 8/22
+     - 46,962
+     - 46,961
+     - 63.000
+   * - Metal2.drawing
+     - 10/0
+     - 1,555,984
+     - 1,556,080
+     - 170.786
+   * - Metal2.filler
+     - 10/22
+     - 87,423
+     - 87,399
+     - 2751.500
+   * - Via1.drawing
+     - 19/0
+     - 978,009
+     - 978,027
+     - 2.841
+   * - Via2.drawing
+     - 29/0
+     - 574,214
+     - 574,262
+     - 7.091
+   * - Metal3.drawing
+     - 30/0
+     - 736,462
+     - 736,637
+     - 399.384
+   * - Metal3.filler
+     - 30/22
+     - 82,012
+     - 81,949
+     - 4140.562
+   * - Via3.drawing
+     - 49/0
+     - 263,922
+     - 263,987
+     - 2.924
+   * - Metal4.drawing
+     - 50/0
+     - 116,239
+     - 116,405
+     - 748.056
+   * - Metal4.filler
+     - 50/22
+     - 122,300
+     - 122,108
+     - 5235.812
+   * - Via4.drawing
+     - 66/0
+     - 119,411
+     - 119,445
+     - 1.588
+   * - Metal5.drawing
+     - 67/0
+     - 31,367
+     - 31,425
+     - 203.679
+   * - Metal5.filler
+     - 67/22
+     - 155,797
+     - 155,757
+     - 5666.531
+   * - TopVia1.drawing
+     - 125/0
+     - 12,844
+     - 12,846
+     - 0.353
+   * - TopMetal1.drawing
+     - 126/0
+     - 3,391
+     - 3,394
+     - 44.706
+
+Every base layer (Activ, GatPoly, Cont, the implants and wells, the SRAM
+marker and the cell boundaries), every pin and text layer, and TopMetal2
+are unchanged.
+
+**Spare cells.** The change used 18 of the 684 spare cells, all on the
+spine: 14 in the clusters of its middle column from row 0 to row 3
+(``spine_r0_c1`` to ``spine_r3_c1``), and one each in ``spine_r0_c2``,
+``spine_r1_c2``, ``spine_r2_c0`` and ``spine_r2_c2``. It left 666
+(``make spare-report``)::
+
+    kind            spine  controllers   west banks   east banks     total
+    nand2           36(8)        16(0)        20(0)        20(0)     92(8)
+    nor2            36(2)        16(0)        20(0)        20(0)     92(2)
+    inv             36(3)        16(0)        20(0)        20(0)     92(3)
+    a21oi           18(1)         8(0)        20(0)        20(0)     66(1)
+    o21ai           18(1)         8(0)        20(0)        20(0)     66(1)
+    xor2            18(0)         8(0)        20(0)        20(0)     66(0)
+    xnor2           18(0)         8(0)         0(0)         0(0)     26(0)
+    mux2            18(0)         8(0)        20(0)        20(0)     66(0)
+    buf1            18(0)         8(0)         0(0)         0(0)     26(0)
+    buf4            18(3)         8(0)        20(0)        20(0)     66(3)
+    dfrbp           18(0)         8(0)         0(0)         0(0)     26(0)
+    spare cells 684, tie cells 224, clusters 66, used 18
+    farthest point of the cell area from a cluster: 144.7 um at (1514, 13)
+
+**Timing of the new logic.** Its worst setup path runs from the halfband's
+partial sum to ``u_line.rf_error`` through four spare cells, with +0.159 ns
+of slack at the slow corner; it is the block's worst path in release 1.2.1
+(release 1.2: +0.293 ns). Its worst hold path runs from
+``u_bitstream.pin_valid`` to the same register, +0.306 ns at the fast corner.
+The block's worst hold slack stays +0.050 ns, on paths that the change did
+not touch.
+
+**Spares left for a later change.** Each cluster holds one
+``sg13g2_buf_4``; this change used those of ``spine_r3_c1``,
+``spine_r2_c0`` and ``spine_r2_c2``, and every two-input NAND gate of the
+middle column's rows 0 to 2. Every bank cluster and every spare flip-flop is
+still free (design review, row E5).
 
 Hand-off views
 --------------

@@ -754,7 +754,11 @@ each other.
 
 The spares drive nothing, so the sign-off's equivalence check compares the
 same registers and outputs as without them, and its structure check needs no
-entry for them. Their inputs never switch, so the power check counts only
+entry for them. The project's checks of the placed design leave out the
+spare flip-flops by name and no others: the tool check's list of unclocked
+register pins may hold their clock pins, and the floorplan check counts them
+apart from the scan flip-flops and asks that each one's clock sits on a tie
+cell. Their inputs never switch, so the power check counts only
 their leakage, and the power breakdown reports them, with their tie cells, as
 a class of their own. ``make spare-report`` counts the spares by kind and
 cluster region and those in use (any output connected), checks that each

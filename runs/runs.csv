@@ -14,3 +14,4 @@ run,commit,stage reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,in
 013_release_record,c893f8a,GDS and whole sign-off with --record from a clean checkout,0.332,0.000,0.075,0,0,1187882,58386,release 1.1 layout; SIGNOFF PASS (29 passed) on the second attempt; first attempt failed in LVS on an extractor crash with HOME unset; own checks and views pass
 014_release,6f0fc55 (release 1.1),GDS and whole sign-off and --release from a clean checkout; extra and density rules,0.332,0.000,0.075,0,0,1187882,58386,release 1.1; make signoff and --release both SIGNOFF PASS (30 passed); own checks and views pass; same GDS as run 013; decks: drc open on the three density rows only
 015_release_1_2,e930cb6 (release 1.2),GDS and whole sign-off with --record and --release from a clean checkout; extra and density rules; planted faults,0.293,0.000,0.050,0,0,1193227,58816,release 1.2 with 684 spare cells; SIGNOFF PASS (29 and 30 passed); own checks and views pass; full load 42.34 mW slow; decks: M2.j now passes (pending row stale and removed); AFil.g and TM2.c open
+016_release_1_2_1,cf1ec8a (record); 0afde32 and f92bc02 (release 1.2.1),metal-only change of release 1.2 by scripted stages; GDS and whole sign-off with --record and --release from clean checkouts; extra and density rules; planted faults,0.160,0.000,0.050,0,0,1193227,58816,release 1.2.1 saturation flag from 18 spare cells; SIGNOFF PASS with frozen (30 and 31 passed); mask-diff passes; trials t1 to t7 (setup -0.504 to +0.159 ns)

@@ -5,11 +5,11 @@ como_rbf,core_area_um2,2.77239e+06
 como_rbf,die_area_um2,2.85356e+06
 como_rbf,excepted_endpoints,45610
 como_rbf,exceptions,8
-como_rbf,hold_slack_ns,0.050118
+como_rbf,hold_slack_ns,0.05003
 como_rbf,max_delays_ns,47.142
 como_rbf,period_ns,7.142
-como_rbf,power_mw,53.6736
-como_rbf,setup_slack_ns,0.293415
-como_rbf,synth_cells,46176
+como_rbf,power_mw,53.6794
+como_rbf,setup_slack_ns,0.159589
+como_rbf,synth_cells,46039
 como_rbf,timed_endpoints,104364
-como_rbf,wire_length_um,3.72759e+06
+como_rbf,wire_length_um,3.73176e+06
