@@ -3,6 +3,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 SETTINGS ?= flow/settings.mk
 include $(SETTINGS)
+# a metal-only change's own settings, given by the targets that run it in its copy
+ECO_SETTINGS ?=
+ifneq ($(ECO_SETTINGS),)
+include $(ECO_SETTINGS)
+endif
 include tools/tools.mk
 
 FLOW_DIR ?= build/flow
@@ -132,25 +137,23 @@ FINAL_DIR = $(FLOW_DIR)/final
 # extraction in OpenROAD from the DEF, as sign-off extracts, since the router's own extraction reads about 2.5%
 # more wire capacitance from the same layout and rules (tools/README.rst)
 EXTRACT_RUN = openroad -no_init -threads $(THREADS) -exit
-# a metal-only change starts from the routed base release, which is built from its own commit
-# (ECO_BASE_COMMIT in the settings); without one the final layout follows the fill stage
-ifeq ($(ECO_BASE_COMMIT),)
+# a metal-only change runs in a patched copy of this tree (eco/ and the targets at the end) and starts from this
+# tree's routed database, which ECO_BASE_FLOW names from the copy; without one the final layout follows the fill
+ifeq ($(ECO_BASE_FLOW),)
 FINAL_FROM = fill
 else
 FINAL_FROM = eco
 endif
 
-BASE_SRC = build/base/src
-BASE_FLOW = $(BASE_SRC)/build/flow
+# the base release's routed layout, which must be the one whose GDS the change names
+BASE_FLOW = $(ECO_BASE_FLOW)
 BASE_FINAL = $(BASE_FLOW)/final
 base:
-	@test -n "$(ECO_BASE_COMMIT)" || { echo "base: no ECO_BASE_COMMIT in $(SETTINGS)"; exit 1; }
-	@$(STAGE) base --values $(ECO_BASE_COMMIT) $(ECO_BASE_GDS_MD5) \
-	  --outputs $(BASE_FLOW)/6_final.odb $(BASE_FINAL)/$(DESIGN_NAME).def $(BASE_FINAL)/$(DESIGN_NAME).v \
-	    $(BASE_FINAL)/$(DESIGN_NAME).gds -- sh -c '\
-	  rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC) && git archive $(ECO_BASE_COMMIT) | tar -x -C $(BASE_SRC) && \
-	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_SRC) final_report && \
-	  echo "$(ECO_BASE_GDS_MD5)  $(BASE_FINAL)/$(DESIGN_NAME).gds" | md5sum -c -'
+	@test -n "$(ECO_BASE_FLOW)" || { echo "base: no ECO_BASE_FLOW, the base is this tree's own flow"; exit 1; }
+	@$(STAGE) base --inputs $(BASE_FLOW)/6_final.odb $(BASE_FINAL)/$(DESIGN_NAME).def $(BASE_FINAL)/$(DESIGN_NAME).v \
+	    $(BASE_FINAL)/$(DESIGN_NAME).gds $(BASE_FINAL)/$(DESIGN_NAME)_slow.spef $(BASE_FLOW)/scan_chains.tcl \
+	    $(BASE_FLOW)/spare_plan.tcl --values $(ECO_BASE_GDS_MD5) -- \
+	  sh -c 'echo "$(ECO_BASE_GDS_MD5)  $(BASE_FINAL)/$(DESIGN_NAME).gds" | md5sum -c -'
 
 # the new RTL's synthesis against the base's routed netlist: the points that differ and the nets of the base
 # that the patch can start from; their timing on the base; then the patch, mapped onto spare kinds for that
@@ -234,6 +237,7 @@ signoff: final final_report
 	  || touch $(FLOW_DIR)/signoff.failed
 	$(MAKE) own-checks FLOW_OUT=$(FLOW_DIR) || touch $(FLOW_DIR)/signoff.failed
 	$(MAKE) views || touch $(FLOW_DIR)/signoff.failed
+	$(foreach change,$(ECO_CHANGES),$(MAKE) eco-signoff ECO_NAME=$(change) || touch $(FLOW_DIR)/signoff.failed;)
 	@test ! -e $(FLOW_DIR)/signoff.failed
 
 # the kit's extra and density DRC rules on the final layout, which the whole sign-off leaves out at this size
@@ -288,7 +292,7 @@ taps:
 
 # the README's test command, which CI runs
 .PHONY: test model_tests function floorplan_fault decks
-test: model_tests ci function gate-activity gate-activity-fault
+test: model_tests ci function gate-activity gate-activity-fault $(foreach change,$(ECO_CHANGES),eco-test-$(change))
 
 model_tests:
 	python3 -m pytest -q model/test_model.py tests/test_pin_table.py tests/test_power_breakdown.py \
@@ -296,3 +300,73 @@ model_tests:
 
 function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# metal-only changes: each folder of eco/ holds a change's patches to this tree and its settings. The tree is
+# copied to build/eco/NAME without its build folder and patched there; the copy's make then runs the change's
+# stages on this tree's routed database, and the copy is signed off at the change's own level
+ECO_CHANGES = $(notdir $(wildcard eco/*))
+ECO_NAME ?= $(firstword $(ECO_CHANGES))
+ECO_ROOT = build/eco/$(ECO_NAME)
+ECO_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
+ECO_MAKE = $(MAKE) -C $(ECO_ROOT) ECO_SETTINGS=eco/$(ECO_NAME)/settings.mk FLOW_DIR=build/flow
+ECO_SIGNOFF_DIR ?= build/signoff_$(ECO_NAME)
+ECO_DECKS_DIR ?= build/signoff_decks_$(ECO_NAME)
+ECO_CASES = python3 scripts/eco_cases.py --base tests/cases --change $(ECO_ROOT)/tests/cases --model $(ECO_ROOT)/model \
+  --fir-taps $(FIR_TAPS)
+.PHONY: eco-copy eco-final eco-signoff eco-decks eco-cases eco-cases-fault eco-faults eco-test
+
+# the patches must apply without fuzz, and the copy keeps the limits file unchanged
+eco-copy:
+	@test -d eco/$(ECO_NAME) || { echo "eco: no change eco/$(ECO_NAME)"; exit 1; }
+	@mkdir -p $(ECO_ROOT)
+	rsync -a --delete --exclude /build --exclude /.git ./ $(ECO_ROOT)/
+	@for patch in eco/$(ECO_NAME)/*.patch; do \
+	  patch -p1 -s -F 0 -N --no-backup-if-mismatch -d $(ECO_ROOT) < $$patch \
+	    || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	cmp signoff/$(DESIGN_NAME).limits.toml $(ECO_ROOT)/signoff/$(DESIGN_NAME).limits.toml
+
+# the change's layout, extraction, timing and picture
+eco-final: final_report eco-copy
+	$(ECO_MAKE) final_report
+
+# the copy's cases against this tree's: the same stimulus, and expectations that differ only in rf_error where
+# the change's model flags a saturation
+eco-cases: eco-copy
+	$(ECO_CASES)
+
+# the change's sign-off level, run in the copy, then its own checks with the mask comparison, its views and
+# its cases; a recorded run's figures come back to this tree's table
+eco-signoff: eco-final
+	@rm -f $(ECO_ROOT)/signoff.failed
+	cp runs/signoff.csv $(ECO_ROOT)/runs/signoff.csv
+	cd $(ECO_ROOT) && signoff run $(ECO_CONFIG) -j $(THREADS) --out $(abspath $(ECO_SIGNOFF_DIR)) $(SIGNOFF_FLAGS) \
+	  || touch signoff.failed
+	$(if $(filter --record,$(SIGNOFF_FLAGS)),cp $(ECO_ROOT)/runs/signoff.csv runs/signoff.csv)
+	$(ECO_MAKE) own-checks || touch $(ECO_ROOT)/signoff.failed
+	$(ECO_MAKE) views || touch $(ECO_ROOT)/signoff.failed
+	$(MAKE) eco-cases || touch $(ECO_ROOT)/signoff.failed
+	@test ! -e $(ECO_ROOT)/signoff.failed
+
+eco-decks: eco-final
+	cd $(ECO_ROOT) && signoff run signoff/$(DESIGN_NAME)_decks.toml --only drc -j $(THREADS) \
+	  --out $(abspath $(ECO_DECKS_DIR))
+
+# the planted-fault runs of the change's own checks, views and case comparison
+eco-faults: eco-final
+	$(ECO_MAKE) own-checks-faults
+	$(ECO_MAKE) views-fault
+	$(MAKE) eco-cases-fault
+
+# the case comparison must fail on a planted stimulus bit, rf_data bit and rf_error bit
+eco-cases-fault: eco-copy
+	env ECO_ROOT=$(ECO_ROOT) FIR_TAPS=$(FIR_TAPS) python3 -m pytest -q tests/test_eco_cases.py
+
+# in the tests: the copy's model tests, its bench, and the case comparison with its planted faults
+eco-test-%:
+	$(MAKE) eco-test ECO_NAME=$*
+
+eco-test: eco-copy
+	cd $(ECO_ROOT) && python3 -m pytest -q model/test_model.py
+	cd $(ECO_ROOT) && signoff run $(ECO_CONFIG) --only design,bench --out $(abspath build/signoff/$(ECO_NAME)_bench)
+	$(MAKE) eco-cases eco-cases-fault

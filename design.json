@@ -55,7 +55,7 @@
       "+test=bs_gaps",
       "+test=memtest",
       "+test=recursion",
-      "+test=masks_saturation,sat_halfband,sat_fir,sat_clear,full_scale"
+      "+test=masks_saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,14 +47,6 @@ export TIE_SPAN = 40
 # spare cells: clusters on a grid of 4 x 5 over each pair of banks and 3 x 6 over the spine, and one beside
 # each bank controller (flow/spares.py); no point of a grid is more than 145 um from its cluster
 export SPARE_SPREAD = 4 5 3 6
-# release 1.2.1 is a metal-only change of release 1.2, whose routed layout is rebuilt from its own commit
-# and must match its GDS (make base)
-export ECO_BASE_COMMIT = e930cb6d5f19a2570d6d759742219ca9b2db92e6
-export ECO_BASE_GDS_MD5 = 4786cda53a1f36c3fdd1cda63de7c79a
-
-# the spare kinds that a change's gates are mapped onto (flow/spares.py places them)
-export SPARE_LOGIC_MASTERS = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 \
-  sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_buf_1 sg13g2_buf_4
 
 # scan: one chain for each bank
 export SCAN_CHAINS = 8

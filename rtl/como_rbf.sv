@@ -84,9 +84,6 @@ module como_rbf #(
   logic signed [9:0]         total;
   logic signed [15:0]        comb_out;
   logic signed [15:0]        halfband_out;
-  logic                      halfband_saturated;
-  logic                      fir_saturated;
-  logic                      saturation;
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;
@@ -145,7 +142,6 @@ module como_rbf #(
     .disarm(disarm),
     .clear(clear),
     .parser_fault(parser_fault),
-    .saturation(saturation),
     .line_samples(line_samples),
     .channel_mask(channel_mask),
     .channel_fault(channel_fault),
@@ -361,8 +357,7 @@ module como_rbf #(
     .line_first(line_first),
     .line_phase(line_phase),
     .comb_out(comb_out),
-    .halfband_out(halfband_out),
-    .saturated(halfband_saturated)
+    .halfband_out(halfband_out)
   );
 
   fir_filter #(
@@ -377,10 +372,7 @@ module como_rbf #(
     .rf_load(rf_load),
     .halfband_out(halfband_out),
     .coefficients(coefficients),
-    .rf_data(rf_data),
-    .saturated(fir_saturated)
+    .rf_data(rf_data)
   );
-
-  assign saturation = halfband_saturated || fir_saturated;
 
 endmodule

@@ -50,7 +50,7 @@ CHECKS_SDC ?= constraints/func.sdc
 # every check runs, and the target fails if any of them failed
 own-checks:
 	@status=0; \
-	for check in scan-shift xcheck power-ratio layout-figures spare-report $(if $(ECO_BASE_COMMIT),mask-diff); do \
+	for check in scan-shift xcheck power-ratio layout-figures spare-report $(if $(ECO_BASE_FLOW),mask-diff); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -112,7 +112,7 @@ spare-report:
 
 # the mask layers that differ from the base release's GDS, for a metal-only change: only the metal and via
 # layers from Metal1 to TopMetal1 and their fill may
-BASE_GDS ?= build/base/src/build/flow/final/$(DESIGN_NAME).gds
+BASE_GDS ?= $(ECO_BASE_FLOW)/final/$(DESIGN_NAME).gds
 LATEST_GDS ?= $(FINAL_OUT)/$(DESIGN_NAME).gds
 MASK_ALLOW = $(foreach layer,Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1,$(layer).drawing) \
   $(foreach layer,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1,$(layer).filler)
@@ -123,7 +123,7 @@ mask-diff:
 
 # each script once on a faulty input, which must fail; the power run takes minutes, so it stays out of the
 # tests: with the full workload standing in for idle, the idle ratio must miss
-PLACED_FLOW ?= $(if $(ECO_BASE_COMMIT),build/base/src/build/flow,$(FLOW_OUT))
+PLACED_FLOW ?= $(or $(ECO_BASE_FLOW),$(FLOW_OUT))
 own-checks-faults:
 	env OWN_CHECKS_PLACED_FLOW=$(PLACED_FLOW) python3 -m pytest -q tests/test_own_checks.py
 	$(POWER_RATIO) --idle-test workload --output $(CHECKS_DIR)/faults/power; status=$$?; \

@@ -3,8 +3,6 @@ design = "design.json"
 
 [vars]
 flow = "build/flow"
-# the routed layout of release 1.2, rebuilt from its own commit (make base)
-base = "build/base/src/build/flow"
 
 [files]
 synth = "$flow/synth/como_rbf.v"
@@ -70,12 +68,3 @@ reason = "test_mode bypasses the reset synchronizer, so in the test modes the te
 # above 10,000 cells too
 [decks]
 extra_rules = false
-
-# release 1.2.1 is a metal-only change of release 1.2: the cells, their places and the fill cells (the base
-# layers), the ports, pins, pin order and outline stay, and so do the layers above TopMetal1, which the
-# check compares wire by wire; the metal and via layers from Metal1 to TopMetal1 may change
-[frozen]
-start = "$base/final/como_rbf.def"
-keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia2", "TopMetal2"]
-reason = "release 1.2.1 changes only the metal and via layers from Metal1 to TopMetal1 of release 1.2"

@@ -76,8 +76,6 @@ module como_rbf_tb;
   // word 0 of each file holds the tag and the cycle count, cycle t is word t + 1
   logic [127:0] stimulus [0:MAX_CYCLES];
   logic [95:0] expected [0:MAX_CYCLES];
-  logic [127:0] case_stimulus [0:MAX_CYCLES];
-  logic [95:0] case_expected [0:MAX_CYCLES];
   logic observed_ready [0:MAX_CYCLES - 1];
 
   string test_name = "";
@@ -105,29 +103,6 @@ module como_rbf_tb;
       $display("BENCH FAIL");
       $finish;
     end
-  endtask
-
-  // a run may chain cases, as in +test=first,second, since sign-off allows twelve runs
-  // every case starts in reset, so its rows simply follow those of the case before
-  task automatic load_case(input string name);
-    int rows;
-    case_stimulus[0] = '0;
-    case_expected[0] = '0;
-    $readmemh({"tests/cases/", name, ".stim"}, case_stimulus);
-    $readmemh({"tests/cases/", name, ".expect"}, case_expected);
-    rows = int'(case_stimulus[0][31:0]);
-    if (case_stimulus[0][63:32] !== FILE_TAG || case_expected[0][63:32] !== FILE_TAG)
-      fail($sformatf("tests/cases/%s.stim or .expect missing or unreadable", name));
-    else if (case_stimulus[0][31:0] !== case_expected[0][31:0] || cycles + rows > MAX_CYCLES)
-      fail($sformatf("tests/cases/%s: cycle counts %0d and %0d do not fit", name, case_stimulus[0][31:0],
-                     case_expected[0][31:0]));
-    else if (rows > 0 && case_stimulus[1][STIM_RST_N] !== 1'b0)
-      fail($sformatf("tests/cases/%s: first cycle not in reset", name));
-    for (int t = 1; t <= rows; t++) begin
-      stimulus[cycles + t] = case_stimulus[t];
-      expected[cycles + t] = case_expected[t];
-    end
-    cycles += rows;
   endtask
 
   // rows before the first one count as reset
@@ -295,16 +270,16 @@ module como_rbf_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.142;
 
-    begin
-      int first;
-      first = 0;
-      for (int i = 0; i <= test_name.len(); i++) begin
-        if (i == test_name.len() || test_name[i] == ",") begin
-          load_case(test_name.substr(first, i - 1));
-          first = i + 1;
-        end
-      end
-    end
+    stimulus[0] = '0;
+    expected[0] = '0;
+    $readmemh({"tests/cases/", test_name, ".stim"}, stimulus);
+    $readmemh({"tests/cases/", test_name, ".expect"}, expected);
+    if (stimulus[0][63:32] !== FILE_TAG || expected[0][63:32] !== FILE_TAG)
+      fail($sformatf("tests/cases/%s.stim or .expect missing or unreadable", test_name));
+    else if (stimulus[0][31:0] !== expected[0][31:0] || stimulus[0][31:0] > MAX_CYCLES)
+      fail($sformatf("tests/cases/%s: cycle counts %0d and %0d do not fit", test_name, stimulus[0][31:0],
+                     expected[0][31:0]));
+    cycles = int'(stimulus[0][31:0]);
     for (int t = 0; t < MAX_CYCLES; t++)
       observed_ready[t] = 1'b0;
     $display("test %s: %0d cycles, clock period %0.3f ns", test_name, cycles, period_ns);
