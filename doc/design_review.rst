@@ -285,7 +285,7 @@ Spare cells and metal-only change review
 
 Release 1.1 was read again for a late change on the metal masks, and
 release 1.2.1's change was read against its sign-off. Rows E1 to E5 changed
-the base layers, the flow or the function; R1 to R4 answer the review of
+the base layers, the flow or the function; V1 to V4 answer the review of
 release 1.1.
 
 .. list-table::
@@ -347,345 +347,21 @@ release 1.1.
        script could choose repeaters after the gates' last move, and a later
        base release could give the spine clusters a second strong buffer.
      - run 016 (patch report)
-   * - R1
-     - A two-word staging buffer with one read per frame and a read latency
-       of about four counts runs dry at 2 to 3 of the 32 delay phases with a
-       constant delay. Skips spend margin that one read per frame never
-       returns.
-     - high
-     - Three-word buffer with a fetch index that reads ahead by room and by
-       written words. Delay range 44 to 2047 and at most 24 skips below the
-       running maximum of the delay; a channel beyond them is faulted, adds
-       nothing and sets ``rf_error``. Margins derived in the specification,
-       section *Staging buffer*, and simulated by ``model/stage_margin.py``.
-     - ``delay_sweep`` (all 32 phases, both ends), ``skip_bound`` (24 and
-       25 skips)
-   * - R2
-     - A channel opening before its stage holds this line's data adds stale
-       words, and on the first line after reset adds rows never written (X),
-       which the integrator keeps to the end of the line.
-     - high
-     - The read position is the line count minus the delay from line start.
-       A term is zero unless the aperture is open and the read position is
-       not negative, so only samples of this line reach the sum.
-     - ``first_line`` (start depth 0, shortest and longest delay, four-state
-       check of ``rf_data``), ``delay_sweep`` (delay of 43)
-   * - R3
-     - The memory-test port cannot work: with no line the bank clock is
-       off; with a line running, BIST enable changes fall beside functional
-       slots, and test accesses steal the line's writes.
-     - high
-     - Bank clock also enabled by ``memtest_enable`` and by an access in
-       flight. Test accesses act only with the line idle, and arming is held
-       off while ``memtest_enable`` is high. Since case S3 below, test
-       accesses use the functional pins and the BIST inputs are tied off,
-       so the BIST enable never changes.
-     - ``memtest``
-   * - R4
-     - The quarter-load ratio cannot reach 45% while the whole spine runs
-       every cycle during a line (about 49 to 53%).
-     - high
-     - Spine registers clocked only on their sample strobes, command decoder
-       gated during a line, spine share budget 25% checked at the first
-       synthesis before ``FIR_TAPS`` was fixed.
-     - first-synthesis power estimate (runs record), power-ratio script on
-       the routed netlist with ``idle``, ``quarter`` and ``workload``
-   * - R5
-     - With ``cmd_ready`` high during drain, the next line's coefficients
-       land while the FIR still forms this line's last samples, and a header
-       accepted in drain cuts the line short.
-     - medium
-     - ``cmd_ready`` low from line start until the drain ends.
-     - ``commands`` (next line's packets sent as early as accepted)
-   * - R6
-     - A truncated packet shifts the parser into the next packet, and an
-       armed line whose transmit is cancelled can only be left by reset.
-     - medium
-     - Header with a flag bit, a fixed marker and a length bounded by type;
-       a bad header sets ``rf_error`` and words are discarded until a good
-       header. ``DISARM`` and replacement ``LINE`` packets while armed.
-     - ``commands``
-   * - R7
-     - The delay memory cannot serve delays below about 40 samples or above
-       about 2,050, while the plan implied 0 to 2,047.
-     - medium
-     - Range 44 to 2047 stated and checked by the hardware.
-     - ``delay_sweep``
-
-Points settled in the specification
------------------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - point
-     - settled by
-   * - ``bs_valid`` low inside a line
-     - previous samples repeated, ``rf_error`` set; run ``bs_gaps``
-   * - frame slot phases from line to line
-     - frame slot counter restarts at line start
-   * - rate register overflow in a long line
-     - the rate saturates; run ``recursion``
-   * - command faults hidden by a line start
-     - ``rf_error`` sticky until reset or ``CLEAR``; run ``commands``
-   * - SRAM hold and setup
-     - hold on ``A_DIN`` binds at the slow corner, met in the layout
-   * - clock root fanout
-     - at most 8 at every level of the tree
-   * - FIR operand select and multiply in one cycle (6.5 to 7.0 ns of
-       6.94)
-     - operands and products registered
-   * - buffer trees push 48 taps near 39,000 cells
-     - ``FIR_TAPS`` set from the first synthesis
-   * - a command word in the first cycle of a line, a memory-test access
-       after reset
-     - outcomes in the interface document; runs ``commands`` and
-       ``reset_midline``
-
-Second review
--------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 34 8 33 20
-
-   * - id
-     - failing case
-     - severity
-     - fix
-     - covered by
-   * - S1
-     - A slice armed after ``bs_valid`` has risen (its header delayed, or
-       arming held off by the memory test) starts at the next cycle with
-       ``bs_valid`` high, several cycles after the other slices, with no
-       error. The chip adds its RF samples on a fixed count, so the image is
-       wrong unflagged.
-     - high
-     - A line starts only on a rising ``bs_valid`` while armed. Armed with
-       ``bs_valid`` already high sets ``rf_error``, and the line waits for
-       the next rising edge.
-     - ``bs_gaps``
-   * - S2
-     - A replacement header or a ``DISARM`` meeting line start had no
-       defined outcome: words accepted in the cycles before ``cmd_ready``
-       falls could make the line run with either header or a mix.
-     - medium
-     - A packet affects the line only if its last word is accepted before
-       the line's first cycle. ``cmd_ready`` falls in the cycle after the
-       first ``bs_valid``, so at most one word is accepted in that cycle,
-       and it is held with the parser state until the drain ends.
-     - ``commands``
-   * - S3
-     - No production test reaches the SRAMs' functional input pins: the
-       memory test used the BIST pins, and scan cannot observe macro
-       inputs, so an open on one functional data pin ships.
-     - high
-     - Test accesses go through the bank controller's SRAM input registers
-       onto the functional pins; every BIST input is tied off.
-     - ``memtest``
-   * - S4
-     - After a bad header the parser hunts for the next header in payload
-       words, and payload is free data that can match a ``CLEAR``, a table
-       write or a line header.
-     - medium
-     - Bit 31 is 1 in every header and 0 in every payload word, and each
-       16-bit increment has a word of its own.
-     - ``commands`` (payload imitating headers after an overlong packet)
-
-Closure review
---------------
-
-The routed design of run 008 was read again against its sign-off. The rows
-below changed the flow or the sign-off configuration; the layout's logic is
-unchanged.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 34 8 33 20
-
-   * - id
-     - failing case
-     - severity
-     - fix
-     - covered by
-   * - C1
-     - The power ratios were measured at the typical corner only, while
-       every target stands at the slow corner.
-     - medium
-     - The power check reports idle, quarter-aperture and full-load power at
-       the slow corner with maximum RC, which it judges, and at typical,
-       with the macros apart.
-     - run 010
-   * - C2
-     - The flow's final extraction read 2.5% more wire capacitance than
-       sign-off's and scaled no corner, sign-off read an older cell
-       Liberty than synthesis, and the port budgets' reference register was
-       chosen before the parasitics. The repairs carried a 0.15 ns setup
-       margin for the gap.
-     - medium
-     - Extraction as sign-off's, scaled by corner; layer values fitted to
-       it; the kit's Liberty in sign-off; constraints read after the
-       parasitics; ``scan_en`` timed without its input budget in the flow.
-       Setup margin 0.05 ns.
-     - run 009 (flow within 12 ps of sign-off)
-   * - C3
-     - The worst path of runs 007 and 008 ran about 1 mm from the line
-       counter on the spine to bank 0's request gate.
-     - low
-     - None. With the kit's Liberty and the correlated extraction the
-       counter's paths to the request gates keep 0.99 to 1.38 ns, and the
-       worst paths lie inside the channels.
-     - run 009
-   * - C5
-     - The layout failed the kit's minimum-density rules on every metal, and
-       the extra rules had run only on an older layout.
-     - medium
-     - Metal fill on Metal1 to TopMetal1 in the fill stage, with shapes
-       0.45 um from wires. Every window rule passes; the global Metal2 and
-       Activ rules (34.7% and 34.3% against 35%) and TopMetal2 are left to
-       the chip's fill.
-     - run 010 (extra and density rules on the final layout)
-
-Power and area review
----------------------
-
-Release 1.0 was read against a breakdown of its power and cells by class and
-by unit (``make power-breakdown``, run 012). The rows below changed the RTL or
-the flow after the freeze; each names the breakdown row behind it. The bench,
-coverage, mutation and equivalence checks ran again on the changed RTL.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 34 8 33 20
-
-   * - id
-     - failing case
-     - severity
-     - fix
-     - covered by
-   * - W1
-     - The channel packers drew 13.9 mW of 56.9 mW at full load, because all
-       1,024 word registers were clocked in every count for a word written
-       once in 32 counts.
-     - medium
-     - Each byte of the packer word shifts behind its own gate, only in the
-       eight counts that fill it.
-     - every bench run (bit-exact words); run 012
-   * - W2
-     - A saving in the banks alone raises the quarter ratio: with the packer
-       change only, the spine share rose to 31.2% and the quarter ratio to
-       48.2%, over the 45% target.
-     - high
-     - Spine registers that ran during lines without need get gates: the
-       table and coefficient gates hang below the parser gate, and the
-       memory-test requests are clocked only around a test. The FIR sums its
-       four products before the pipeline register (30 registers in place of
-       112), with unchanged latency.
-     - bench ``commands``, ``memtest``, ``workload``; run 012
-   * - W3
-     - The signed terms, bank partial sums and bitstream line register served
-       one bank each but were spine registers, clocked in every cycle of a
-       line in every bank whatever the aperture.
-     - medium
-     - ``bank_sum`` and ``bank_input`` in each bank, below the bank gate,
-       which stays open from the line-start edge to the end of the drain for
-       a bank with an enabled channel.
-     - bench ``quarter``, ``masks_saturation``, ``first_line``; run 012
-   * - W4
-     - 880 of the 882 tie cells held one SRAM pin each, since the repair
-       splits every tie net past the fanout limit into single loads.
-     - low
-     - Up to eight neighbouring pins share one tie cell, on a net the repair
-       leaves whole.
-     - run 012 (155 tie cells); sign-off ``lvs``
-   * - W5
-     - The clock tree's 0.1 ns skew bound padded short branches with delay
-       buffers above their gates, which run in every cycle.
-     - low
-     - Skew bound 0.25 ns; the tree comes out at 0.16 ns and the hold repair
-       at the fast corner closes the gated branches.
-     - run 012 (2,320 tree buffers in place of 2,614); sign-off ``slack``
-
-Spare cells and metal-only change review
-----------------------------------------
-
-Release 1.1 was read again for a late change on the metal masks, and
-release 1.2.1's change was read against its sign-off. Rows E1 to E5 changed
-the base layers, the flow or the function; R1 to R4 answer the review of
-release 1.1.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 34 8 33 20
-
-   * - id
-     - failing case
-     - severity
-     - fix
-     - covered by
-   * - E1
-     - Release 1.1 had no spare cells, so any change of function after the
-       base masks needed new base masks.
-     - high
-     - 684 spare cells in 66 clusters (light ones on a grid over the banks,
-       full ones on the spine and beside each bank controller), inputs tied,
-       outputs open, dont_touch and fixed after placement (specification,
-       section *Spare cells*).
-     - ``make spare-report`` (farthest point 144.7 um from a cluster);
-       run 015
-   * - E2
-     - A slice that clipped its RF output gave the top no sign of it.
-     - high
-     - A halfband or FIR result rounded outside 16 bits sets ``rf_error``
-       in the cycle that loads it (interface, section *Error flag*), made as
-       a metal-only change of release 1.2 (release 1.2.1).
-     - bench ``masks_saturation`` chained with ``sat_halfband``,
-       ``sat_fir``, ``sat_clear``, ``full_scale``; sign-off ``frozen``,
-       ``equiv``; ``make mask-diff``; run 016
-   * - E3
-     - The change's first layout missed setup by 0.50 ns: mapped for area
-       and placed on the nearest spares, the halfband's late saturation
-       signal passed five weak spare gates over about 900 um of wire to
-       ``u_line.rf_error``, 540 um south of the halfband.
-     - high
-     - The patch is mapped for the cut nets' arrival times on the base, its
-       gates move to spares that shorten the late path's wires (weighted by
-       their squared length), and spare ``sg13g2_buf_4`` cells drive the
-       long nets from beside their drivers.
-     - run 016 (setup +0.159 ns on the new path)
-   * - E4
-     - The next layouts broke the electrical limits: two cut nets already
-       at the fanout limit of 8 got a ninth load, and a repeater 577 um from
-       a weak driver of the base left a 1.9 ns slew on that net.
-     - medium
-     - Cut nets at the fanout limit are passed over for an equal net, and a
-       net's first repeater stands within 150 um of its driver or is left
-       out.
-     - sign-off ``electrical``; run 016
-   * - E5
-     - Each spine cluster holds one ``sg13g2_buf_4``, and release 1.2.1's
-       change used the three in the column it crosses; the patch report then
-       shows nets that wanted a repeater and found none nearby.
-     - low
-     - Not changed in 1.2.1, which meets timing without them. A later base
-       release should give the spine clusters a second strong buffer.
-     - run 016 (patch report)
-   * - R1
+   * - V1
      - Setup slack at slow fell from +0.737 ns (1.0) to +0.332 ns (1.1).
      - medium
      - Release 1.2 keeps +0.293 ns (0.039 ns less than 1.1); the run
        records give the worst paths by unit (``flow/paths_by_unit.py`` on the
        final timing reports). Release 1.2.1's new path sets +0.159 ns.
      - runs 015 and 016
-   * - R2
+   * - V2
      - The planted-fault runs of the own checks and the view check were not
        run for release 1.1.
      - medium
      - ``make own-checks-faults`` and ``make views-fault`` run on each
        release's checkout.
      - runs 015 and 016
-   * - R3
+   * - V3
      - Two control mutants (a bank gate and a bank request enabled in every
        cycle) survive because they cost only power.
      - medium
@@ -695,9 +371,64 @@ release 1.1.
        conditions on the RTL in every case and fails on both faults planted.
      - ``make gate-activity``, ``make gate-activity-fault`` (in ``make
        test``)
-   * - R4
+   * - V4
      - Run 013's first LVS crashed with the home folder unset.
      - low
      - It repeats on the same GDS, and passes with an empty home folder;
        the tools notes give the log line, and every run sets ``HOME``.
      - run 015
+
+Release 1.2 and 1.2.1 review
+----------------------------
+
+Releases 1.2 and 1.2.1 were read again against the requirements' form for a
+change made as an ECO, and the testbench against further draws of the
+mutation check. Row M5 changed the repository's form; M1 to M4 answer the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M2
+     - The design review held a second copy of most of its rows inside the
+       spare-cell table, and the rows that answered the review of release
+       1.1 reused the plan review's ids R1 to R4.
+     - low
+     - The copy is removed, and those rows are V1 to V4.
+     - this table
+   * - M3
+     - The integration notes named release 1.1's run for what the sign-off
+       checked, and some figures named no run.
+     - low
+     - Every figure in the notes names its run and release, and the notes
+       give release 1.2.1's figures with release 1.2's where they differ.
+     - integration notes; runs 015, 016 and 017
+   * - M4
+     - The scripts build combinational patches only, and the specification
+       did not say what a change with a register would take.
+     - low
+     - The specification, section *Changes with registers*, gives the spare
+       flip-flop, its clock, reset and scan edits and the chain balance, and
+       lists them as not scripted.
+     - specification
+   * - M5
+     - Release 1.2.1's RTL and testbench replaced release 1.2's in the tree,
+       and its base layout was rebuilt from an archive of an older commit,
+       so a checkout without history (a shallow clone or a tarball) could
+       build neither release.
+     - high
+     - The tree is release 1.2 again. The change stands in
+       ``eco/saturation_flag`` as patches that ``make`` applies to a copy
+       under ``build/eco``, where its stages run on the tree's routed
+       database, and it has a sign-off level of its own
+       (``signoff/como_rbf_eco.toml``) with ``[frozen]`` and goals on cells
+       and rerouted nets. ``make eco-cases`` holds the change's cases to
+       the tree's.
+     - ``make signoff`` (both levels), ``make eco-cases-fault``; run 017
+       from a shallow clone

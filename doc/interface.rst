@@ -414,6 +414,16 @@ cycle, which wins.
    * - channel fault at line count *n* (specification, section *Delay
        range*)
      - *t0* + *n* + 5
+
+Release 1.2.1 adds two causes, the saturation flag (specification, section
+*Metal-only changes*). Release 1.2 has only the causes above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - cause, release 1.2.1
+     - ``rf_error`` high from cycle
    * - halfband output *H* [*j*], *j* = 0 to *N*, rounded to a value outside
        -32768 to 32767 and saturated (specification, section *Halfband*)
      - *t0* + 8 *j* + 23

@@ -769,15 +769,48 @@ sit.
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A change of the function after the base layers are frozen is made on the
-routed database of the base release by scripted stages, and ``make`` runs
-them from committed files alone:
+The tree holds the frozen design, release 1.2: its RTL, model, testbench,
+cases, constraints, flow and the sign-off configuration
+``signoff/como_rbf.toml``. ``make final`` builds release 1.2's layout under
+``build/flow``, and ``make`` leaves it as it is when a change is built. A
+change of the function after the base layers are frozen stands in a folder of
+``eco/`` of its own and is made on that routed database by scripted stages.
+``make`` runs them from committed files alone, so no history of the
+repository is needed. Release 1.2.1 is such a change, the saturation flag
+(``eco/saturation_flag``).
 
-#. ``base``: the base release's commit (``ECO_BASE_COMMIT`` in the flow
-   settings) is unpacked under ``build/base`` and its flow rebuilds its
-   layout, which must match the base release's GDS checksum.
-#. ``synth``: the new RTL is synthesized as for any release; this netlist is
-   the one that the sign-off's equivalence check compares with.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - configuration
+     - release
+     - runs in
+     - layout
+   * - ``como_rbf``
+     - ``signoff/como_rbf.toml``
+     - 1.2
+     - the tree
+     - ``build/flow``
+   * - ``como_rbf_eco``
+     - ``signoff/como_rbf_eco.toml``
+     - 1.2.1
+     - the change's copy, ``build/eco/saturation_flag``
+     - ``build/eco/saturation_flag/build/flow``
+
+A change's folder holds its patches for ``patch -p1`` against the tree (the
+RTL, the model and its tests, the testbench with ``design.json`` and its list
+of runs, and the case generator with the cases it writes) and its settings:
+the base's flow folder as the copy sees it, the checksum of the base's GDS and
+the spare kinds that the patch is mapped onto. ``make eco-final`` runs these
+stages:
+
+#. The tree is copied to ``build/eco/<change>`` without ``build/`` and the
+   repository's own files, and the patches are applied to the copy without
+   fuzz. The copy's limits file must equal the tree's.
+#. ``base``: the tree's final layout must match the base's GDS checksum.
+#. ``synth``: the copy's RTL is synthesized as for any release. This netlist
+   is the one that the change's equivalence check compares with.
 #. ``eco_patch`` (``flow/eco_patch.py``): both netlists are simulated from
    the same register and input values, with ``scan_en`` and ``test_mode``
    held at 0. The register inputs, gate enables, macro inputs and outputs
@@ -803,17 +836,62 @@ them from committed files alone:
    any cell was added, removed, moved, resized or turned, fill cells
    included.
 
-The final stage, extraction and timing then run as for any layout. The
-sign-off's ``frozen`` check compares the final DEF with the base's: ports,
-base layers (every cell and its place), pins, pin order and outline, and
-the layers above TopMetal1, must be unchanged. ``make mask-diff`` compares
+The final stage, extraction, timing and the picture then run in the copy as
+for any layout, and the base's results stay as they are beside it.
+
+The change's level includes release 1.2's configuration, and so the same
+limits file, and runs in the copy, so that it reads the copy's
+``design.json``, RTL and testbench. It adds a ``[frozen]`` table against the
+base's final DEF: ports, base layers (every cell and its place, fill cells
+too), pins, pin order and outline must be unchanged, and so must TopVia2 and
+TopMetal2, since the check reads its ``layers`` as the layers that must not
+change. Its goals allow no cell added, removed, resized or moved and at most
+60 nets routed again: the patch's new nets, the cut nets that gain a load,
+the register input that it moves and the tie nets that it frees (49 in all
+in release 1.2.1). The copy holds no locked limits beside it, so this
+level's lock check has nothing to compare; the copy's limits file is the
+tree's, which the ``como_rbf`` level compares.
+
+``make signoff`` signs off ``como_rbf`` on release 1.2's layout and then each
+change's level on its layout, each with its own output folder, own checks and
+views. For a change the own checks add ``make mask-diff``, which compares
 the two GDS files layer by layer and fails if any layer but the metal and via
-layers from Metal1 to TopMetal1 and their fill differs.
+layers from Metal1 to TopMetal1 and their fill differs, and ``make
+eco-cases``. That check holds the copy's cases to the tree's: every case of
+the tree must keep its stimulus byte for byte, and its expectations may
+differ only in ``rf_error``, only by setting it, and only in cycles in which
+the copy's model has flagged a saturation and not yet cleared it. The copy's
+expectations must also equal its model's ``rf_error`` in every cycle, and
+each flagged saturation must show. Cases that only the copy has are listed.
+``make eco-cases-fault`` plants a stimulus bit, an ``rf_data`` bit and an
+``rf_error`` bit without a saturation in copies of the change's cases, and
+each must fail the check.
+
+Changes with registers
+^^^^^^^^^^^^^^^^^^^^^^
 
 The stages build combinational patches only: a change that needs a new
-register stops in ``eco_patch``. Using a spare flip-flop, and joining it to a
-scan chain in the same change with the chains kept within one flip-flop of
-each other, is not scripted yet.
+register stops in ``eco_patch``. Such a change would take the spare
+``sg13g2_dfrbp_1`` of the nearest full cluster (26 in all, one in each spine
+cluster and beside each bank controller), with these edits beyond those
+above:
+
+* Its clock pin leaves its tie net for the clock net of the registers that it
+  joins: the output of their gate, or a leaf net of the tree below that
+  gate. The tree's skew is then timed again at that leaf, and the flip-flop's
+  hold is repaired with spare ``sg13g2_buf_1`` cells where needed. A register
+  with an enable takes a spare MUX2 on its D input, since no spare clock
+  gate exists.
+* Its reset pin leaves its tie net for the synchronized reset net of the
+  registers beside it, so that it clears with them, and its D pin takes the
+  patch's output.
+* It is a plain flip-flop, so scan needs a spare MUX2 in front of D with
+  ``scan_en`` on its select and the chain's previous element on its other
+  input. It joins one of the shortest chains at the link nearest to it, so
+  that the eight chains stay within one flip-flop of each other, and the
+  chain list that the scan shift simulation reads gains it.
+
+None of this is scripted.
 
 Power grid
 ~~~~~~~~~~
