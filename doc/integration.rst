@@ -6,14 +6,19 @@ above the analog front end and adds their RF streams. The block's behaviour
 at its ports is in :doc:`interface`; the processing, clocking and floorplan
 are in :doc:`specification`.
 
-The next section gives what release 1.2.1 changes for the chip. Every
-figure in the sections after it comes from release 1.1's layout of run 013,
-built by ``make signoff`` from a clean checkout of commit ``c893f8a``; the
-pins, pin order, outline and supply straps are the same in releases 1.2 and
-1.2.1, which the sign-off's ``frozen`` check holds for 1.2.1 against 1.2.
-The releases are described in the README. The pin tables and the clock
-figures are written by scripts and are regenerated from the final layout by
-the commands given with them.
+The next section gives what release 1.2.1 changes for the chip. The figures
+in the sections after it are release 1.2.1's, from run 016 (the layout of
+commit ``cf1ec8a``, released as ``f92bc02``), with release 1.2's from run
+015 (commit ``e930cb6``) beside them where the two differ. In the tree,
+release 1.2 is signed off at the level ``como_rbf`` and release 1.2.1 at
+``como_rbf_eco`` (specification, section *Metal-only changes*). Run 017
+rebuilt both GDS files there unchanged, and the reports of its sign-off at
+both levels and of its own checks hold the figures of runs 015 and 016. The
+pins, pin order, outline and supply straps are the same in both releases,
+which the sign-off's ``frozen`` check holds for 1.2.1 against 1.2. The
+releases are described in the README. The pin tables and the clock figures
+are written by scripts and are regenerated from the final layout by the
+commands given with them.
 
 Release 1.2.1
 -------------
@@ -24,12 +29,13 @@ Release 1.2.1
 halfband and from *t0* + 8 *j* + 36 for the RF sample, the cycle in which
 that sample is on ``rf_data`` (:doc:`interface`, section *Error flag*).
 Nothing else changes at the ports: the RF samples themselves, every output's
-timing, the packets and the pins are those of release 1.1. A beam sequencer
-that reads ``rf_error`` after every line now also sees a slice that clipped.
+timing, the packets and the pins are those of releases 1.1 and 1.2. A beam
+sequencer that reads ``rf_error`` after every line now also sees a slice
+that clipped.
 
 **Views.** ``make views`` rebuilt every view from the release 1.2.1 layout
-(run 016), and the views check passed on them. They were not compared arc by
-arc with release 1.2's views.
+(run 016), and the views check passed all 73 of its items on them. They were
+not compared arc by arc with release 1.2's views.
 
 **Masks.** ``make mask-diff`` read release 1.2's and release 1.2.1's GDS
 layer by layer (run 016):
@@ -150,8 +156,9 @@ spine: 14 in the clusters of its middle column from row 0 to row 3
 
 **Timing of the new logic.** Its worst setup path runs from the halfband's
 partial sum to ``u_line.rf_error`` through four spare cells, with +0.159 ns
-of slack at the slow corner; it is the block's worst path in release 1.2.1
-(release 1.2: +0.293 ns). Its worst hold path runs from
+of slack at the slow corner by the layout tool's timer and +0.160 ns by the
+sign-off's (run 016). It is the block's worst path in release 1.2.1
+(release 1.2: +0.293 ns, run 015). Its worst hold path runs from
 ``u_bitstream.pin_valid`` to the same register, +0.306 ns at the fast corner.
 The block's worst hold slack stays +0.050 ns, on paths that the change did
 not touch.
@@ -168,7 +175,12 @@ Hand-off views
 ``make views`` builds the views from the final layout under
 ``build/flow/final`` and from the constraints, writes them to
 ``build/flow/views`` and then checks them. The final layout itself is built
-by ``make final`` and ``make final_report``.
+by ``make final`` and ``make final_report``. In the tree these targets
+build release 1.2. Release 1.2.1's views are built the same way in the
+change's copy by ``make eco-signoff``, from
+``build/eco/saturation_flag/build/flow/final`` into
+``build/eco/saturation_flag/build/flow/views``, and its layout by ``make
+eco-final``.
 
 .. list-table::
    :header-rows: 1
@@ -205,12 +217,13 @@ by ``make final`` and ``make final_report``.
        figures
 
 The mode constraints of the views count the port budgets from the mean clock
-arrival at the registers as a figure, 2.204 ns at the slow corner and
-0.916 ns at the fast one in run 013. The project's own constraints count
-them from a register whose arrival is near that mean, with its early and
-late arrival under the 5% derates, so they are up to about 0.2 ns stricter
-at each end of a port path than the views' constraints. The block's sign-off
-holds the stricter form.
+arrival at the registers as a figure, 2.128 ns at the slow corner and
+0.886 ns at the fast one in release 1.2.1 (run 016). Release 1.2's views
+carry 2.127 ns at the slow corner and the same fast figure (run 015). The
+project's own constraints count them from a register whose arrival is near
+that mean, with its early and late arrival under the 5% derates, so they are
+up to about 0.2 ns stricter at each end of a port path than the views'
+constraints. The block's sign-off holds the stricter form.
 
 The slow corner is 1.08 V and 125 C with maximum RC, the fast corner 1.32 V
 and -40 C with minimum RC. The SRAM's fast view is characterized at -55 C,
@@ -223,17 +236,21 @@ clock insertion delay is inside their arcs. The abstract blocks Metal1 to
 TopMetal1 over the whole outline and leaves TopMetal2 free, so the chip
 routes no signal over the block.
 
-The sign-off of run 013 checked the GDS by DRC and by LVS against the
-layout database (the SRAM layouts as the kit's black boxes). It ran the
-testbench on the final netlist and compared that netlist with the
+The sign-off of run 016 checked release 1.2.1's GDS by DRC and by LVS
+against the layout database (the SRAM layouts as the kit's black boxes). It
+ran the testbench on the final netlist and compared that netlist with the
 synthesized one and with the RTL, with ``scan_en`` at 0 and the scan outputs
-not compared. Of the 35,495 compare points against the RTL, 49 rest on
+not compared. Of the 35,495 compare points against the RTL, 47 rest on
 20,000 random cycles rather than a proof. It timed the layout in every mode
-at the slow, typical and fast corners from an extraction of its own. The
-project's own checks then shifted every scan chain of the final netlist and
-found no control output unknown after reset.
-Sign-off reads neither the abstract, the timing views, the SPEF files nor
-the mode constraints of the views.
+at the slow, typical and fast corners from an extraction of its own. Its
+``frozen`` check found the ports, the cells and their places, the pins, the
+outline and the layers above TopMetal1 as they are in release 1.2, with 49
+nets routed again. The project's own checks then shifted every scan chain of
+the final netlist, found no control output unknown after reset and compared
+the GDS with release 1.2's layer by layer. Run 015 made the same checks on
+release 1.2 but the ``frozen`` check and the mask comparison, with 45 of the
+compare points on random cycles. Sign-off reads neither the abstract, the
+timing views, the SPEF files nor the mode constraints of the views.
 
 The views check (``scripts/check_views.py``, the last step of
 ``make views``) holds the abstract, the timing views, the netlist and the
@@ -253,13 +270,14 @@ view at its corner, the abstract beside the kit's cells and the netlist under
 each mode's constraints, and stops at any warning or error.
 ``make views-fault`` shows the check failing on views with planted faults.
 
-On the views of run 013 the check passed all 73 of its items. The fault
-test behind ``make views-fault``, run on the same views apart from run 013,
-saw it fail on each of six planted faults: a pin moved off the south edge,
-a slow clock-to-output of 5 ns, a fast input hold of 1.5 ns, the slow timing
-of one output in the fast view, a port missing from the fast view, and a
-line the abstract reader does not know. The abstract
-and the timing views read back into the layout tool with no warning.
+On release 1.2.1's views the check passed all 73 of its items, in the run
+of record and again on the release commit ``f92bc02`` (run 016), as it did on
+release 1.2's views (run 015). ``make views-fault`` on each release's
+checkout saw it fail on each of six planted faults: a pin moved off the south
+edge, a slow clock-to-output of 5 ns, a fast input hold of 1.5 ns, the slow
+timing of one output in the fast view, a port missing from the fast view,
+and a line the abstract reader does not know. The abstract and the timing
+views read back into the layout tool with no warning.
 
 Placement in the chip
 ---------------------
@@ -275,20 +293,21 @@ Pins
 
 Every signal pin is a Metal2 shape at the die's south edge. The tables below
 give them from west to east and were generated by ``scripts/pin_table.py``
-from the final DEF of run 013. A range such as ``bs_data[0:3]`` lists its
-bits from west to east at the common pitch. ``bs_data`` runs in the bank's
-element order, bit *c* carrying element *c* of the slice, so that each row of
-four bits is the input of one bank of the block (channels 4 *b* to
-4 *b* + 3). West of ``clk`` lie the scan ports of chains 0 to 3, the
-memory-test inputs and the bitstream. East of it lie the reset, the command
-stream, the RF output, the memory-test read data, the scan controls and the
-scan ports of chains 4 to 7.
+from release 1.2.1's final DEF, which the change's copy rebuilds byte for
+byte as in run 016. Release 1.2's final DEF gives the same tables. A range
+such as ``bs_data[0:3]`` lists its bits from west to east at the common
+pitch. ``bs_data`` runs in the bank's element order, bit *c* carrying
+element *c* of the slice, so that each row of four bits is the input of one
+bank of the block (channels 4 *b* to 4 *b* + 3). West of ``clk`` lie the
+scan ports of chains 0 to 3, the memory-test inputs and the bitstream. East
+of it lie the reset, the command stream, the RF output, the memory-test read
+data, the scan controls and the scan ports of chains 4 to 7.
 
 The tables are regenerated from the final layout by::
 
-    python3 scripts/pin_table.py --def build/flow/final/como_rbf.def --split bs_data=4 --update doc/integration.rst
+    python3 scripts/pin_table.py --def build/eco/saturation_flag/build/flow/final/como_rbf.def --split bs_data=4 --update doc/integration.rst
 
-.. pin tables generated by scripts/pin_table.py from build/flow/final/como_rbf.def (sha256 09900e36d9a1)
+.. pin tables generated by scripts/pin_table.py from build/eco/saturation_flag/build/flow/final/como_rbf.def (sha256 bf7de1e6427a)
 
 .. list-table:: Signal pins from west to east, 0.20 by 0.80 um, at a pitch of 1.92 um
    :header-rows: 1
@@ -479,21 +498,21 @@ them:
      -
    * - block, specification section *Power grid*
      - 3% on each rail
-     - 0.11% (1.28 mV), sign-off of run 013
+     - 0.13% (1.51 mV), sign-off of run 016, the same in run 015
    * - chip grid down to the block's straps
      - 2% with the block at its budget
      -
 
 The block's drop was measured by the sign-off with the full-aperture
 workload at the typical corner (1.2 V, 25 C), at which the slice draws
-53.6 mW, macros included. With the measured drop, the chip grid may spend up
-to 4.89% over a slice.
+53.7 mW, macros included, in both releases. With the measured drop, the chip
+grid may spend up to 4.87% over a slice.
 
 The three power figures of a slice, from the routed netlist with its
 extracted parasitics and the testbench's ``idle``, ``quarter`` (channels 12
 to 19 open) and ``workload`` runs at 140 MHz, measured by
-``scripts/power_ratio.py`` in run 013 (commit ``c893f8a``). The slow corner
-is the one of record:
+``scripts/power_ratio.py`` on release 1.2.1's layout in run 016. The slow
+corner is the one of record:
 
 .. list-table::
    :header-rows: 1
@@ -505,33 +524,35 @@ is the one of record:
      - typical, cells (mW)
      - typical, SRAMs (mW)
    * - idle, clock running, no line
-     - 1.42 (3.4%)
+     - 1.38 (3.3%)
      - 0.005
-     - 1.68 (3.3%)
+     - 1.63 (3.2%)
      - 0.001
    * - 8 channels open
-     - 18.32 (43.4%)
+     - 18.22 (43.0%)
      - 1.50
-     - 21.85 (43.3%)
+     - 21.73 (42.9%)
      - 1.80
    * - full load, 32 channels
-     - 42.24
+     - 42.35
      - 5.99
-     - 50.52
+     - 50.66
      - 7.21
 
 The percentages are of full-load cell power, against the limits of 15% idle
 and 45% with 8 channels open. The slow figures are lower than the typical
 ones because the supply is 1.08 V against 1.2 V. Glitch power is not
-counted.
+counted. Release 1.2's cell figures (run 015) are at most 0.006 mW lower,
+with a full load of 42.34 mW at the slow corner and 50.65 mW at typical, and
+its percentages and SRAM figures are the same.
 
 Clock
 -----
 
 ``clk`` is one domain at 140 MHz in operation and 25 MHz on the tester. The
 block's tree starts at the ``clk`` pin, which drives one ``sg13g2_buf_16``.
-The SRAM clocks hang on their bank gates through one buffer and arrive 0.7
-to 0.8 ns ahead of the mean at the slow corner, as the read path and the
+The SRAM clocks hang on their bank gates through one buffer and arrive 0.76
+to 0.83 ns ahead of the mean at the slow corner, as the read path and the
 hold of the SRAM inputs want. The port budgets count from the mean arrival
 at the block's registers, so the chip's tree must treat each slice's ``clk``
 pin as a sink with that insertion delay, and balance it with the chip's
@@ -544,7 +565,7 @@ register and partial sum are clocked below it (specification, section
 toggles in every cycle of the line and the drain, with ``A_MEN`` low in the
 cycles between the bank's accesses.
 
-.. list-table:: Clock arrival after the edge at the ``clk`` pin, run 013 layout
+.. list-table:: Clock arrival after the edge at the ``clk`` pin, release 1.2.1 (run 016), with release 1.2's (run 015) in parentheses where it differs
    :header-rows: 1
    :widths: 52 24 24
 
@@ -552,17 +573,17 @@ cycles between the bank's accesses.
      - slow corner (ns)
      - fast corner (ns)
    * - registers, earliest
-     - 2.050
-     - 0.835
+     - 1.944
+     - 0.802 (0.800)
    * - registers, latest
-     - 2.318
-     - 0.964
+     - 2.221 (2.220)
+     - 0.928
    * - registers, mean, from which the port budgets count
-     - 2.204
-     - 0.916
+     - 2.128 (2.127)
+     - 0.886
    * - SRAM ``A_CLK``, earliest and latest of the eight
-     - 1.401 to 1.499
-     - 0.594 to 0.633
+     - 1.294 to 1.364 (1.294 to 1.363)
+     - 0.557 to 0.574 (0.557 to 0.573)
 
 The figures were measured by ``scripts/layout_figures.py`` over the 11,401
 register clock pins and the eight SRAM clock pins, with the functional
@@ -573,8 +594,10 @@ midway between its early and late arrival, as the port budgets take it,
 which with the equal 5% derates is the arrival without derates. They are
 regenerated with ``make layout-figures``, which writes
 ``build/checks/layout/layout_figures.txt`` (keys ``slow_register_mean_ns``
-and the like). The sign-off of run 013 put the mean at 2.204 ns at the slow
-corner, with 0.268 ns of skew between registers.
+and the like), in the change's copy ``build/eco/saturation_flag`` for
+release 1.2.1. The sign-off of run 016 put the mean at 2.128 ns at the slow
+corner, with 0.277 ns of skew between registers, and that of run 015 at
+2.127 ns with 0.276 ns.
 
 The port budgets are those of the specification, section *Timing plan*. The
 scan and test inputs and ``rst_n`` have 3.6 ns and ``scan_out`` 3.2 ns in
@@ -621,10 +644,12 @@ can be sent from cycle *t0* + 8 *N* + 29, the cycle after the last RF sample.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop on one of eight chains from
-``scan_in[i]`` to ``scan_out[i]``. Chain *i* holds the registers of bank *i*
-and a share of the spine's registers nearest to it. The tester runs ``clk``
-at 25 MHz in the test modes.
+Every register of the design is a scan flip-flop on one of eight chains
+from ``scan_in[i]`` to ``scan_out[i]``. Chain *i* holds the registers of bank
+*i* and a share of the spine's registers nearest to it. The 26 spare
+flip-flops are plain flip-flops outside the chains, with their clock, data
+and reset tied low (specification, section *Spare cells*), and release 1.2.1
+uses none of them. The tester runs ``clk`` at 25 MHz in the test modes.
 
 .. list-table::
    :header-rows: 1
@@ -653,12 +678,12 @@ reset pin directly and must be held high while the chains shift and capture.
 It also holds the SRAMs' memory enables low, so in ``capture`` the
 read-data registers at the SRAM outputs load unknown values wherever their
 clock gate is open, and the tester must mask them. (In the scan shift
-simulation of run 013 the capture left 64 of these registers unknown, 32 on
-each of chains 4 and 5, and every other flip-flop known.)
+simulation of run 016 the capture left 64 of these registers unknown, 32 on
+each of chains 4 and 5, and every other flip-flop known, as in run 015.)
 ``scan_en`` selects the scan input of every flip-flop and opens every clock
 gate through its test input, so that every register shifts.
 
-.. list-table:: Chain lengths in run 013, from ``build/flow/scan_chains.tcl``
+.. list-table:: Chain lengths of releases 1.2.1 (run 016) and 1.2 (run 015), from ``build/flow/scan_chains.tcl``
    :header-rows: 1
 
    * - chains
@@ -669,10 +694,11 @@ gate through its test input, so that every register shifts.
      - 1,425
 
 One load or unload of the chains takes 1,426 cycles, 57.0 us at 25 MHz. The
-scan shift simulation of run 013 passed the flush, the capture and a reset
-pattern through every chain of the final netlist. For the reset pattern the
-chains are loaded with ones, the clock is held, ``rst_n`` is pulsed low for
-three cycles with ``test_mode`` high, and all 11,401 flip-flops then read 0.
+scan shift simulation of run 016 passed the flush, the capture and a reset
+pattern through every chain of release 1.2.1's final netlist, and that of
+run 015 through release 1.2's. For the reset pattern the chains are loaded
+with ones, the clock is held, ``rst_n`` is pulsed low for three cycles with
+``test_mode`` high, and all 11,401 scan flip-flops then read 0.
 
 Memory test
 -----------
@@ -696,27 +722,25 @@ spacing rule M1.b. Metal1 to Metal5 and TopMetal1 carry floating metal fill
 (datatype 22), shapes of 1 to 5 um placed 0.45 um from wires and 0.5 um
 apart on Metal1 to Metal5, and the flow platform's 10 by 5 um shapes on
 TopMetal1. The block has no TopMetal2 and no Activ or GatPoly fill. The
-routed layout uses 57.1% of the core for cells and macros.
+routed layout uses 57.3% of the core for cells and macros, the spare cells
+included, in both releases.
 
-The sign-off of run 013 ran the kit's main rules on the final GDS, and
-every one passed. ``make decks`` then ran the extra and density rules on the
-same GDS (run 014). Every extra rule passed, and every density rule over
-800 um windows, but three global rules did not:
+The sign-off of run 016 ran the kit's main rules on release 1.2.1's GDS, and
+every one passed, as in run 015 on release 1.2's. The deck of ``make
+decks`` then ran the extra and density rules on each GDS (runs 016 and 015).
+Every extra rule passed, and every density rule over 800 um windows, but two
+global rules did not:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 20 20 40
 
    * - rule
-     - over the block, run 014
+     - over the block, runs 016 and 015
      - minimum
      - left to
-   * - M2.j, Metal2
-     - 34.78%
-     - 35%
-     - the chip's fill outside the slices
    * - AFil.g, Activ
-     - 34.00%
+     - 34.05%
      - 35%
      - the chip's front-end fill
    * - TM2.c, TopMetal2
@@ -724,18 +748,21 @@ same GDS (run 014). Every extra rule passed, and every density rule over
      - 25%
      - the chip grid and its fill
 
-The global rules judge the whole chip. With four slices in the chip, the
-chip's fill elsewhere must bring Metal2 and Activ above 35% over the whole
-die, and its TopMetal2 grid and fill must cover the slices too. The fill is
-not in the extracted parasitics, as sign-off's extraction leaves it out as
-well.
+Metal2 passes its global minimum of 35% (rule M2.j) since release 1.2, with
+the spares' pins and the wires and fill around them. A flat read of the GDS
+gives 35.004% of the block in release 1.2.1 and 35.011% in release 1.2,
+against 34.78% in release 1.1 (run 014). The global rules judge the whole
+chip. With four slices in the chip, the chip's fill elsewhere must bring
+Activ above 35% over the whole die and keep Metal2 above it, and its
+TopMetal2 grid and fill must cover the slices too. The fill is not in the
+extracted parasitics, as sign-off's extraction leaves it out as well.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - check
-     - state on run 013
+     - state in runs 016 and 015
    * - the SRAM layouts in DRC and LVS
      - taken as the kit's black boxes
    * - glitch power
