@@ -78,9 +78,12 @@ module como_rbf_tb;
   logic [95:0] expected [0:MAX_CYCLES];
   logic observed_ready [0:MAX_CYCLES - 1];
 
+  string test_list = "";
+  string test_names [$];
   string test_name = "";
   real period_ns = 7.142;
   int cycles = 0;
+  int watchdog_cycles = 0;
   bit configured = 1'b0;
   bit failed = 1'b0;
 
@@ -263,13 +266,9 @@ module como_rbf_tb;
     end
   endtask
 
-  // configuration and clock
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      fail("no +test=NAME given");
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 7.142;
-
+  // case files of one run, each of which starts with its own reset
+  task automatic load_case(input string name);
+    test_name = name;
     stimulus[0] = '0;
     expected[0] = '0;
     $readmemh({"tests/cases/", test_name, ".stim"}, stimulus);
@@ -282,7 +281,33 @@ module como_rbf_tb;
     cycles = int'(stimulus[0][31:0]);
     for (int t = 0; t < MAX_CYCLES; t++)
       observed_ready[t] = 1'b0;
+    last_valid_cycle = -1;
+    line_open = 1'b0;
+    previous_rf_data = '0;
+    previous_read_data = '0;
+    watchdog_cycles = 0;
     $display("test %s: %0d cycles, clock period %0.3f ns", test_name, cycles, period_ns);
+  endtask
+
+  // configuration and clock
+  initial begin
+    int first;
+    if (!$value$plusargs("test=%s", test_list))
+      fail("no +test=NAME given");
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.142;
+
+    // +test=A,B replays case A and then case B
+    first = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        if (i > first)
+          test_names.push_back(test_list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    if (test_names.size() == 0)
+      fail("no case named in +test");
     configured = 1'b1;
 
     forever begin
@@ -293,11 +318,13 @@ module como_rbf_tb;
     end
   end
 
-  // watchdog
-  initial begin
-    wait (configured);
-    #(period_ns * (cycles + 100));
-    fail($sformatf("watchdog: %0d cycles not finished", cycles));
+  // watchdog, restarted with every case
+  always @(posedge clk) begin
+    if (configured && !failed) begin
+      watchdog_cycles++;
+      if (watchdog_cycles > cycles + 100)
+        fail($sformatf("watchdog: %0d cycles of %s not finished", cycles, test_name));
+    end
   end
 
   // replay and compare
@@ -307,26 +334,32 @@ module como_rbf_tb;
     #(period_ns * 0.1);
     rst_n = 1'b0;
 
-    for (int cycle = 0; cycle < cycles && !failed; cycle++) begin
-      @(posedge clk);
-      #(period_ns * 0.2);
-      apply_inputs(stimulus[cycle + 1]);
-      #(period_ns * 0.7);
-      check_known(cycle);
-      check_expected(cycle, expected[cycle + 1]);
-      check_protocol(cycle);
-    end
+    foreach (test_names[index]) begin
+      if (failed)
+        break;
+      load_case(test_names[index]);
+      for (int cycle = 0; cycle < cycles && !failed; cycle++) begin
+        @(posedge clk);
+        #(period_ns * 0.2);
+        apply_inputs(stimulus[cycle + 1]);
+        #(period_ns * 0.7);
+        check_known(cycle);
+        check_expected(cycle, expected[cycle + 1]);
+        check_protocol(cycle);
+      end
 
-    // cycles per RF sample: first to last sample of the run's first line over the samples less one
-    if (!failed && test_name == "workload") begin
-      if (figure_samples < 2)
-        fail("workload: no line of two or more RF samples");
-      else
-        $display("FIGURE cycles_per_rf_sample %0.3f",
-                 real'(figure_last_cycle - figure_first_cycle) / real'(figure_samples - 1));
+      // cycles per RF sample: first to last sample of the run's first line over the samples less one
+      if (!failed && test_name == "workload") begin
+        if (figure_samples < 2)
+          fail("workload: no line of two or more RF samples");
+        else
+          $display("FIGURE cycles_per_rf_sample %0.3f",
+                   real'(figure_last_cycle - figure_first_cycle) / real'(figure_samples - 1));
+      end
+      if (!failed)
+        $display("%0d cycles of %s compared", cycles, test_name);
     end
     if (!failed) begin
-      $display("%0d cycles compared", cycles);
       $display("BENCH PASS");
       $finish;
     end
