@@ -49,12 +49,12 @@
       "+test=idle",
       "+test=commands",
       "+test=delay_sweep",
-      "+test=skip_bound",
+      "+test=skip_bound,bank_masks",
       "+test=first_line",
       "+test=reset_midline",
       "+test=bs_gaps",
       "+test=memtest",
-      "+test=recursion",
+      "+test=recursion,recursion_bounds",
       "+test=masks_saturation"
     ]
   },

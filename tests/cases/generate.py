@@ -1170,6 +1170,80 @@ def recursion(taps, factory):
     return bench
 
 
+def recursion_bounds(taps, factory):
+    lines = Lines(9000)
+    bench = start_run("recursion_bounds", taps, factory, coefficients=probe_coefficients(taps))
+
+    def faulted_line(tables, samples, what):
+        counts = 8 * samples
+        faults = [fault_count(table, counts) for table in tables]
+        bench.check(None not in faults and len(set(faults)) == CHANNELS, f"{what}: faults not at 32 distinct counts")
+        bench.load_channels(tables)
+        bench.arm(samples, FULL_MASK)
+        start = bench.run_line(lines.bits(samples), samples, expect_error=True)
+        first = min(faults)
+        bench.check(not bench.error_at(start + first + 4) and bench.error_at(start + first + 5),
+                    f"{what}: fault at count {first} not flagged in t0 + n + 5")
+        bench.clear()
+
+    # every channel skips from an odd start delay down to 43, each at its own count
+    # A rate of -20000 puts two or three counts between skips, so that a delay register
+    # that is wrong in bit 1 drifts from the true delay instead of returning to it.
+    tables = [channel_table(DELAY_MIN + 1 + 2 * (channel % 8), 48 + 13 * channel, 8 + channel % 8, -20000, 0)
+              for channel in range(CHANNELS)]
+    faulted_line(tables, 72, "skips to 43")
+
+    # one skip to 43 and a hold back to 44 in the next count: faulted all the same
+    samples = 64
+    tables = [channel_table(DELAY_MIN, 48 + 13 * channel, 15 - channel % 8, -30000, 20000)
+              for channel in range(CHANNELS)]
+    for table in tables:
+        delays = delay_track(table, table["start_depth"] + 4)
+        bench.check(list(delays[-2:]) == [DELAY_MIN - 1, DELAY_MIN], f"table {table} does not return to 44")
+    faulted_line(tables, samples, "return from 43")
+
+    # every channel holds from an odd start delay past 2047
+    tables = [channel_table(DELAY_MAX - 2 * (channel % 4), DELAY_MAX + 1 + 3 * channel + channel // 4, 15, 32767, 0)
+              for channel in range(CHANNELS)]
+    faulted_line(tables, 272, "holds past 2047")
+
+    # holds, then skips to 18 below the peak at the end of the line
+    counts = 8 * samples
+    tables = [search_start_depth(32767, -(200 + 10 * channel), 300 + 5 * channel, counts + 1, 18)
+              for channel in range(CHANNELS)]
+    for table in tables:
+        delays = delay_track(table, counts + 1)
+        bench.check(fault_count(table, counts) is None and delays.max() - delays[-1] == 18,
+                    f"table {table} is faulted or does not end 18 below its peak")
+    bench.load_channels(tables)
+    bench.arm(samples, FULL_MASK)
+    bench.run_line(lines.bits(samples), samples)
+
+    # next line skips 12 first, then holds: the excess restarts from zero and falls with the holds
+    tables = [search_rate_step(-32768, 40 + 13 * channel, 200 + 3 * channel, counts, 12, range(250, 2000))
+              for channel in range(CHANNELS)]
+    for table in tables:
+        bench.check(fault_count(table, counts) is None, f"table {table} is faulted")
+    bench.load_channels(tables)
+    bench.arm(samples, FULL_MASK)
+    bench.run_line(lines.bits(samples), samples)
+    bench.idle(8)
+    return bench
+
+
+def bank_masks(taps, factory):
+    samples = 16
+    lines = Lines(9500)
+    bench = start_run("bank_masks", taps, factory, plain_tables(81), probe_coefficients(taps))
+
+    # one channel in every bank, at each of the four places
+    for place in range(4):
+        bench.arm(samples, 0x11111111 << place)
+        bench.run_line(lines.bits(samples), samples)
+    bench.idle(8)
+    return bench
+
+
 def masks_saturation(taps, factory):
     samples = 16
     lines = Lines(8000)
@@ -1213,6 +1287,8 @@ RUNS = {
     "memtest": memtest,
     "recursion": recursion,
     "masks_saturation": masks_saturation,
+    "recursion_bounds": recursion_bounds,
+    "bank_masks": bank_masks,
 }
 
 
