@@ -1294,7 +1294,7 @@ RUNS = {
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--fir-taps", type=int, default=48, choices=(32, 40, 48, 56, 64), help="the design's FIR_TAPS")
+    parser.add_argument("--fir-taps", type=int, default=32, choices=(32, 40, 48, 56, 64), help="the design's FIR_TAPS")
     parser.add_argument("--runs", nargs="*", choices=sorted(RUNS), help="only these runs")
     parser.add_argument("--output", type=pathlib.Path, default=CASES, help="folder for the files")
     arguments = parser.parse_args()
