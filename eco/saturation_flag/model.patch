@@ -1,8 +1,6 @@
-diff --git a/model/como_rbf_model.py b/model/como_rbf_model.py
-index b9183d2..0379415 100644
 --- a/model/como_rbf_model.py
 +++ b/model/como_rbf_model.py
-@@ -21,6 +21,7 @@ DELAY_MAX = 2047
+@@ -21,6 +21,7 @@
  SKIP_BOUND = 24
  
  RF_LATENCY = 36
@@ -10,7 +8,7 @@ index b9183d2..0379415 100644
  IDLE_AFTER_LINE = 29
  CHANNEL_FAULT_LATENCY = 5
  GAP_FAULT_LATENCY = 2
-@@ -128,10 +129,20 @@ def wrap16(values):
+@@ -128,10 +129,20 @@
      return ((np.asarray(values, dtype=np.int64) + 32768) & 0xFFFF) - 32768
  
  
@@ -33,7 +31,7 @@ index b9183d2..0379415 100644
  
  
  def _gather(values, index):
-@@ -146,20 +157,30 @@ def cic_range(y, start, stop):
+@@ -146,20 +157,30 @@
      return wrap16(_gather(np.asarray(y, dtype=np.int64), index) @ CIC_TAPS)
  
  
@@ -70,7 +68,7 @@ index b9183d2..0379415 100644
  
  
  def cic(y):
-@@ -186,6 +207,11 @@ class LineDatapath:
+@@ -186,6 +207,11 @@
      32 dicts with the channel_packet argument names) and the coefficients.
      Input words are appended in count order with add_word; rf_sample(j)
      computes as much of the chain as the words received so far allow.
@@ -82,7 +80,7 @@ index b9183d2..0379415 100644
      """
  
      def __init__(self, line_samples, mask, channels, coefs):
-@@ -217,10 +243,13 @@ class LineDatapath:
+@@ -217,10 +243,13 @@
          self.weights = weights
          self.columns = np.array(self.enabled, dtype=np.int64)[:, None]
  
@@ -99,7 +97,7 @@ index b9183d2..0379415 100644
          self.y_done = 0
          self.c_done = 0
          self.h_done = 0
-@@ -254,20 +283,25 @@ class LineDatapath:
+@@ -254,20 +283,25 @@
                  self.y[start:y_stop] = (
                      self.weights[:, start:y_stop] * (2 * bits - 1)).sum(axis=0)
              self.y_done = y_stop
@@ -132,7 +130,7 @@ index b9183d2..0379415 100644
  
      def rf_sample(self, j):
          if j >= self.f_done:
-@@ -276,6 +310,17 @@ class LineDatapath:
+@@ -276,6 +310,17 @@
              raise RuntimeError("RF sample %d needed before its inputs" % j)
          return int(self.f[j])
  
@@ -150,7 +148,7 @@ index b9183d2..0379415 100644
      def run(self):
          self.advance()
          return self.f.copy()
-@@ -320,7 +365,10 @@ class ComoRbfModel:
+@@ -320,7 +365,10 @@
      The RF samples are computed per count from the tables, the line fields
      and the input words (LineDatapath), and are driven in cycle t0 + 36 + 8 j.
      A term needs p(n) >= 0, so it always takes a sample of the line itself
@@ -162,7 +160,7 @@ index b9183d2..0379415 100644
  
      The SRAM contents (8 macros of 256 rows of 32 bits) start unknown. Each
      row keeps a value and a mask of known bits (memory_row). memtest_read_data
-@@ -459,6 +507,7 @@ class ComoRbfModel:
+@@ -459,6 +507,7 @@
                  elif n > 0:
                      self.error_cycles.add(t + GAP_FAULT_LATENCY - 1)
                  line.datapath.add_word(line.last_word)
@@ -170,7 +168,7 @@ index b9183d2..0379415 100644
              if t == line.end_cycle:
                  self._write_line_rows(line, None)
                  self.line = None
-@@ -492,6 +541,19 @@ class ComoRbfModel:
+@@ -492,6 +541,19 @@
          if bs_valid:
              self.bs_data_1 = bs_data
  
@@ -190,11 +188,9 @@ index b9183d2..0379415 100644
      def _start_line(self, t0):
          datapath = LineDatapath(self.armed_samples, self.armed_mask,
                                  self.channels, self.coefs)
-diff --git a/model/test_model.py b/model/test_model.py
-index 112bb9d..97ac482 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -44,9 +44,10 @@ class Bench:
+@@ -44,9 +44,10 @@
          return [self.step(**inputs) for _ in range(cycles)]
  
  
@@ -207,7 +203,7 @@ index 112bb9d..97ac482 100644
      for c in range(32):
          if not (mask >> c) & 1:
              continue
-@@ -78,13 +79,17 @@ def literal_line(words, line_samples, mask, channels, coefs):
+@@ -78,13 +79,17 @@
      def wrap(value):
          return ((value + 32768) & 0xFFFF) - 32768
  
@@ -228,7 +224,7 @@ index 112bb9d..97ac482 100644
          integrators[0] = wrap(integrators[0] + y[n])
          integrators[1] = wrap(integrators[1] + integrators[0])
          integrators[2] = wrap(integrators[2] + integrators[1])
-@@ -94,12 +99,28 @@ def literal_line(words, line_samples, mask, channels, coefs):
+@@ -94,12 +99,28 @@
                  value, combs[stage] = wrap(value - combs[stage]), value
              cic_out.append(value)
      taps = model.HALFBAND_TAPS.tolist()
@@ -263,7 +259,7 @@ index 112bb9d..97ac482 100644
  
  
  def program(bench, channels, coefs, line_samples, mask):
-@@ -511,6 +532,115 @@ def test_full_aperture_run_is_fast():
+@@ -511,6 +532,115 @@
      assert sum(o["rf_valid"] for o in bench.trace) == line_samples
  
  

@@ -1,8 +1,6 @@
-diff --git a/rtl/como_rbf.sv b/rtl/como_rbf.sv
-index 268d651..5a31c17 100644
 --- a/rtl/como_rbf.sv
 +++ b/rtl/como_rbf.sv
-@@ -84,6 +84,9 @@ module como_rbf #(
+@@ -84,6 +84,9 @@
    logic signed [9:0]         total;
    logic signed [15:0]        comb_out;
    logic signed [15:0]        halfband_out;
@@ -12,7 +10,7 @@ index 268d651..5a31c17 100644
  
    // scan chains are stitched after synthesis
    assign scan_out = '0;
-@@ -142,6 +145,7 @@ module como_rbf #(
+@@ -142,6 +145,7 @@
      .disarm(disarm),
      .clear(clear),
      .parser_fault(parser_fault),
@@ -20,7 +18,7 @@ index 268d651..5a31c17 100644
      .line_samples(line_samples),
      .channel_mask(channel_mask),
      .channel_fault(channel_fault),
-@@ -357,7 +361,8 @@ module como_rbf #(
+@@ -357,7 +361,8 @@
      .line_first(line_first),
      .line_phase(line_phase),
      .comb_out(comb_out),
@@ -30,7 +28,7 @@ index 268d651..5a31c17 100644
    );
  
    fir_filter #(
-@@ -372,7 +377,10 @@ module como_rbf #(
+@@ -372,7 +377,10 @@
      .rf_load(rf_load),
      .halfband_out(halfband_out),
      .coefficients(coefficients),
@@ -42,11 +40,9 @@ index 268d651..5a31c17 100644
 +  assign saturation = halfband_saturated || fir_saturated;
 +
  endmodule
-diff --git a/rtl/fir_filter.sv b/rtl/fir_filter.sv
-index 976673b..7a4f417 100644
 --- a/rtl/fir_filter.sv
 +++ b/rtl/fir_filter.sv
-@@ -10,7 +10,8 @@ module fir_filter #(
+@@ -10,7 +10,8 @@
    input  logic                       rf_load,
    input  logic signed [15:0]         halfband_out,
    input  logic [FIR_TAPS-1:0][11:0]  coefficients,
@@ -56,7 +52,7 @@ index 976673b..7a4f417 100644
  );
  
    localparam int MULTIPLIERS = FIR_TAPS / 8;
-@@ -124,6 +125,7 @@ module fir_filter #(
+@@ -124,6 +125,7 @@
  
    // saturate to 16 bits
    assign rounded = accumulator[ACCUMULATOR_WIDTH-1:11];
@@ -64,11 +60,9 @@ index 976673b..7a4f417 100644
  
    always_ff @(posedge output_clk or negedge rst_n) begin
      if (!rst_n) begin
-diff --git a/rtl/halfband_decimator.sv b/rtl/halfband_decimator.sv
-index e7bef1a..78e8195 100644
 --- a/rtl/halfband_decimator.sv
 +++ b/rtl/halfband_decimator.sv
-@@ -6,7 +6,8 @@ module halfband_decimator (
+@@ -6,7 +6,8 @@
    input  logic               line_first,
    input  logic [2:0]         line_phase,
    input  logic signed [15:0] comb_out,
@@ -78,7 +72,7 @@ index e7bef1a..78e8195 100644
  );
  
    // magnitudes of taps 4 to 10, signs are applied in the partial sums
-@@ -148,6 +149,9 @@ module halfband_decimator (
+@@ -148,6 +149,9 @@
    assign filter_sum = 28'(partial_outer) + partial_inner;
    assign rounded = 17'(filter_sum >>> 11);
  
@@ -88,11 +82,9 @@ index e7bef1a..78e8195 100644
    always_ff @(posedge output_clk or negedge rst_n) begin
      if (!rst_n) begin
        halfband_out <= '0;
-diff --git a/rtl/line_control.sv b/rtl/line_control.sv
-index a99b3d8..2c667c0 100644
 --- a/rtl/line_control.sv
 +++ b/rtl/line_control.sv
-@@ -9,6 +9,7 @@ module line_control (
+@@ -9,6 +9,7 @@
    input  logic        disarm,
    input  logic        clear,
    input  logic        parser_fault,
@@ -100,7 +92,7 @@ index a99b3d8..2c667c0 100644
    input  logic [12:0] line_samples,
    input  logic [31:0] channel_mask,
    input  logic [31:0] channel_fault,
-@@ -97,7 +98,7 @@ module line_control (
+@@ -97,7 +98,7 @@
        cmd_ready <= (idle_next || (armed_next && !bs_valid)) && !memtest_enable;
        rf_valid <= rf_load;
        rf_first <= first_sample;
