@@ -109,8 +109,10 @@ single samples:
   becomes *ρ* + *b*, saturated to -32768 and 32767.
 
 A carry of +1 is a hold (the channel repeats a sample) and -1 a skip. Since
-\|*ρ*\| is at most 32768, two carries are never adjacent: the delay changes at
-most once every two counts. The rate saturates rather than wraps, so a long
+\|*ρ*\| is at most 32768, two carries of the same sign are never adjacent.
+A skip and a hold can fall in adjacent counts only where the rate changes
+sign between them (for example a rate of -30000 with a rate step of 20000),
+and they then cancel. The rate saturates rather than wraps, so a long
 line whose rate step drives the rate past its range keeps the largest rate.
 
 The read position is *p* (*n*) = *n* - *d* (*n*). Its change from one count to
@@ -570,6 +572,35 @@ that :doc:`interface` leaves unspecified. No testbench run can catch these:
 * The halfband's inner partial sum without its reset. It is loaded in every
   count 8 *i* + 3 of a line, and the output register reads it only in the
   count after each load.
+* A packer's enable, or the enable of one of its byte gates, stuck at 1. The
+  packer then also shifts while the bank clock runs outside the channel's own
+  lines, and every write of the channel's line comes after its count 0, so
+  the changed bits are again those of samples from before the line.
+* The recursion's excess not lowered by a hold. Within a line the rate is a
+  saturated linear ramp, so the carries change direction at most once, and no
+  skip follows a hold that lowers the excess. The excess is only compared
+  with 24 and only rises with skips, so keeping its peak (24 at most, since
+  25 faults either way in the same count) changes no fault.
+* The start depth left out of the recursion's update enable. At count *S*
+  the aperture's own term enables the update unless the channel is already
+  faulted, which before the aperture opens needs a start delay below 44. That
+  channel stays faulted to the end of the line either way, and only its
+  masked hold and skip differ.
+* The FIR's product sum without its reset. A stale value enters the
+  accumulator in count 0 of the next line and is dropped when it restarts in
+  count 1, while ``rf_data`` first loads from it in count 33.
+* The stage's live flag without its reset. A stale 1 opens the stage gate by
+  itself, so the flag falls at the first bank clock edge after reset, and the
+  bank sum first reads it in count 1 of a line.
+* The stage gate's line and channel terms stuck at 1. The stage registers
+  then also load outside the channel's lines, but the live flag loads 0 there
+  as it holds already, the fetch index changes only at line start or with a
+  fetch, and the position is reloaded in count 0.
+* A bank's SRAM read enable stuck at 1 at the macro. The controller's own
+  read flag still decides when the read-data register loads. With ``A_MEN``
+  low the macro does nothing, and a write also drives the written word on
+  the macro's output (write-through), which changes the output only at the
+  edge of a capture, which takes the old value, or while nothing reads it.
 * A bank's SRAM input-register gate enabled in every cycle (the request stuck
   at 1). The input registers then load in every cycle of the bank clock, with
   neither a write nor a read outside the slots and test accesses, and the
