@@ -395,6 +395,23 @@ review.
      - severity
      - fix
      - covered by
+   * - M1
+     - Three further draws of the mutation check (seeds 1 to 3) caught 22,
+       28 and 23 of 30 over all modules, two of them below the bar of 26.
+       Survivors in the focus recursion (the delay's bits, the fault's hold
+       term, the excess decrement and its clear at line start) and in the
+       bank enables were not caught, since only a few channels reached a
+       range bound and no bank ran with one channel.
+     - high
+     - New cases ``recursion_bounds`` (every channel skips from an odd
+       delay to 43, skips to 43 and holds back to 44, holds past 2047, and
+       ends a line 18 below its peak before a line that skips first) and
+       ``bank_masks`` (one channel per bank at each of its four places),
+       chained into existing runs. Seeds 1 and 2 now pass both bars (26 and
+       29 of 30). Seed 3 stays at 23 of 30: its seven survivors change no
+       specified port value, for the reasons in the specification, section
+       *Verification*.
+     - mutation draws of seeds 0 to 3; run 017
    * - M2
      - The design review held a second copy of most of its rows inside the
        spare-cell table, and the rows that answered the review of release
