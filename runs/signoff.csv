@@ -5,11 +5,25 @@ como_rbf,core_area_um2,2.77239e+06
 como_rbf,die_area_um2,2.85356e+06
 como_rbf,excepted_endpoints,45610
 como_rbf,exceptions,8
-como_rbf,hold_slack_ns,0.05003
+como_rbf,hold_slack_ns,0.050118
 como_rbf,max_delays_ns,47.142
 como_rbf,period_ns,7.142
-como_rbf,power_mw,53.6794
-como_rbf,setup_slack_ns,0.159589
-como_rbf,synth_cells,46039
+como_rbf,power_mw,53.6736
+como_rbf,setup_slack_ns,0.293415
+como_rbf,synth_cells,46176
 como_rbf,timed_endpoints,104364
-como_rbf,wire_length_um,3.73176e+06
+como_rbf,wire_length_um,3.72759e+06
+como_rbf_eco,bench_cycles_per_rf_sample,8
+como_rbf_eco,cell_area_um2,1.19323e+06
+como_rbf_eco,core_area_um2,2.77239e+06
+como_rbf_eco,die_area_um2,2.85356e+06
+como_rbf_eco,excepted_endpoints,45610
+como_rbf_eco,exceptions,8
+como_rbf_eco,hold_slack_ns,0.05003
+como_rbf_eco,max_delays_ns,47.142
+como_rbf_eco,period_ns,7.142
+como_rbf_eco,power_mw,53.6794
+como_rbf_eco,setup_slack_ns,0.159589
+como_rbf_eco,synth_cells,46039
+como_rbf_eco,timed_endpoints,104364
+como_rbf_eco,wire_length_um,3.73176e+06
