@@ -117,6 +117,7 @@ LATEST_GDS ?= $(FINAL_OUT)/$(DESIGN_NAME).gds
 MASK_ALLOW = $(foreach layer,Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1,$(layer).drawing) \
   $(foreach layer,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1,$(layer).filler)
 mask-diff:
+	@test -n "$(ECO_BASE_FLOW)" || { echo "mask-diff: runs in a change's copy (make eco-signoff)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/gds_diff.py $(BASE_GDS) $(LATEST_GDS) --lyp $(PLATFORM_DIR)/sg13g2.lyp --allow $(MASK_ALLOW) \
 	  > $(CHECKS_DIR)/mask_diff.txt; status=$$?; cat $(CHECKS_DIR)/mask_diff.txt; exit $$status
