@@ -11,6 +11,8 @@ endif
 include tools/tools.mk
 
 FLOW_DIR ?= build/flow
+# metal-only changes of this release (see the targets at the end)
+ECO_CHANGES = $(notdir $(wildcard eco/*))
 RTL_DIR ?= rtl
 STAGE = python3 flow/stage.py --dir $(FLOW_DIR)
 SYNTH_DIR = $(FLOW_DIR)/synth
@@ -304,7 +306,6 @@ function:
 # metal-only changes: each folder of eco/ holds a change's patches to this tree and its settings. The tree is
 # copied to build/eco/NAME without its build folder and patched there; the copy's make then runs the change's
 # stages on this tree's routed database, and the copy is signed off at the change's own level
-ECO_CHANGES = $(notdir $(wildcard eco/*))
 ECO_NAME ?= $(firstword $(ECO_CHANGES))
 ECO_ROOT = build/eco/$(ECO_NAME)
 ECO_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
