@@ -15,3 +15,5 @@ run,commit,stage reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,in
 014_release,6f0fc55 (release 1.1),GDS and whole sign-off and --release from a clean checkout; extra and density rules,0.332,0.000,0.075,0,0,1187882,58386,release 1.1; make signoff and --release both SIGNOFF PASS (30 passed); own checks and views pass; same GDS as run 013; decks: drc open on the three density rows only
 015_release_1_2,e930cb6 (release 1.2),GDS and whole sign-off with --record and --release from a clean checkout; extra and density rules; planted faults,0.293,0.000,0.050,0,0,1193227,58816,release 1.2 with 684 spare cells; SIGNOFF PASS (29 and 30 passed); own checks and views pass; full load 42.34 mW slow; decks: M2.j now passes (pending row stale and removed); AFil.g and TM2.c open
 016_release_1_2_1,cf1ec8a (record); 0afde32 and f92bc02 (release 1.2.1),metal-only change of release 1.2 by scripted stages; GDS and whole sign-off with --record and --release from clean checkouts; extra and density rules; planted faults,0.160,0.000,0.050,0,0,1193227,58816,release 1.2.1 saturation flag from 18 spare cells; SIGNOFF PASS with frozen (30 and 31 passed); mask-diff passes; trials t1 to t7 (setup -0.504 to +0.159 ns)
+017_eco_form_1_2,d3824f8 (release 1.2; level como_rbf),GDS and whole sign-off and --release from a shallow clone; planted faults,0.293,0.000,0.050,0,0,1193227,58816,tree back to release 1.2; same GDS as run 015; SIGNOFF PASS (30 passed); own checks and views pass; mutant draws of seeds 1 to 3 with new cases recursion_bounds and bank_masks
+017_eco_form_1_2_1,d3824f8 (release 1.2.1; level como_rbf_eco),change in eco/saturation_flag built in a patched copy on release 1.2's routed database; whole sign-off with frozen and --release from the same shallow clone; planted faults,0.160,0.000,0.050,0,0,1193227,58816,same GDS as run 016; SIGNOFF PASS (30 passed); frozen 0 cells changed and 49 nets rerouted; mask-diff and eco-cases pass
