@@ -235,7 +235,7 @@ SIGNOFF_FLAGS ?=
 # the sign-off command stays off the line that calls make, which make -n would run
 signoff: final final_report
 	@rm -f $(FLOW_DIR)/signoff.failed
-	signoff run signoff/$(DESIGN_NAME).toml -D flow=$(FLOW_DIR) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) \
+	signoff run signoff/$(SIGNOFF_LEVEL).toml -D flow=$(FLOW_DIR) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) \
 	  || touch $(FLOW_DIR)/signoff.failed
 	$(MAKE) own-checks FLOW_OUT=$(FLOW_DIR) || touch $(FLOW_DIR)/signoff.failed
 	$(MAKE) views || touch $(FLOW_DIR)/signoff.failed
@@ -245,7 +245,7 @@ signoff: final final_report
 # the kit's extra and density DRC rules on the final layout, which the whole sign-off leaves out at this size
 DECKS_DIR ?= build/signoff_decks
 decks: final
-	signoff run signoff/$(DESIGN_NAME)_decks.toml -D flow=$(FLOW_DIR) --only drc -j $(THREADS) --out $(DECKS_DIR)
+	signoff run signoff/$(SIGNOFF_LEVEL)_decks.toml -D flow=$(FLOW_DIR) --only drc -j $(THREADS) --out $(DECKS_DIR)
 
 # tool checks on the placed design: constraints, legal placement with the macros, supplies
 checks: detail
@@ -266,7 +266,7 @@ floorplan_fault: detail
 early_def: detail
 
 signoff_early: early_def
-	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/3_3_place_detail.def
+	signoff run signoff/$(SIGNOFF_LEVEL).toml --early $(FLOW_DIR)/3_3_place_detail.def
 
 -include scripts/checks.mk
 include flow/views.mk
@@ -301,14 +301,14 @@ model_tests:
 	  tests/test_eco_patch.py tests/test_gds_diff.py
 
 function:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/$(SIGNOFF_LEVEL).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # metal-only changes: each folder of eco/ holds a change's patches to this tree and its settings. The tree is
 # copied to build/eco/NAME without its build folder and patched there; the copy's make then runs the change's
 # stages on this tree's routed database, and the copy is signed off at the change's own level
 ECO_NAME ?= $(firstword $(ECO_CHANGES))
 ECO_ROOT = build/eco/$(ECO_NAME)
-ECO_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
+ECO_CONFIG = signoff/$(SIGNOFF_LEVEL)_eco.toml
 ECO_MAKE = $(MAKE) -C $(ECO_ROOT) ECO_SETTINGS=eco/$(ECO_NAME)/settings.mk FLOW_DIR=build/flow
 ECO_SIGNOFF_DIR ?= build/signoff_$(ECO_NAME)
 ECO_DECKS_DIR ?= build/signoff_decks_$(ECO_NAME)
@@ -350,7 +350,7 @@ eco-signoff: eco-final
 	@test ! -e $(ECO_ROOT)/signoff.failed
 
 eco-decks: eco-final
-	cd $(ECO_ROOT) && signoff run signoff/$(DESIGN_NAME)_decks.toml --only drc -j $(THREADS) \
+	cd $(ECO_ROOT) && signoff run signoff/$(SIGNOFF_LEVEL)_decks.toml --only drc -j $(THREADS) \
 	  --out $(abspath $(ECO_DECKS_DIR))
 
 # the planted-fault runs of the change's own checks, views and case comparison

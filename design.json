@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.142,
-      "target_ns": 7.142
+      "period_ns": 6.25,
+      "target_ns": 6.25
     }
   ],
   "reset": {
@@ -55,7 +55,7 @@
       "+test=bs_gaps",
       "+test=memtest",
       "+test=recursion,recursion_bounds",
-      "+test=masks_saturation"
+      "+test=masks_saturation,sat_halfband,sat_fir,sat_clear,full_scale"
     ]
   },
   "spec": "doc/specification.rst",

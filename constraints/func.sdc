@@ -1,4 +1,4 @@
-set clock_period 7.142
+set clock_period 6.25
 
 set bitstream_input 2.5
 set command_input 3.6

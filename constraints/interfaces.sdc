@@ -38,7 +38,8 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # reset
 set_input_delay {*}$outside -max $reset_input [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-# rst_n is asynchronous to clk: its release must reach every reset pin within one period of
-# leaving the pin budget, and no hold check applies to an asynchronous assertion
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clock_period
+# rst_n is asynchronous to clk, and no hold check applies to an asynchronous assertion. The synchronizer
+# takes the release in whichever cycle it lands, so the bound only keeps the pin's path short. It counts
+# from the ideal edge while the input delay counts from the mean register clock arrival, so it is two periods.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {2 * $clock_period}]
 set_false_path -hold -from [get_ports rst_n]

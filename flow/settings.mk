@@ -1,4 +1,6 @@
 export DESIGN_NAME = como_rbf
+# the sign-off level of this release, the 160 MHz grade
+export SIGNOFF_LEVEL = como_rbf_160
 # the FIR length nearest 32,000 placed cells with the spine under 25% of full-load power
 export FIR_TAPS ?= 32
 export NUM_CORES = 8

@@ -21,6 +21,7 @@ DELAY_MAX = 2047
 SKIP_BOUND = 24
 
 RF_LATENCY = 36
+HALFBAND_LATENCY = 23
 IDLE_AFTER_LINE = 29
 CHANNEL_FAULT_LATENCY = 5
 GAP_FAULT_LATENCY = 2
@@ -128,10 +129,20 @@ def wrap16(values):
     return ((np.asarray(values, dtype=np.int64) + 32768) & 0xFFFF) - 32768
 
 
+def round_half_up(totals):
+    """floor((total + 1024) / 2048), before saturation."""
+    return (np.asarray(totals, dtype=np.int64) + 1024) >> 11
+
+
 def round_saturate(totals):
     """sat16(floor((total + 1024) / 2048)), the halfband and FIR output rule."""
-    totals = np.asarray(totals, dtype=np.int64)
-    return np.clip((totals + 1024) >> 11, -32768, 32767)
+    return np.clip(round_half_up(totals), -32768, 32767)
+
+
+def out_of_range(rounded):
+    """True where a rounded result is clipped by the saturation to 16 bits."""
+    rounded = np.asarray(rounded, dtype=np.int64)
+    return (rounded > 32767) | (rounded < -32768)
 
 
 def _gather(values, index):
@@ -146,20 +157,30 @@ def cic_range(y, start, stop):
     return wrap16(_gather(np.asarray(y, dtype=np.int64), index) @ CIC_TAPS)
 
 
-def halfband_range(c, start, stop):
-    """Halfband outputs H[start:stop] from C (needs C[0 .. 2 stop - 1])."""
+def halfband_rounded(c, start, stop):
+    """Halfband outputs H[start:stop] before saturation (needs C[0 .. 2 stop - 1])."""
     j = np.arange(start, stop, dtype=np.int64)
     index = 2 * j[:, None] + 1 - np.arange(HALFBAND_TAPS.size)[None, :]
-    return round_saturate(
+    return round_half_up(
         _gather(np.asarray(c, dtype=np.int64), index) @ HALFBAND_TAPS)
+
+
+def halfband_range(c, start, stop):
+    """Halfband outputs H[start:stop] from C (needs C[0 .. 2 stop - 1])."""
+    return np.clip(halfband_rounded(c, start, stop), -32768, 32767)
+
+
+def fir_rounded(h, coefs, start, stop):
+    """FIR outputs F[start:stop] before saturation, from the saturated H."""
+    coefs = np.asarray(coefs, dtype=np.int64)
+    j = np.arange(start, stop, dtype=np.int64)
+    index = j[:, None] - np.arange(coefs.size)[None, :]
+    return round_half_up(_gather(np.asarray(h, dtype=np.int64), index) @ coefs)
 
 
 def fir_range(h, coefs, start, stop):
     """FIR outputs F[start:stop] from H with coefficients g_0 .. g_T-1."""
-    coefs = np.asarray(coefs, dtype=np.int64)
-    j = np.arange(start, stop, dtype=np.int64)
-    index = j[:, None] - np.arange(coefs.size)[None, :]
-    return round_saturate(_gather(np.asarray(h, dtype=np.int64), index) @ coefs)
+    return np.clip(fir_rounded(h, coefs, start, stop), -32768, 32767)
 
 
 def cic(y):
@@ -186,6 +207,11 @@ class LineDatapath:
     32 dicts with the channel_packet argument names) and the coefficients.
     Input words are appended in count order with add_word; rf_sample(j)
     computes as much of the chain as the words received so far allow.
+
+    The chain runs on through the drain with y = 0 from count 8 N on, so the
+    halfband also forms H[N], which no RF sample uses. halfband_saturated(j)
+    for j = 0 .. N and fir_saturated(j) for j < N tell whether that result
+    was clipped to 16 bits.
     """
 
     def __init__(self, line_samples, mask, channels, coefs):
@@ -217,10 +243,13 @@ class LineDatapath:
         self.weights = weights
         self.columns = np.array(self.enabled, dtype=np.int64)[:, None]
 
-        self.y = np.zeros(self.count, dtype=np.int64)
-        self.c = np.zeros(2 * line_samples, dtype=np.int64)
-        self.h = np.zeros(line_samples, dtype=np.int64)
+        self.samples = line_samples
+        self.y = np.zeros(self.count + 8, dtype=np.int64)
+        self.c = np.zeros(2 * line_samples + 2, dtype=np.int64)
+        self.h = np.zeros(line_samples + 1, dtype=np.int64)
+        self.h_clipped = np.zeros(line_samples + 1, dtype=bool)
         self.f = np.zeros(line_samples, dtype=np.int64)
+        self.f_clipped = np.zeros(line_samples, dtype=bool)
         self.y_done = 0
         self.c_done = 0
         self.h_done = 0
@@ -254,20 +283,25 @@ class LineDatapath:
                 self.y[start:y_stop] = (
                     self.weights[:, start:y_stop] * (2 * bits - 1)).sum(axis=0)
             self.y_done = y_stop
+        # the drain adds zeros after the last count
         c_stop = self.y_done // 4
+        if self.y_done == self.count:
+            c_stop = self.c.size
         if c_stop > self.c_done:
             self.c[self.c_done:c_stop] = cic_range(self.y, self.c_done, c_stop)
             self.c_done = c_stop
         h_stop = self.c_done // 2
         if h_stop > self.h_done:
-            self.h[self.h_done:h_stop] = halfband_range(self.c, self.h_done,
-                                                        h_stop)
+            rounded = halfband_rounded(self.c, self.h_done, h_stop)
+            self.h[self.h_done:h_stop] = np.clip(rounded, -32768, 32767)
+            self.h_clipped[self.h_done:h_stop] = out_of_range(rounded)
             self.h_done = h_stop
-        if self.h_done > self.f_done:
-            self.f[self.f_done:self.h_done] = fir_range(self.h, self.coefs,
-                                                        self.f_done,
-                                                        self.h_done)
-            self.f_done = self.h_done
+        f_stop = min(self.h_done, self.samples)
+        if f_stop > self.f_done:
+            rounded = fir_rounded(self.h, self.coefs, self.f_done, f_stop)
+            self.f[self.f_done:f_stop] = np.clip(rounded, -32768, 32767)
+            self.f_clipped[self.f_done:f_stop] = out_of_range(rounded)
+            self.f_done = f_stop
 
     def rf_sample(self, j):
         if j >= self.f_done:
@@ -275,6 +309,17 @@ class LineDatapath:
         if j >= self.f_done:
             raise RuntimeError("RF sample %d needed before its inputs" % j)
         return int(self.f[j])
+
+    def halfband_saturated(self, j):
+        if j >= self.h_done:
+            self.advance()
+        if j >= self.h_done:
+            raise RuntimeError("halfband output %d needed before its inputs" % j)
+        return bool(self.h_clipped[j])
+
+    def fir_saturated(self, j):
+        self.rf_sample(j)
+        return bool(self.f_clipped[j])
 
     def run(self):
         self.advance()
@@ -320,7 +365,10 @@ class ComoRbfModel:
     The RF samples are computed per count from the tables, the line fields
     and the input words (LineDatapath), and are driven in cycle t0 + 36 + 8 j.
     A term needs p(n) >= 0, so it always takes a sample of the line itself
-    and no SRAM content reaches rf_data.
+    and no SRAM content reaches rf_data. A halfband output H[j] (j = 0 .. N,
+    the last one formed in the drain) that is clipped to 16 bits sets
+    rf_error from cycle t0 + 23 + 8 j, after the halfband output register
+    has loaded it, and a clipped F[j] from t0 + 36 + 8 j, with the sample.
 
     The SRAM contents (8 macros of 256 rows of 32 bits) start unknown. Each
     row keeps a value and a mask of known bits (memory_row). memtest_read_data
@@ -459,6 +507,7 @@ class ComoRbfModel:
                 elif n > 0:
                     self.error_cycles.add(t + GAP_FAULT_LATENCY - 1)
                 line.datapath.add_word(line.last_word)
+            set_error |= self._saturated(line, n)
             if t == line.end_cycle:
                 self._write_line_rows(line, None)
                 self.line = None
@@ -491,6 +540,19 @@ class ComoRbfModel:
         self.bs_valid_1 = bs_valid
         if bs_valid:
             self.bs_data_1 = bs_data
+
+    def _saturated(self, line, n):
+        # a clipped result is registered at the end of cycle t0 + n
+        # the halfband loads of j = -2 and -1 come from the cleared chain and are zero
+        datapath = line.datapath
+        j, phase = divmod(n - (HALFBAND_LATENCY - 1), 8)
+        if phase == 0 and 0 <= j <= line.samples:
+            if datapath.halfband_saturated(j):
+                return True
+        j, phase = divmod(n - (RF_LATENCY - 1), 8)
+        if phase == 0 and 0 <= j < line.samples:
+            return datapath.fir_saturated(j)
+        return False
 
     def _start_line(self, t0):
         datapath = LineDatapath(self.armed_samples, self.armed_mask,

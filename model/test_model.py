@@ -44,9 +44,10 @@ class Bench:
         return [self.step(**inputs) for _ in range(cycles)]
 
 
-def literal_line(words, line_samples, mask, channels, coefs):
+def literal_chain(words, line_samples, mask, channels, coefs):
+    """Halfband outputs H[0 .. N] and FIR outputs F[0 .. N - 1] before saturation."""
     count = 8 * line_samples
-    y = [0] * count
+    y = [0] * (count + 8)
     for c in range(32):
         if not (mask >> c) & 1:
             continue
@@ -78,13 +79,17 @@ def literal_line(words, line_samples, mask, channels, coefs):
     def wrap(value):
         return ((value + 32768) & 0xFFFF) - 32768
 
-    def round_saturate(total):
-        return max(-32768, min(32767, (total + 1024) >> 11))
+    def round_half_up(total):
+        return (total + 1024) >> 11
 
+    def saturate(value):
+        return max(-32768, min(32767, value))
+
+    # the drain runs the chain on with a zero sum
     integrators = [0, 0, 0]
     combs = [0, 0, 0]
     cic_out = []
-    for n in range(count):
+    for n in range(count + 8):
         integrators[0] = wrap(integrators[0] + y[n])
         integrators[1] = wrap(integrators[1] + integrators[0])
         integrators[2] = wrap(integrators[2] + integrators[1])
@@ -94,12 +99,28 @@ def literal_line(words, line_samples, mask, channels, coefs):
                 value, combs[stage] = wrap(value - combs[stage]), value
             cic_out.append(value)
     taps = model.HALFBAND_TAPS.tolist()
-    half = [round_saturate(sum(taps[k] * cic_out[2 * j + 1 - k]
-                               for k in range(23) if 2 * j + 1 - k >= 0))
-            for j in range(line_samples)]
-    return [round_saturate(sum(coefs[i] * half[j - i]
-                               for i in range(len(coefs)) if j - i >= 0))
-            for j in range(line_samples)]
+    half = [round_half_up(sum(taps[k] * cic_out[2 * j + 1 - k]
+                              for k in range(23) if 2 * j + 1 - k >= 0))
+            for j in range(line_samples + 1)]
+    fir = [round_half_up(sum(coefs[i] * saturate(half[j - i])
+                             for i in range(len(coefs)) if j - i >= 0))
+           for j in range(line_samples)]
+    return half, fir
+
+
+def literal_line(words, line_samples, mask, channels, coefs):
+    _, fir = literal_chain(words, line_samples, mask, channels, coefs)
+    return [max(-32768, min(32767, value)) for value in fir]
+
+
+def literal_error_cycle(words, line_samples, mask, channels, coefs, t0):
+    """First cycle of rf_error set by a clipped halfband or FIR result, or None."""
+    half, fir = literal_chain(words, line_samples, mask, channels, coefs)
+    cycles = [t0 + 23 + 8 * j for j, value in enumerate(half)
+              if not -32768 <= value <= 32767]
+    cycles += [t0 + 36 + 8 * j for j, value in enumerate(fir)
+               if not -32768 <= value <= 32767]
+    return min(cycles) if cycles else None
 
 
 def program(bench, channels, coefs, line_samples, mask):
@@ -509,6 +530,115 @@ def test_full_aperture_run_is_fast():
         bench.step(bs_valid=1, bs_data=word)
     assert time.process_time() - start < 10
     assert sum(o["rf_valid"] for o in bench.trace) == line_samples
+
+
+# saturation flag
+
+def test_round_limits():
+    totals = [32767 * 2048 + 1023, 32767 * 2048 + 1024,
+              -32768 * 2048 - 1024, -32768 * 2048 - 1025]
+    rounded = model.round_half_up(totals)
+    assert rounded.tolist() == [32767, 32768, -32768, -32769]
+    assert model.out_of_range(rounded).tolist() == [False, True, False, True]
+
+
+def shaped_line(words, line_samples, coefs, weights, first_word=None):
+    """All channels at delay 48, so that the sum follows the words."""
+    channels = [{"start_depth": 0, "start_delay": 48, "weight": weight,
+                 "rate": 0, "rate_step": 0} for weight in weights]
+    bench = Bench()
+    bench.reset()
+    program(bench, channels, coefs, line_samples, 0xFFFFFFFF)
+    bench.idle(3)
+    t0 = bench.cycle
+    for n, word in enumerate(words):
+        inputs = {"bs_valid": 1, "bs_data": word}
+        if n == 0 and first_word is not None:
+            inputs.update(cmd_valid=1, cmd_data=first_word)
+        bench.step(**inputs)
+    bench.idle(40)
+    errors = [o["rf_error"] for o in bench.trace]
+    first = errors.index(1) if 1 in errors else None
+    expected = literal_error_cycle(words, line_samples, 0xFFFFFFFF, channels,
+                                   coefs, t0)
+    return bench, t0, first, expected
+
+
+def steps(line_samples, period, offset=0):
+    return [0xFFFFFFFF if ((n + offset) // period) % 2 else 0
+            for n in range(8 * line_samples)]
+
+
+def test_halfband_saturation_sets_error_after_the_output_register():
+    bench, t0, first, expected = shaped_line(steps(40, 96), 40, [1024], [15] * 32)
+    assert expected is not None and first == expected
+    assert (first - t0 - 23) % 8 == 0
+    assert all(o["rf_error"] for o in bench.trace[first:])
+    rf = [o["rf_data"] for o in bench.trace if o["rf_valid"]]
+    assert 16384 in rf and -16384 & 0xFFFF in rf
+
+
+def test_fir_saturation_sets_error_with_the_sample():
+    coefs = [2047, 2047, 2047]
+    bench, t0, first, expected = shaped_line(steps(40, 96), 40, coefs, [7] * 32)
+    channels = [{"start_depth": 0, "start_delay": 48, "weight": 7,
+                 "rate": 0, "rate_step": 0}] * 32
+    half, _ = literal_chain(steps(40, 96), 40, 0xFFFFFFFF, channels, coefs)
+    assert max(abs(value) for value in half) < 32767
+    assert expected is not None and first == expected
+    assert (first - t0 - 36) % 8 == 0
+    assert bench.trace[first]["rf_valid"] == 1
+    assert bench.trace[first]["rf_data"] in (0x7FFF, 0x8000)
+
+
+def test_near_full_scale_without_saturation_leaves_error_low():
+    _, _, first, expected = shaped_line(steps(40, 96), 40, [1024], [14] * 32)
+    channels = [{"start_depth": 0, "start_delay": 48, "weight": 14,
+                 "rate": 0, "rate_step": 0}] * 32
+    half, _ = literal_chain(steps(40, 96), 40, 0xFFFFFFFF, channels, [1024])
+    assert max(abs(value) for value in half) > 31000
+    assert first is None and expected is None
+
+
+def test_drain_halfband_output_sets_error():
+    line_samples = 24
+    for offset in range(96):
+        words = steps(line_samples, 96, offset)
+        channels = [{"start_depth": 0, "start_delay": 48, "weight": 15,
+                     "rate": 0, "rate_step": 0}] * 32
+        half, _ = literal_chain(words, line_samples, 0xFFFFFFFF, channels, [1024])
+        clipped = [j for j, value in enumerate(half) if not -32768 <= value <= 32767]
+        if clipped == [line_samples]:
+            break
+    else:
+        pytest.fail("no step phase saturates H[N] alone")
+    bench, t0, first, expected = shaped_line(words, line_samples, [1024], [15] * 32)
+    assert first == expected == t0 + 23 + 8 * line_samples
+
+
+def test_random_saturation_against_literal_reference():
+    causes = set()
+    for seed in range(10):
+        rng = random.Random(100 + seed)
+        weights = [15 if rng.random() < 0.9 else rng.randrange(8, 15) for _ in range(32)]
+        coefs = [rng.randrange(1024, 2048) * rng.choice((-1, 1))
+                 for _ in range(rng.randrange(1, 4))]
+        words = steps(40, rng.choice((64, 96, 128)), rng.randrange(96))
+        _, t0, first, expected = shaped_line(words, 40, coefs, weights)
+        assert first == expected, seed
+        causes.add(None if first is None else (first - t0) % 8)
+    assert causes == {None, 23 % 8, 36 % 8}
+
+
+def test_clear_taken_in_t0_clears_saturation_after_the_drain():
+    line_samples = 40
+    bench, t0, first, expected = shaped_line(steps(line_samples, 96), line_samples,
+                                             [1024], [15] * 32,
+                                             first_word=model.clear()[0])
+    errors = [o["rf_error"] for o in bench.trace]
+    assert first == expected
+    assert all(errors[first:t0 + 8 * line_samples + 30])
+    assert not any(errors[t0 + 8 * line_samples + 30:])
 
 
 # memory-test port

@@ -84,6 +84,9 @@ module como_rbf #(
   logic signed [9:0]         total;
   logic signed [15:0]        comb_out;
   logic signed [15:0]        halfband_out;
+  logic                      halfband_saturated;
+  logic                      fir_saturated;
+  logic                      saturation;
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;
@@ -142,6 +145,7 @@ module como_rbf #(
     .disarm(disarm),
     .clear(clear),
     .parser_fault(parser_fault),
+    .saturation(saturation),
     .line_samples(line_samples),
     .channel_mask(channel_mask),
     .channel_fault(channel_fault),
@@ -357,7 +361,8 @@ module como_rbf #(
     .line_first(line_first),
     .line_phase(line_phase),
     .comb_out(comb_out),
-    .halfband_out(halfband_out)
+    .halfband_out(halfband_out),
+    .saturated(halfband_saturated)
   );
 
   fir_filter #(
@@ -372,7 +377,10 @@ module como_rbf #(
     .rf_load(rf_load),
     .halfband_out(halfband_out),
     .coefficients(coefficients),
-    .rf_data(rf_data)
+    .rf_data(rf_data),
+    .saturated(fir_saturated)
   );
+
+  assign saturation = halfband_saturated || fir_saturated;
 
 endmodule

@@ -10,7 +10,8 @@ module fir_filter #(
   input  logic                       rf_load,
   input  logic signed [15:0]         halfband_out,
   input  logic [FIR_TAPS-1:0][11:0]  coefficients,
-  output logic signed [15:0]         rf_data
+  output logic signed [15:0]         rf_data,
+  output logic                       saturated
 );
 
   localparam int MULTIPLIERS = FIR_TAPS / 8;
@@ -124,6 +125,7 @@ module fir_filter #(
 
   // saturate to 16 bits
   assign rounded = accumulator[ACCUMULATOR_WIDTH-1:11];
+  assign saturated = rf_load && (rounded > ROUNDED_WIDTH'(32767) || rounded < -ROUNDED_WIDTH'(32768));
 
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -6,7 +6,8 @@ module halfband_decimator (
   input  logic               line_first,
   input  logic [2:0]         line_phase,
   input  logic signed [15:0] comb_out,
-  output logic signed [15:0] halfband_out
+  output logic signed [15:0] halfband_out,
+  output logic               saturated
 );
 
   // magnitudes of taps 4 to 10, signs are applied in the partial sums
@@ -147,6 +148,9 @@ module halfband_decimator (
   // round half up and saturate
   assign filter_sum = 28'(partial_outer) + partial_inner;
   assign rounded = 17'(filter_sum >>> 11);
+
+  // out of range in the count that loads the output
+  assign saturated = chain_run && line_phase == 3'd6 && (rounded > 17'sd32767 || rounded < -17'sd32768);
 
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin

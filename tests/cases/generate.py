@@ -1259,7 +1259,8 @@ def masks_saturation(taps, factory):
         bench.arm(samples, mask)
         bench.run_line(lines.bits(samples), samples)
 
-    # full-scale steps of the sum: the halfband overshoots into saturation, then a FIR gain of two saturates
+    # full-scale steps of the sum: the halfband overshoots into saturation, then a FIR gain of two saturates,
+    # and the first line sets rf_error
     samples = 96
     bench.load_channels([channel_table(50, weight=15)] * CHANNELS)
     steps = [FULL_MASK if (count // 192) % 2 else 0 for count in range(8 * samples)]
@@ -1267,9 +1268,246 @@ def masks_saturation(taps, factory):
                                     ([2047, 2047, 2047, -2048] + [0] * (taps - 4), 32767, -32768)):
         bench.load_coefficients(coefficients)
         bench.arm(samples, FULL_MASK)
-        start = bench.run_line(steps, samples)
+        start = bench.run_line(steps, samples, expect_error=True)
         rf = [bench.history[cycle]["rf_data"] for cycle in bench.rf_samples(start)]
         bench.check(high in rf and low & 0xFFFF in rf, "full-scale line does not saturate both ways")
+        bench.check(bench.error(), "saturated line not flagged")
+    bench.idle(8)
+    return bench
+
+
+# saturation runs: every channel at one delay, so that the sum y[n] follows the input words
+
+SUM_DELAY = 48
+SUM_WEIGHTS = [1, 2, 4, 8] + [15] * (CHANNELS - 4)
+SUM_LIMIT = sum(SUM_WEIGHTS)
+
+
+def sum_tables():
+    return [channel_table(SUM_DELAY, weight=weight) for weight in SUM_WEIGHTS]
+
+
+def sum_word(total):
+    """The word whose channel terms add up to total, an odd number within the weights' sum."""
+    ones = (int(total) + SUM_LIMIT) // 2
+    wide = min(CHANNELS - 4, ones // 15)
+    return (ones - 15 * wide) | ((1 << wide) - 1) << 4
+
+
+def odd_sums(values):
+    return np.clip(2 * np.round((np.asarray(values) - 1) / 2).astype(np.int64) + 1, -SUM_LIMIT, SUM_LIMIT)
+
+
+def halfband_weights(j, counts):
+    """Weight of y[n] in the unrounded sum of H[j], in units of 1/2048, for n below counts."""
+    from como_rbf_model import CIC_TAPS, HALFBAND_TAPS
+    weights = np.zeros(counts, dtype=np.int64)
+    for k, tap in enumerate(HALFBAND_TAPS):
+        for i, cic_tap in enumerate(CIC_TAPS):
+            n = 8 * j + 7 - 4 * k - i
+            if 0 <= n < counts:
+                weights[n] += tap * cic_tap
+    return weights
+
+
+class SumShape:
+    """Sums of one line, alternating -1 and +1 except in bursts that bring halfband or FIR outputs to exact values.
+
+    H[j] takes y[8 j - 90] to y[8 j + 7], and its last eight counts feed no earlier output.
+    """
+
+    def __init__(self, samples):
+        self.samples = samples
+        self.counts = 8 * samples
+        self.sums = np.where(np.arange(self.counts) % 2, 1, -1)
+        self.sums[:SUM_DELAY] = 0
+
+    def halfband(self):
+        from como_rbf_model import cic_range, halfband_rounded
+        padded = np.concatenate([self.sums, np.zeros(8, dtype=np.int64)])
+        return halfband_rounded(cic_range(padded, 0, 2 * self.samples + 2), 0, self.samples + 1)
+
+    def burst(self, outputs, peak):
+        """Matched burst for the outputs, scaled so that the largest of them comes near peak from below."""
+        weights = sum(halfband_weights(j, self.counts) for j in outputs)
+        free = (weights != 0) & (np.arange(self.counts) >= SUM_DELAY)
+        sign = 1 if peak > 0 else -1
+        low, high = 0.0, 1.0
+        for _ in range(40):
+            middle = (low + high) / 2
+            self.sums[free] = odd_sums(sign * middle * SUM_LIMIT * np.sign(weights[free]))
+            if max(sign * self.halfband()[outputs]) <= abs(peak):
+                low = middle
+            else:
+                high = middle
+        self.sums[free] = odd_sums(sign * low * SUM_LIMIT * np.sign(weights[free]))
+
+    def trim(self, j, value, counts):
+        """Step single sums among counts by two until H[j] rounds to value."""
+        weights = halfband_weights(j, self.counts)
+        total = int(weights @ self.sums)
+        low, high = 2048 * value - 1024, 2048 * value + 1023
+        while not low <= total <= high:
+            direction = 1 if total < low else -1
+            room = high - total if direction > 0 else total - low
+            best = None
+            for n in counts:
+                step = 2 * direction * int(np.sign(weights[n]))
+                gain = abs(2 * int(weights[n]))
+                if 0 < gain <= room and abs(self.sums[n] + step) <= SUM_LIMIT and (best is None or gain > best[1]):
+                    best = (n, gain, step)
+            if best is None:
+                raise ScenarioError(f"H[{j}] cannot be trimmed to {value}")
+            self.sums[best[0]] += best[2]
+            total += direction * best[1]
+
+    def set_output(self, j, value):
+        self.burst([j], value)
+        self.trim(j, value, range(max(SUM_DELAY, 8 * j - 90), min(self.counts, 8 * j + 8)))
+        if self.halfband()[j] != value:
+            raise ScenarioError(f"H[{j}] is not {value}")
+
+    def set_fir(self, j, value, second_tap=None):
+        """F[j] to value with the taps 2047 and second_tap, from H[j - 1] and H[j] near value / 2.
+
+        Without second_tap the tap is chosen here. Each step of H[j] moves the FIR sum by less than 2048,
+        so trimming H[j] alone through its last eight counts reaches every rounded value.
+        """
+        sign = 1 if value > 0 else -1
+        self.burst([j - 1, j], value / 2 + sign * 200)
+        halfband = self.halfband()
+        earlier = int(halfband[j - 1])
+        if second_tap is None:
+            second_tap = int(round((2048 * value - 2047 * int(halfband[j])) / earlier))
+        if not -2048 <= second_tap <= 2047:
+            raise ScenarioError(f"F[{j}] needs a second tap of {second_tap}")
+        later = -((-(2048 * value - second_tap * earlier - 1024)) // 2047)
+        if 2047 * later + second_tap * earlier + 1024 >= 2048 * (value + 1):
+            raise ScenarioError(f"no H[{j}] gives F[{j}] = {value}")
+        self.trim(j, later, range(8 * j, 8 * j + 8))
+        if self.halfband()[j - 1] != earlier:
+            raise ScenarioError(f"trimming H[{j}] moved H[{j - 1}]")
+        return second_tap
+
+    def words(self):
+        """Input words of the line: word p gives y[p + SUM_DELAY], and the last words are never read."""
+        sums = list(self.sums[SUM_DELAY:]) + [1] * SUM_DELAY
+        return [sum_word(total) for total in sums]
+
+
+HALF_GAIN = [1024]
+
+
+def fir_sum(coefficients, halfband, j):
+    """Unrounded FIR sum of F[j] from exact halfband outputs."""
+    return sum(tap * int(halfband[j - i]) for i, tap in enumerate(coefficients) if j - i >= 0)
+
+
+def padded(coefficients, taps):
+    return list(coefficients) + [0] * (taps - len(coefficients))
+
+
+def saturation_line(bench, shape, coefficients, taps, flagged_from=None, **options):
+    """Run a shaped line; flagged_from is the first cycle of rf_error after t0, or None for a clean line."""
+    bench.load_coefficients(padded(coefficients, taps))
+    bench.arm(shape.samples, FULL_MASK)
+    start = bench.run_line(shape.words(), shape.samples, expect_error=flagged_from is not None, **options)
+    if flagged_from is not None:
+        bench.check(not bench.error_at(start + flagged_from - 1) and bench.error_at(start + flagged_from),
+                    f"saturation not flagged in t0 + {flagged_from}")
+    return start
+
+
+def sat_halfband(taps, factory):
+    bench = start_run("sat_halfband", taps, factory, sum_tables())
+
+    # one LSB beyond full scale in H[j] sets rf_error in t0 + 8 j + 23; a gain of one half keeps the FIR in range
+    for j, value in ((20, 32768), (26, -32769)):
+        shape = SumShape(36)
+        shape.set_output(j, value)
+        halfband = shape.halfband()
+        bench.check(int(np.abs(np.delete(halfband, j)).max()) < 32767, "a second halfband output saturates")
+        saturation_line(bench, shape, HALF_GAIN, taps, 8 * j + 23)
+        bench.clear()
+
+    # H[N], formed in the drain and used by no RF sample, still flags in t0 + 8 N + 23
+    shape = SumShape(24)
+    shape.set_output(24, 33000)
+    bench.check(int(np.abs(shape.halfband()[:24]).max()) < 32767, "an RF sample's halfband output saturates")
+    saturation_line(bench, shape, HALF_GAIN, taps, 8 * 24 + 23)
+    bench.clear()
+    bench.idle(8)
+    return bench
+
+
+def sat_fir(taps, factory):
+    bench = start_run("sat_fir", taps, factory, sum_tables())
+
+    # F[j] one LSB beyond full scale sets rf_error with rf_valid in t0 + 8 j + 36; H stays near half scale
+    for j, value in ((20, 32768), (26, -32769)):
+        shape = SumShape(36)
+        coefficients = [2047, shape.set_fir(j, value)]
+        halfband = shape.halfband()
+        rounded = [(fir_sum(coefficients, halfband, index) + 1024) >> 11 for index in range(shape.samples)]
+        bench.check(int(np.abs(halfband).max()) < 32767, "the halfband saturates")
+        bench.check(rounded[j] == value, f"F[{j}] is not {value}")
+        bench.check([index for index, value in enumerate(rounded) if not -32768 <= value <= 32767] == [j],
+                    f"F[{j}] is not the only FIR result out of range")
+        saturation_line(bench, shape, coefficients, taps, 8 * j + 36)
+        bench.clear()
+    bench.idle(8)
+    return bench
+
+
+def sat_clear(taps, factory):
+    bench = start_run("sat_clear", taps, factory, sum_tables())
+
+    # A CLEAR is processed only while the chain stands still and a saturation is flagged only while it runs,
+    # so the two never meet in one cycle. A CLEAR taken in t0 waits for the drain and then clears the flag.
+    shape = SumShape(32)
+    shape.set_output(20, 34000)
+    start = saturation_line(bench, shape, HALF_GAIN, taps, 8 * 20 + 23, first_command=clear_packet()[0])
+    end = start + 8 * shape.samples + DRAIN
+    bench.idle(2)
+    bench.check(all(bench.error_at(cycle) for cycle in range(start + 8 * 20 + 23, end + 1))
+                and not bench.error_at(end + 1), "held CLEAR did not clear rf_error after the drain")
+
+    # the last RF sample alone sets the flag, two cycles before the CLEAR taken in t0 clears it
+    shape = SumShape(32)
+    coefficients = [2047, shape.set_fir(31, 32768)]
+    last = RF_LATENCY + 8 * (shape.samples - 1)
+    start = saturation_line(bench, shape, coefficients, taps, last, first_command=clear_packet()[0])
+    bench.idle(2)
+    bench.check(bench.error_at(start + last + 1) and not bench.error_at(start + last + 2),
+                "last sample's flag not cleared by the held CLEAR two cycles later")
+    bench.idle(8)
+    return bench
+
+
+def full_scale(taps, factory):
+    bench = start_run("full_scale", taps, factory, sum_tables())
+
+    # the halfband at exactly 32767 and -32768, the FIR at a gain of one half
+    shape = SumShape(40)
+    shape.set_output(18, 32767)
+    shape.set_output(32, -32768)
+    halfband = shape.halfband()
+    bench.check(halfband.max() == 32767 and halfband.min() == -32768, "halfband not at full scale")
+    start = saturation_line(bench, shape, HALF_GAIN, taps)
+    rf = [bench.history[cycle]["rf_data"] for cycle in bench.rf_samples(start)]
+    bench.check(16384 in rf and -16384 & 0xFFFF in rf, "full-scale halfband outputs not seen")
+
+    # the FIR at exactly 32767 and -32768
+    shape = SumShape(40)
+    second_tap = shape.set_fir(18, 32767)
+    shape.set_fir(32, -32768, second_tap)
+    coefficients = [2047, second_tap]
+    halfband = shape.halfband()
+    rounded = [(fir_sum(coefficients, halfband, index) + 1024) >> 11 for index in range(shape.samples)]
+    bench.check(max(rounded) == 32767 and min(rounded) == -32768, "FIR not at full scale")
+    start = saturation_line(bench, shape, coefficients, taps)
+    rf = [bench.history[cycle]["rf_data"] for cycle in bench.rf_samples(start)]
+    bench.check(32767 in rf and 0x8000 in rf, "full-scale RF samples not seen")
     bench.idle(8)
     return bench
 
@@ -1289,6 +1527,10 @@ RUNS = {
     "masks_saturation": masks_saturation,
     "recursion_bounds": recursion_bounds,
     "bank_masks": bank_masks,
+    "sat_halfband": sat_halfband,
+    "sat_fir": sat_fir,
+    "sat_clear": sat_clear,
+    "full_scale": full_scale,
 }
 
 

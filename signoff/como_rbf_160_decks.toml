@@ -1,5 +1,5 @@
 # the layout of the main configuration with the kit's extra and density rules, which take over an hour on one core
-include = "signoff/como_rbf.limits.toml"
+include = "signoff/como_rbf_160.limits.toml"
 design = "design.json"
 
 [vars]

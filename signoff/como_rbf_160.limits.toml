@@ -1,3 +1,6 @@
+# Como-RBF at 160 MHz: the specification's limits with the functional clock at 6.25 ns. The port budgets keep
+# their figures in ns, since the chip's other blocks and wires take the same time at the faster clock; the
+# outline is the 140 MHz release's.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 64000
@@ -12,7 +15,7 @@ top_supply_layer = "TopMetal1"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 7.142
+period_ns = 6.25
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]

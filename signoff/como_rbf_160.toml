@@ -1,4 +1,4 @@
-include = "signoff/como_rbf.limits.toml"
+include = "signoff/como_rbf_160.limits.toml"
 design = "design.json"
 
 [vars]
