@@ -7,7 +7,8 @@ from macros import macro_sites
 from regions import regions
 from settings import numbers, read_settings
 
-# a full cluster builds a small control change with a state bit; a light one a gate or two of glue
+# a full cluster builds a small control change with a state bit and drives two long nets; a light one a
+# gate or two of glue
 FULL = [
     ("nand2", "sg13g2_nand2_1", 2),
     ("nor2", "sg13g2_nor2_1", 2),
@@ -18,7 +19,7 @@ FULL = [
     ("xnor2", "sg13g2_xnor2_1", 1),
     ("mux2", "sg13g2_mux2_1", 1),
     ("buf1", "sg13g2_buf_1", 1),
-    ("buf4", "sg13g2_buf_4", 1),
+    ("buf4", "sg13g2_buf_4", 2),
     ("dfrbp", "sg13g2_dfrbp_1", 1),
 ]
 LIGHT = [

@@ -75,8 +75,9 @@ gate-activity:
 gate-activity-fault:
 	$(GATE_ACTIVITY) --faults --output $(CHECKS_DIR)/gates_faults
 
-# judged at the slow corner, with the typical corner reported beside it
-POWER_RATIO = python3 scripts/power_ratio.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
+# judged at the slow corner, with the typical corner reported beside it, at the functional period
+CLOCK_PERIOD := $(shell sed -n 's/^set clock_period //p' constraints/func.sdc)
+POWER_RATIO = python3 scripts/power_ratio.py --period-ns $(CLOCK_PERIOD) --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
   $(if $(POWER_SLOW_SPEF),--slow-spef $(POWER_SLOW_SPEF)) $(if $(POWER_SPEF),--typical-spef $(POWER_SPEF)) \
   --sdc $(CHECKS_SDC) --lef $(CHECKS_LEFS) --slow-lib $(POWER_SLOW_LIBS) --typical-lib $(TYPICAL_LIBS) \
   --rc $(CHECKS_RC) --simulator "$(SIM_RUN)" --activity-options "$(SIM_ACTIVITY)" --models $(CELL_MODELS) \

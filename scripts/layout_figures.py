@@ -10,7 +10,8 @@ from power_ratio import digest
 
 # Judged or measured here: utilization of the core by cells and macros, the die's 2:1 aspect, and the
 # clock tree's insertion delay and skew at each corner, with the clock arrival at the registers and the
-# macros and its mean over the registers, from which the port budgets count. Sign-off judges timing, port
+# macros and its mean over the registers, from which the port budgets count, and each SRAM clock's lead over
+# its own bank's registers, which the tree must keep for the read path. Sign-off judges timing, port
 # budgets, skew at the port registers, slew, capacitance, fanout, routing layers and IR drop; the floorplan
 # check holds macro rows and orientations, the pin window and the utilization at floorplan; the scan chains
 # and the power ratios have scripts of their own.
@@ -134,7 +135,35 @@ def arrival_figures(sections, log):
             "macro_latest_ns": f"{macros[-1][0]:.3f}",
             "macro_latest_pin": macros[-1][1],
         })
+
+    # each SRAM's lead over the mean clock arrival of its own bank's registers, which its read data and
+    # its inputs are timed against
+    leads = []
+    for arrival, pin in macros:
+        match = re.match(r"^g_bank\[(\d+)\]\.", pin)
+        if not match:
+            raise CheckError(f"SRAM clock pin {pin} names no bank (see {log})")
+        bank = int(match.group(1))
+        own = [other for other, name in registers if bank_of(name) == bank]
+        if not own:
+            raise CheckError(f"no register of bank {bank} reached by the clock (see {log})")
+        lead = sum(own) / len(own) - arrival
+        figures[f"bank{bank}_sram_lead_ns"] = f"{lead:.3f}"
+        leads.append(lead)
+    if leads:
+        figures["sram_lead_min_ns"] = f"{min(leads):.3f}"
+        figures["sram_lead_max_ns"] = f"{max(leads):.3f}"
     return figures
+
+
+def bank_of(name):
+    match = re.match(r"^g_bank\[(\d+)\]\.", name)
+    if match:
+        return int(match.group(1))
+    match = re.match(r"^g_channel\[(\d+)\]\.", name)
+    if match:
+        return int(match.group(1)) // 4
+    return None
 
 
 def main():
@@ -149,6 +178,8 @@ def main():
     parser.add_argument("--corner", nargs="+", required=True, metavar="NAME=LIB,LIB",
                         help="each corner's name and Liberty files")
     parser.add_argument("--clock-port", default="clk")
+    parser.add_argument("--sram-lead", type=float, default=0.7,
+                        help="least lead in ns of each SRAM clock over its bank's registers at the slow corner")
     parser.add_argument("--tcl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "layout_figures.tcl"))
     parser.add_argument("--output", required=True)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each corner")
@@ -242,6 +273,12 @@ def main():
         for name, corner_values in clock.items():
             for key, value in corner_values.items():
                 values[f"{name}_{key}"] = value
+        lead = clock.get("slow", {}).get("sram_lead_min_ns")
+        if lead is None:
+            raise CheckError("no SRAM clock lead at the slow corner")
+        if float(lead) < arguments.sram_lead:
+            misses.append(f"an SRAM clock leads its bank's registers by {lead} ns at the slow corner, "
+                          f"under the tree's target of {arguments.sram_lead} ns")
     except CheckError as error:
         failures.append(f"cannot run: {error}")
     # a fault of this script is a failure to run as well, never a miss

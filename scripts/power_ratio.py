@@ -287,6 +287,7 @@ def run_bench(run, test, arguments, output, period_ps):
     options = arguments.activity_options.format(activity=activity, start_ps=start_ps)
     command = shlex.split(arguments.simulator) + ["--top", arguments.bench_top, *arguments.bench,
                                                   arguments.netlist, *arguments.models, f"+test={test}",
+                                                  f"+period_ns={period_ps / 1000:g}",
                                                   *shlex.split(options)]
     if os.path.exists(activity):
         os.remove(activity)
@@ -409,7 +410,7 @@ def main():
     parser.add_argument("--idle-test", default="idle", help="the bench's run with the clock running and no line")
     parser.add_argument("--quarter-test", default="quarter", help="the bench's run with 8 channels open")
     parser.add_argument("--full-test", default="workload", help="the bench's run at full aperture")
-    parser.add_argument("--period-ns", type=float, default=7.142)
+    parser.add_argument("--period-ns", type=float, required=True, help="the functional clock's period")
     parser.add_argument("--tcl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_ratio.tcl"))
     parser.add_argument("--output", required=True)
     parser.add_argument("--jobs", type=int, default=3, help="power runs side by side, one thread each")

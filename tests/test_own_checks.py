@@ -151,6 +151,11 @@ def test_layout_figures_pass_after_the_clock_tree(tmp_path):
     assert "slow_skew_ns=" in (tmp_path / "layout_figures.txt").read_text()
 
 
+def test_layout_figures_miss_an_sram_lead_under_the_target(tmp_path):
+    assert layout_figures(need(ROUTED), "constraints/func.sdc", tmp_path, "--sram-lead", "2.0") == 1
+    assert "miss=an SRAM clock leads its bank's registers" in (tmp_path / "layout_figures.txt").read_text()
+
+
 def test_layout_figures_fail_without_the_corner_parasitics(tmp_path):
     missing = tmp_path / "missing_slow.spef"
     assert layout_figures(need(ROUTED), "constraints/func.sdc", tmp_path, "--corner-spef", f"slow={missing}") == 2

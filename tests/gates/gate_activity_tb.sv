@@ -69,7 +69,7 @@ module gate_activity_tb;
   logic [95:0] expected [0:MAX_CYCLES];
 
   string test_name = "";
-  real period_ns = 7.142;
+  real period_ns = 6.25;
   int cycles = 0;
   bit configured = 1'b0;
   bit stopped = 1'b0;
@@ -182,7 +182,7 @@ module gate_activity_tb;
     if (!$value$plusargs("test=%s", test_name))
       stop("no +test=NAME given");
     if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 7.142;
+      period_ns = 6.25;
 
     stimulus[0] = '0;
     expected[0] = '0;

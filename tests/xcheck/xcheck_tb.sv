@@ -66,7 +66,7 @@ module xcheck_tb;
 
   logic [127:0] stimulus [0:MAX_CYCLES];
   string stimulus_file;
-  real period_ns = 7.142;
+  real period_ns = 6.25;
   int cycles = 0;
   int unknown_cycles = 0;
   int samples = 0;
