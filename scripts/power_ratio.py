@@ -15,6 +15,8 @@ JUDGED = "slow"
 IDLE_RATIO_MAX = 15.0
 QUARTER_RATIO_MAX = 45.0
 SPINE_SHARE_BUDGET = 25.0
+# release 2.0's ceiling: release 1.2.1's full-load standard-cell power at 160 MHz and 5% for the grade
+FULL_LOAD_MAX_MW = 50.8
 ANNOTATED_MIN = 95.0
 STIMULUS_CMD_VALID = 110
 SCOPE = ("como_rbf_tb", "dut")
@@ -522,6 +524,7 @@ def main():
         values["idle_ratio_max_pct"] = IDLE_RATIO_MAX
         values["quarter_ratio_max_pct"] = QUARTER_RATIO_MAX
         values["spine_share_budget_pct"] = SPINE_SHARE_BUDGET
+        values["full_load_max_mw"] = FULL_LOAD_MAX_MW
         for corner in CORNERS:
             full = float(values[f"{corner}_workload_cells_mw"])
             idle_ratio = 100.0 * float(values[f"{corner}_idle_cells_mw"]) / full
@@ -531,19 +534,21 @@ def main():
             values[f"{corner}_quarter_ratio_pct"] = f"{quarter_ratio:.1f}"
             values[f"{corner}_spine_share_pct"] = f"{spine_share:.1f}"
             over = []
+            if full > FULL_LOAD_MAX_MW:
+                over.append(f"full-load standard-cell power is {full:.2f} mW, at most {FULL_LOAD_MAX_MW} mW allowed")
             if idle_ratio > IDLE_RATIO_MAX:
                 over.append(f"idle power is {idle_ratio:.1f}% of full load, at most {IDLE_RATIO_MAX}% allowed")
             if quarter_ratio > QUARTER_RATIO_MAX:
                 over.append(f"quarter-aperture power is {quarter_ratio:.1f}% of full load, "
                             f"at most {QUARTER_RATIO_MAX}% allowed")
+            # the share is the plan's budget behind the quarter ratio
+            if spine_share > SPINE_SHARE_BUDGET:
+                over.append(f"the spine takes {spine_share:.1f}% of full load, over the {SPINE_SHARE_BUDGET}% budget")
             # the typical corner is reported, not judged
             if corner == JUDGED:
                 misses += [f"{corner} corner: {text}" for text in over]
             elif over:
                 values[f"{corner}_note"] = "; ".join(over) + " (not judged)"
-            # the share is the plan's budget behind the quarter ratio, reported beside it but not judged alone
-            if spine_share > SPINE_SHARE_BUDGET:
-                values[f"{corner}_spine_share_note"] = f"over the {SPINE_SHARE_BUDGET}% budget"
     except CheckError as error:
         failures.append(f"cannot run: {error}")
     # a fault of this script is a failure to run as well, never a miss
@@ -553,7 +558,7 @@ def main():
         for process, *_ in processes.values():
             process.kill()
 
-    # 0 when both slow ratios hold, 1 when one misses its target, 2 when the figures could not be made
+    # 0 when the slow corner meets every target, 1 when one misses, 2 when the figures could not be made
     status = 2 if failures else 1 if misses else 0
     values["seconds"] = round(time.time() - started)
     values["result"] = ["PASS", "MISS", "ERROR"][status]
