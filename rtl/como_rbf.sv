@@ -66,6 +66,7 @@ module como_rbf #(
   logic                      memtest_access;
 
   logic [7:0]                bank_clk;
+  logic [7:0]                bank_enabled;
   logic [7:0][31:0]          bank_read_data;
   logic [31:0][31:0]         packer_word;
   logic [31:0]               fetch;
@@ -198,6 +199,8 @@ module como_rbf #(
     logic [31:0] sram_dout;
     logic [3:0]  bank_take;
 
+    assign bank_enabled[b] = |channel_mask[4 * b +: 4];
+
     bank_controller #(
       .BANK(b)
     ) u_controller (
@@ -246,7 +249,7 @@ module como_rbf #(
       .rst_n(reset_n),
       .scan_en(scan_en),
       .line_enable(line_enable),
-      .enabled(|channel_mask[4 * b +: 4]),
+      .enabled(bank_enabled[b]),
       .pin_data(pin_data[4 * b +: 4]),
       .line_bits(line_bits[4 * b +: 4])
     );
@@ -258,7 +261,7 @@ module como_rbf #(
       .scan_en(scan_en),
       .chain_run(chain_run),
       .line_first(line_first),
-      .enabled(|channel_mask[4 * b +: 4]),
+      .enabled(bank_enabled[b]),
       .stage_bit(stage_bit[4 * b +: 4]),
       .stage_live(stage_live[4 * b +: 4]),
       .weight(weight[4 * b +: 4]),
@@ -338,6 +341,7 @@ module como_rbf #(
     .scan_en(scan_en),
     .chain_run(chain_run),
     .line_first(line_first),
+    .bank_enabled(bank_enabled),
     .bank_sum(bank_sum),
     .total(total)
   );
