@@ -28,9 +28,10 @@ module fir_filter #(
   logic [FILL_WIDTH-1:0]               fill;
   logic signed [15:0]                  operand_sample [MULTIPLIERS];
   logic signed [11:0]                  operand_coefficient [MULTIPLIERS];
-  logic signed [PRODUCT_SUM_WIDTH-1:0] group_sum;
-  logic signed [PRODUCT_SUM_WIDTH-1:0] group_sum_next;
+  logic signed [PRODUCT_SUM_WIDTH-1:0] pair_sum [MULTIPLIERS / 2];
+  logic signed [PRODUCT_SUM_WIDTH-1:0] pair_sum_next [MULTIPLIERS / 2];
   logic signed [PRODUCT_SUM_WIDTH-1:0] product_sum;
+  logic signed [PRODUCT_SUM_WIDTH-1:0] product_sum_next;
   logic signed [ACCUMULATOR_WIDTH-1:0] accumulator;
   logic signed [ROUNDED_WIDTH-1:0]     rounded;
 
@@ -97,24 +98,35 @@ module fir_filter #(
     end
   end
 
-  // The four products are summed in the cycle that multiplies, and the sum takes
-  // the pipeline stage that the products had, which is 30 bits wide in place of 112.
+  // Products are added in pairs in the cycle that multiplies, and the pairs in the next one, so no
+  // cycle holds more than a multiplier and an adder. Pair sums take about half the registers of products.
   always_comb begin
-    group_sum_next = '0;
-    for (int k = 0; k < MULTIPLIERS; k++) begin
-      group_sum_next = group_sum_next + PRODUCT_SUM_WIDTH'(operand_sample[k] * operand_coefficient[k]);
+    for (int p = 0; p < MULTIPLIERS / 2; p++) begin
+      pair_sum_next[p] = PRODUCT_SUM_WIDTH'(operand_sample[2 * p] * operand_coefficient[2 * p])
+        + PRODUCT_SUM_WIDTH'(operand_sample[2 * p + 1] * operand_coefficient[2 * p + 1]);
+    end
+  end
+
+  always_comb begin
+    product_sum_next = '0;
+    for (int p = 0; p < MULTIPLIERS / 2; p++) begin
+      product_sum_next = product_sum_next + pair_sum[p];
     end
   end
 
   // group 0 restarts the sum with the rounding constant
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_sum <= '0;
+      for (int p = 0; p < MULTIPLIERS / 2; p++) begin
+        pair_sum[p] <= '0;
+      end
       product_sum <= '0;
       accumulator <= '0;
     end else begin
-      group_sum <= group_sum_next;
-      product_sum <= group_sum;
+      for (int p = 0; p < MULTIPLIERS / 2; p++) begin
+        pair_sum[p] <= pair_sum_next[p];
+      end
+      product_sum <= product_sum_next;
       if (line_phase == 3'd3) begin
         accumulator <= ACCUMULATOR_WIDTH'(product_sum) + ACCUMULATOR_WIDTH'(1024);
       end else begin
