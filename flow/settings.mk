@@ -64,12 +64,12 @@ export SCAN_CHAINS = 8
 export CORE_AREA = 11.52 11.34 2377.44 1183.14
 export DIE_AREA = 0 0 2388.96 1194.48
 
-# grid from the full-load standard-cell power of 56.9 mW at the slow corner (flow/grid.py)
-#   3 x the mean current density over 2376477 um2 of cell rows: 66.51 nA/um2
+# grid from the full-load standard-cell power of 50.8 mW at the slow corner (flow/grid.py)
+#   3 x the mean current density over 2376477 um2 of cell rows: 59.38 nA/um2
 #   rail of 0.307 ohm/um feeding 7.56 um, via stack of 24 ohm
-#   half of the 3% drop (16.2 mV) allows straps 656 um apart;
+#   half of the 3% drop (16.2 mV) allows straps 706 um apart;
 #   two straps of each net over every macro (416.64 um) allow 208 um;
-#   pitch 205.20 um on the TopMetal1 track pair, rail drop 3.29 mV
+#   pitch 205.20 um on the TopMetal1 track pair, rail drop 2.94 mV
 export PDN_STRAP_PITCH = 205.20
 export PDN_STRAP_WIDTH = 4.0
 export PDN_STRIPE_WIDTH = 2.0
