@@ -45,7 +45,7 @@ FIGURES_FAST_SPEF ?= $(if $(FIGURES_SPEF),$(FINAL_OUT)/$(DESIGN_NAME)_fast.spef)
 CHECKS_SDC ?= constraints/func.sdc
 
 .PHONY: own-checks scan-shift xcheck power-ratio power-breakdown layout-figures spare-report mask-diff own-checks-faults \
-  gate-activity gate-activity-fault
+  gate-activity gate-activity-fault added-cases added-cases-fault
 
 # every check runs, and the target fails if any of them failed
 own-checks:
@@ -74,6 +74,22 @@ gate-activity:
 
 gate-activity-fault:
 	$(GATE_ACTIVITY) --faults --output $(CHECKS_DIR)/gates_faults
+
+# cases that the project adds to the locked testbench's, each run alone on the RTL, with their committed files
+# checked against the generator. The fault run loads a copy of the mask into the bank gate a cycle late, which
+# the added cases must catch while the locked first_line run passes, and then gives the check runs that must
+# not pass
+ADDED_CASES ?= mask_replace
+ADDED_CASES_RUN = python3 scripts/added_cases.py --simulator "$(SIM_RUN)" --models $(CELL_MODELS) \
+  --bench tb/como_rbf_tb.sv --design design.json --cases $(ADDED_CASES)
+
+added-cases:
+	python3 tests/cases/generate_mask_replace.py --check
+	$(ADDED_CASES_RUN) --output $(CHECKS_DIR)/added_cases
+
+added-cases-fault:
+	$(ADDED_CASES_RUN) --faults --runs tb/runs.txt --must-pass first_line --output $(CHECKS_DIR)/added_cases_fault
+	python3 -m pytest -q tests/test_added_cases.py
 
 # judged at the slow corner, with the typical corner reported beside it
 POWER_RATIO = python3 scripts/power_ratio.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) \

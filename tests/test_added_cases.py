@@ -1,0 +1,78 @@
+"""The added cases' generator against its committed files, and the check on runs that must not pass."""
+import os
+import shutil
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+GENERATOR = os.path.join(ROOT, "tests", "cases", "generate_mask_replace.py")
+CHECK = os.path.join(ROOT, "scripts", "added_cases.py")
+CASE = "mask_replace"
+
+
+def run(arguments):
+    result = subprocess.run([sys.executable] + arguments, cwd=ROOT, capture_output=True, text=True)
+    print(result.stdout[-3000:], result.stderr[-3000:])
+    return result
+
+
+def check(simulator, tmp_path, case=CASE):
+    # any existing file stands in for the cell models, which a stand-in simulator does not read
+    return run([CHECK, "--simulator", simulator, "--models", os.path.join(ROOT, "design.json"),
+                "--cases", case, "--timeout", "2", "--output", str(tmp_path / "check")])
+
+
+def test_generator_matches_committed_files():
+    assert run([GENERATOR, "--check"]).returncode == 0
+
+
+@pytest.mark.parametrize("suffix", [".stim", ".expect"])
+def test_generator_check_finds_a_changed_file(tmp_path, suffix):
+    for name in (CASE + ".stim", CASE + ".expect"):
+        shutil.copy(os.path.join(ROOT, "tests", "cases", name), tmp_path)
+    path = tmp_path / (CASE + suffix)
+    rows = path.read_text().splitlines()
+    rows[-1] = rows[-1][:-1] + ("0" if rows[-1][-1] != "0" else "1")
+    path.write_text("\n".join(rows) + "\n")
+    assert run([GENERATOR, "--check", "--output", str(tmp_path)]).returncode == 1
+
+
+def test_generator_check_finds_a_missing_file(tmp_path):
+    shutil.copy(os.path.join(ROOT, "tests", "cases", CASE + ".stim"), tmp_path)
+    assert run([GENERATOR, "--check", "--output", str(tmp_path)]).returncode == 1
+
+
+def test_missing_case_cannot_run(tmp_path):
+    assert check("true", tmp_path, case="no_such_case").returncode == 2
+
+
+def test_simulator_that_does_not_start(tmp_path):
+    assert check("no_such_simulator_command", tmp_path).returncode == 2
+
+
+@pytest.mark.parametrize("script", [
+    "echo BENCH PASS; exit 3",
+    "echo 'Error: tb/como_rbf_tb.sv:1: syntax'; echo BENCH PASS",
+    "echo 'cycle 9: rf_data expected 1, actual 2'; echo BENCH FAIL",
+    "echo BENCH PASS",
+    "sleep 5",
+])
+def test_runs_that_must_not_pass(tmp_path, script):
+    result = check(f"sh -c \"{script}\" --", tmp_path)
+    assert result.returncode in (1, 2)
+    assert "ADDED CASES FAIL" in result.stdout
+
+
+def test_fault_text_that_no_longer_matches(tmp_path):
+    rtl = tmp_path / "rtl"
+    shutil.copytree(os.path.join(ROOT, "rtl"), rtl)
+    path = rtl / "bank_controller.sv"
+    text = path.read_text()
+    assert "assign bank_enabled = |channel_enabled;" in text
+    path.write_text(text.replace("assign bank_enabled = |channel_enabled;", "assign bank_enabled = |channel_copy;"))
+    result = run([CHECK, "--simulator", "true", "--models", os.path.join(ROOT, "design.json"), "--cases", CASE,
+                  "--faults", "--rtl", str(rtl), "--output", str(tmp_path / "check")])
+    assert result.returncode == 2
+    assert "found 0 times" in result.stdout
