@@ -46,6 +46,12 @@ sdc = ["constraints/shift.sdc"]
 [power]
 workload = "test=workload"
 
+# the project's own case beside the locked runs: a LINE taken in t0 - 1 that enables new banks
+[[extra_bench]]
+top = "como_rbf_tb"
+files = ["tb/como_rbf_tb.sv"]
+plusargs = ["+test=mask_replace"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
