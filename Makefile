@@ -294,7 +294,7 @@ taps:
 
 # the README's test command, which CI runs
 .PHONY: test model_tests function floorplan_fault decks
-test: model_tests ci function gate-activity gate-activity-fault $(foreach change,$(ECO_CHANGES),eco-test-$(change))
+test: model_tests ci function gate-activity gate-activity-fault added-cases added-cases-fault $(foreach change,$(ECO_CHANGES),eco-test-$(change))
 
 model_tests:
 	python3 -m pytest -q model/test_model.py tests/test_pin_table.py tests/test_power_breakdown.py \
