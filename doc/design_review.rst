@@ -4,9 +4,12 @@ Design review
 The plan was reviewed against the requirements before design work, in three
 passes (normal operation, limits with errors and mode changes, and the
 budgets), and a second time later on the line-start, command and test
-rules. Each row below is a fault shown with a worked case. The specification
-carries every fix. The last column names the testbench run (``+test=``) or
-flow run that covers the row.
+rules. The routed design, its power and area, the spare cells and the
+metal-only change, releases 1.2 and 1.2.1, and the plan of the 160 MHz grade
+were read later, each in a section of its own. Each row below is a fault
+shown with a worked case. The specification carries every fix to the design.
+The last column names the testbench run (``+test=``), check or flow run that
+covers the row.
 
 Plan review
 -----------
@@ -449,3 +452,150 @@ review.
        the tree's.
      - ``make signoff`` (both levels), ``make eco-cases-fault``; run 017
        from a shallow clone
+
+160 MHz grade review
+--------------------
+
+Release 2.0 runs the slice at 160 MHz (6.25 ns) with release 1.2.1's
+function cycle for cycle and release 1.2's outline and pins. Before design
+work its plan was read against the budgets at 6.25 ns, and releases 1.2 and
+1.2.1 were read again for what the new base layers and run records should
+change. Rows G1 to G5 are the result of the second reading and rows P1 to
+P5 that of the first. Run 018 is the set of trial layouts at 6.25 ns that set
+the path budgets, and run 019 is release 2.0's sign-off of record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Each spare cluster on the spine and at a bank controller held one
+       ``sg13g2_buf_4``, so a change that needs two strong drivers on the
+       spine, as release 1.2.1's did (row E5), had to reach a second
+       cluster.
+     - low
+     - Release 2.0's base layers put two ``sg13g2_buf_4`` in each spine
+       and controller cluster, 710 spare cells in 66 clusters
+       (specification, section *Spare cells*).
+     - ``make spare-report``, run 019
+   * - G2
+     - The README gave the global Metal2 density of one run as 35.01% in
+       one place and 35.00% in another.
+     - low
+     - The README gives one figure, from the run that made it. Release
+       2.0's run of the kit's extra and density rules will give its own.
+     - README, section *Targets and results*
+   * - G3
+     - Four draws of the mutation check on release 2.0's RTL, with
+       ``mask_replace`` as an extra bench, caught 26, 26, 29 and 23 of 30
+       over all modules and 17, 19, 18 and 20 of 20 in control (the
+       sign-off's draw and seeds 1 to 3). Seed 3 stays below the bar of 26,
+       as in run 017.
+     - medium
+     - None. Every survivor was read, and each is one that no port can
+       show, for the reasons in the specification, section
+       *Verification*. They are the packer word and enable, a staging word,
+       the fetch index, the halfband's inner partial sum, the recursion's
+       excess decrement, the start depth in the update enable, the FIR's
+       product sum, the stage's live flag and gate, the SRAM read enable,
+       and the request and bank gate enables stuck at 1, which ``make
+       gate-activity`` catches.
+     - mutation draws of seeds 0 to 3 on release 2.0, run 019
+   * - G4
+     - The run records gave the worst paths by unit at 140 MHz for release
+       1.2 only, so the plan's list of paths to move was read from a layout
+       without release 1.2.1's function (row P1).
+     - low
+     - Release 2.0's record gives the worst paths by unit at 6.25 ns, setup
+       at the slow corner and hold at the fast one, before (run 018) and
+       after (run 019), with a picture of the layout.
+     - runs 018 and 019
+   * - G5
+     - The specification, section *Clocking*, said that ``A_CLK`` arrives
+       about 1.3 ns before its bank's registers. Run 016 measured a lead of
+       0.76 to 0.83 ns at the slow corner, and the read path's budget
+       rested on the larger figure.
+     - medium
+     - The section gives the measured lead, 0.738 to 0.788 ns at the slow
+       corner in run 019, and a lead of at least 0.7 ns is a target of the
+       clock tree (row P4).
+     - ``make layout-figures`` (lead of each SRAM clock), runs 016 and 019
+   * - P1
+     - The plan's list of paths to move came from release 1.2. Release
+       1.2.1's worst path, the halfband's final sum into the saturation flag
+       in ``rf_error``, had +0.159 ns at 140 MHz (run 016), which is
+       -0.733 ns at 6.25 ns. The flag loads with its saturated value, so it
+       cannot take a register.
+     - high
+     - The path joins the list. If it binds, the range test is formed
+       beside the final adder and the flag's register sits by the halfband
+       output. Path budgets come from trial layouts of the merged RTL at
+       6.25 ns. The -0.733 ns rested on release 1.2.1's spare gates.
+       Synthesized with the rest of the RTL, the path has +0.56 ns of slack
+       at placement and more than 1 ns after the repairs (run 018), so the
+       flag's logic is unchanged.
+     - timing by unit after placement and routing, runs 018 and 019, and
+       the locked cases ``sat_halfband``, ``sat_fir``, ``sat_clear`` and
+       ``full_scale``
+   * - P2
+     - A ``LINE`` command's last word may be taken in *t0* - 1, and its
+       channel mask then opens a newly enabled bank's gate for the edge that
+       takes *x* [0]. A copy of the mask loaded a cycle later leaves that
+       gate shut, and ``rf_data`` changes. The locked cases at *t0* - 1
+       enable no new bank, so they pass with that fault.
+     - high
+     - A copy of the mask or of a table loads on the same edge as the
+       original. Release 2.0 needs no copy, since the paths from the mask
+       keep 1.98 ns of slack at placement and those into the gate enables
+       2.9 to 4.0 ns (run 018). The project's case ``mask_replace`` arms mask
+       ``0x0000FFFF`` and replaces it with ``0xFFFF0000`` by a ``LINE``
+       whose last word is taken in cycle 183 (*t0* - 1), then the reverse
+       in cycle 420, bit-exact against the model.
+     - ``make added-cases``, and ``make added-cases-fault``, in which the
+       bank gate's mask loaded a cycle late fails the case at cycle 276
+       while all twelve locked runs pass
+   * - P3
+     - A full-load ceiling of 55.3 mW, release 1.1's budget scaled to
+       160 MHz, lets the energy per RF sample rise 14% over release 1.2.1's
+       measured 42.35 mW, which is 48.4 mW at 160 MHz.
+     - medium
+     - Ceiling of 50.8 mW in standard cells at the slow corner, which is
+       release 1.2.1's energy per sample with 5% for the registers and drive
+       that the grade adds. The power check judges it with the spine budget
+       of 25%.
+     - power check at the slow and typical corners on the routed layout,
+       run 019 (48.30 mW, spine 24.7%)
+   * - P4
+     - The plan took the SRAM clock's lead as 1.3 ns and the access as 5.1
+       to 5.4 ns derated. Run 016 had ``A_CLK`` at 1.29 to 1.36 ns against a
+       register mean of 2.13 ns at the slow corner, a lead of 0.76 to
+       0.83 ns, and the access takes 5.4 to 5.6 ns derated. The read-data
+       register then has about 1.1 ns at 6.25 ns, not 2 ns.
+     - medium
+     - Figures corrected (row G5). A lead of at least 0.7 ns at the slow
+       corner is a target of the clock tree, and the path from ``A_DOUT`` to
+       the read-data register holds no logic.
+     - lead of each SRAM clock in the layout figures (0.738 to 0.788 ns),
+       and setup of the read-data registers at the slow corner (over 1 ns),
+       run 019
+   * - P5
+     - The bank partial sums into the total had +0.530 ns at 140 MHz, which
+       is -0.36 ns at 6.25 ns, and were to gain by the adder's form and
+       placement alone. Eight 7-bit values leave little to gain in the
+       adder, and a column's two banks lie north and south of the central
+       band, so meeting there shortens no route. A routed trial with the
+       sums in place missed setup by 0.008 ns on this path (run 018).
+     - medium
+     - The path keeps four stages, but the signed term at *n* + 3 is only a
+       local weight select. A bank forms its four-channel sum at *n* + 3
+       straight from the staging bits, a column register adds a column's
+       two banks at *n* + 4, and the total stays at *n* + 5, so every output
+       keeps its cycle.
+     - the locked bench (cycle of every output), timing by unit in runs 018
+       (+1.195 ns into the column register at placement) and 019 (no path
+       of the sum chain within 1 ns of slack)
