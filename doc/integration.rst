@@ -3,171 +3,103 @@ Integration notes
 
 These notes are for the chip team that places four Como-RBF slices in a row
 above the analog front end and adds their RF streams. The block's behaviour
-at its ports is in :doc:`interface`; the processing, clocking and floorplan
-are in :doc:`specification`.
+at its ports is given in the interface document, and the processing,
+clocking and floorplan in the specification.
 
-The next section gives what release 1.2.1 changes for the chip. The figures
-in the sections after it are release 1.2.1's, from run 016 (the layout of
-commit ``cf1ec8a``, released as ``f92bc02``), with release 1.2's from run
-015 (commit ``e930cb6``) beside them where the two differ. In the tree,
-release 1.2 is signed off at the level ``como_rbf`` and release 1.2.1 at
-``como_rbf_eco`` (specification, section *Metal-only changes*). Run 017
-rebuilt both GDS files there unchanged, and the reports of its sign-off at
-both levels and of its own checks hold the figures of runs 015 and 016. The
-pins, pin order, outline and supply straps are the same in both releases,
-which the sign-off's ``frozen`` check holds for 1.2.1 against 1.2. The
-releases are described in the README. The pin tables and the clock figures
-are written by scripts and are regenerated from the final layout by the
-commands given with them.
+Release 2.0 is the slice's 160 MHz grade. The next section gives what it
+changes for the chip. The figures in the sections after it are release
+2.0's, from run 019, the sign-off of record of the layout of commit
+``438bb16``, built by ``make`` with 8 threads, at the level
+``como_rbf_160``. Release 1.2.1's figures at
+140 MHz, from run 016, stand beside them where the chip team would compare
+the two. The pin tables and the clock figures are written by scripts and are
+regenerated from the final layout by the commands given with them. Releases
+1.2 and 1.2.1, with these notes as they stood for them, are rebuilt from
+commit ``c0256e1``, the last one with the 140 MHz level.
 
-Release 1.2.1
--------------
+Release 2.0
+-----------
 
-**Interface change.** ``rf_error`` has one more cause: a halfband output
-*H* [*j*] (*j* = 0 to *N*) or an RF sample *j* rounded outside -32768 to
-32767 and saturated. It sets the flag from cycle *t0* + 8 *j* + 23 for the
-halfband and from *t0* + 8 *j* + 36 for the RF sample, the cycle in which
-that sample is on ``rf_data`` (:doc:`interface`, section *Error flag*).
-Nothing else changes at the ports: the RF samples themselves, every output's
-timing, the packets and the pins are those of releases 1.1 and 1.2. A beam
-sequencer that reads ``rf_error`` after every line now also sees a slice
-that clipped.
+**Clock and rate.** ``clk`` runs at 160 MHz (6.25 ns) in ``func``, against
+140 MHz (7.142 ns) in release 1.2.1. A slice gives one RF sample every 8
+cycles, so 20 MS/s against 17.5 MS/s. The tester runs ``clk`` at 25 MHz
+(40 ns) in ``capture`` and ``shift``, as before.
 
-**Views.** ``make views`` rebuilt every view from the release 1.2.1 layout
-(run 016), and the views check passed all 73 of its items on them. They were
-not compared arc by arc with release 1.2's views.
+**Function.** The function is release 1.2.1's, cycle for cycle. The packets,
+the fixed latency of 36 cycles from *t0* to ``rf_first``, every cause of
+``rf_error`` with the saturation of a halfband or FIR result
+(interface, section *Error flag*), the memory test and the reset take
+the same cycles as before. A time that follows from a cycle count is
+therefore shorter by the ratio of the periods. Inside the block a bank's
+partial sum is formed a cycle earlier, a register per bank column adds the
+sums of its north and south bank, and the FIR adds its products in pairs
+ahead of a register (specification, section *Pipeline and latency*). No
+output moved by a cycle. The locked testbench with its twelve runs is
+release 1.2.1's, and the added case ``mask_replace`` runs beside it.
 
-**Masks.** ``make mask-diff`` read release 1.2's and release 1.2.1's GDS
-layer by layer (run 016):
+**Port budgets.** Every port keeps its budget in ns, counted as before from
+the mean clock arrival at the block's registers, since the chip's other
+blocks and wires do not get faster with the clock. The block's own share of
+each port path is 0.892 ns shorter (section *Clock*).
 
-.. list-table:: Layers that differ between release 1.2 and 1.2.1 (``make mask-diff``, run 016)
+**Outline and pins.** The die, the core, the macro places and orientations,
+the pins with their order and the supply straps are release 1.2's, as in
+release 1.2.1. The pin tables below read the same from the final DEF of
+release 2.0 and of release 1.2.1. The base layers are new, since the RTL
+changed and the layout was built again.
+
+.. list-table:: Release 2.0 against release 1.2.1
    :header-rows: 1
+   :widths: 40 30 30
 
-   * - layer
-     - GDS layer
-     - shapes in 1.2
-     - shapes in 1.2.1
-     - XOR area, um2
-   * - Metal1.drawing
-     - 8/0
-     - 2,825,001
-     - 2,825,008
-     - 2.950
-   * - Metal1.filler
-     - 8/22
-     - 46,962
-     - 46,961
-     - 63.000
-   * - Metal2.drawing
-     - 10/0
-     - 1,555,984
-     - 1,556,080
-     - 170.786
-   * - Metal2.filler
-     - 10/22
-     - 87,423
-     - 87,399
-     - 2751.500
-   * - Via1.drawing
-     - 19/0
-     - 978,009
-     - 978,027
-     - 2.841
-   * - Via2.drawing
-     - 29/0
-     - 574,214
-     - 574,262
-     - 7.091
-   * - Metal3.drawing
-     - 30/0
-     - 736,462
-     - 736,637
-     - 399.384
-   * - Metal3.filler
-     - 30/22
-     - 82,012
-     - 81,949
-     - 4140.562
-   * - Via3.drawing
-     - 49/0
-     - 263,922
-     - 263,987
-     - 2.924
-   * - Metal4.drawing
-     - 50/0
-     - 116,239
-     - 116,405
-     - 748.056
-   * - Metal4.filler
-     - 50/22
-     - 122,300
-     - 122,108
-     - 5235.812
-   * - Via4.drawing
-     - 66/0
-     - 119,411
-     - 119,445
-     - 1.588
-   * - Metal5.drawing
-     - 67/0
-     - 31,367
-     - 31,425
-     - 203.679
-   * - Metal5.filler
-     - 67/22
-     - 155,797
-     - 155,757
-     - 5666.531
-   * - TopVia1.drawing
-     - 125/0
-     - 12,844
-     - 12,846
-     - 0.353
-   * - TopMetal1.drawing
-     - 126/0
-     - 3,391
-     - 3,394
-     - 44.706
+   * - figure
+     - release 2.0 at 160 MHz, run 019
+     - release 1.2.1 at 140 MHz, run 016
+   * - setup slack, slow corner, ``func``
+     - +0.345 ns
+     - +0.160 ns
+   * - hold slack, fast corner, ``func``
+     - +0.072 ns
+     - +0.050 ns
+   * - mean clock arrival at the registers, slow and fast corners
+     - 2.046 and 0.857 ns
+     - 2.128 and 0.886 ns
+   * - full-load standard-cell power, slow corner
+     - 48.30 mW
+     - 42.35 mW
+   * - SRAM power at full load, slow corner
+     - 6.85 mW
+     - 5.99 mW
+   * - static IR drop, typical corner
+     - 0.21% (2.55 mV)
+     - 0.13% (1.51 mV)
+   * - placed standard cells
+     - 62,134
+     - 58,816
+   * - registers, all on the scan chains
+     - 11,399
+     - 11,401
+   * - utilization of the core, cells and macros
+     - 58.4%
+     - 57.3%
+   * - spare cells, tie cells
+     - 710, 224
+     - 684 (18 in use), 224
 
-Every base layer (Activ, GatPoly, Cont, the implants and wells, the SRAM
-marker and the cell boundaries), every pin and text layer, and TopMetal2
-are unchanged.
+The worst setup path of release 2.0 runs inside the FIR, from an operand
+register to a pair sum. Its worst hold path runs from a bank controller's
+data register to the SRAM's data input. At full load the standard cells take
+about 2.42 nJ per RF sample in both releases. The specification's ceiling of
+50.8 mW at 160 MHz is that energy with 5% added.
 
-**Spare cells.** The change used 18 of the 684 spare cells, all on the
-spine: 14 in the clusters of its middle column from row 0 to row 3
-(``spine_r0_c1`` to ``spine_r3_c1``), and one each in ``spine_r0_c2``,
-``spine_r1_c2``, ``spine_r2_c0`` and ``spine_r2_c2``. It left 666
-(``make spare-report``)::
+**Spare cells.** Each cluster on the spine and at each bank controller now
+holds two ``sg13g2_buf_4`` in place of one, so a later change can drive two
+long nets from one cluster (design review, row G1). That gives 710 spare
+cells in 66 clusters, about 1.1% of the placed cells, with 224 tie cells
+(specification, section *Spare cells*). Release 2.0 uses none of them.
 
-    kind            spine  controllers   west banks   east banks     total
-    nand2           36(8)        16(0)        20(0)        20(0)     92(8)
-    nor2            36(2)        16(0)        20(0)        20(0)     92(2)
-    inv             36(3)        16(0)        20(0)        20(0)     92(3)
-    a21oi           18(1)         8(0)        20(0)        20(0)     66(1)
-    o21ai           18(1)         8(0)        20(0)        20(0)     66(1)
-    xor2            18(0)         8(0)        20(0)        20(0)     66(0)
-    xnor2           18(0)         8(0)         0(0)         0(0)     26(0)
-    mux2            18(0)         8(0)        20(0)        20(0)     66(0)
-    buf1            18(0)         8(0)         0(0)         0(0)     26(0)
-    buf4            18(3)         8(0)        20(0)        20(0)     66(3)
-    dfrbp           18(0)         8(0)         0(0)         0(0)     26(0)
-    spare cells 684, tie cells 224, clusters 66, used 18
-    farthest point of the cell area from a cluster: 144.7 um at (1514, 13)
-
-**Timing of the new logic.** Its worst setup path runs from the halfband's
-partial sum to ``u_line.rf_error`` through four spare cells, with +0.159 ns
-of slack at the slow corner by the layout tool's timer and +0.160 ns by the
-sign-off's (run 016). It is the block's worst path in release 1.2.1
-(release 1.2: +0.293 ns, run 015). Its worst hold path runs from
-``u_bitstream.pin_valid`` to the same register, +0.306 ns at the fast corner.
-The block's worst hold slack stays +0.050 ns, on paths that the change did
-not touch.
-
-**Spares left for a later change.** Each cluster holds one
-``sg13g2_buf_4``; this change used those of ``spine_r3_c1``,
-``spine_r2_c0`` and ``spine_r2_c2``, and every two-input NAND gate of the
-middle column's rows 0 to 2. Every bank cluster and every spare flip-flop is
-still free (design review, row E5).
+**Views.** ``make views`` rebuilds every view from release 2.0's layout at
+160 MHz, from the same constraints as the sign-off.
 
 Hand-off views
 --------------
@@ -175,12 +107,7 @@ Hand-off views
 ``make views`` builds the views from the final layout under
 ``build/flow/final`` and from the constraints, writes them to
 ``build/flow/views`` and then checks them. The final layout itself is built
-by ``make final`` and ``make final_report``. In the tree these targets
-build release 1.2. Release 1.2.1's views are built the same way in the
-change's copy by ``make eco-signoff``, from
-``build/eco/saturation_flag/build/flow/final`` into
-``build/eco/saturation_flag/build/flow/views``, and its layout by ``make
-eco-final``.
+by ``make final`` and ``make final_report``.
 
 .. list-table::
    :header-rows: 1
@@ -216,14 +143,16 @@ eco-final``.
        mean clock arrival of the layout at both corners written in as
        figures
 
-The mode constraints of the views count the port budgets from the mean clock
-arrival at the registers as a figure, 2.128 ns at the slow corner and
-0.886 ns at the fast one in release 1.2.1 (run 016). Release 1.2's views
-carry 2.127 ns at the slow corner and the same fast figure (run 015). The
-project's own constraints count them from a register whose arrival is near
-that mean, with its early and late arrival under the 5% derates, so they are
-up to about 0.2 ns stricter at each end of a port path than the views'
-constraints. The block's sign-off holds the stricter form.
+The view files keep the design's name ``como_rbf``, while the sign-off level
+of release 2.0 is ``como_rbf_160``. The functional constraints of the views
+have a period of 6.25 ns. They count the port budgets from the mean clock
+arrival at the registers as a figure, 2.046 ns at the slow corner and
+0.857 ns at the fast one in release 2.0 (run 019), against 2.128 ns and
+0.886 ns in release 1.2.1's views (run 016). The project's own constraints
+count them from a register whose arrival is near that mean, with its early
+and late arrival under the 5% derates, so they are up to about 0.2 ns
+stricter at each end of a port path than the views' constraints. The
+block's sign-off holds the stricter form.
 
 The slow corner is 1.08 V and 125 C with maximum RC, the fast corner 1.32 V
 and -40 C with minimum RC. The SRAM's fast view is characterized at -55 C,
@@ -236,21 +165,19 @@ clock insertion delay is inside their arcs. The abstract blocks Metal1 to
 TopMetal1 over the whole outline and leaves TopMetal2 free, so the chip
 routes no signal over the block.
 
-The sign-off of run 016 checked release 1.2.1's GDS by DRC and by LVS
-against the layout database (the SRAM layouts as the kit's black boxes). It
-ran the testbench on the final netlist and compared that netlist with the
-synthesized one and with the RTL, with ``scan_en`` at 0 and the scan outputs
-not compared. Of the 35,495 compare points against the RTL, 47 rest on
-20,000 random cycles rather than a proof. It timed the layout in every mode
-at the slow, typical and fast corners from an extraction of its own. Its
-``frozen`` check found the ports, the cells and their places, the pins, the
-outline and the layers above TopMetal1 as they are in release 1.2, with 49
-nets routed again. The project's own checks then shifted every scan chain of
-the final netlist, found no control output unknown after reset and compared
-the GDS with release 1.2's layer by layer. Run 015 made the same checks on
-release 1.2 but the ``frozen`` check and the mask comparison, with 45 of the
-compare points on random cycles. Sign-off reads neither the abstract, the
-timing views, the SPEF files nor the mode constraints of the views.
+The sign-off of run 019 checked release 2.0's GDS by DRC and by LVS against
+the layout database (the SRAM layouts as the kit's black boxes). It ran the
+testbench on the RTL and on the final netlist, and compared that netlist
+with the synthesized one and with the RTL, with ``scan_en`` at 0 and the
+scan outputs not compared. Of the 35,489 compare points against the RTL, 64
+rest on 20,000 random cycles rather than a proof, the FIR's pair sums among
+them (release 1.2.1: 47 of 35,495, run 016). It timed the layout in every
+mode at the slow, typical and fast corners from an extraction of its own.
+Release 2.0 has new base layers, so its sign-off has no ``frozen`` check
+against an earlier layout. It holds the die area as a goal, and the pin
+tables below show the pins unchanged.
+Sign-off reads neither the abstract, the timing views, the SPEF files nor
+the mode constraints of the views.
 
 The views check (``scripts/check_views.py``, the last step of
 ``make views``) holds the abstract, the timing views, the netlist and the
@@ -268,16 +195,11 @@ checks only that they are there and not empty. Before the check,
 ``make views`` reads the views back as the chip team would, each timing
 view at its corner, the abstract beside the kit's cells and the netlist under
 each mode's constraints, and stops at any warning or error.
-``make views-fault`` shows the check failing on views with planted faults.
-
-On release 1.2.1's views the check passed all 73 of its items, in the run
-of record and again on the release commit ``f92bc02`` (run 016), as it did on
-release 1.2's views (run 015). ``make views-fault`` on each release's
-checkout saw it fail on each of six planted faults: a pin moved off the south
-edge, a slow clock-to-output of 5 ns, a fast input hold of 1.5 ns, the slow
-timing of one output in the fast view, a port missing from the fast view,
-and a line the abstract reader does not know. The abstract and the timing
-views read back into the layout tool with no warning.
+``make views-fault`` shows the check failing on views with six planted
+faults: a pin moved off the south edge, a slow clock-to-output of 5 ns, a
+fast input hold of 1.5 ns, the slow timing of one output in the fast view, a
+port missing from the fast view, and a line the abstract reader does not
+know.
 
 Placement in the chip
 ---------------------
@@ -293,21 +215,21 @@ Pins
 
 Every signal pin is a Metal2 shape at the die's south edge. The tables below
 give them from west to east and were generated by ``scripts/pin_table.py``
-from release 1.2.1's final DEF, which the change's copy rebuilds byte for
-byte as in run 016. Release 1.2's final DEF gives the same tables. A range
-such as ``bs_data[0:3]`` lists its bits from west to east at the common
-pitch. ``bs_data`` runs in the bank's element order, bit *c* carrying
-element *c* of the slice, so that each row of four bits is the input of one
-bank of the block (channels 4 *b* to 4 *b* + 3). West of ``clk`` lie the
-scan ports of chains 0 to 3, the memory-test inputs and the bitstream. East
-of it lie the reset, the command stream, the RF output, the memory-test read
-data, the scan controls and the scan ports of chains 4 to 7.
+from release 2.0's final DEF (run 019). Release 1.2.1's final DEF gives the
+same tables. A range such as ``bs_data[0:3]`` lists its bits from west to
+east at the common pitch. ``bs_data`` runs in the bank's element order, bit
+*c* carrying element *c* of the slice, so that each row of four bits is the
+input of one bank of the block (channels 4 *b* to 4 *b* + 3). West of
+``clk`` lie the scan ports of chains 0 to 3, the memory-test inputs and the
+bitstream. East of it lie the reset, the command stream, the RF output, the
+memory-test read data, the scan controls and the scan ports of chains 4 to
+7.
 
 The tables are regenerated from the final layout by::
 
-    python3 scripts/pin_table.py --def build/eco/saturation_flag/build/flow/final/como_rbf.def --split bs_data=4 --update doc/integration.rst
+    python3 scripts/pin_table.py --def build/flow/final/como_rbf.def --split bs_data=4 --update doc/integration.rst
 
-.. pin tables generated by scripts/pin_table.py from build/eco/saturation_flag/build/flow/final/como_rbf.def (sha256 bf7de1e6427a)
+.. pin tables generated by scripts/pin_table.py from build/flow/final/como_rbf.def (sha256 204eaded5e28)
 
 .. list-table:: Signal pins from west to east, 0.20 by 0.80 um, at a pitch of 1.92 um
    :header-rows: 1
@@ -481,7 +403,9 @@ stripes join the SRAMs' supply pins to the straps. The chip's TopMetal2 grid,
 whose straps run east to west across the block, joins it by vias onto the
 straps only. It must join every strap of each net, since the block's drop
 below was computed with each strap held at the supply over its whole
-length.
+length. The straps are those of release 1.2.1, since their pitch is set by
+two straps of each net over every macro and not by the power (specification,
+section *Power grid*).
 
 Since the drops of the levels add, the chip's budget is shared out between
 them:
@@ -498,112 +422,210 @@ them:
      -
    * - block, specification section *Power grid*
      - 3% on each rail
-     - 0.13% (1.51 mV), sign-off of run 016, the same in run 015
+     - 0.21% (2.55 mV), sign-off of run 019 (release 1.2.1: 0.13%,
+       1.51 mV, run 016)
    * - chip grid down to the block's straps
      - 2% with the block at its budget
      -
 
 The block's drop was measured by the sign-off with the full-aperture
-workload at the typical corner (1.2 V, 25 C), at which the slice draws
-53.7 mW, macros included, in both releases. With the measured drop, the chip
-grid may spend up to 4.87% over a slice.
+workload at 160 MHz and the typical corner (1.2 V, 25 C), at which its
+power analysis gives 61.3 mW for the slice, macros included (release 1.2.1:
+53.7 mW at 140 MHz). With the measured drop, the chip grid may spend up to
+4.79% over a slice.
 
-The three power figures of a slice, from the routed netlist with its
+The three power figures of a slice come from the routed netlist with its
 extracted parasitics and the testbench's ``idle``, ``quarter`` (channels 12
-to 19 open) and ``workload`` runs at 140 MHz, measured by
-``scripts/power_ratio.py`` on release 1.2.1's layout in run 016. The slow
-corner is the one of record:
+to 19 open) and ``workload`` runs at the functional period, measured by
+``scripts/power_ratio.py`` (``make power-ratio``). Release 2.0's were
+measured at 160 MHz in run 019 and release 1.2.1's at 140 MHz in run 016.
+The slow corner is the one of record:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 22 13 13 13 13 13 13
 
    * - workload
-     - slow, cells (mW)
-     - slow, SRAMs (mW)
-     - typical, cells (mW)
-     - typical, SRAMs (mW)
+     - 2.0, slow, cells (mW)
+     - 2.0, slow, SRAMs (mW)
+     - 2.0, typical, cells (mW)
+     - 2.0, typical, SRAMs (mW)
+     - 1.2.1, slow, cells (mW)
+     - 1.2.1, slow, SRAMs (mW)
    * - idle, clock running, no line
+     - 1.51 (3.1%)
+     - 0.005
+     - 1.79 (3.1%)
+     - 0.001
      - 1.38 (3.3%)
      - 0.005
-     - 1.63 (3.2%)
-     - 0.001
    * - 8 channels open
+     - 21.36 (44.2%)
+     - 1.71
+     - 25.54 (44.1%)
+     - 2.06
      - 18.22 (43.0%)
      - 1.50
-     - 21.73 (42.9%)
-     - 1.80
    * - full load, 32 channels
+     - 48.30
+     - 6.85
+     - 57.85
+     - 8.24
      - 42.35
      - 5.99
-     - 50.66
-     - 7.21
+   * - spine share of full load
+     - 24.7%
+     -
+     - 24.6%
+     -
+     - 23.4%
+     -
 
-The percentages are of full-load cell power, against the limits of 15% idle
-and 45% with 8 channels open. The slow figures are lower than the typical
-ones because the supply is 1.08 V against 1.2 V. Glitch power is not
-counted. Release 1.2's cell figures (run 015) are at most 0.006 mW lower,
-with a full load of 42.34 mW at the slow corner and 50.65 mW at typical, and
-its percentages and SRAM figures are the same.
+The percentages are of full-load cell power, against the specification's
+limits of 15% idle and 45% with 8 channels open, and the spine's budget of
+25%. The full load stays under the specification's ceiling of 50.8 mW at the
+slow corner, which holds the energy per RF sample at release 1.2.1's, with
+5% for the registers and drive that the faster grade adds. The slow figures
+are lower than the typical ones because the supply is 1.08 V against 1.2 V.
+Glitch power is not counted. ``make power-breakdown`` parts the same
+figures by class and by unit.
 
 Clock
 -----
 
-``clk`` is one domain at 140 MHz in operation and 25 MHz on the tester. The
+``clk`` is one domain at 160 MHz in operation and 25 MHz on the tester. The
 block's tree starts at the ``clk`` pin, which drives one ``sg13g2_buf_16``.
-The SRAM clocks hang on their bank gates through one buffer and arrive 0.76
-to 0.83 ns ahead of the mean at the slow corner, as the read path and the
-hold of the SRAM inputs want. The port budgets count from the mean arrival
-at the block's registers, so the chip's tree must treat each slice's ``clk``
-pin as a sink with that insertion delay, and balance it with the chip's
-own registers like any other sink group.
+The SRAM clocks hang on their bank gates through one buffer and arrive
+ahead of the bank's registers, as the read path and the hold of the SRAM
+inputs want. The port budgets count from the mean arrival at the block's
+registers, so the chip's tree must treat each slice's ``clk`` pin as a sink
+with that insertion delay, and balance it with the chip's own registers like
+any other sink group. The mean is 0.082 ns earlier at the slow corner and
+0.029 ns earlier at the fast one than in release 1.2.1, so a chip tree
+balanced for release 1.2.1 must be balanced again.
 
-Since release 1.1 the bank gate of a bank with an enabled channel stays open
-from the line-start edge to the end of the drain, because the bank's line
-register and partial sum are clocked below it (specification, section
-*Clocking*). The SRAM clock pin of that bank hangs on the same gate, so it
-toggles in every cycle of the line and the drain, with ``A_MEN`` low in the
-cycles between the bank's accesses.
+The bank gate of a bank with an enabled channel stays open from the
+line-start edge to the end of the drain, because the bank's line register
+and partial sum are clocked below it (specification, section *Clocking*).
+The SRAM clock pin of that bank hangs on the same gate, so it toggles in
+every cycle of the line and the drain, with ``A_MEN`` low in the cycles
+between the bank's accesses.
 
-.. list-table:: Clock arrival after the edge at the ``clk`` pin, release 1.2.1 (run 016), with release 1.2's (run 015) in parentheses where it differs
+.. list-table:: Clock arrival after the edge at the ``clk`` pin, release 2.0 (run 019) and release 1.2.1 (run 016)
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 15 15 15 15
 
    * - clock pins
-     - slow corner (ns)
-     - fast corner (ns)
+     - 2.0, slow (ns)
+     - 2.0, fast (ns)
+     - 1.2.1, slow (ns)
+     - 1.2.1, fast (ns)
    * - registers, earliest
+     - 1.920
+     - 0.802
      - 1.944
-     - 0.802 (0.800)
+     - 0.802
    * - registers, latest
-     - 2.221 (2.220)
+     - 2.122
+     - 0.895
+     - 2.221
      - 0.928
    * - registers, mean, from which the port budgets count
-     - 2.128 (2.127)
+     - 2.046
+     - 0.857
+     - 2.128
      - 0.886
    * - SRAM ``A_CLK``, earliest and latest of the eight
-     - 1.294 to 1.364 (1.294 to 1.363)
-     - 0.557 to 0.574 (0.557 to 0.573)
+     - 1.261 to 1.319
+     - 0.544 to 0.563
+     - 1.294 to 1.364
+     - 0.557 to 0.574
+   * - lead of each SRAM clock over its bank's registers
+     - 0.738 to 0.788
+     - 0.300 to 0.317
+     - 0.76 to 0.83
+     -
 
-The figures were measured by ``scripts/layout_figures.py`` over the 11,401
+The figures were measured by ``scripts/layout_figures.py`` over the 11,399
 register clock pins and the eight SRAM clock pins, with the functional
 constraints and the flow's extraction of the layout, its capacitance scaled
 by 1.12 at the slow corner and by 0.88 at the fast one as sign-off scales it
 (``como_rbf_slow.spef`` and ``como_rbf_fast.spef``). Each arrival lies
 midway between its early and late arrival, as the port budgets take it,
-which with the equal 5% derates is the arrival without derates. They are
-regenerated with ``make layout-figures``, which writes
-``build/checks/layout/layout_figures.txt`` (keys ``slow_register_mean_ns``
-and the like), in the change's copy ``build/eco/saturation_flag`` for
-release 1.2.1. The sign-off of run 016 put the mean at 2.128 ns at the slow
-corner, with 0.277 ns of skew between registers, and that of run 015 at
-2.127 ns with 0.276 ns.
+which with the equal 5% derates is the arrival without derates. The script
+fails when an SRAM clock leads its bank's registers by less than 0.7 ns at
+the slow corner, the clock tree's target for the read path (specification,
+section *Clocking*). The figures are regenerated with ``make
+layout-figures``, which writes ``build/checks/layout/layout_figures.txt``
+(keys ``slow_register_mean_ns``, ``slow_sram_lead_min_ns`` and the like).
 
-The port budgets are those of the specification, section *Timing plan*. The
-scan and test inputs and ``rst_n`` have 3.6 ns and ``scan_out`` 3.2 ns in
-``func``, and every port has 10 ns in ``capture`` and ``shift``. The
-minimum input and output delays are 0, so an input must not change before
-the edge at the mean arrival, and an output may change right after it.
+The sign-off of run 019 put the mean at 2.046 ns at the slow corner,
+1.285 ns at the typical one and 0.857 ns at the fast one, with 0.202 ns of
+skew between the registers and 0.102 ns between the port registers. The
+sign-off of run 016 put the slow mean at 2.128 ns, with 0.277 ns of skew
+between the registers.
+
+The insertion delay of the block's tree runs from the earliest early
+arrival to the latest late arrival under the 5% derates, over every clock
+pin:
+
+.. list-table:: Insertion delay of release 2.0 (run 019)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - corner
+     - earliest to latest (ns)
+     - pins
+   * - slow
+     - 1.182 to 2.257
+     - ``A_CLK`` of bank 6's SRAM, a fetch-index register of channel 10
+   * - fast
+     - 0.507 to 0.955
+     - ``A_CLK`` of bank 6's SRAM, a staging-word register of channel 2
+
+The port budgets are those of the specification, section *Timing plan*.
+They keep their figures in ns at 160 MHz, so the whole of the shorter period
+comes out of the block's share of each port path:
+
+.. list-table:: Port budgets in ``func``, from the mean clock arrival at the registers
+   :header-rows: 1
+   :widths: 40 10 16 17 17
+
+   * - ports
+     - direction
+     - budget outside the block (ns)
+     - period less the budget at 160 MHz (ns)
+     - period less the budget at 140 MHz (ns)
+   * - ``bs_valid``, ``bs_data``
+     - in
+     - 2.5
+     - 3.75
+     - 4.642
+   * - ``cmd_valid``, ``cmd_data``, the ``memtest_`` inputs, ``scan_en``,
+       ``scan_in``, ``test_mode``, ``rst_n``
+     - in
+     - 3.6
+     - 2.65
+     - 3.542
+   * - ``rf_valid``, ``rf_first``, ``rf_data``, ``rf_error``,
+       ``memtest_read_data``, ``scan_out``
+     - out
+     - 3.2
+     - 3.05
+     - 3.942
+   * - ``cmd_ready``
+     - out
+     - 3.9
+     - 2.35
+     - 3.242
+
+An input budget is the latest time after the edge at the mean arrival at
+which the input may reach its pin. An output budget is the time that the chip
+has from the pin to its own register, so the block drives the output within
+the period less the budget. Every port has 10 ns in and out of the 40 ns
+period of ``capture`` and ``shift``. The minimum input and output delays are
+0, so an input must not change before the edge at the mean arrival, and an
+output may change right after it.
 
 Reset
 -----
@@ -611,10 +633,14 @@ Reset
 ``rst_n`` clears every register at once, whatever the clock does, and its
 release passes a two-stage synchronizer, so the block takes inputs from the
 second cycle after ``rst_n`` is first sampled high and raises ``cmd_ready``
-in the third (:doc:`interface`, section *Reset*). In ``func`` the release has
-the 3.6 ns input budget and must reach every reset pin within one clock
-period of the pin. A reset ends a running line at once and leaves the SRAM
-contents as they are.
+in the third (interface, section *Reset*). In ``func`` the release has
+the 3.6 ns input budget. The block bounds the release's path to every reset
+pin at two clock periods (12.5 ns) from the edge at the ``clk`` pin, where
+release 1.2.1 had one period, because the bound counts from that edge while
+the input budget counts from the mean arrival, 2.046 ns later at the slow
+corner. The synchronizer takes the release in whichever cycle it lands, so
+the bound only keeps the pin's path short. A reset ends a running line at
+once and leaves the SRAM contents as they are.
 
 All four slices share one ``rst_n``. With an asynchronous release a slice
 may leave reset one cycle after another, which is harmless, since the
@@ -648,8 +674,8 @@ Every register of the design is a scan flip-flop on one of eight chains
 from ``scan_in[i]`` to ``scan_out[i]``. Chain *i* holds the registers of bank
 *i* and a share of the spine's registers nearest to it. The 26 spare
 flip-flops are plain flip-flops outside the chains, with their clock, data
-and reset tied low (specification, section *Spare cells*), and release 1.2.1
-uses none of them. The tester runs ``clk`` at 25 MHz in the test modes.
+and reset tied low (specification, section *Spare cells*). The tester runs
+``clk`` at 25 MHz in the test modes.
 
 .. list-table::
    :header-rows: 1
@@ -677,28 +703,37 @@ uses none of them. The tester runs ``clk`` at 25 MHz in the test modes.
 reset pin directly and must be held high while the chains shift and capture.
 It also holds the SRAMs' memory enables low, so in ``capture`` the
 read-data registers at the SRAM outputs load unknown values wherever their
-clock gate is open, and the tester must mask them. (In the scan shift
-simulation of run 016 the capture left 64 of these registers unknown, 32 on
-each of chains 4 and 5, and every other flip-flop known, as in run 015.)
-``scan_en`` selects the scan input of every flip-flop and opens every clock
-gate through its test input, so that every register shifts.
+clock gate is open, and the tester must mask them. (In release 1.2.1's scan
+shift simulation, run 016, the capture left 64 of these registers unknown,
+32 on each of chains 4 and 5, and every other flip-flop known.) ``scan_en``
+selects the scan input of every flip-flop and opens every clock gate through
+its test input, so that every register shifts.
 
-.. list-table:: Chain lengths of releases 1.2.1 (run 016) and 1.2 (run 015), from ``build/flow/scan_chains.tcl``
+.. list-table:: Chain lengths of release 2.0 (run 019) and release 1.2.1 (run 016), from ``build/flow/scan_chains.tcl``
    :header-rows: 1
 
-   * - chains
+   * - release
+     - chains
      - flip-flops each
-   * - 0
+   * - 2.0
+     - 0, 1, 2, 3, 4, 5, 6
+     - 1,425
+   * - 2.0
+     - 7
+     - 1,424
+   * - 1.2.1
+     - 0
      - 1,426
-   * - 1, 2, 3, 4, 5, 6, 7
+   * - 1.2.1
+     - 1, 2, 3, 4, 5, 6, 7
      - 1,425
 
-One load or unload of the chains takes 1,426 cycles, 57.0 us at 25 MHz. The
-scan shift simulation of run 016 passed the flush, the capture and a reset
-pattern through every chain of release 1.2.1's final netlist, and that of
-run 015 through release 1.2's. For the reset pattern the chains are loaded
-with ones, the clock is held, ``rst_n`` is pulsed low for three cycles with
-``test_mode`` high, and all 11,401 scan flip-flops then read 0.
+One load or unload of the chains of release 2.0 takes 1,425 cycles, 57.0 us
+at 25 MHz. The scan shift simulation (``make scan-shift``, part of ``make
+signoff``) runs a flush, a capture and a reset pattern through every chain of
+the final netlist. For the reset pattern the chains are loaded with ones, the
+clock is held, ``rst_n`` is pulsed low for three cycles with ``test_mode``
+high, and every scan flip-flop must then read 0.
 
 Memory test
 -----------
@@ -722,13 +757,15 @@ spacing rule M1.b. Metal1 to Metal5 and TopMetal1 carry floating metal fill
 (datatype 22), shapes of 1 to 5 um placed 0.45 um from wires and 0.5 um
 apart on Metal1 to Metal5, and the flow platform's 10 by 5 um shapes on
 TopMetal1. The block has no TopMetal2 and no Activ or GatPoly fill. The
-routed layout uses 57.3% of the core for cells and macros, the spare cells
-included, in both releases.
+routed layout of release 2.0 uses 58.4% of the core for cells and macros,
+the spare cells included (run 019), against 57.3% in release 1.2.1.
 
-The sign-off of run 016 ran the kit's main rules on release 1.2.1's GDS, and
-every one passed, as in run 015 on release 1.2's. The deck of ``make
-decks`` then ran the extra and density rules on each GDS (runs 016 and 015).
-Every extra rule passed, and every density rule over 800 um windows, but two
+The sign-off of run 019 ran the kit's main rules on release 2.0's GDS, and
+every one passed. It leaves out the kit's extra and density rules at this
+size, and ``make decks`` runs them on the GDS. That run is not part of run
+019, so the figures below are release 1.2.1's (run 016), and release 2.0's
+new base layers and fill will give figures of their own. In run 016 every
+extra rule passed, and every density rule over 800 um windows, but two
 global rules did not:
 
 .. list-table::
@@ -736,7 +773,7 @@ global rules did not:
    :widths: 20 20 20 40
 
    * - rule
-     - over the block, runs 016 and 015
+     - over the block, release 1.2.1, run 016
      - minimum
      - left to
    * - AFil.g, Activ
@@ -748,26 +785,32 @@ global rules did not:
      - 25%
      - the chip grid and its fill
 
-Metal2 passes its global minimum of 35% (rule M2.j) since release 1.2, with
+Metal2 passed its global minimum of 35% (rule M2.j) from release 1.2 on, with
 the spares' pins and the wires and fill around them. A flat read of the GDS
-gives 35.004% of the block in release 1.2.1 and 35.011% in release 1.2,
-against 34.78% in release 1.1 (run 014). The global rules judge the whole
-chip. With four slices in the chip, the chip's fill elsewhere must bring
-Activ above 35% over the whole die and keep Metal2 above it, and its
-TopMetal2 grid and fill must cover the slices too. The fill is not in the
-extracted parasitics, as sign-off's extraction leaves it out as well.
+gave 35.004% of the block in release 1.2.1 (run 016), so release 2.0's
+figure must be read again before the chip counts on it. The global rules
+judge the whole chip. With four slices in the chip, the chip's fill
+elsewhere must bring Activ above 35% over the whole die and keep Metal2
+above it, and its TopMetal2 grid and fill must cover the slices too. The
+fill is not in the extracted parasitics, as sign-off's extraction leaves it
+out as well.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - check
-     - state in runs 016 and 015
+     - state in run 019
    * - the SRAM layouts in DRC and LVS
      - taken as the kit's black boxes
+   * - the kit's extra and density rules
+     - not run on release 2.0's GDS (release 1.2.1's results above)
+   * - equivalence of the final netlist with the RTL
+     - 64 of 35,489 compare points rest on 20,000 random cycles, not on a
+       proof
    * - glitch power
      - not counted, since the activity comes from a simulation without
        delays
    * - capture patterns for the clock-gate enables
-     - not applied; the scan shift simulation flushes, captures once and
-       applies a reset pattern
+     - not applied, since the scan shift simulation flushes, captures once
+       and applies a reset pattern
