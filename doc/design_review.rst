@@ -536,9 +536,9 @@ the path budgets, and run 019 is release 2.0's sign-off of record.
        beside the final adder and the flag's register sits by the halfband
        output. Path budgets come from trial layouts of the merged RTL at
        6.25 ns. The -0.733 ns rested on release 1.2.1's spare gates.
-       Synthesized with the rest of the RTL, the path has +0.56 ns of slack
-       at placement and more than 1 ns after the repairs (run 018), so the
-       flag's logic is unchanged.
+       Synthesized with the rest of the RTL, the path has +0.38 ns of slack
+       at placement and more than 1 ns after the repairs (run 018, trial t0),
+       so the flag's logic is unchanged.
      - timing by unit after placement and routing, runs 018 and 019, and
        the locked cases ``sat_halfband``, ``sat_fir``, ``sat_clear`` and
        ``full_scale``
@@ -597,5 +597,5 @@ the path budgets, and run 019 is release 2.0's sign-off of record.
        two banks at *n* + 4, and the total stays at *n* + 5, so every output
        keeps its cycle.
      - the locked bench (cycle of every output), timing by unit in runs 018
-       (+1.195 ns into the column register at placement) and 019 (no path
-       of the sum chain within 1 ns of slack)
+       (trial tB) and 019, where no path of the sum chain is within 1 ns of
+       its required time
