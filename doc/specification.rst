@@ -5,9 +5,13 @@ Como-RBF is one 32-channel slice of a delta-sigma receive beamformer in IHP
 SG13G2. It delays each channel's one-bit modulator stream in SRAM, moves the
 focus along the line by holding or skipping single samples, weights every bit
 by its channel's apodization, sums the 32 channels and decimates the sum by 8
-to one 16-bit RF sample every 8 cycles of a 140 MHz clock (17.5 MS/s). Four
+to one 16-bit RF sample every 8 cycles of a 160 MHz clock (20 MS/s). Four
 slices serve a 128-element probe, and the chip adds their RF streams on a
 fixed count from line start.
+
+This page describes release 2.0, the 160 MHz grade. It has the function of
+release 1.2.1 cycle for cycle, the saturation flag included, and the outline,
+macro places and pins of release 1.2. Releases 1.2 and 1.2.1 ran at 140 MHz.
 
 The ports, packets, registers and their cycle timing are in
 :doc:`interface`. This page gives the processing, the units and their
@@ -49,10 +53,11 @@ Units
      - three-word staging buffer, fetch pointer, read pointer, staging bit
    * - ``bank_sum``
      - 8
-     - signed weight of a bank's four channels and their partial sum
+     - partial sum of a bank's four signed weights, formed from the staging
+       bits
    * - ``apodization_sum``
      - 1
-     - total of the eight bank partial sums
+     - sum of each column's two banks, and the total of the four columns
    * - ``cic_decimator``
      - 1
      - third-order CIC, decimation by 4
@@ -201,8 +206,8 @@ has 12-bit coefficients in units of 1/2048, symmetric about *k* = 11:
 
 They are a Kaiser-windowed (β = 6) halfband sinc rounded to 1/2048, with the
 centre tap fixed at 1024 so that the DC gain is exactly 1. The passband up to
-0.15 of the input rate (5.25 MHz) is flat within 0.01 dB, and the stopband
-from 0.35 (12.25 MHz) is 60 dB down. The sum is rounded half up and saturated:
+0.15 of the input rate (6 MHz) is flat within 0.01 dB, and the stopband
+from 0.35 (14 MHz) is 60 dB down. The sum is rounded half up and saturated:
 *H* = sat16(floor((Σ + 1024) / 2048)). Since Σ\|*h_k*\| = 2868, a full-scale
 CIC output can saturate, and a saturated output sets ``rf_error``
 (:doc:`interface`, section *Error flag*). The chain runs on through the drain
@@ -322,11 +327,11 @@ sample *x* [*n*] and for RF sample *j*.
      - packer shift; staging bit of count *n*; recursion state of count
        *n* + 1; channel fault flag
    * - *n* + 3
-     - signed term in ``bank_sum``
+     - partial sum of a bank's four channels in ``bank_sum``
    * - *n* + 4
-     - bank partial sum of four channels in ``bank_sum``
+     - sum of a column's north and south bank in ``apodization_sum``
    * - *n* + 5
-     - total of eight banks in ``apodization_sum``, *y* [*n*]
+     - total of the four columns in ``apodization_sum``, *y* [*n*]
    * - *n* + 6 to *n* + 8
      - CIC integrators one, two and three
    * - 4 *m* + 12 to 4 *m* + 14
@@ -337,18 +342,26 @@ sample *x* [*n*] and for RF sample *j*.
    * - 8 *j* + 23
      - *H* [*j*] enters the FIR delay line
    * - 8 *j* + 24 to 8 *j* + 34
-     - FIR groups 0 to 7 over eight cycles, each with operand, group-sum,
+     - FIR groups 0 to 7 over eight cycles, each with operand, pair-sum,
        product-sum and accumulate registers
    * - 8 *j* + 35
      - rounding and saturation into ``rf_data``
 
 The staging register is four register stages ahead of the first integrator,
 and the latency from the first sample of a line to ``rf_first`` is fixed at
-36 cycles. A channel fault found at count *n* is registered in cycle *n* + 2,
-ORed over the bank in *n* + 3 and reaches ``rf_error`` in *n* + 4. A halfband
-or FIR result out of the 16-bit range is found by the output register's load
-enable and a range test on the value before saturation, and ``rf_error`` is
-loaded at the same edge as the saturated value, which is the end of cycle
+36 cycles.
+
+A bank forms its partial sum straight from the staging bits and their live
+flags. A live bit adds plus or minus its channel's weight, and a bit that is
+not live adds zero. Column *i* (0 to 3) adds bank 2 *i* of the north row and
+bank 2 *i* + 1 of the south row, as the floorplan places them. The bank,
+column and total registers are cleared at line start.
+
+A channel fault found at count *n* is registered in cycle *n* + 2, ORed over
+the bank in *n* + 3 and reaches ``rf_error`` in *n* + 4. A halfband or FIR
+result out of the 16-bit range is found by the output register's load enable
+and a range test on the value before saturation, and ``rf_error`` is loaded
+at the same edge as the saturated value, which is the end of cycle
 8 *j* + 22 for *H* [*j*] and of cycle 8 *j* + 35 for *F* [*j*]
 (:doc:`interface`, section *Error flag*). The halfband output register also
 loads in cycles 6 and 14, as for *j* = -2 and -1, from the chain cleared at
@@ -357,7 +370,7 @@ line start, so these loads are zero and never flagged.
 Clocking
 --------
 
-There is one clock domain, ``clk``. Every register runs at 140 MHz in
+There is one clock domain, ``clk``. Every register runs at 160 MHz in
 ``func`` and at 25 MHz in ``capture`` and ``shift``. Clock gating is the only
 means of saving power, and every gate is an ``sg13g2_slgcp_1`` behind the
 ``clock_gate`` wrapper, with ``scan_en`` on its test input so that every
@@ -380,6 +393,10 @@ register shifts.
    * - bank sum (below the bank gate)
      - 8
      - line running or draining, and an enabled channel in the bank
+   * - column sum
+     - 4
+     - line running or draining, and an enabled channel in either bank of
+       the column
    * - SRAM input registers, read-data register
      - 16
      - a request in this cycle; a read two cycles earlier
@@ -428,7 +445,7 @@ register shifts.
      - 1
      - a performed read reaching the port
 
-With ``FIR_TAPS`` at 32 the block has 414 gates. A register that is loaded on
+With ``FIR_TAPS`` at 32 the block has 418 gates. A register that is loaded on
 every cycle of its gate's enable needs no hold multiplexer, which is why the
 tables and coefficients have a gate each. A gate below another opens only
 in cycles in which its parent is open, so the gates whose enables are rare
@@ -444,8 +461,43 @@ repeaters every 400 um, to the centre of each bank's registers, where the bank
 gate sits, and to the centre of each shared unit's registers. Every level
 drives 8 at most. The tool's tree builds and levels the leaves below the taps.
 The SRAM clock ``A_CLK`` hangs on its bank gate through one buffer beside the
-gate, so it arrives about 1.3 ns before the bank's registers at the slow
-corner, which the read path and the hold of the SRAM inputs both want.
+gate, so it arrives ahead of the bank's registers, which the read path and
+the hold of the SRAM inputs both want. The tree's target is a lead of at
+least 0.7 ns over the mean clock arrival of the bank's registers at the slow
+corner, which the layout figures check (``scripts/layout_figures.py``,
+``--sram-lead``) judges for every bank. Release 1.2.1 had a lead of 0.76 to
+0.83 ns. Run 019 measures these leads:
+
+.. list-table:: SRAM clock lead over the bank's registers in ns, run 019
+   :header-rows: 1
+
+   * - corner
+     - bank 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - slow
+     - 0.768
+     - 0.738
+     - 0.788
+     - 0.755
+     - 0.764
+     - 0.772
+     - 0.758
+     - 0.742
+   * - fast
+     - 0.311
+     - 0.300
+     - 0.317
+     - 0.304
+     - 0.308
+     - 0.311
+     - 0.306
+     - 0.301
 
 With no line, only the trunk, the first-level gates and the command word,
 line-control and memory-test enable registers are clocked, which sets the
@@ -459,45 +511,214 @@ to 19, which are banks 3 and 4.
 Timing plan
 -----------
 
-The period is 7.142 ns, with 0.2 ns of setup and 0.05 ns of hold uncertainty
-and 5% derates on cells and nets.
+The period is 6.25 ns, with 0.2 ns of setup and 0.05 ns of hold uncertainty
+and 5% derates on cells and nets. Setup is judged at the slow corner and hold
+at the slow and fast corners. Release 1.2.1 had 7.142 ns for the same
+function, so every path lost 0.892 ns. The trial layouts of run 018 set the
+budgets below. Its trial t0, release 1.2.1's RTL with the saturation flag
+merged and placed and routed at 6.25 ns, gives the starting figures. Run 019
+is release 2.0's sign-off of record, and its slacks are taken from the routed
+layout by pairs of units, setup at the slow corner and hold at the fast
+corner, from the flow's extraction, which is within a few ps of the
+sign-off's. A class with no path within 1 ns of its limit is given as over
+1 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 20 30 30 20
 
    * - path
-     - plan
+     - budget at 6.25 ns
+     - what gains the time
+     - run 019
    * - SRAM ``A_CLK`` to ``A_DOUT`` to read-data register
-     - access 5.1 to 5.4 ns derated; register placed at the pins, macro
-       clock early
+     - ``A_DOUT`` 5.4 to 5.6 ns derated after ``A_CLK``, which leads the
+       bank's registers by 0.74 to 0.79 ns, so about 1.1 ns into the
+       register
+     - register at the macro pins with no logic in the path, and the clock
+       tree's lead of at least 0.7 ns
+     - over 1 ns
    * - bank controller to SRAM inputs
-     - registered in the controller; hold on ``A_DIN`` binds at the slow
-       corner (0.9 ns), met with delay cells
-   * - recursion add, carry, pointer select
-     - one cycle, carry chain of 17 bits, no other logic in the loop
+     - setup up to 0.84 ns, so about 4.4 ns from the controller's
+       registers; hold on ``A_DIN`` binds at the slow corner (0.9 ns)
+     - registered in the controller, delay cells for hold
+     - setup over 1 ns, hold +0.073 ns at the fast corner
+   * - recursion add, carry, hold or skip select, pointer update
+     - one cycle, which the specification requires
+     - carry chain of 17 bits and no other logic in the loop
+     - over 1 ns
    * - staging bit to first integrator
      - exactly four register stages
-   * - FIR
-     - operand select registered; the four products summed in the cycle that
-       multiplies them and registered as one 30-bit group sum, which a second
-       register delays by a cycle ahead of the accumulator
+     - one add in each stage: bank sum at *n* + 3, column sum at *n* + 4,
+       total at *n* + 5
+     - over 1 ns
+   * - FIR multiply-accumulate
+     - one cycle each for operand select, multiply, sum and accumulate
+     - products added in pairs in the multiply cycle and registered as two
+       30-bit pair sums
+     - +0.344 ns, 29 paths, the block's worst
+   * - line-start flag and count to the recursions, stages, bank
+       controllers and FIR
+     - one cycle from the registers in line control
+     - buffer trees of the flow, no copies
+     - +0.495 ns to the recursions (210 paths) and stages (46), +0.527 ns
+       to the controllers, +0.585 ns to the FIR
+   * - command decoder to the bank gates, mask taken in *t0* - 1
+     - one cycle from the mask register to every bank gate's enable
+     - one mask register, no copies
+     - over 1 ns
+   * - saturation flag into ``rf_error``
+     - one cycle from the halfband's partial sums and the FIR's accumulator
+     - none needed, the range test is the top two bits of the final sum
+     - over 1 ns
    * - inputs to first register
-     - ``bs_`` 2.5 ns, ``cmd_`` and ``memtest_`` 3.6 ns before the edge,
-       registered in the pin window
+     - ``bs_`` 2.5 ns, ``cmd_`` and ``memtest_`` 3.6 ns after the mean
+       register clock arrival, so 3.55 and 2.45 ns inside the block
+     - registered in the pin window
+     - +0.474 ns (``memtest_enable`` into the test port's clock gate),
+       the others over 1 ns
    * - last register to outputs
-     - ``rf_`` and ``memtest_`` 3.2 ns, ``cmd_ready`` 3.9 ns; outputs driven
-       from registers in the pin window
+     - ``rf_`` and ``memtest_`` 3.2 ns, ``cmd_ready`` 3.9 ns before the
+       mean register clock arrival, so 2.85 and 2.15 ns inside the block
+     - driven straight from registers in the pin window
+     - over 1 ns
+   * - hold at the fast corner
+     - 0.05 ns uncertainty, repaired by the flow with a margin of 0.1 ns
+     - delay cells on the short paths between gated branches
+     - +0.073 ns, the SRAM data inputs
 
-Port delays count from the mean clock arrival at the registers; the minimum
-input and output delays are 0. Ports are driven by ``sg13g2_buf_4`` and
-outputs load 20 fF. In ``capture`` and ``shift`` the period is 40 ns and
-every port has 10 ns.
+The other pairs of units within 1 ns in run 019 are line control into
+itself (+0.612 ns, the count into the ``cmd_ready`` register), line control
+into the gates of the channel tables (+0.686 ns) and the halfband's products
+into its partial sum (+0.686 ns). The sign-off gives +0.345 ns for the
+worst setup path and +0.072 ns for the worst hold path, both in ``func``.
+
+In trial t0 the FIR's operand registers into its four-product group sum had
+-0.137 ns at placement and +0.037 ns routed, and the bank partial sums into
+the total +0.211 ns at placement and +0.246 ns routed. Routed, the line-start
+broadcast had +0.261 ns into the recursions (203 paths), +0.262 ns into the
+stages and +0.222 ns into the bank controllers, and the recursion loop
++0.450 ns. The SRAM read path had +0.263 ns at placement with ideal clocks,
+before the clock tree gives the macro its lead, and the saturation flag into
+``rf_error`` +0.382 ns at placement and more than 1 ns routed.
+
+Every output keeps release 1.2.1's cycle. Two parts of the pipeline moved
+their registers to gain the time:
+
+* The sum. Release 1.2.1 registered each channel's signed term at *n* + 3,
+  added the four terms of a bank at *n* + 4 and the eight banks at *n* + 5.
+  A term only selects plus or minus a weight that is static during a line,
+  so the term register is gone. Each bank forms its four-channel sum at
+  *n* + 3 straight from the staging bits and live flags, a column register
+  adds the two banks of its column at *n* + 4, and the total of the four
+  columns is *y* [*n*] at *n* + 5. The column registers sit in the spine
+  behind a clock gate of their own, which opens while the chain runs and
+  either bank of the column is enabled. The stage count is unchanged, so
+  ``rf_first`` stays 36 cycles after the first sample. A channel fault does
+  not pass the sum and still reaches ``rf_error`` at *n* + 4.
+* The FIR. Release 1.2.1 added the four products of a group in the multiply
+  cycle and delayed that group sum by a register ahead of the accumulator.
+  The products are now added in pairs in the multiply cycle and the two
+  30-bit pair sums registered, their sum is registered as the product sum,
+  and the accumulator adds it as before. Each group still has four
+  registers from operand to accumulator, so ``rf_data`` and its saturation
+  flag load at the end of cycle 8 *j* + 35.
+
+Run 018 also tried three changes that were not taken:
+
+* Registered copies of the line-start flag, the run flag and the 16-bit
+  count in every bank gained time at placement but cost 144 registers and
+  8 clock gates. Run 019 routes these paths at +0.495 ns without them.
+* Copies of the channel mask per column were not needed. The worst path from
+  the mask register had +1.98 ns at placement and the bank gate enables
+  +2.9 to +4.0 ns.
+* The saturation flag's range test was left as it is. It is the top two
+  bits of the final sum, so it ends on the sum's own carry chain. Its path
+  had +0.38 ns at placement in trial t0, +0.56 ns in another trial of run
+  018, and more than 1 ns routed. The flag loads with the saturated value,
+  so it cannot take a register of its own.
+
+A ``LINE`` packet whose last word is accepted in cycle *t0* - 1 loads the
+mask register at the end of *t0*, and a bank that the new mask enables must
+have its gate open in *t0* + 1 for the edge that loads *x* [0] into its
+line register. Every bank gate therefore reads the one mask register. A
+copy loaded an edge later would keep the new bank's gate shut for that edge
+and change ``rf_data``. The project case ``mask_replace`` covers this
+(section *Verification*).
+
+Port delays count from the mean clock arrival at the registers, which is
+2.046 ns at the slow corner and 0.857 ns at the fast corner in run 019, so
+the clock tree's insertion delay does not take from the budgets. They keep
+their figures in ns from release 1.2.1, since the chip's other blocks and
+wires do not get faster with the clock, and the part left inside the block
+is what shrinks. The minimum input and output delays are 0. Ports are driven
+by ``sg13g2_buf_4`` and outputs load 20 fF. In ``capture`` and ``shift`` the
+period is 40 ns and every port has 10 ns.
 
 Two inputs reach a register through logic in the pin window:
-``bs_valid`` and ``memtest_enable`` also feed the ``cmd_ready`` register, and
-``bs_valid`` enables the clock gate of the pin register. No multicycle or
-false path is used inside ``func``.
+``bs_valid`` and ``memtest_enable`` also feed the ``cmd_ready`` register.
+``bs_valid`` also enables the clock gate of the pin register, and
+``memtest_enable`` that of the memory-test requests. No multicycle path is
+used. The only exceptions in ``func``, besides the case analysis of
+``test_mode`` and ``scan_en``, are on ``rst_n``. Its path to the
+synchronizer is bounded by a maximum delay of two periods, and its hold is
+not checked, since the assertion is asynchronous. The synchronizer takes the
+release in whichever cycle it lands, so the bound only keeps the pin's path
+short. It counts from the ideal clock edge while the input delay of 3.6 ns
+counts from the mean register clock arrival, which is why it is two periods.
+With one period the path missed by 0.069 ns in trial t0.
+
+The SRAM's hold requirement on its inputs is largest at the slow corner,
+where delay cells meet it. At the fast corner the same paths, from the
+controller's input registers on their request gate to the macro on its bank
+gate, keep the least hold slack of the block, +0.073 ns over 109 paths
+within 0.2 ns in run 019. The paths into the channel tables follow from
++0.078 ns. The flow repairs hold to a margin of 0.1 ns, and routing takes a
+little of it. Trial t0 had a worst hold slack of +0.078 ns.
+
+Power
+-----
+
+The specification's ceiling on full-load power keeps the energy per RF sample
+of release 1.2.1. Release 1.2.1 drew 42.35 mW in standard cells at full load
+at 140 MHz, which is 48.4 mW at 160 MHz, and 5% is added for the registers and
+drive that the grade adds, which gives 50.8 mW. The ratios keep their limits
+of 15% for idle and 45% for 8 open channels, and the spine's share of full
+load stays at most 25%. The power check (``scripts/power_ratio.py``) runs the
+testbench's ``idle``, ``quarter`` and ``workload`` activity at the functional
+period read from the constraints, on the routed netlist with extracted
+parasitics, and judges the ceiling and the spine budget beside both ratios at
+the slow corner.
+
+.. list-table:: Power of release 2.0 at 160 MHz, run 019
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - slow corner, judged
+     - typical corner
+   * - full load, standard cells
+     - 50.8 mW
+     - 48.30 mW
+     - 57.85 mW
+   * - idle
+     - 15%
+     - 1.51 mW, 3.1%
+     - 1.79 mW, 3.1%
+   * - 8 channels open
+     - 45%
+     - 21.36 mW, 44.2%
+     - 25.54 mW, 44.1%
+   * - spine share of full load
+     - 25%
+     - 24.7%
+     - 24.6%
+   * - SRAM macros, full load
+     - reported
+     - 6.85 mW
+     - 8.24 mW
+
+``make power-breakdown`` parts the same figures by class and by unit.
 
 Modes and test
 --------------
@@ -510,7 +731,7 @@ Modes and test
      - ``test_mode``
      - ``scan_en``
    * - ``func``
-     - 7.142 ns
+     - 6.25 ns
      - 0
      - 0
    * - ``capture``
@@ -544,10 +765,51 @@ Verification
 ------------
 
 The testbench compares every functional output in every cycle with the
-reference model, ``rf_data`` between samples included. The sign-off's
-mutation check also draws changes of the RTL that no port can show, because
-the changed value is always replaced before it is used or reaches only bits
-that :doc:`interface` leaves unspecified. No testbench run can catch these:
+reference model, ``rf_data`` between samples included. Its twelve runs and
+their cases are locked with it. The project adds one case of its own,
+``mask_replace`` (``tests/cases/generate_mask_replace.py``). In it a
+``LINE`` packet whose last word is accepted in cycle *t0* - 1 replaces the
+armed mask ``0x0000FFFF`` with ``0xFFFF0000``, and a second line does the
+reverse, so that each half of the banks is newly enabled on the edge that
+takes *x* [0] (section *Timing plan*). The locked testbench runs it by name
+like any other case, in three places:
+
+* the sign-off runs it as an extra bench beside the twelve runs, so that
+  coverage and the mutation check count it;
+* ``make added-cases`` runs it on the RTL at the functional period and
+  checks the case files against their generator;
+* ``make added-cases-fault`` loads the bank gate's mask a cycle late in a
+  copy of the RTL, which ``mask_replace`` must catch while ``first_line``
+  and every locked run pass.
+
+The mutation check draws 30 changes of the RTL over all modules and 20 in
+the control logic, and the sign-off's bars are 26 and 14 caught. These are
+the draws on release 2.0's RTL, with ``mask_replace`` as the extra bench:
+
+.. list-table:: Mutants caught, release 2.0
+   :header-rows: 1
+
+   * - draw
+     - all modules, of 30
+     - control, of 20
+   * - default (seed 0, the sign-off's)
+     - 26
+     - 17
+   * - seed 1
+     - 26
+     - 19
+   * - seed 2
+     - 29
+     - 18
+   * - seed 3
+     - 23
+     - 20
+
+The draw of seed 3 falls below the bar over all modules, as in release 1.2.
+Every survivor of the four draws is one of the changes below. No port can
+show them, because the changed value is always replaced before it is used or
+reaches only bits that :doc:`interface` leaves unspecified, so no testbench
+run can catch them:
 
 * The packer word without its reset. The packer is not cleared between lines
   either, and its earlier content reaches only the bits that hold samples
@@ -586,9 +848,11 @@ that :doc:`interface` leaves unspecified. No testbench run can catch these:
   faulted, which before the aperture opens needs a start delay below 44. That
   channel stays faulted to the end of the line either way, and only its
   masked hold and skip differ.
-* The FIR's product sum without its reset. A stale value enters the
-  accumulator in count 0 of the next line and is dropped when it restarts in
-  count 1, while ``rf_data`` first loads from it in count 33.
+* The FIR's product sum without its reset. It loads the sum of the pair
+  sums, which keep their reset, at the first edge of a line's datapath
+  clock, at the end of count 0. A stale value therefore enters the
+  accumulator only in count 0 and is dropped when the accumulator restarts
+  in count 1, while ``rf_data`` first loads from it in count 33.
 * The stage's live flag without its reset. A stale 1 opens the stage gate by
   itself, so the flag falls at the first bank clock edge after reset, and the
   bank sum first reads it in count 1 of a line.
@@ -695,6 +959,135 @@ spine shares are estimates with a fixed switching activity and carry about
 1.5 mW of noise between netlists; the run record of the first synthesis in
 ``runs/`` gives the method.
 
+Release 2.0 synthesizes to 46,974 cells with 11,399 registers and places
+62,134 cells at 58.37% utilization, in the core of release 1.2, which
+synthesized to 46,176 cells and placed 58,816. The placed cells include 710
+spare cells and their 224 tie cells. The table gives the placed cells and
+registers by unit as the power breakdown counts them, with registers, clock
+gates and tie cells by their RTL path and every other cell in the unit that
+most of its loads belong to. Release 1.2's figures are those of its layout
+of record (run 015), and release 2.0's those of run 019.
+
+.. list-table:: Placed cells and registers by unit
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - unit
+     - cells, release 1.2
+     - registers
+     - cells, release 2.0
+     - registers
+   * - bitstream input
+     - 94
+     - 33
+     - 91
+     - 33
+   * - channel packer
+     - 2,126
+     - 1,024
+     - 2,117
+     - 1,024
+   * - focus recursion
+     - 15,793
+     - 1,600
+     - 17,640
+     - 1,600
+   * - channel stage
+     - 18,556
+     - 3,872
+     - 18,799
+     - 3,872
+   * - bank controller
+     - 2,880
+     - 616
+     - 2,848
+     - 616
+   * - delay memory
+     - 527
+     - 0
+     - 561
+     - 0
+   * - bank line register
+     - 88
+     - 32
+     - 95
+     - 32
+   * - bank sum
+     - 1,307
+     - 120
+     - 1,168
+     - 56
+   * - apodization sum
+     - 338
+     - 10
+     - 367
+     - 42
+   * - CIC
+     - 771
+     - 144
+     - 798
+     - 144
+   * - halfband
+     - 3,018
+     - 540
+     - 3,142
+     - 540
+   * - FIR
+     - 6,193
+     - 739
+     - 7,188
+     - 769
+   * - command decoder
+     - 364
+     - 139
+     - 379
+     - 139
+   * - channel tables
+     - 3,849
+     - 2,016
+     - 4,044
+     - 2,016
+   * - FIR coefficients
+     - 862
+     - 384
+     - 878
+     - 384
+   * - line control
+     - 347
+     - 40
+     - 329
+     - 40
+   * - memory test port
+     - 578
+     - 90
+     - 555
+     - 90
+   * - reset
+     - 15
+     - 2
+     - 9
+     - 2
+   * - top-level glue, spare and tie cells
+     - 1,107
+     - 0
+     - 1,125
+     - 0
+   * - antenna cells
+     - 3
+     - 0
+     - 1
+     - 0
+   * - placed cells
+     - 58,816
+     - 11,401
+     - 62,134
+     - 11,399
+
+Most of the 3,318 added cells are in the recursions (+1,847) and the FIR
+(+995), whose adders and multipliers are built faster and larger at the
+shorter period. The bank sums lose their 64 term registers, the columns add
+32 and the FIR's second pair sum 30, so release 2.0 has two registers fewer.
+
 Floorplan
 ---------
 
@@ -732,7 +1125,8 @@ control terms, AOI21 and OAI21 for and-or terms in one stage, XOR2 and XNOR2
 for compares, MUX2 for a select on a data bit, ``sg13g2_buf_1`` for hold
 delay and local fanout, ``sg13g2_buf_4`` for a long wire or a wide fanout, and
 a reset flip-flop (``sg13g2_dfrbp_1``) for a new state bit. All are the
-smallest drive of their kind but the strong buffer.
+smallest drive of their kind but the strong buffer. A full cluster holds two
+strong buffers, so that one change can drive two long nets from it.
 
 .. list-table::
    :header-rows: 1
@@ -751,17 +1145,18 @@ smallest drive of their kind but the strong buffer.
        which holds the port registers, command decoder, line control, sum,
        CIC, halfband and FIR
      - 18
-     - 2 NAND2, 2 NOR2, 2 INV, AOI21, OAI21, XOR2, XNOR2, MUX2, BUF1, BUF4,
-       DFFR (14)
+     - 2 NAND2, 2 NOR2, 2 INV, AOI21, OAI21, XOR2, XNOR2, MUX2, BUF1,
+       2 BUF4, DFFR (15)
    * - full
      - at the centre of each bank controller's cells after global placement
        (``bank<b>``)
      - 8
-     - as above (14)
+     - as above (15)
 
-That is 684 spare cells, about 1.2% of the placed cells, and 224 tie cells.
-The spine holds 252 of them (37%) on 32% of the standard-cell area, since most of
-the block's control logic sits there. The grids are spread by rule, not by
+That is 710 spare cells, about 1.1% of the placed cells, and 224 tie cells.
+The spine holds 270 of them (38%) on 32% of the standard-cell area, since most
+of the block's control logic sits there. Release 1.2 had one strong buffer in
+each full cluster and 684 spare cells. The grids are spread by rule, not by
 any known change: no point of a grid's cell is more than 144.5 um from its
 cluster, and the project's spare check fails when any point of the
 standard-cell area, outside the macros and their halos, lies more than 150 um
@@ -800,103 +1195,63 @@ sit.
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-The tree holds the frozen design, release 1.2: its RTL, model, testbench,
-cases, constraints, flow and the sign-off configuration
-``signoff/como_rbf.toml``. ``make final`` builds release 1.2's layout under
-``build/flow``, and ``make`` leaves it as it is when a change is built. A
-change of the function after the base layers are frozen stands in a folder of
-``eco/`` of its own and is made on that routed database by scripted stages.
-``make`` runs them from committed files alone, so no history of the
-repository is needed. Release 1.2.1 is such a change, the saturation flag
-(``eco/saturation_flag``).
+A change of the function after the base layers are frozen can be made on the
+metal and via masks alone, from the spare cells, by scripted stages on the
+routed database. Release 1.2.1 was such a change of release 1.2, the
+saturation flag, signed off at a level of its own (``como_rbf_eco``).
+Release 2.0 has the flag in its RTL and a layout of its own, so that level
+was retired with the 140 MHz level. Releases 1.2 and 1.2.1 rebuild from
+commit ``c0256e1``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - configuration
-     - release
-     - runs in
-     - layout
-   * - ``como_rbf``
-     - ``signoff/como_rbf.toml``
-     - 1.2
-     - the tree
-     - ``build/flow``
-   * - ``como_rbf_eco``
-     - ``signoff/como_rbf_eco.toml``
-     - 1.2.1
-     - the change's copy, ``build/eco/saturation_flag``
-     - ``build/eco/saturation_flag/build/flow``
-
-A change's folder holds its patches for ``patch -p1`` against the tree (the
-RTL, the model and its tests, the testbench with ``design.json`` and its list
-of runs, and the case generator with the cases it writes) and its settings:
-the base's flow folder as the copy sees it, the checksum of the base's GDS and
-the spare kinds that the patch is mapped onto. ``make eco-final`` runs these
-stages:
+The scripts stay for the next change of release 2.0: ``flow/eco_patch.py``,
+``flow/eco_timing.tcl``, ``flow/eco.tcl``, the Makefile's ``eco`` targets,
+``scripts/eco_cases.py`` and ``scripts/gds_diff.py``. Such a change stands in
+a folder ``eco/<change>`` with its patches for ``patch -p1`` against the tree
+(RTL, model and its tests, testbench with ``design.json`` and its runs, and
+the case generator with its cases) and its settings (the base's flow folder
+as the copy sees it, the checksum of the base's GDS and the spare kinds that
+the patch is mapped onto). It has its own sign-off level, configured in
+``signoff/como_rbf_160_eco.toml``, which includes release 2.0's configuration
+and so the same limits file. ``make`` runs the change from committed files
+alone, so no history of the repository is needed. ``make eco-final`` runs
+these stages:
 
 #. The tree is copied to ``build/eco/<change>`` without ``build/`` and the
-   repository's own files, and the patches are applied to the copy without
-   fuzz. The copy's limits file must equal the tree's.
+   repository's own files, and the patches are applied without fuzz. The
+   copy's limits file must equal the tree's.
 #. ``base``: the tree's final layout must match the base's GDS checksum.
-#. ``synth``: the copy's RTL is synthesized as for any release. This netlist
-   is the one that the change's equivalence check compares with.
-#. ``eco_patch`` (``flow/eco_patch.py``): both netlists are simulated from
-   the same register and input values, with ``scan_en`` and ``test_mode``
-   held at 0. The register inputs, gate enables, macro inputs and outputs
-   whose values differ are the points to change. From each point the new
-   netlist's cone is walked back until it meets a net of the base that
-   carries the same function (same values and the same registers and inputs
-   behind it, compared exhaustively up to 20 of them), at the kit's fanout
-   limit of 8 at most. The gates in between form the patch. Its cut nets'
-   arrival and the points' required times are read on the base at the slow
-   corner (``flow/eco_timing.tcl``), and synthesis maps the patch onto the
-   spare kinds for them, so that late inputs enter near the output. Each
-   gate goes to the nearest free spare of its kind, and the choice is then
-   improved by moves and swaps that shorten the wires, with the late path's
-   wires weighted up and paid for by their squared length. Spare
-   ``sg13g2_buf_4`` cells go in beside the driver of a long net (over 250 um,
-   or 150 um on the late path). The script then applies the edits to the base
-   netlist in memory and fails unless every point equals the new netlist.
-#. ``eco`` (``flow/eco.tcl``): the edits on the routed database. A used
-   spare's input pins leave their tie nets (the tie cells stay), the spares
-   and the changed pins take the patch's nets, and only the nets whose pins
-   changed lose their wires. Incremental global routing and detailed routing
-   route them again, and the metal fill is laid again. The stage fails if
-   any cell was added, removed, moved, resized or turned, fill cells
-   included.
+#. ``synth``: the copy's RTL is synthesized, and the change's equivalence
+   check compares with this netlist.
+#. ``eco_patch``: both netlists are simulated from the same register and
+   input values in functional mode, and the register inputs, gate enables,
+   macro inputs and outputs that differ are the points to change. Each
+   point's new cone is walked back to nets of the base that carry the same
+   function, and the gates in between form the patch. Synthesis maps it onto
+   the spare kinds with the arrival times of the base at the slow corner,
+   each gate goes to a near free spare of its kind, and spare
+   ``sg13g2_buf_4`` cells drive the long nets. The script fails unless every
+   point of the edited base equals the new netlist.
+#. ``eco``: the edits on the routed database. Used spares leave their tie
+   nets, only the nets whose pins changed are routed again, and the metal
+   fill is laid again. The stage fails if any cell was added, removed,
+   moved, resized or turned.
 
 The final stage, extraction, timing and the picture then run in the copy as
-for any layout, and the base's results stay as they are beside it.
-
-The change's level includes release 1.2's configuration, and so the same
-limits file, and runs in the copy, so that it reads the copy's
-``design.json``, RTL and testbench. It adds a ``[frozen]`` table against the
-base's final DEF: ports, base layers (every cell and its place, fill cells
-too), pins, pin order and outline must be unchanged, and so must TopVia2 and
-TopMetal2, since the check reads its ``layers`` as the layers that must not
-change. Its goals allow no cell added, removed, resized or moved and at most
-60 nets routed again: the patch's new nets, the cut nets that gain a load,
-the register input that it moves and the tie nets that it frees (49 in all
-in release 1.2.1). The copy holds no locked limits beside it, so this
-level's lock check has nothing to compare; the copy's limits file is the
-tree's, which the ``como_rbf`` level compares.
-
-``make signoff`` signs off ``como_rbf`` on release 1.2's layout and then each
-change's level on its layout, each with its own output folder, own checks and
-views. For a change the own checks add ``make mask-diff``, which compares
-the two GDS files layer by layer and fails if any layer but the metal and via
-layers from Metal1 to TopMetal1 and their fill differs, and ``make
-eco-cases``. That check holds the copy's cases to the tree's: every case of
-the tree must keep its stimulus byte for byte, and its expectations may
+for any layout. The change's level adds a ``[frozen]`` table against the
+base's final DEF (ports, base layers with every cell and its place, pins,
+pin order, outline, TopVia2 and TopMetal2) and goals that allow no cell
+added, removed, resized or moved and a bounded count of nets routed again.
+Release 1.2.1 routed 49 nets again. ``make signoff`` then signs off the
+change's level in its copy, with its own checks, ``make mask-diff`` (only
+the metal and via layers from Metal1 to TopMetal1 and their fill may differ
+from the base's GDS) and ``make eco-cases``, which holds the copy's cases to
+the tree's. Every case of the tree must keep its stimulus byte for byte. The
+rule for the expectations is still release 1.2.1's, under which they may
 differ only in ``rf_error``, only by setting it, and only in cycles in which
-the copy's model has flagged a saturation and not yet cleared it. The copy's
-expectations must also equal its model's ``rf_error`` in every cycle, and
-each flagged saturation must show. Cases that only the copy has are listed.
-``make eco-cases-fault`` plants a stimulus bit, an ``rf_data`` bit and an
-``rf_error`` bit without a saturation in copies of the change's cases, and
-each must fail the check.
+the copy's model has flagged a saturation, so the next change must state its
+own.
+``make eco-cases-fault`` plants faults in copies of the cases that the check
+must find.
 
 Changes with registers
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -934,11 +1289,11 @@ Metal5 stripes over each macro join its Metal4 pins (``VDD!``,
 core would block the other net's rail vias, so the core has none. The strap
 pitch of 205 um is set by the need for two straps of each net over every
 macro. The drop limit of 3% of 1.08 V on each rail alone would allow straps
-about 656 um apart at the full-load standard-cell power of 56.9 mW, measured
-at the slow corner on the routed layout (run 010). Release 1.1 draws
-42.2 mW there (run 013), so the pitch keeps more margin than derived. The
-derivation stands in the flow settings, and the static drop itself is
-sign-off's figure.
+about 706 um apart at the specification's full-load ceiling of 50.8 mW in
+standard cells at the slow corner. Release 2.0 draws 48.30 mW there
+(run 019), so the pitch keeps more margin than derived. The derivation
+stands in the flow settings, and the static drop itself is sign-off's
+figure, 2.55 mV (0.21%) in run 019.
 
 Fill
 ~~~~
