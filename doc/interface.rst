@@ -40,7 +40,7 @@ All ports lie in one pin window at the centre of the south edge.
    * - ``clk``
      - in
      - 1
-     - 140 MHz functional clock, 25 MHz tester clock in test modes
+     - 160 MHz functional clock, 25 MHz tester clock in test modes
    * - ``rst_n``
      - in
      - 1
@@ -414,16 +414,6 @@ cycle, which wins.
    * - channel fault at line count *n* (specification, section *Delay
        range*)
      - *t0* + *n* + 5
-
-Release 1.2.1 adds two causes, the saturation flag (specification, section
-*Metal-only changes*). Release 1.2 has only the causes above.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 55 45
-
-   * - cause, release 1.2.1
-     - ``rf_error`` high from cycle
    * - halfband output *H* [*j*], *j* = 0 to *N*, rounded to a value outside
        -32768 to 32767 and saturated (specification, section *Halfband*)
      - *t0* + 8 *j* + 23
@@ -431,11 +421,13 @@ Release 1.2.1 adds two causes, the saturation flag (specification, section
        (specification, section *FIR*)
      - *t0* + 8 *j* + 36, with the sample
 
-*H* [*N*] is formed in the drain and no RF sample uses it, but it sets
-``rf_error`` like the others. The rule on a ``CLEAR`` holds for the
-saturation causes as well, although the two cannot meet in one cycle, since a
-``CLEAR`` is processed in cycle *t0* at the latest or from cycle
-*t0* + 8 *N* + 29 on, and a saturation is flagged only between these cycles.
+The last two causes form the saturation flag, which release 1.2 and the
+earlier releases lack. *H* [*N*] is formed in the drain and no RF sample
+uses it, but it sets ``rf_error`` like the others. The rule on a ``CLEAR``
+holds for the saturation causes as well, although the two cannot meet in
+one cycle, since a ``CLEAR`` is processed in cycle *t0* at the latest or
+from cycle *t0* + 8 *N* + 29 on, and a saturation is flagged only between
+these cycles.
 A ``CLEAR`` accepted in *t0* is held until the drain ends, so it makes
 ``rf_error`` low from cycle *t0* + 8 *N* + 30 after a saturation in its line.
 
@@ -496,7 +488,9 @@ Requests that meet
    * - command word accepted in cycle *t0*, the first cycle of a line
      - held with the parser state, processed after the drain ends
    * - last word of a ``LINE`` packet accepted in cycle *t0* - 1
-     - the new line fields apply to the line starting in *t0*
+     - the new line fields apply to the line starting in *t0*. A bank that
+       the new mask enables joins the line from *x* [0], and a bank that it
+       disables adds nothing.
    * - ``DISARM`` accepted in cycle *t0* - 1
      - no line starts in *t0*
    * - ``DISARM`` accepted in cycle *t0*
