@@ -634,8 +634,7 @@ Run 018 also tried three changes that were not taken:
   +2.9 to +4.0 ns.
 * The saturation flag's range test was left as it is. It is the top two
   bits of the final sum, so it ends on the sum's own carry chain. Its path
-  had +0.38 ns at placement in trial t0, +0.56 ns in another trial of run
-  018, and more than 1 ns routed. The flag loads with the saturated value,
+  had +0.38 ns at placement in trial t0 and more than 1 ns routed. The flag loads with the saturated value,
   so it cannot take a register of its own.
 
 A ``LINE`` packet whose last word is accepted in cycle *t0* - 1 loads the
