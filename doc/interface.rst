@@ -383,7 +383,8 @@ RF output
 ~~~~~~~~~
 
 RF sample *j* (*j* = 0 to *N* - 1) is driven in cycle *t0* + 36 + 8 *j* with
-``rf_valid`` high. ``rf_first`` is high in cycle *t0* + 36 only. ``rf_valid``
+``rf_valid`` high, which at 160 MHz is one sample every 50 ns (20 MS/s).
+``rf_first`` is high in cycle *t0* + 36 only. ``rf_valid``
 and ``rf_first`` are low in every other cycle. ``rf_data`` changes only in
 cycles with ``rf_valid`` high and holds its value in between.
 

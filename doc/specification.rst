@@ -634,8 +634,8 @@ Run 018 also tried three changes that were not taken:
   +2.9 to +4.0 ns.
 * The saturation flag's range test was left as it is. It is the top two
   bits of the final sum, so it ends on the sum's own carry chain. Its path
-  had +0.38 ns at placement in trial t0 and more than 1 ns routed. The flag loads with the saturated value,
-  so it cannot take a register of its own.
+  had +0.38 ns at placement in trial t0 and more than 1 ns routed. The flag
+  loads with the saturated value, so it cannot take a register of its own.
 
 A ``LINE`` packet whose last word is accepted in cycle *t0* - 1 loads the
 mask register at the end of *t0*, and a bank that the new mask enables must

@@ -144,5 +144,9 @@ mask-diff:
 PLACED_FLOW ?= $(or $(ECO_BASE_FLOW),$(FLOW_OUT))
 own-checks-faults:
 	env OWN_CHECKS_PLACED_FLOW=$(PLACED_FLOW) python3 -m pytest -q tests/test_own_checks.py
-	$(POWER_RATIO) --idle-test workload --output $(CHECKS_DIR)/faults/power; status=$$?; \
-	  test $$status -eq 1 || { echo "power ratio exit code $$status with a busy idle, 1 expected"; exit 1; }
+	$(POWER_RATIO) --idle-test workload --full-load-max-mw 40 --spine-budget-pct 10 --output $(CHECKS_DIR)/faults/power; \
+	  status=$$?; test $$status -eq 1 || { echo "power ratio exit code $$status with planted misses, 1 expected"; exit 1; }
+	@for miss in "idle power is" "full-load standard-cell power is" "the spine takes"; do \
+	  grep -q "^miss=slow corner: $$miss" $(CHECKS_DIR)/faults/power/power_ratio.txt \
+	    || { echo "power ratio: no miss for '$$miss' with a busy idle, a 40 mW ceiling and a 10% spine budget"; exit 1; }; \
+	done

@@ -413,6 +413,8 @@ def main():
     parser.add_argument("--quarter-test", default="quarter", help="the bench's run with 8 channels open")
     parser.add_argument("--full-test", default="workload", help="the bench's run at full aperture")
     parser.add_argument("--period-ns", type=float, required=True, help="the functional clock's period")
+    parser.add_argument("--full-load-max-mw", type=float, default=FULL_LOAD_MAX_MW)
+    parser.add_argument("--spine-budget-pct", type=float, default=SPINE_SHARE_BUDGET)
     parser.add_argument("--tcl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_ratio.tcl"))
     parser.add_argument("--output", required=True)
     parser.add_argument("--jobs", type=int, default=3, help="power runs side by side, one thread each")
@@ -523,8 +525,8 @@ def main():
 
         values["idle_ratio_max_pct"] = IDLE_RATIO_MAX
         values["quarter_ratio_max_pct"] = QUARTER_RATIO_MAX
-        values["spine_share_budget_pct"] = SPINE_SHARE_BUDGET
-        values["full_load_max_mw"] = FULL_LOAD_MAX_MW
+        values["spine_share_budget_pct"] = arguments.spine_budget_pct
+        values["full_load_max_mw"] = arguments.full_load_max_mw
         for corner in CORNERS:
             full = float(values[f"{corner}_workload_cells_mw"])
             idle_ratio = 100.0 * float(values[f"{corner}_idle_cells_mw"]) / full
@@ -534,16 +536,18 @@ def main():
             values[f"{corner}_quarter_ratio_pct"] = f"{quarter_ratio:.1f}"
             values[f"{corner}_spine_share_pct"] = f"{spine_share:.1f}"
             over = []
-            if full > FULL_LOAD_MAX_MW:
-                over.append(f"full-load standard-cell power is {full:.2f} mW, at most {FULL_LOAD_MAX_MW} mW allowed")
+            if full > arguments.full_load_max_mw:
+                over.append(f"full-load standard-cell power is {full:.2f} mW, "
+                            f"at most {arguments.full_load_max_mw} mW allowed")
             if idle_ratio > IDLE_RATIO_MAX:
                 over.append(f"idle power is {idle_ratio:.1f}% of full load, at most {IDLE_RATIO_MAX}% allowed")
             if quarter_ratio > QUARTER_RATIO_MAX:
                 over.append(f"quarter-aperture power is {quarter_ratio:.1f}% of full load, "
                             f"at most {QUARTER_RATIO_MAX}% allowed")
             # the share is the plan's budget behind the quarter ratio
-            if spine_share > SPINE_SHARE_BUDGET:
-                over.append(f"the spine takes {spine_share:.1f}% of full load, over the {SPINE_SHARE_BUDGET}% budget")
+            if spine_share > arguments.spine_budget_pct:
+                over.append(f"the spine takes {spine_share:.1f}% of full load, "
+                            f"over the {arguments.spine_budget_pct}% budget")
             # the typical corner is reported, not judged
             if corner == JUDGED:
                 misses += [f"{corner} corner: {text}" for text in over]
