@@ -109,11 +109,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # metal fill for the kit's density rules from the flow platform's fill rules; TopMetal2 is filled with the chip
 # grid. The platform keeps 1.0 um from wires and 1.2 um between shapes of 2 by 5 um, which left Metal1 to Metal5
 # at 21 to 32%. The kit allows fill 1 um wide, 0.42 um from wires and from other fill, so Metal1 to Metal5 take
-# shapes of 1 to 5 um, 0.45 um from wires and 0.5 um apart
+# shapes of 1 to 5 um, 0.45 um from wires and 0.5 um apart. Sides in steps of 0.5 to 1 um fill the gaps between
+# wires better than 1, 2, 3.5 and 5 um did, which left Metal2 at 34.63% of the die at release 2.0 (run 019)
 export FILL_CONFIG = $(PLATFORM_DIR)/fill.json
 export FILL_FREE_LAYERS = TopMetal2
 export FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
-export FILL_SIZES = 5.0 3.5 2.0 1.0
+export FILL_SIZES = 5.0 4.0 3.0 2.5 2.0 1.5 1.0
 export FILL_SPACE = 0.5
 export FILL_WIRE_SPACE = 0.45
 
