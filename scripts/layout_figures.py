@@ -276,7 +276,11 @@ def main():
         lead = clock.get("slow", {}).get("sram_lead_min_ns")
         if lead is None:
             raise CheckError("no SRAM clock lead at the slow corner")
-        if float(lead) < arguments.sram_lead:
+        # the lead is judged on extracted wires only: on run 019's layout the placement estimate read 0.57 ns
+        # where the extraction reads 0.74 ns
+        if values.get("slow_parasitics") == "estimated from placement":
+            values["sram_lead_note"] = "not judged, the slow corner's parasitics are estimated from placement"
+        elif float(lead) < arguments.sram_lead:
             misses.append(f"an SRAM clock leads its bank's registers by {lead} ns at the slow corner, "
                           f"under the tree's target of {arguments.sram_lead} ns")
     except CheckError as error:

@@ -152,7 +152,9 @@ def test_layout_figures_pass_after_the_clock_tree(tmp_path):
 
 
 def test_layout_figures_miss_an_sram_lead_under_the_target(tmp_path):
-    assert layout_figures(need(ROUTED), "constraints/func.sdc", tmp_path, "--sram-lead", "2.0") == 1
+    slow = need(os.path.join(FLOW, "final", "como_rbf_slow.spef"))
+    assert layout_figures(need(ROUTED), "constraints/func.sdc", tmp_path, "--corner-spef", f"slow={slow}",
+                          "--sram-lead", "2.0") == 1
     assert "miss=an SRAM clock leads its bank's registers" in (tmp_path / "layout_figures.txt").read_text()
 
 
