@@ -487,9 +487,11 @@ the path budgets, and run 019 is release 2.0's sign-off of record.
      - The README gave the global Metal2 density of one run as 35.01% in
        one place and 35.00% in another.
      - low
-     - The README gives one figure, from the run that made it. Release
-       2.0's run of the kit's extra and density rules will give its own.
-     - README, section *Targets and results*
+     - The README gives one figure for each release, from the run that
+       made it: 35.00% for release 1.2.1 (run 016) and 35.68% for release
+       2.0 (run 019), after a first layout of release 2.0 had 34.63% and
+       the metal fill got finer steps of shape size.
+     - README, section *Targets and results*; ``make decks``, run 019
    * - G3
      - Four draws of the mutation check on release 2.0's RTL, with
        ``mask_replace`` as an extra bench, caught 26, 26, 29 and 23 of 30

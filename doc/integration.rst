@@ -8,9 +8,11 @@ clocking and floorplan in the specification.
 
 Release 2.0 is the slice's 160 MHz grade. The next section gives what it
 changes for the chip. The figures in the sections after it are release
-2.0's, from run 019, the sign-off of record of the layout of commit
-``438bb16``, built by ``make`` with 8 threads, at the level
-``como_rbf_160``. Release 1.2.1's figures at
+2.0's, from run 019, the sign-off of the layout that ``make`` builds with 8
+threads from commit ``67e8278`` (release 2.0), at the level
+``como_rbf_160``. Its cells and wires are those of commit ``438bb16``, and
+only the metal fill, which the extraction leaves out, differs. Release 1.2.1's
+figures at
 140 MHz, from run 016, stand beside them where the chip team would compare
 the two. The pin tables and the clock figures are written by scripts and are
 regenerated from the final layout by the commands given with them. Releases
@@ -754,46 +756,46 @@ Fill, density and checks not run
 Every free site of the core holds a fill cell (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``). The flow places no decap cells, which break the Metal1
 spacing rule M1.b. Metal1 to Metal5 and TopMetal1 carry floating metal fill
-(datatype 22), shapes of 1 to 5 um placed 0.45 um from wires and 0.5 um
-apart on Metal1 to Metal5, and the flow platform's 10 by 5 um shapes on
+(datatype 22), shapes of 1 to 5 um on a side in steps of 0.5 to 1 um,
+placed 0.45 um from wires and 0.5 um apart on Metal1 to Metal5, and the
+flow platform's 10 by 5 um shapes on
 TopMetal1. The block has no TopMetal2 and no Activ or GatPoly fill. The
 routed layout of release 2.0 uses 58.4% of the core for cells and macros,
 the spare cells included (run 019), against 57.3% in release 1.2.1.
 
 The sign-off of run 019 ran the kit's main rules on release 2.0's GDS, and
 every one passed. It leaves out the kit's extra and density rules at this
-size, and ``make decks`` runs them on the GDS. That run is not part of run
-019, so the figures below are release 1.2.1's (run 016), and release 2.0's
-new base layers and fill will give figures of their own. In run 016 every
-extra rule passed, and every density rule over 800 um windows, but two
-global rules did not:
+size, and ``make decks`` runs them on the GDS. In run 019 every extra rule and
+every density rule over 800 um windows passed, and two global rules did not:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 20 20 20 20 20
 
    * - rule
-     - over the block, release 1.2.1, run 016
+     - release 2.0, run 019
+     - release 1.2.1, run 016
      - minimum
      - left to
    * - AFil.g, Activ
+     - 34.19%
      - 34.05%
      - 35%
      - the chip's front-end fill
    * - TM2.c, TopMetal2
      - 0%
+     - 0%
      - 25%
      - the chip grid and its fill
 
-Metal2 passed its global minimum of 35% (rule M2.j) from release 1.2 on, with
-the spares' pins and the wires and fill around them. A flat read of the GDS
-gave 35.004% of the block in release 1.2.1 (run 016), so release 2.0's
-figure must be read again before the chip counts on it. The global rules
-judge the whole chip. With four slices in the chip, the chip's fill
-elsewhere must bring Activ above 35% over the whole die and keep Metal2
-above it, and its TopMetal2 grid and fill must cover the slices too. The
-fill is not in the extracted parasitics, as sign-off's extraction leaves it
-out as well.
+Metal2 covers 35.68% of the block against its global minimum of 35% (rule
+M2.j), and 35.00% in release 1.2.1. Release 2.0's first layout had 34.63%,
+and the metal fill's finer steps of shape size brought it over the minimum
+with the same wires (run 019). The global rules judge the whole chip. With
+four slices in the chip, the chip's fill elsewhere must bring Activ above 35%
+over the whole die and keep Metal2 above it, and its TopMetal2 grid and fill
+must cover the slices too. The fill is not in the extracted parasitics, as
+sign-off's extraction leaves it out as well.
 
 .. list-table::
    :header-rows: 1
@@ -804,10 +806,14 @@ out as well.
    * - the SRAM layouts in DRC and LVS
      - taken as the kit's black boxes
    * - the kit's extra and density rules
-     - not run on release 2.0's GDS (release 1.2.1's results above)
+     - run on release 2.0's GDS by ``make decks``: every extra and window
+       rule passes, Activ and TopMetal2 are left to the chip
    * - equivalence of the final netlist with the RTL
-     - 64 of 35,489 compare points rest on 20,000 random cycles, not on a
-       proof
+     - in the sign-off's register check, 64 of 35,489 compare points (the
+       FIR's pair sums) rest on 20,000 random cycles, not on a proof. The
+       project's equivalence check proves the placed netlist equal to the
+       RTL in full, and the sign-off's equivalence check proves the final
+       netlist equal to the synthesized one
    * - glitch power
      - not counted, since the activity comes from a simulation without
        delays

@@ -1299,6 +1299,10 @@ Fill
 
 Every free site holds a fill cell without decoupling capacitors. Metal1 to
 Metal5 and TopMetal1 get metal fill after routing, to the kit's density
-rules, with shapes 0.45 um from wires and 0.5 um apart. TopMetal2, and the
-Activ and GatPoly fill, belong to the chip's fill. The fill is floating and
-is left out of the extraction, as sign-off leaves it out.
+rules, with shapes of 1 to 5 um on a side in steps of 0.5 to 1 um, 0.45 um
+from wires and 0.5 um apart. Release 2.0's layout left Metal2 at 34.63% of
+the die with the earlier sides of 1, 2, 3.5 and 5 um, under the kit's global
+minimum of 35%, and the finer steps fill the gaps between its wires (run
+019). TopMetal2, and the Activ and GatPoly fill, belong to the chip's fill.
+The fill is floating and is left out of the extraction, as sign-off leaves
+it out.

@@ -17,3 +17,9 @@ run,commit,stage reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,in
 016_release_1_2_1,cf1ec8a (record); 0afde32 and f92bc02 (release 1.2.1),metal-only change of release 1.2 by scripted stages; GDS and whole sign-off with --record and --release from clean checkouts; extra and density rules; planted faults,0.160,0.000,0.050,0,0,1193227,58816,release 1.2.1 saturation flag from 18 spare cells; SIGNOFF PASS with frozen (30 and 31 passed); mask-diff passes; trials t1 to t7 (setup -0.504 to +0.159 ns)
 017_eco_form_1_2,d3824f8 (release 1.2; level como_rbf),GDS and whole sign-off and --release from a shallow clone; planted faults,0.293,0.000,0.050,0,0,1193227,58816,tree back to release 1.2; same GDS as run 015; SIGNOFF PASS (30 passed); own checks and views pass; mutant draws of seeds 1 to 3 with new cases recursion_bounds and bank_masks
 017_eco_form_1_2_1,d3824f8 (release 1.2.1; level como_rbf_eco),change in eco/saturation_flag built in a patched copy on release 1.2's routed database; whole sign-off with frozen and --release from the same shallow clone; planted faults,0.160,0.000,0.050,0,0,1193227,58816,same GDS as run 016; SIGNOFF PASS (30 passed); frozen 0 cells changed and 49 nets rerouted; mask-diff and eco-cases pass
+018_trials_160_t0,c715544,GDS and power check at 6.25 ns,-0.069,-0.138,0.078,0,0,1262543,65923,release 1.2.1's RTL merged at 6.25 ns; reset bound of one period missed; full load 50.90 mW over the 50.8 mW ceiling; quarter 45.0%; spine 25.3%
+018_trials_160_t1,c715544 with FIR pair sums (trial tree),GDS and power check at 6.25 ns; four threads,-0.008,-0.008,0.076,0,0,1227374,61475,FIR pair sums; bank sums into the total now worst; full load 49.45 mW; quarter 43.8%; spine 24.3%
+018_trials_160_tA,fd8177a with each FIR product registered (trial tree),GDS and power check at 6.25 ns; four threads,0.417,0.000,0.075,0,0,1221006,61322,bank sums at n+3 with column register and FIR products registered; full load 48.31 mW; spine 25.0% over budget
+018_trials_160_tB,cd7f0b1 (RTL; trial tree with one spare buf_4 a cluster),GDS and power check at 6.25 ns; four threads,0.228,0.000,0.081,0,0,1213855,60935,bank sums at n+3 with column register and FIR pair sums; full load 48.12 mW; quarter 43.8%; spine 24.2%; taken
+019_record_2_0,438bb16 (layout); b765ec3 (record),GDS and whole sign-off with --record; own checks and views; decks,0.345,0.000,0.072,0,0,1222378,62134,release 2.0 layout; SIGNOFF PASS (29 passed); full load 48.30 mW; idle 3.1%; quarter 44.2%; spine 24.7%; IR 0.21%; decks: Metal2 34.63% under its global minimum
+019_release_2_0,67e8278 (release 2.0); fill from fc1e57a,GDS and whole sign-off and --release from shallow clones of fc1e57a and 67e8278; decks; planted faults,0.345,0.000,0.072,0,0,1222378,62134,finer metal fill: Metal2 35.68%; GDS MD5 7b47d6f4; SIGNOFF PASS (30 passed) in make signoff and --release; decks open on AFil.g and TM2.c only
