@@ -515,3 +515,92 @@ Requests that meet
      - the line keeps its arming and starts on ``bs_valid``
    * - access in cycle *r* or *r* + 1 after reset
      - ignored; from *r* + 2 it is taken
+
+Derivative D4K
+--------------
+
+The derivative ``como_rbf_d4k`` has the ports, packets, registers and cycles
+of ``como_rbf`` with the differences below. Everything else on this page holds
+for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - ``como_rbf``
+     - ``como_rbf_d4k``
+   * - ``memtest_address``
+     - 8 bits, rows 0 to 255
+     - 9 bits, rows 0 to 511
+   * - start delay *D0*
+     - 0 to 2047, word 0 bits 26:16
+     - 0 to 4095, word 0 bits 26:16 and word 1 bit 16 as bit 11
+   * - delay range (specification, section *Delay range*)
+     - 44 to 2047
+     - 44 to 4095
+   * - rows of channel *k* of bank *b*
+     - 64 *k* to 64 *k* + 63 of macro *b*
+     - 128 *k* to 128 *k* + 127 of macro *b*
+   * - test read data
+     - cycle *t* + 5
+     - cycle *t* + 6
+   * - test request to the macro of an access requested in *t* - 1
+     - performed
+     - ignored, ``rf_error`` high from *t* + 2
+
+.. list-table:: ``CHANNEL`` payload word 1 in the derivative
+   :header-rows: 1
+   :widths: 12 15 20 53
+
+   * - word
+     - bits
+     - field
+     - meaning
+   * - 1
+     - 15:0
+     - ``rate``
+     - first increment *a*, signed
+   * - 1
+     - 16
+     - ``start_delay[11]``
+     - bit 11 of *D0*; ignored by ``como_rbf``
+
+Memory test in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request in cycle *t* that would be performed under the rule of
+*Memory-test port* is ignored when the same macro took an access requested in
+cycle *t* - 1. It then writes nothing, reads nothing and leaves
+``memtest_read_data`` unchanged, and ``rf_error`` is high from cycle *t* + 2.
+An ignored request counts as no access, so of three requests to one macro in
+cycles *t* - 1, *t* and *t* + 1 the first and the third are performed.
+Requests to different macros may come in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - request in cycle *t*
+     - result in the derivative
+   * - ``memtest_read``
+     - the row is read and ``memtest_read_data`` shows it in cycle *t* + 6
+   * - ``memtest_read`` or ``memtest_write`` to the macro of an access
+       requested in cycle *t* - 1
+     - ignored, ``rf_error`` high from cycle *t* + 2
+
+A read in cycle *t* returns data that includes every performed write
+requested in cycle *t* - 1 or earlier. The error flag's table of causes gains
+the ignored request. Its cycle counts like a parser fault's, from the cycle
+after the request is registered at the pins.
+
+Cycles equal to ``como_rbf``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For any command stream whose payload bits that ``como_rbf`` names are the only
+ones set and whose enabled channels' delays stay within 44 to 2047, every
+output of ``como_rbf_d4k`` equals ``como_rbf``'s in every cycle, memory-test
+traffic aside. A stream outside that set can differ. A channel whose delay
+reaches 2048 is faulted by ``como_rbf`` and in range in ``como_rbf_d4k``, and
+a set bit 16 in word 1 of a ``CHANNEL`` packet changes the derivative's
+start delay only.

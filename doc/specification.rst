@@ -1306,3 +1306,141 @@ minimum of 35%, and the finer steps fill the gaps between its wires (run
 019). TopMetal2, and the Activ and GatPoly fill, belong to the chip's fill.
 The fill is floating and is left out of the extraction, as sign-off leaves
 it out.
+
+Derivative D4K
+--------------
+
+The derivative ``como_rbf_d4k`` holds 4,096 samples of delay per channel, for
+probes steered to wide angles, and is release 2.0 in everything else: the
+clock, the function, the command stream, the ports and the floorplan's
+topology. It is built and signed off beside release 2.0 from the same RTL.
+The delay depth is the parameter ``DELAY_SAMPLES`` of ``como_rbf`` and of
+the units that depend on it, 2,048 for release 2.0 and 4,096 for the
+derivative. The top module ``como_rbf_d4k`` instantiates ``como_rbf`` with
+4,096 as ``u_core`` and names every hand-off view, so that its views never
+meet release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 2.0
+     - derivative
+   * - macros
+     - eight ``RM_IHPSG13_1P_256x32_c2_bm_bist``, 118.78 um high
+     - eight ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 191.34 um high
+   * - ring of a channel
+     - 64 words, rows 64 *k* to 64 *k* + 63
+     - 128 words, rows 128 *k* to 128 *k* + 127
+   * - delay range, *D0* and *d*
+     - 44 to 2047, 11 bits
+     - 44 to 4095, 12 bits
+   * - read data registered
+     - at the end of *n_r* + 2
+     - at the end of *n_r* + 3 (two-cycle read)
+   * - word usable from
+     - *n_r* + 4
+     - *n_r* + 5
+   * - ``memtest_address``
+     - 8 bits
+     - 9 bits
+   * - test read data
+     - cycle *t* + 5
+     - cycle *t* + 6
+   * - position, fetch index, row
+     - 13, 8 and 6 bits
+     - 14, 9 and 7 bits
+
+Start delay
+~~~~~~~~~~~
+
+*D0* is 12 bits. Bits 10:0 stand in bits 26:16 of the ``CHANNEL`` packet's
+first payload word as before, and bit 11 in bit 16 of its second word, a bit
+that release 2.0 ignores (:doc:`interface`, section *Derivative D4K*). The
+delay register of the recursion, the 5-bit excess counter aside, widens to
+12 bits. A hold at 4095 wraps the register to 0, so the lower bound catches
+the upper one as in release 2.0. The fault rules of *Delay range* apply with
+4095 in place of 2047.
+
+Two-cycle read
+~~~~~~~~~~~~~~
+
+The 512-row macro takes 6.38 to 6.55 ns from ``A_CLK`` to ``A_DOUT`` in its
+slow Liberty, about 6.7 to 6.9 ns with the 5% derate, which is longer than
+the 6.25 ns period. A clock lead of the macro over its bank's registers that
+covered this would rest one cycle on 1.2 ns or more of skew in every corner
+and take that time from the macro's inputs. The read-data register therefore
+loads on the second edge after the edge that clocks the read, so that a word
+read in slot count *n_r* is in the register from *n_r* + 4 and in the staging
+buffer from *n_r* + 5. ``A_DOUT`` drives the register with no logic between,
+and the macro holds ``A_DOUT`` until its next access, which the slot schedule
+puts four counts later. The read-take logic names a channel by the slot of
+the cycle after the register loads, so channel *k* takes its word in the slot
+of channel *k* + 1 modulo 4.
+
+The path from the macros' ``A_DOUT`` to the read-data registers carries a
+multicycle constraint of two for setup and one for hold in ``func``, and no
+other path does. A testbench assertion, run on every case of the derivative,
+checks that each read-data register loads only on that second edge and that
+no access reaches its macro in between. Its fault run, a register that
+captures one edge early, fails it.
+
+Staging margins
+~~~~~~~~~~~~~~~
+
+The fetch rule and the three-word buffer of *Staging buffer* are unchanged,
+and the margins follow from the later landing and the longer ring:
+
+* *Shortest delay.* Word *q* is read at count 32 *q* + 8 *k* + 36 and usable
+  at 32 *q* + 8 *k* + 41, so a constant delay of 41 is the least that works
+  at every phase. The bound of 44 leaves three counts.
+* *Longest delay.* Word *q* is overwritten in frame *q* + 129, so a constant
+  delay works up to 4164. The bound of 4095 keeps the delay register at
+  12 bits and leaves 69 samples.
+* *Skips.* The least margin from a full buffer at the worst phase falls from
+  29 to 28 samples, and the bound of 24 keeps four in hand.
+
+``model/stage_margin.py`` gives these figures for both depths from the same
+simulation of the fetch rule. The position register widens to 14 bits, so
+its sign is exact below count 8192, and the word index and fetch index to
+9 bits, so that word differences stay inside the index range up to the
+longest delay.
+
+Memory test
+~~~~~~~~~~~
+
+With the two-cycle read, an access to a macro in the cycle after an access to
+the same macro would change ``A_DOUT`` inside the read's two cycles, and the
+port has no ready signal with which to hold the tester back. A request that
+names the macro that took an access requested one cycle earlier is therefore
+ignored and sets ``rf_error``. Requests to different macros may come in every
+cycle, and a request two cycles after an access to the same macro is
+performed. Test read data appears one cycle later than in release 2.0
+(:doc:`interface`, section *Derivative D4K*).
+
+Equal cycles
+~~~~~~~~~~~~
+
+Every register of the sum and decimation chain, the line control and the
+command decoder loads in the same cycle as in release 2.0, and so does every
+output (``rf_first`` 36 cycles after the first sample, staging register four
+stages ahead of the first integrator, channel faults and saturation in
+``rf_error`` at the same cycles). Only the read-data register, the stage's
+word registers and the memory-test read path move by one cycle. For any
+command stream whose unnamed payload bits are zero and whose enabled
+channels' delays stay within 44 to 2047, the derivative's ports match release
+2.0's in every cycle, memory-test traffic aside. A delay that release 2.0
+faults above 2047 is in range in the derivative, and a stream with bit 16 of a
+``CHANNEL`` packet's second word set differs too.
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The derivative adds 33 start-delay bits, one bit in each recursion, stage
+position and fetch index, a register stage of read control in each bank and
+the memory-test spacing check, 151 registers in all (11,550 flip-flops in
+its synthesized netlist against release 2.0's 11,399). Its outline is derived
+as release 2.0's, at 53% starting utilization from its own synthesized
+netlist, with the taller macros in release 2.0's topology (flow settings of
+the derivative).
