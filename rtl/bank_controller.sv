@@ -1,5 +1,6 @@
 module bank_controller #(
-  parameter int BANK = 0
+  parameter int BANK = 0,
+  parameter int DELAY_SAMPLES = 2048
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -8,14 +9,14 @@ module bank_controller #(
   input  logic             line_run,
   input  logic             chain_enable,
   input  logic [3:0]       channel_enabled,
-  input  logic [10:0]      line_count,
+  input  logic [$clog2(DELAY_SAMPLES)-1:0] line_count,
   input  logic [3:0][31:0] packer_word,
   input  logic [3:0]       fetch,
-  input  logic [3:0][5:0]  fetch_row,
+  input  logic [3:0][$clog2(DELAY_SAMPLES)-6:0] fetch_row,
   input  logic             memtest_access,
   input  logic             memtest_enable_q,
   input  logic [2:0]       memtest_select,
-  input  logic [7:0]       memtest_address,
+  input  logic [$clog2(DELAY_SAMPLES)-4:0] memtest_address,
   input  logic [31:0]      memtest_write_data,
   input  logic             memtest_write,
   input  logic             memtest_read,
@@ -24,11 +25,15 @@ module bank_controller #(
   output logic             sram_men,
   output logic             sram_wen,
   output logic             sram_ren,
-  output logic [7:0]       sram_addr,
+  output logic [$clog2(DELAY_SAMPLES)-4:0] sram_addr,
   output logic [31:0]      sram_din,
   output logic [31:0]      read_data,
   output logic [3:0]       read_take
 );
+
+  localparam int DELAY_BITS = $clog2(DELAY_SAMPLES);
+  localparam int ROW_BITS = DELAY_BITS - 5;
+  localparam int TAKE_DELAY = (DELAY_SAMPLES > 2048) ? 1 : 0;
 
   logic        bank_enable;
   logic        bank_enabled;
@@ -36,22 +41,24 @@ module bank_controller #(
   logic        read_clk;
   logic        memory_enable;
   logic        read_pending;
+  logic        read_capture;
   logic        data_ready;
 
   logic [1:0]  slot_channel;
-  logic [5:0]  write_row;
+  logic [ROW_BITS-1:0] write_row;
   logic        write_request;
   logic        read_request;
   logic        test_request;
   logic        request;
-  logic [7:0]  address_next;
+  logic [DELAY_BITS-4:0] address_next;
   logic [31:0] data_next;
 
   assign bank_enabled = |channel_enabled;
 
   // bank gate, open from the line start edge to the end of the drain for an enabled bank, which the line
   // register and the bank sum below it need, and while an access is in flight
-  assign bank_enable = (chain_enable & bank_enabled) | memtest_enable_q | memory_enable | read_pending | data_ready;
+  assign bank_enable = (chain_enable & bank_enabled) | memtest_enable_q | memory_enable | read_pending | read_capture
+    | data_ready;
 
   clock_gate u_bank_gate (
     .clk(clk),
@@ -64,7 +71,7 @@ module bank_controller #(
   // Channel k writes at slot 8 k and reads at 8 k + 4. Word q is written in frame
   // q + 1, so the write row is the frame number minus one.
   assign slot_channel = line_count[4:3];
-  assign write_row = line_count[10:5] - 6'd1;
+  assign write_row = line_count[DELAY_BITS-1:5] - ROW_BITS'(1);
   assign write_request = line_run & (line_count[2:0] == 3'd0) & channel_enabled[slot_channel];
   assign read_request = (line_count[2:0] == 3'd4) & fetch[slot_channel];
   assign test_request = memtest_access & (memtest_select == 3'(BANK));
@@ -114,8 +121,26 @@ module bank_controller #(
     end else begin
       memory_enable <= request;
       read_pending <= memory_enable & sram_ren;
-      data_ready <= read_pending;
+      data_ready <= read_capture;
     end
+  end
+
+  // The 512-row macro's access is longer than the period, so its read data is taken on the second edge after
+  // the one that clocks the read, and the path from A_DOUT carries a multicycle constraint of two.
+  if (DELAY_SAMPLES > 2048) begin : g_read
+    logic read_second;
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_second <= 1'b0;
+      end else begin
+        read_second <= read_pending;
+      end
+    end
+
+    assign read_capture = read_second;
+  end else begin : g_read
+    assign read_capture = read_pending;
   end
 
   // scan capture must not reach the macro
@@ -124,7 +149,7 @@ module bank_controller #(
   // read-data register at the macro pins
   clock_gate u_read_gate (
     .clk(bank_clk),
-    .enable(read_pending),
+    .enable(read_capture),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
@@ -137,10 +162,11 @@ module bank_controller #(
     end
   end
 
-  // A fetch in slot 8 k + 4 is in read_data at slot 8 k + 7, so the slot names the channel.
+  // A fetch in slot 8 k + 4 is in read_data at slot 8 k + 7, or 8 k + 8 with the two-cycle read, where the
+  // slot of channel k + 1 names it.
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
-      read_take[channel] = data_ready & line_run & (slot_channel == 2'(channel));
+      read_take[channel] = data_ready & line_run & (slot_channel == 2'(channel + TAKE_DELAY));
     end
   end
 

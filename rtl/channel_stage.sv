@@ -1,5 +1,6 @@
 module channel_stage #(
-  parameter int K = 0
+  parameter int K = 0,
+  parameter int DELAY_SAMPLES = 2048
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -8,7 +9,7 @@ module channel_stage #(
   input  logic        line_run,
   input  logic        enabled,
   input  logic [15:0] line_count,
-  input  logic [10:0] start_delay,
+  input  logic [$clog2(DELAY_SAMPLES)-1:0] start_delay,
   input  logic        hold,
   input  logic        skip,
   input  logic        open,
@@ -16,31 +17,36 @@ module channel_stage #(
   input  logic [31:0] read_word,
   input  logic        read_take,
   output logic        fetch,
-  output logic [5:0]  fetch_row,
+  output logic [$clog2(DELAY_SAMPLES)-6:0] fetch_row,
   output logic        stage_bit,
   output logic        stage_live
 );
 
+  localparam int DELAY_BITS = $clog2(DELAY_SAMPLES);
+  localparam int POSITION_BITS = DELAY_BITS + 2;
+  localparam int INDEX_BITS = DELAY_BITS - 3;
+  localparam int READ_LATENCY = (DELAY_SAMPLES > 2048) ? 5 : 4;
+
   // word q of the channel starts at sample 32 q + 8 K
-  localparam logic [12:0] WORD_OFFSET = 13'(8 * K);
+  localparam logic [POSITION_BITS-1:0] WORD_OFFSET = POSITION_BITS'(8 * K);
   localparam logic [4:0] READ_SLOT = 5'(8 * K + 4);
-  localparam logic [7:0] FIRST_WORD = (K == 0) ? 8'h00 : 8'hff;
-  localparam logic signed [12:0] SAMPLE_ZERO = 13'(-8 * K);
+  localparam logic [INDEX_BITS-1:0] FIRST_WORD = (K == 0) ? '0 : '1;
+  localparam logic signed [POSITION_BITS-1:0] SAMPLE_ZERO = POSITION_BITS'(-8 * K);
 
   logic        stage_clk;
   logic        stage_enable;
-  logic [12:0] position;
-  logic [7:0]  fetch_index;
+  logic [POSITION_BITS-1:0] position;
+  logic [INDEX_BITS-1:0] fetch_index;
   logic [1:0]  fetch_slot;
 
-  logic [12:0] start_position;
-  logic [12:0] position_base;
-  logic [12:0] position_next;
-  logic [7:0]  word_index;
+  logic [POSITION_BITS-1:0] start_position;
+  logic [POSITION_BITS-1:0] position_base;
+  logic [POSITION_BITS-1:0] position_next;
+  logic [INDEX_BITS-1:0] word_index;
   logic [4:0]  bit_index;
   logic        valid;
-  logic [7:0]  room_margin;
-  logic [7:0]  frame_lead;
+  logic [INDEX_BITS-1:0] room_margin;
+  logic [INDEX_BITS-1:0] frame_lead;
   logic        room;
   logic        written;
   logic [1:0]  slot_after;
@@ -50,12 +56,13 @@ module channel_stage #(
   logic        bit_next;
   logic        live_next;
 
-  // Position is held as p - 8 K modulo 8192, so its top eight bits are the word
-  // index modulo 256. Word indices are only compared by difference, which stays
-  // well inside that range for a channel that is not faulted.
-  assign start_position = 13'd0 - {2'b00, start_delay} - WORD_OFFSET;
+  // Position is held as p - 8 K modulo 8192 (16384 at 4,096 samples), so its
+  // top bits are the word index modulo 256 (512). Word indices are only compared
+  // by difference, which stays well inside that range for a channel that is not
+  // faulted.
+  assign start_position = POSITION_BITS'(0) - {2'b00, start_delay} - WORD_OFFSET;
   assign position_base = line_first ? start_position : position;
-  assign word_index = position_base[12:5];
+  assign word_index = position_base[POSITION_BITS-1:5];
   assign bit_index = position_base[4:0];
 
   // position update, carry last
@@ -63,23 +70,23 @@ module channel_stage #(
     if (hold) begin
       position_next = position_base;
     end else if (skip) begin
-      position_next = position_base + 13'd2;
+      position_next = position_base + POSITION_BITS'(2);
     end else begin
-      position_next = position_base + 13'd1;
+      position_next = position_base + POSITION_BITS'(1);
     end
   end
 
-  // Below count 4096 the sign of p is exact in 13 bits, and from there on p is
-  // positive for every delay in range.
-  assign valid = (line_count[15:12] != 4'd0) | ($signed(position_base) >= SAMPLE_ZERO);
+  // Below count 4096 (8192) the sign of p is exact in the position's width, and
+  // from there on p is positive for every delay in range.
+  assign valid = (line_count[15:POSITION_BITS-1] != '0) | ($signed(position_base) >= SAMPLE_ZERO);
 
   // fetch rule
-  assign room_margin = word_index + 8'd2 - fetch_index;
-  assign frame_lead = line_count[12:5] - fetch_index;
-  assign room = !room_margin[7];
-  assign written = !frame_lead[7] & (frame_lead != 8'd0);
+  assign room_margin = word_index + INDEX_BITS'(2) - fetch_index;
+  assign frame_lead = line_count[POSITION_BITS-1:5] - fetch_index;
+  assign room = !room_margin[INDEX_BITS-1];
+  assign written = !frame_lead[INDEX_BITS-1] & (frame_lead != '0);
   assign fetch = line_run & enabled & !fault_now & (line_count[4:0] == READ_SLOT) & room & written;
-  assign fetch_row = fetch_index[5:0];
+  assign fetch_row = fetch_index[DELAY_BITS-6:0];
 
   // buffer slots, word F goes to fetch_slot
   assign slot_after = (fetch_slot == 2'd2) ? 2'd0 : fetch_slot + 2'd1;
@@ -154,7 +161,7 @@ module channel_stage #(
         fetch_index <= FIRST_WORD;
         fetch_slot <= 2'd0;
       end else if (fetch) begin
-        fetch_index <= fetch_index + 8'd1;
+        fetch_index <= fetch_index + INDEX_BITS'(1);
         fetch_slot <= slot_after;
       end
     end
@@ -163,8 +170,9 @@ module channel_stage #(
   // a live bit must come from a word that has landed
   landed_word : assert property (
     @(posedge clk)
-    !live_next || room_margin == 8'h00 || room_margin == 8'hff
-      || (room_margin == 8'h01 && !$past(fetch, 1) && !$past(fetch, 2) && !$past(fetch, 3))
+    !live_next || room_margin == '0 || room_margin == '1
+      || (room_margin == INDEX_BITS'(1) && !$past(fetch, 1) && !$past(fetch, 2) && !$past(fetch, 3)
+        && (READ_LATENCY < 5 || !$past(fetch, 4)))
   ) else $error("channel_stage: live bit from a word that has not landed");
 
 endmodule

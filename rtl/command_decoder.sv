@@ -1,5 +1,6 @@
 module command_decoder #(
-  parameter int FIR_TAPS = 32
+  parameter int FIR_TAPS = 32,
+  parameter int DELAY_SAMPLES = 2048
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -9,7 +10,7 @@ module command_decoder #(
   input  logic                      cmd_ready,
   input  logic                      line_armed,
   input  logic                      line_hold,
-  output logic [31:0][10:0]         start_delay,
+  output logic [31:0][$clog2(DELAY_SAMPLES)-1:0] start_delay,
   output logic [31:0][15:0]         start_depth,
   output logic [31:0][3:0]          weight,
   output logic [31:0][15:0]         rate,
@@ -52,6 +53,7 @@ module command_decoder #(
   logic [POINTER_WIDTH-1:0]   pointer;
   logic [30:0]                payload_first;
   logic [15:0]                payload_second;
+  logic                       payload_delay_high;
 
   logic                       is_header;
   logic [3:0]                 header_type;
@@ -207,6 +209,19 @@ module command_decoder #(
     end
   end
 
+  // The longer delay's top bit comes in bit 16 of a CHANNEL packet's second word, which release 2.0 ignores.
+  if (DELAY_SAMPLES > 2048) begin : g_delay_high
+    always_ff @(posedge second_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        payload_delay_high <= 1'b0;
+      end else begin
+        payload_delay_high <= word[16];
+      end
+    end
+  end else begin : g_delay_high
+    assign payload_delay_high = 1'b0;
+  end
+
   // line fields
   assign commit_line = arm;
 
@@ -255,8 +270,23 @@ module command_decoder #(
       end
     end
 
+    if (DELAY_SAMPLES > 2048) begin : g_table_high
+      logic table_delay_high;
+
+      always_ff @(posedge table_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          table_delay_high <= 1'b0;
+        end else begin
+          table_delay_high <= payload_delay_high;
+        end
+      end
+
+      assign start_delay[c] = {table_delay_high, table_first[26:16]};
+    end else begin : g_table_high
+      assign start_delay[c] = table_first[26:16];
+    end
+
     assign start_depth[c] = table_first[15:0];
-    assign start_delay[c] = table_first[26:16];
     assign weight[c] = table_first[30:27];
     assign rate[c] = table_rate;
     assign rate_step[c] = table_step;

@@ -1,5 +1,6 @@
 module como_rbf #(
-  parameter int FIR_TAPS = 32
+  parameter int FIR_TAPS = 32,
+  parameter int DELAY_SAMPLES = 2048
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,7 +15,7 @@ module como_rbf #(
   output logic        rf_error,
   input  logic        memtest_enable,
   input  logic [2:0]  memtest_select,
-  input  logic [7:0]  memtest_address,
+  input  logic [$clog2(DELAY_SAMPLES)-4:0] memtest_address,
   input  logic [31:0] memtest_write_data,
   input  logic        memtest_write,
   input  logic        memtest_read,
@@ -25,13 +26,15 @@ module como_rbf #(
   output logic [7:0]  scan_out
 );
 
+  localparam int DELAY_BITS = $clog2(DELAY_SAMPLES);
+
   logic                      reset_n;
 
   logic                      pin_valid;
   logic [31:0]               pin_data;
   logic [31:0]               line_bits;
 
-  logic [31:0][10:0]         start_delay;
+  logic [31:0][DELAY_BITS-1:0] start_delay;
   logic [31:0][15:0]         start_depth;
   logic [31:0][3:0]          weight;
   logic [31:0][15:0]         rate;
@@ -59,18 +62,19 @@ module como_rbf #(
 
   logic                      memtest_enable_q;
   logic [2:0]                memtest_select_q;
-  logic [7:0]                memtest_address_q;
+  logic [DELAY_BITS-4:0]     memtest_address_q;
   logic [31:0]               memtest_write_data_q;
   logic                      memtest_write_q;
   logic                      memtest_read_q;
   logic                      memtest_access;
+  logic                      memtest_fault;
 
   logic [7:0]                bank_clk;
   logic [7:0]                bank_enabled;
   logic [7:0][31:0]          bank_read_data;
   logic [31:0][31:0]         packer_word;
   logic [31:0]               fetch;
-  logic [31:0][5:0]          fetch_row;
+  logic [31:0][DELAY_BITS-6:0] fetch_row;
   logic [31:0][31:0]         read_word;
   logic [31:0]               read_take;
   logic [31:0]               hold;
@@ -111,7 +115,8 @@ module como_rbf #(
   );
 
   command_decoder #(
-    .FIR_TAPS(FIR_TAPS)
+    .FIR_TAPS(FIR_TAPS),
+    .DELAY_SAMPLES(DELAY_SAMPLES)
   ) u_command (
     .clk(clk),
     .rst_n(reset_n),
@@ -146,6 +151,7 @@ module como_rbf #(
     .disarm(disarm),
     .clear(clear),
     .parser_fault(parser_fault),
+    .memtest_fault(memtest_fault),
     .saturation(saturation),
     .line_samples(line_samples),
     .channel_mask(channel_mask),
@@ -167,7 +173,9 @@ module como_rbf #(
     .rf_error(rf_error)
   );
 
-  memory_test_port u_memtest (
+  memory_test_port #(
+    .DELAY_SAMPLES(DELAY_SAMPLES)
+  ) u_memtest (
     .clk(clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
@@ -186,6 +194,7 @@ module como_rbf #(
     .request_write(memtest_write_q),
     .request_read(memtest_read_q),
     .access(memtest_access),
+    .fault(memtest_fault),
     .memtest_read_data(memtest_read_data)
   );
 
@@ -194,7 +203,7 @@ module como_rbf #(
     logic        sram_men;
     logic        sram_wen;
     logic        sram_ren;
-    logic [7:0]  sram_addr;
+    logic [DELAY_BITS-4:0] sram_addr;
     logic [31:0] sram_din;
     logic [31:0] sram_dout;
     logic [3:0]  bank_take;
@@ -202,7 +211,8 @@ module como_rbf #(
     assign bank_enabled[b] = |channel_mask[4 * b +: 4];
 
     bank_controller #(
-      .BANK(b)
+      .BANK(b),
+      .DELAY_SAMPLES(DELAY_SAMPLES)
     ) u_controller (
       .clk(clk),
       .rst_n(reset_n),
@@ -211,7 +221,7 @@ module como_rbf #(
       .line_run(line_run),
       .chain_enable(chain_enable),
       .channel_enabled(channel_mask[4 * b +: 4]),
-      .line_count(line_count[10:0]),
+      .line_count(line_count[DELAY_BITS-1:0]),
       .packer_word(packer_word[4 * b +: 4]),
       .fetch(fetch[4 * b +: 4]),
       .fetch_row(fetch_row[4 * b +: 4]),
@@ -233,7 +243,9 @@ module como_rbf #(
       .read_take(bank_take)
     );
 
-    delay_memory u_memory (
+    delay_memory #(
+      .DELAY_SAMPLES(DELAY_SAMPLES)
+    ) u_memory (
       .clk(bank_clk[b]),
       .men(sram_men),
       .wen(sram_wen),
@@ -291,7 +303,9 @@ module como_rbf #(
       .word(packer_word[c])
     );
 
-    focus_recursion u_recursion (
+    focus_recursion #(
+      .DELAY_SAMPLES(DELAY_SAMPLES)
+    ) u_recursion (
       .clk(bank_clk[c / 4]),
       .rst_n(reset_n),
       .scan_en(scan_en),
@@ -311,7 +325,8 @@ module como_rbf #(
     );
 
     channel_stage #(
-      .K(c % 4)
+      .K(c % 4),
+      .DELAY_SAMPLES(DELAY_SAMPLES)
     ) u_stage (
       .clk(bank_clk[c / 4]),
       .rst_n(reset_n),

@@ -1,4 +1,6 @@
-module focus_recursion (
+module focus_recursion #(
+  parameter int DELAY_SAMPLES = 2048
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -6,7 +8,7 @@ module focus_recursion (
   input  logic        line_run,
   input  logic        enabled,
   input  logic [15:0] line_count,
-  input  logic [10:0] start_delay,
+  input  logic [$clog2(DELAY_SAMPLES)-1:0] start_delay,
   input  logic [15:0] start_depth,
   input  logic [15:0] rate,
   input  logic [15:0] rate_step,
@@ -17,14 +19,15 @@ module focus_recursion (
   output logic        fault
 );
 
-  localparam logic [10:0] SHORTEST_DELAY = 11'd44;
+  localparam int DELAY_BITS = $clog2(DELAY_SAMPLES);
+  localparam logic [DELAY_BITS-1:0] SHORTEST_DELAY = DELAY_BITS'(44);
   localparam logic [4:0] LARGEST_EXCESS = 5'd24;
 
   logic        update_clk;
   logic        update_enable;
   logic [15:0] phase;
   logic [15:0] current_rate;
-  logic [10:0] delay;
+  logic [DELAY_BITS-1:0] delay;
   logic [4:0]  excess;
   logic        open_flag;
 
@@ -38,8 +41,8 @@ module focus_recursion (
   logic [16:0] rate_sum;
   logic [15:0] rate_stepped;
   logic [15:0] rate_next;
-  logic [10:0] delay_base;
-  logic [10:0] delay_next;
+  logic [DELAY_BITS-1:0] delay_base;
+  logic [DELAY_BITS-1:0] delay_next;
   logic [4:0]  excess_base;
   logic [4:0]  excess_next;
 
@@ -90,9 +93,9 @@ module focus_recursion (
 
   always_comb begin
     if (hold) begin
-      delay_next = delay_base + 11'd1;
+      delay_next = delay_base + DELAY_BITS'(1);
     end else if (skip) begin
-      delay_next = delay_base - 11'd1;
+      delay_next = delay_base - DELAY_BITS'(1);
     end else begin
       delay_next = delay_base;
     end
@@ -109,7 +112,7 @@ module focus_recursion (
   end
 
   // range and skip checks
-  // A hold past 2047 wraps the delay to zero, so the lower bound also catches the upper one.
+  // A hold past the longest delay wraps the delay to zero, so the lower bound also catches the upper one.
   assign fault_now = (fault & !line_first) | (delay_base < SHORTEST_DELAY) | (excess_base > LARGEST_EXCESS);
 
   // update gate

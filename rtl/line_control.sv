@@ -9,6 +9,7 @@ module line_control (
   input  logic        disarm,
   input  logic        clear,
   input  logic        parser_fault,
+  input  logic        memtest_fault,
   input  logic        saturation,
   input  logic [12:0] line_samples,
   input  logic [31:0] channel_mask,
@@ -98,7 +99,7 @@ module line_control (
       cmd_ready <= (idle_next || (armed_next && !bs_valid)) && !memtest_enable;
       rf_valid <= rf_load;
       rf_first <= first_sample;
-      rf_error <= parser_fault || missed_start || gap || (|bank_fault) || saturation || (rf_error && !clear);
+      rf_error <= parser_fault || memtest_fault || missed_start || gap || (|bank_fault) || saturation || (rf_error && !clear);
     end
   end
 
