@@ -39,7 +39,11 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max $reset_input [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # rst_n is asynchronous to clk, and no hold check applies to an asynchronous assertion. The synchronizer
-# takes the release in whichever cycle it lands, so the bound only keeps the pin's path short. It counts
-# from the ideal edge while the input delay counts from the mean register clock arrival, so it is two periods.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {2 * $clock_period}]
+# takes the release in whichever cycle it lands, so the bound only keeps the pin's path to one period. It
+# counts from the ideal edge while the input delay counts from the mean register clock arrival, so it is one
+# period plus that arrival, the slow corner's where the layout flow has both corners loaded.
+if {[catch {mean_clock_arrival clk} reset_arrival]} {
+  set reset_arrival [mean_clock_arrival clk slow]
+}
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {$clock_period + $reset_arrival}]
 set_false_path -hold -from [get_ports rst_n]
