@@ -53,3 +53,4 @@ equivalence: stitch
 	    "budget_wall_s: 1800" \
 	    "report_json: report.json" > $(EQ_DIR)/job.yaml && \
 	  cd $(EQ_DIR) && $(EQCHECK) --config job.yaml'
+include tools/release_equivalence.mk
