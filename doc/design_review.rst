@@ -601,3 +601,94 @@ the path budgets, and run 019 is release 2.0's sign-off of record.
      - the locked bench (cycle of every output), timing by unit in runs 018
        (trial tB) and 019, where no path of the sum chain is within 1 ns of
        its required time
+
+Derivative D4K review
+---------------------
+
+The derivative ``como_rbf_d4k`` holds 4,096 samples of delay with eight
+512x32 macros and is otherwise release 2.0. Before design work its plan was
+read against the requirements, release 2.0's specification, interface and
+run 019, and the 512x32 macro's datasheet, Liberty and simulation model.
+Rows Q1 to Q3 are the result. Release 2.0 was read again at the same time,
+and rows H1 to H3 are that reading. Run 020 is the set of trial layouts of
+the derivative, and run 021 is the sign-off of record of the derivative and
+of release 2.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The plan said that the derivative's outputs equal release 2.0's for
+       any stream that release 2.0 accepts. A ``CHANNEL`` with *D0* = 2047,
+       *S* = 0, rate 32767 and rate step 0 holds at *n* = 1, so *d* = 2048.
+       Release 2.0 faults the channel and sets ``rf_error``, while the
+       derivative takes the delay as in range and adds the channel's term
+       from count 2050. A stream with the new delay bit set differs too.
+     - high
+     - Equal outputs are required only for streams whose unnamed payload
+       bits are zero and whose enabled delays stay within 44 to 2047
+       (specification, section *Derivative D4K*). Release 2.0's runs stay
+       with its level, and the derivative's expected outputs come from the
+       model at 4,096 samples.
+     - the derivative's twelve runs, with delays of 44 and 4095 at all 32
+       phases and a delay that reaches 4096; release 2.0's cases whose
+       delays stay in range, run unchanged on the derivative's RTL
+   * - Q2
+     - A memory-test march over one macro requests an access in every
+       cycle, as release 2.0 allows. With a two-cycle read one macro can
+       take an access in every second cycle only. The port has no ready
+       signal, so a sweep of 512 rows would leave 256 requests waiting, and
+       a queue would make the read-data cycle depend on the traffic.
+     - medium
+     - A request to the macro of an access requested one cycle earlier is
+       ignored and sets ``rf_error`` (a new cause). Requests to different
+       macros may come in every cycle, and read data appears in cycle
+       *t* + 6 (interface, section *Derivative D4K*).
+     - the derivative's memory-test run over all 512 rows of every macro,
+       with back-to-back requests to one macro and to different macros
+   * - Q3
+     - The plan added registered copies of the line-control broadcasts for
+       each bank column if placement left those paths under 0.3 ns of
+       slack. Release 2.0 had +0.146 to +0.342 ns there at placement and
+       +0.495 ns routed, so the rule always fires, and 72 line-clocked
+       copies in the spine add about 0.25 mW and take the spine share from
+       24.7% to about 25.1%.
+     - medium
+     - Copies are decided on a routed and extracted trial with the power
+       check, and copies that are needed sit in the bank units behind each
+       bank's gate.
+     - timing by unit and the power check of the trials, run 020, and the
+       power check of the release layout, run 021
+   * - H1
+     - The reset pin's maximum delay went from one period to two after a
+       trial at 6.25 ns missed one period by 0.069 ns. The reason given in
+       the constraint, that the bound counts from the ideal edge while the
+       input delay counts from the mean register clock arrival, supports one
+       period plus that arrival, about 8.3 ns, not 12.5 ns.
+     - medium
+     - The bound is one period plus the mean register clock arrival at both
+       levels, the slow corner's where the layout flow loads both corners.
+     - the reset pin's worst path against the bound at both levels,
+       run 021
+   * - H2
+     - Release 2.0's extra and density rules ran on the working tree and not
+       on the clean clone that rebuilt the release.
+     - low
+     - ``make decks`` runs from the clean clone for the derivative, and for
+       release 2.0.1, whose layout changed.
+     - ``make decks`` at both decks levels from the clone, run 021
+   * - H3
+     - Release 2.0's spine share (24.7% against 25%) and quarter ratio
+       (44.2% against 45%) have little margin, and the derivative's wider
+       die could move either past its limit.
+     - medium
+     - Both ratios are given with their margin at slow and typical for each
+       level. A ratio past its limit is mended at the unit whose power grew,
+       by the power breakdown before and after, never in the workload.
+     - power check and power breakdown at both levels, runs 020 and 021
