@@ -15,6 +15,7 @@ CHANNELS = 32
 MACROS = 8
 ROWS = 256
 FIR_TAP_CHOICES = (32, 40, 48, 56, 64)
+DEPTH_CHOICES = (2048, 4096)
 
 DELAY_MIN = 44
 DELAY_MAX = 2047
@@ -26,6 +27,7 @@ IDLE_AFTER_LINE = 29
 CHANNEL_FAULT_LATENCY = 5
 GAP_FAULT_LATENCY = 2
 MEMTEST_READ_LATENCY = 5
+MEMTEST_SPACING_LATENCY = 2
 
 CIC_TAPS = np.array([1, 3, 6, 10, 12, 12, 10, 6, 3, 1], dtype=np.int64)
 HALFBAND_TAPS = np.array(
@@ -66,11 +68,15 @@ def line_packet(samples, mask):
 
 
 def channel_packet(channel, start_depth, start_delay, weight, rate, rate_step):
-    """CHANNEL packet words; rate and rate_step are signed 16-bit values."""
+    """CHANNEL packet words; rate and rate_step are signed 16-bit values.
+
+    Bit 11 of the start delay goes to word 1 bit 16, which only the
+    4,096-sample depth reads.
+    """
     word0 = ((start_depth & 0xFFFF) | ((start_delay & 0x7FF) << 16)
              | ((weight & 0xF) << 27))
-    return [header(CHANNEL, channel, 3), word0, rate & 0xFFFF,
-            rate_step & 0xFFFF]
+    word1 = (rate & 0xFFFF) | (((start_delay >> 11) & 1) << 16)
+    return [header(CHANNEL, channel, 3), word0, word1, rate_step & 0xFFFF]
 
 
 def coef_packet(first, coefs):
@@ -107,17 +113,26 @@ def delay_trajectory(start_delay, start_depth, rate, rate_step, count):
     return delays
 
 
-def fault_count(delays):
+def delay_max(depth):
+    """Longest delay in range, 2047 or 4095."""
+    if depth not in DEPTH_CHOICES:
+        raise ValueError("depth must be one of %s" % (DEPTH_CHOICES,))
+    return depth - 1
+
+
+def fault_count(delays, depth=2048):
     """First count at which the channel is faulted, or None.
 
-    A count is faulted when d < 44, d > 2047, or d is more than 24 below the
-    running maximum of d (the 5-bit skip counter passing 24).
+    A count is faulted when d < 44, d is beyond the depth's longest delay
+    (2047 or 4095), or d is more than 24 below the running maximum of d (the
+    5-bit skip counter passing 24).
     """
     delays = np.asarray(delays)
     if delays.size == 0:
         return None
     below_max = np.maximum.accumulate(delays) - delays
-    bad = (delays < DELAY_MIN) | (delays > DELAY_MAX) | (below_max > SKIP_BOUND)
+    bad = ((delays < DELAY_MIN) | (delays > delay_max(depth))
+           | (below_max > SKIP_BOUND))
     if not bad.any():
         return None
     return int(np.argmax(bad))
@@ -214,7 +229,7 @@ class LineDatapath:
     was clipped to 16 bits.
     """
 
-    def __init__(self, line_samples, mask, channels, coefs):
+    def __init__(self, line_samples, mask, channels, coefs, depth=2048):
         self.count = 8 * line_samples
         self.coefs = np.array(coefs, dtype=np.int64)
         self.enabled = [c for c in range(CHANNELS) if (mask >> c) & 1]
@@ -231,7 +246,7 @@ class LineDatapath:
             delays = delay_trajectory(table["start_delay"], table["start_depth"],
                                       table["rate"], table["rate_step"],
                                       self.count)
-            fault = fault_count(delays)
+            fault = fault_count(delays, depth)
             self.fault_counts[c] = fault
             reads = counts - delays
             term = (counts >= table["start_depth"]) & (reads >= 0)
@@ -326,9 +341,9 @@ class LineDatapath:
         return self.f.copy()
 
 
-def line_rf_samples(words, line_samples, mask, channels, coefs):
+def line_rf_samples(words, line_samples, mask, channels, coefs, depth=2048):
     """RF samples of a complete line from its 8 N input words (after gaps)."""
-    datapath = LineDatapath(line_samples, mask, channels, coefs)
+    datapath = LineDatapath(line_samples, mask, channels, coefs, depth)
     for word in words[:datapath.count]:
         datapath.add_word(word)
     return datapath.run()
@@ -370,29 +385,43 @@ class ComoRbfModel:
     rf_error from cycle t0 + 23 + 8 j, after the halfband output register
     has loaded it, and a clipped F[j] from t0 + 36 + 8 j, with the sample.
 
-    The SRAM contents (8 macros of 256 rows of 32 bits) start unknown. Each
+    The SRAM contents (8 macros of R rows of 32 bits) start unknown. Each
     row keeps a value and a mask of known bits (memory_row). memtest_read_data
     is None while the last performed test read returned a row with any
     unknown bit. A line writes the rows of its enabled channels as the
     specification's Delay memory section states (word q of channel k to row
-    64 k + q mod 64 in frame q + 1, with bits of samples before the line
+    W k + q mod W in frame q + 1, with bits of samples before the line
     unknown) for every write slot before count 8 N, and no other row. After
     a reset in mid-line, the rows of write slots more than 8 counts before
     the reset hold their words and those of slots up to 8 counts after it
     are unknown, since the reset may cut a write short. The rows of a
     disabled channel are kept.
 
+    depth is the delay memory's size in samples per channel. At 2048
+    (release 2.0) a macro has R = 256 rows, a channel's ring W = 64 words,
+    the delay range is 44 to 2047, the start delay has 11 bits and a test
+    read shows in cycle t + 5. At 4096 R is 512, W is 128, the range is 44
+    to 4095, bit 11 of the start delay comes from CHANNEL word 1 bit 16, a
+    test read shows in t + 6, and a test request in cycle t that would be
+    performed but names the macro of an access performed from cycle t - 1
+    is ignored and sets rf_error from cycle t + 2.
+
     Readable state: cycle (number of step calls), last_t0 (first cycle of
     the latest line, None before the first), state (idle, armed or
     running), channels (32 table dicts), coefs and rf_error.
     """
 
-    def __init__(self, fir_taps=48):
+    def __init__(self, fir_taps=48, depth=2048):
         if fir_taps not in FIR_TAP_CHOICES:
             raise ValueError("fir_taps must be one of %s" % (FIR_TAP_CHOICES,))
         self.fir_taps = fir_taps
-        self.memory_value = [[0] * ROWS for _ in range(MACROS)]
-        self.memory_known = [[0] * ROWS for _ in range(MACROS)]
+        self.depth = depth
+        self.delay_max = delay_max(depth)
+        self.rows = depth // 8
+        self.ring_words = depth // 32
+        self.read_latency = MEMTEST_READ_LATENCY + (depth > 2048)
+        self.memory_value = [[0] * self.rows for _ in range(MACROS)]
+        self.memory_known = [[0] * self.rows for _ in range(MACROS)]
         self.cycle = 0
         self.line = None
         self.last_t0 = None
@@ -421,6 +450,7 @@ class ComoRbfModel:
         self.rf_data = 0
         self.read_data = 0
         self.read_queue = deque()
+        self.previous_macro = None
         self.error_cycles = set()
         self.bs_valid_1 = 0
         self.bs_valid_2 = 0
@@ -516,12 +546,17 @@ class ComoRbfModel:
                 self.held_word = None
 
         # memory test, performed only if idle in the next cycle
+        performed = None
         if memtest_enable and self.state == IDLE:
             write = get("memtest_write", 0)
             read = get("memtest_read", 0)
-            if write or read:
-                macro = int(get("memtest_select", 0)) & 7
-                row = int(get("memtest_address", 0)) & 0xFF
+            macro = int(get("memtest_select", 0)) & 7
+            if (write or read) and self.depth > 2048 and macro == self.previous_macro:
+                # the macro still holds the previous access's read data
+                self.error_cycles.add(t + MEMTEST_SPACING_LATENCY - 1)
+            elif write or read:
+                performed = macro
+                row = int(get("memtest_address", 0)) & (self.rows - 1)
                 if write:
                     self.memory_value[macro][row] = (
                         int(get("memtest_write_data", 0)) & MASK32)
@@ -530,7 +565,8 @@ class ComoRbfModel:
                     value = None
                     if self.memory_known[macro][row] == MASK32:
                         value = self.memory_value[macro][row]
-                    self.read_queue.append((t + MEMTEST_READ_LATENCY, value))
+                    self.read_queue.append((t + self.read_latency, value))
+        self.previous_macro = performed
 
         self.rf_error = int(set_error or (self.rf_error and not clear_error))
         self.cmd_ready = int(
@@ -556,7 +592,7 @@ class ComoRbfModel:
 
     def _start_line(self, t0):
         datapath = LineDatapath(self.armed_samples, self.armed_mask,
-                                self.channels, self.coefs)
+                                self.channels, self.coefs, self.depth)
         line = _Line(t0, self.armed_samples, datapath)
         line.last_word = self.bs_data_1
         datapath.add_word(line.last_word)
@@ -644,9 +680,12 @@ class ComoRbfModel:
             self.armed_mask = (words[1] & 0xFFFF) | ((words[2] & 0xFFFF) << 16)
             self.state = ARMED
         elif self.packet_type == CHANNEL:
+            start_delay = (words[0] >> 16) & 0x7FF
+            if self.depth > 2048:
+                start_delay |= ((words[1] >> 16) & 1) << 11
             self.channels[self.packet_index] = {
                 "start_depth": words[0] & 0xFFFF,
-                "start_delay": (words[0] >> 16) & 0x7FF,
+                "start_delay": start_delay,
                 "weight": (words[0] >> 27) & 0xF,
                 "rate": sign_extend(words[1], 16),
                 "rate_step": sign_extend(words[2], 16),
@@ -666,14 +705,15 @@ class ComoRbfModel:
         datapath.fill_bits(written_end)
         powers = np.left_shift(np.int64(1), np.arange(32, dtype=np.int64))
 
+        ring = self.ring_words
         for c in datapath.enabled:
             macro = c // 4
             k = c % 4
             frames = (unknown_end - 8 * k + 31) // 32
             if frames <= 0:
                 continue
-            for j in range(max(0, frames - 64), frames):
-                row = 64 * k + (j - 1) % 64
+            for j in range(max(0, frames - ring), frames):
+                row = ring * k + (j - 1) % ring
                 if 32 * j + 8 * k >= written_end:
                     self.memory_value[macro][row] = 0
                     self.memory_known[macro][row] = 0

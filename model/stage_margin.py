@@ -1,3 +1,4 @@
+import argparse
 import sys
 import time
 
@@ -7,13 +8,20 @@ WORD = 32
 FRAME = 32
 SLOT_SPACING = 8
 READ_SLOT = 4
-READ_LATENCY = 4
-RING_WORDS = 64
 BUFFER_WORDS = 3
 DELAY_MIN = 44
-DELAY_MAX = 2047
 SKIP_BOUND = 24
 NEVER = 1 << 30
+
+# per delay depth: counts from the read slot to the first usable count, ring words, longest delay in range,
+# and the specification's shortest and longest constant delays and skip margin
+DEPTHS = {
+    2048: {"read_latency": 4, "ring_words": 64, "delay_max": 2047, "claims": (40, 2116, 29)},
+    4096: {"read_latency": 5, "ring_words": 128, "delay_max": 4095, "claims": (41, 4164, 28)},
+}
+READ_LATENCY = DEPTHS[2048]["read_latency"]
+RING_WORDS = DEPTHS[2048]["ring_words"]
+DELAY_MAX = DEPTHS[2048]["delay_max"]
 
 UNDERFLOW = 1
 EVICTED = 2
@@ -286,19 +294,35 @@ def check_fewer_skips(margin, samples, seed=1):
     return int((fail_count >= 0).sum())
 
 
+def set_depth(depth):
+    global READ_LATENCY, RING_WORDS, DELAY_MAX
+    READ_LATENCY = DEPTHS[depth]["read_latency"]
+    RING_WORDS = DEPTHS[depth]["ring_words"]
+    DELAY_MAX = DEPTHS[depth]["delay_max"]
+
+
 def main():
+    parser = argparse.ArgumentParser(description="Staging margins of the fetch rule at one delay depth.")
+    parser.add_argument("--depth", type=int, default=2048, choices=sorted(DEPTHS),
+                        help="delay samples per channel: 2048 for release 2.0, 4096 for the derivative")
+    arguments = parser.parse_args()
+    set_depth(arguments.depth)
+
     began = time.time()
-    good, kinds = constant_delays(2300)
+    good, kinds = constant_delays(WORD * RING_WORDS + 252)
     shortest, longest = longest_run(good)
     failing_long = kinds[:, longest + 1] if longest + 1 < good.size else None
     (margin, worst), total = skip_margin(skip_limit=48)
     unsafe = check_fewer_skips(margin, samples=200000)
 
+    claims = DEPTHS[arguments.depth]["claims"]
     rows = [
-        ("shortest constant delay", 40, shortest),
-        ("longest constant delay", 2116, longest),
-        ("skips below running maximum", 29, margin),
+        ("shortest constant delay", claims[0], shortest),
+        ("longest constant delay", claims[1], longest),
+        ("skips below running maximum", claims[2], margin),
     ]
+    print("delay depth %d samples: ring of %d words, a word read in slot count n_r usable from n_r + %d, "
+          "delays %d to %d" % (arguments.depth, RING_WORDS, READ_LATENCY, DELAY_MIN, DELAY_MAX))
     print("%-30s %14s %8s" % ("figure", "specification", "found"))
     for name, claim, found in rows:
         print("%-30s %14d %8d" % (name, claim, found))
@@ -321,6 +345,7 @@ def main():
     mismatch = [name for name, claim, found in rows if claim != found]
     if mismatch:
         print("differs from the specification: %s" % ", ".join(mismatch))
+    print("longest delay in range %d, samples in hand %d" % (DELAY_MAX, longest - DELAY_MAX))
     return 0
 
 

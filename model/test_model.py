@@ -12,8 +12,8 @@ import como_rbf_model as model  # noqa: E402
 
 
 class Bench:
-    def __init__(self, fir_taps=48):
-        self.dut = model.ComoRbfModel(fir_taps)
+    def __init__(self, fir_taps=48, depth=2048):
+        self.dut = model.ComoRbfModel(fir_taps, depth)
         self.cycle = 0
         self.trace = []
 
@@ -44,7 +44,7 @@ class Bench:
         return [self.step(**inputs) for _ in range(cycles)]
 
 
-def literal_chain(words, line_samples, mask, channels, coefs):
+def literal_chain(words, line_samples, mask, channels, coefs, depth=2048):
     """Halfband outputs H[0 .. N] and FIR outputs F[0 .. N - 1] before saturation."""
     count = 8 * line_samples
     y = [0] * (count + 8)
@@ -58,7 +58,7 @@ def literal_chain(words, line_samples, mask, channels, coefs):
         below_max = 0
         faulted = False
         for n in range(count):
-            if delay < 44 or delay > 2047 or below_max > 24:
+            if delay < 44 or delay > depth - 1 or below_max > 24:
                 faulted = True
             read = n - delay
             if not faulted and n >= table["start_depth"] and read >= 0:
@@ -108,8 +108,8 @@ def literal_chain(words, line_samples, mask, channels, coefs):
     return half, fir
 
 
-def literal_line(words, line_samples, mask, channels, coefs):
-    _, fir = literal_chain(words, line_samples, mask, channels, coefs)
+def literal_line(words, line_samples, mask, channels, coefs, depth=2048):
+    _, fir = literal_chain(words, line_samples, mask, channels, coefs, depth)
     return [max(-32768, min(32767, value)) for value in fir]
 
 
@@ -745,3 +745,213 @@ def test_reset_in_mid_line_keeps_memory():
     bench.idle(6)
     data = [o["memtest_read_data"] for o in bench.trace[-8:]]
     assert data[:5] == [0] * 5 and data[5] is None and data[6:] == [41, 41]
+
+
+# delay depth of 4,096 samples beside release 2.0's 2,048
+
+DEPTHS = (2048, 4096)
+
+
+def test_depth_choices():
+    assert model.ComoRbfModel().depth == 2048
+    with pytest.raises(ValueError):
+        model.ComoRbfModel(depth=3000)
+    assert [model.delay_max(depth) for depth in DEPTHS] == [2047, 4095]
+
+
+def test_start_delay_bit_11_in_channel_word_1():
+    words = model.channel_packet(5, 7, 4095, 3, -1, 2)
+    assert (words[1] >> 16) & 0x7FF == 0x7FF
+    assert words[2] == 0x1FFFF
+    assert model.channel_packet(5, 7, 2047, 3, -1, 2)[2] == 0xFFFF
+
+
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_start_delay_bit_11_taken_at_4096_only(depth):
+    bench = Bench(depth=depth)
+    bench.reset()
+    bench.send(model.channel_packet(3, 10, 3000, 9, -7, 5)
+               + model.channel_packet(4, 10, 2047, 9, 100, 5))
+    bench.idle(3)
+    table = bench.dut.channels[3]
+    assert table["start_delay"] == (3000 if depth == 4096 else 3000 & 0x7FF)
+    assert table["rate"] == -7 and table["rate_step"] == 5
+    assert bench.dut.channels[4]["start_delay"] == 2047
+    assert not any(o["rf_error"] for o in bench.trace)
+
+
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_fault_counts_by_depth(depth):
+    assert model.fault_count([43, 44], depth) == 0
+    assert model.fault_count([2046, 2047, 2047, 2048], depth) == (3 if depth == 2048 else None)
+    assert model.fault_count([4094, 4095, 4095, 4096], depth) == (0 if depth == 2048 else 3)
+    assert model.fault_count([4095 - i for i in range(30)], depth) == (0 if depth == 2048 else 25)
+
+
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_hold_past_2047_faults_at_2048_only(depth):
+    # the failing case of review row Q1: D0 = 2047, S = 0, rate 32767 holds at n = 1
+    bench = Bench(depth=depth)
+    bench.reset()
+    bench.send(model.channel_packet(9, 0, 2047, 3, 32767, 0))
+    t0 = start_line(bench, 8, 1 << 9)
+    bench.idle(100, bs_valid=1)
+    errors = [o["rf_error"] for o in bench.trace]
+    delays = model.delay_trajectory(2047, 0, 32767, 0, 64)
+    assert delays[:3].tolist() == [2047, 2047, 2048]
+    if depth == 2048:
+        assert errors[t0 + 2 + 4] == 0 and errors[t0 + 2 + 5] == 1
+    else:
+        assert not any(errors)
+
+
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_hold_past_the_longest_delay(depth):
+    # at 2048 bit 11 is not read, so the start delay is 2046
+    bench = Bench(depth=depth)
+    bench.reset()
+    bench.send(model.channel_packet(30, 100, 4094, 3, 32767, 0))
+    t0 = start_line(bench, 40, 1 << 30)
+    bench.idle(8 * 40 + 40, bs_valid=1)
+    errors = [o["rf_error"] for o in bench.trace]
+    delays = model.delay_trajectory(depth - 2, 100, 32767, 0, 320)
+    assert model.fault_count(delays, depth) == 104 and delays[104] == depth
+    assert errors[t0 + 104 + 4] == 0 and errors[t0 + 104 + 5] == 1
+
+
+def test_full_line_at_4096_against_literal_reference():
+    rng = random.Random(12)
+    line_samples = 560
+    channels = [{"start_depth": rng.randrange(0, 3000),
+                 "start_delay": rng.randrange(1500, 4096),
+                 "weight": rng.randrange(1, 16),
+                 "rate": rng.randrange(-3000, 3000),
+                 "rate_step": rng.randrange(-4, 4)} for _ in range(32)]
+    channels[0].update(start_delay=4095, start_depth=0, rate=0, rate_step=0)
+    channels[1].update(start_delay=44, start_depth=0, rate=0, rate_step=0)
+    channels[2].update(start_delay=4080, start_depth=4200, rate=32767, rate_step=0)
+    coefs = [rng.randrange(-2048, 2048) for _ in range(48)]
+    bench = Bench(depth=4096)
+    bench.reset()
+    program(bench, channels, coefs, line_samples, 0xFFFFFFFF)
+    bench.idle(3)
+    t0 = bench.cycle
+    words = [rng.getrandbits(32) for _ in range(8 * line_samples)]
+    for word in words:
+        bench.step(bs_valid=1, bs_data=word)
+    bench.idle(40)
+    rf = [o["rf_data"] for o in bench.trace if o["rf_valid"]]
+    expected = literal_line(words, line_samples, 0xFFFFFFFF, channels, coefs, 4096)
+    assert rf == [v & 0xFFFF for v in expected]
+    assert rf != [v & 0xFFFF for v in literal_line(words, line_samples, 0xFFFFFFFF, channels, coefs, 2048)]
+    errors = [o["rf_error"] for o in bench.trace]
+    faults = [model.fault_count(model.delay_trajectory(
+        table["start_delay"], table["start_depth"], table["rate"], table["rate_step"], 8 * line_samples), 4096)
+        for table in channels]
+    assert faults[2] == 4200 + 2 * 16
+    assert errors.index(1) == t0 + min(fault for fault in faults if fault is not None) + 5
+
+
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_memtest_read_cycle_and_address_width(depth):
+    bench = Bench(depth=depth)
+    bench.reset()
+    bench.step(memtest_enable=1, memtest_write=1, memtest_select=6,
+               memtest_address=300, memtest_write_data=0x12345678)
+    bench.step(memtest_enable=1)
+    start = bench.cycle
+    bench.step(memtest_enable=1, memtest_read=1, memtest_select=6, memtest_address=300)
+    bench.idle(8, memtest_enable=1)
+    data = [o["memtest_read_data"] for o in bench.trace[start:]]
+    latency = 5 if depth == 2048 else 6
+    assert data[:latency] == [0] * latency
+    assert data[latency:] == [0x12345678] * (9 - latency)
+    assert bench.dut.memory_row(6, 300 % (depth // 8)) == (0x12345678, 0xFFFFFFFF)
+    assert not any(o["rf_error"] for o in bench.trace)
+
+
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_memtest_back_to_back_on_one_macro(depth):
+    bench = Bench(depth=depth)
+    bench.reset()
+    first = bench.cycle
+    bench.step(memtest_enable=1, memtest_write=1, memtest_select=2,
+               memtest_address=17, memtest_write_data=0xA)
+    bench.step(memtest_enable=1, memtest_write=1, memtest_read=1, memtest_select=2,
+               memtest_address=18, memtest_write_data=0xB)
+    bench.step(memtest_enable=1, memtest_read=1, memtest_select=2, memtest_address=17)
+    bench.idle(10, memtest_enable=1)
+    data = [o["memtest_read_data"] for o in bench.trace[first:]]
+    errors = [o["rf_error"] for o in bench.trace[first:]]
+    if depth == 2048:
+        assert not any(errors)
+        assert bench.dut.memory_row(2, 18) == (0xB, 0xFFFFFFFF)
+        assert data[6] == 0xB and data[7] == 0xA
+    else:
+        # the second request is ignored and flagged from its cycle + 2, the third is performed
+        assert errors[:3] == [0, 0, 0] and all(errors[3:])
+        assert bench.dut.memory_row(2, 18) == (0, 0)
+        assert data[:8] == [0] * 8 and data[8:] == [0xA] * 5
+
+
+def test_memtest_spacing_at_4096():
+    bench = Bench(depth=4096)
+    bench.reset()
+    first = bench.cycle
+
+    # different macros in every cycle, then one macro every second cycle
+    for macro in range(8):
+        bench.step(memtest_enable=1, memtest_write=1, memtest_select=macro,
+                   memtest_address=500 + macro, memtest_write_data=macro + 1)
+    reads = bench.cycle
+    for macro in range(8):
+        bench.step(memtest_enable=1, memtest_read=1, memtest_select=macro,
+                   memtest_address=500 + macro)
+    spaced = bench.cycle
+    for access in ({"memtest_read": 1, "memtest_address": 505},
+                   {"memtest_write": 1, "memtest_address": 1, "memtest_write_data": 0x1234},
+                   {"memtest_read": 1, "memtest_address": 1},
+                   {"memtest_read": 1, "memtest_address": 505}):
+        bench.step(memtest_enable=1, memtest_select=5, **access)
+        bench.step(memtest_enable=1)
+    bench.idle(8, memtest_enable=1)
+    assert not any(o["rf_error"] for o in bench.trace)
+    data = [o["memtest_read_data"] for o in bench.trace]
+    assert data[reads + 6:reads + 14] == list(range(1, 9))
+    assert [data[spaced + 6 + 2 * row] for row in range(4)] == [6, 6, 0x1234, 6]
+
+    # a request beside the performed access to the same macro, with the line idle in the next cycle: ignored,
+    # and rf_error set in t + 2; the enable low in t - 1 takes the rule away
+    bench.step(memtest_enable=0, memtest_write=1, memtest_select=1, memtest_address=5,
+               memtest_write_data=0x55)
+    bench.step(memtest_enable=1, memtest_write=1, memtest_select=1, memtest_address=6,
+               memtest_write_data=0x66)
+    bench.idle(4)
+    assert not any(o["rf_error"] for o in bench.trace)
+    assert bench.dut.memory_row(1, 5) == (0, 0)
+    assert bench.dut.memory_row(1, 6) == (0x66, 0xFFFFFFFF)
+    assert first < reads
+
+
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_line_writes_rings_of_the_depth(depth):
+    rng = random.Random(13)
+    line_samples = 560
+    ring = depth // 32
+    bench = Bench(depth=depth)
+    bench.reset()
+    bench.send(model.channel_packet(7, 0, 100, 1, 0, 0))
+    t0 = start_line(bench, line_samples, 1 << 7)
+    words = [0]
+    for _ in range(8 * line_samples - 1):
+        words.append(rng.getrandbits(32))
+        bench.step(bs_valid=1, bs_data=words[-1])
+    bench.idle(40)
+    assert bench.dut.state == model.IDLE and t0 > 0
+    k = 3
+    frames = (8 * line_samples - 8 * k + 31) // 32
+    for q in range(frames - 1 - ring, frames - 1):
+        value, known = bench.dut.memory_row(1, ring * k + q % ring)
+        expected = sum(((words[32 * q + 8 * k + i] >> 7) & 1) << i for i in range(32))
+        assert (value, known) == (expected, 0xFFFFFFFF), q
+    assert bench.dut.memory_row(1, ring * k - 1) == (0, 0)

@@ -1,9 +1,23 @@
 `timescale 1ns/1ps
 
+// design under test and its delay depth, set by the bench defines of each level
+`ifndef COMO_RBF_TOP
+`define COMO_RBF_TOP como_rbf
+`endif
+`ifndef COMO_RBF_DEPTH
+`define COMO_RBF_DEPTH 2048
+`endif
+
 module como_rbf_tb;
 
   localparam int MAX_CYCLES = 65536;
   localparam logic [31:0] FILE_TAG = 32'h434f4d4f;
+
+  // 2,048 samples with 256-row macros, or 4,096 with 512-row macros and a two-cycle read
+  localparam int DELAY_SAMPLES = `COMO_RBF_DEPTH;
+  localparam int ADDRESS_BITS = $clog2(DELAY_SAMPLES) - 3;
+  localparam int READ_LATENCY = (DELAY_SAMPLES > 2048) ? 6 : 5;
+  localparam string CASE_FOLDER = (DELAY_SAMPLES > 2048) ? "tests/cases/d4k/" : "tests/cases/";
 
   // stimulus row fields
   localparam int STIM_BS_DATA = 0;
@@ -17,6 +31,7 @@ module como_rbf_tb;
   localparam int STIM_CMD_VALID = 110;
   localparam int STIM_BS_VALID = 111;
   localparam int STIM_RST_N = 112;
+  localparam int STIM_MEMTEST_ADDRESS_HIGH = 113;
 
   // expected row fields
   localparam int EXP_MEMTEST_READ_DATA = 0;
@@ -35,7 +50,7 @@ module como_rbf_tb;
   logic [31:0] cmd_data = '0;
   logic memtest_enable = 1'b0;
   logic [2:0] memtest_select = '0;
-  logic [7:0] memtest_address = '0;
+  logic [ADDRESS_BITS-1:0] memtest_address = '0;
   logic [31:0] memtest_write_data = '0;
   logic memtest_write = 1'b0;
   logic memtest_read = 1'b0;
@@ -48,7 +63,7 @@ module como_rbf_tb;
   logic [31:0] memtest_read_data;
   logic [7:0] scan_out;
 
-  como_rbf dut (
+  `COMO_RBF_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .bs_valid(bs_valid),
@@ -78,6 +93,7 @@ module como_rbf_tb;
   logic [95:0] expected [0:MAX_CYCLES];
   logic observed_ready [0:MAX_CYCLES - 1];
 
+  string case_folder = CASE_FOLDER;
   string test_list = "";
   string test_names [$];
   string test_name = "";
@@ -133,7 +149,7 @@ module como_rbf_tb;
     cmd_data = row[STIM_CMD_DATA +: 32];
     memtest_enable = row[STIM_MEMTEST_ENABLE];
     memtest_select = row[STIM_MEMTEST_SELECT +: 3];
-    memtest_address = row[STIM_MEMTEST_ADDRESS +: 8];
+    memtest_address = ADDRESS_BITS'({row[STIM_MEMTEST_ADDRESS_HIGH], row[STIM_MEMTEST_ADDRESS +: 8]});
     memtest_write_data = row[STIM_MEMTEST_WRITE_DATA +: 32];
     memtest_write = row[STIM_MEMTEST_WRITE];
     memtest_read = row[STIM_MEMTEST_READ];
@@ -199,9 +215,10 @@ module como_rbf_tb;
       if (!rf_valid && rf_data != previous_rf_data)
         fail($sformatf("cycle %0d: rf_data changed without rf_valid", cycle));
       if (memtest_read_data != previous_read_data) begin
-        previous_row = stimulus_row(cycle - 5);
+        previous_row = stimulus_row(cycle - READ_LATENCY);
         if (!(previous_row[STIM_MEMTEST_READ] && previous_row[STIM_MEMTEST_ENABLE]))
-          fail($sformatf("cycle %0d: memtest_read_data changed without a read in cycle %0d", cycle, cycle - 5));
+          fail($sformatf("cycle %0d: memtest_read_data changed without a read in cycle %0d", cycle,
+                         cycle - READ_LATENCY));
       end
     end
     previous_rf_data = rf_data;
@@ -271,12 +288,12 @@ module como_rbf_tb;
     test_name = name;
     stimulus[0] = '0;
     expected[0] = '0;
-    $readmemh({"tests/cases/", test_name, ".stim"}, stimulus);
-    $readmemh({"tests/cases/", test_name, ".expect"}, expected);
+    $readmemh({case_folder, test_name, ".stim"}, stimulus);
+    $readmemh({case_folder, test_name, ".expect"}, expected);
     if (stimulus[0][63:32] !== FILE_TAG || expected[0][63:32] !== FILE_TAG)
-      fail($sformatf("tests/cases/%s.stim or .expect missing or unreadable", test_name));
+      fail($sformatf("%s%s.stim or .expect missing or unreadable", case_folder, test_name));
     else if (stimulus[0][31:0] !== expected[0][31:0] || stimulus[0][31:0] > MAX_CYCLES)
-      fail($sformatf("tests/cases/%s: cycle counts %0d and %0d do not fit", test_name, stimulus[0][31:0],
+      fail($sformatf("%s%s: cycle counts %0d and %0d do not fit", case_folder, test_name, stimulus[0][31:0],
                      expected[0][31:0]));
     cycles = int'(stimulus[0][31:0]);
     for (int t = 0; t < MAX_CYCLES; t++)
@@ -287,6 +304,8 @@ module como_rbf_tb;
     previous_read_data = '0;
     watchdog_cycles = 0;
     $display("test %s: %0d cycles, clock period %0.3f ns", test_name, cycles, period_ns);
+    if (DELAY_SAMPLES > 2048 || case_folder != CASE_FOLDER)
+      $display("delay depth %0d samples, cases in %s", DELAY_SAMPLES, case_folder);
   endtask
 
   // configuration and clock
@@ -296,6 +315,10 @@ module como_rbf_tb;
       fail("no +test=NAME given");
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.142;
+
+    // release 2.0's cases on the derivative, whose outputs must be the same (+cases=tests/cases/)
+    if ($value$plusargs("cases=%s", case_folder) && case_folder.len() > 0 && case_folder[case_folder.len() - 1] != "/")
+      case_folder = {case_folder, "/"};
 
     // +test=A,B replays case A and then case B
     first = 0;

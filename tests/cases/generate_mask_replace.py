@@ -9,8 +9,8 @@ import tempfile
 import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from generate import (CASES, FILE_TAG, MAX_CYCLES, RF_LATENCY, Lines, ModelPort, ScenarioError, line_packet,
-                      plain_tables, probe_coefficients, start_run)
+from generate import (CASES, CASES_D4K, FILE_TAG, MAX_CYCLES, RF_LATENCY, Lines, ModelPort, ScenarioError,
+                      differences, in_release_range, line_packet, plain_tables, probe_coefficients, start_run)
 from como_rbf_model import line_rf_samples
 
 NAME = "mask_replace"
@@ -52,12 +52,12 @@ def replaced_line(bench, lines, tables, coefficients, armed_mask, mask):
     return start, last_word, int(moved[0])
 
 
-def mask_replace(taps):
+def mask_replace(taps, depth=2048):
     lines = Lines(12000)
     # every channel reads x[0] at a count from 44 to 51, with its aperture already open
     tables = plain_tables(121, spread=8)
     coefficients = probe_coefficients(taps)
-    bench = start_run(NAME, taps, ModelPort, tables, coefficients)
+    bench = start_run(NAME, taps, lambda taps: ModelPort(taps, depth), tables, coefficients)
 
     # banks 4 to 7 new on the edge that takes x[0], then banks 0 to 3
     starts = []
@@ -79,25 +79,42 @@ def write_case(bench, folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--fir-taps", type=int, default=32, choices=(32, 40, 48, 56, 64), help="the design's FIR_TAPS")
-    parser.add_argument("--output", type=pathlib.Path, default=CASES, help="folder of the case files")
+    parser.add_argument("--depth", type=int, default=2048, choices=(2048, 4096),
+                        help="delay samples: 4096 writes the derivative's copy, which must equal release 2.0's")
+    parser.add_argument("--output", type=pathlib.Path, help="folder of the case files (default: the depth's)")
+    parser.add_argument("--release-cases", type=pathlib.Path, default=CASES,
+                        help="release 2.0's case files, which the file at 4096 must equal")
     parser.add_argument("--check", action="store_true",
                         help="write into a temporary folder and fail if the files in --output differ")
     arguments = parser.parse_args()
+    arguments.output = arguments.output or (CASES if arguments.depth == 2048 else CASES_D4K)
 
-    bench, starts = mask_replace(arguments.fir_taps)
+    bench, starts = mask_replace(arguments.fir_taps, arguments.depth)
     for armed_mask, mask, start, last_word, sample in starts:
         print(f"{NAME}: mask {armed_mask:08x} replaced by {mask:08x} with the last word in cycle {last_word}, "
               f"t0 in cycle {start}, x[0] of the new banks first in RF sample {sample} "
               f"(cycle {start + RF_LATENCY + 8 * sample})")
 
-    if not arguments.check:
+    # the derivative must give release 2.0's outputs for this case (design review, row Q1)
+    differ = []
+    if arguments.depth == 4096:
+        reason = in_release_range(bench)
+        if reason:
+            differ.append(f"{NAME} leaves release 2.0's range: {reason}")
+        with tempfile.TemporaryDirectory() as folder:
+            write_case(bench, pathlib.Path(folder))
+            differ += differences(pathlib.Path(folder), arguments.release_cases, [NAME])
+        if not differ:
+            print(f"{NAME}: the files at 4096 samples equal release 2.0's")
+
+    if not arguments.check and not differ:
+        arguments.output.mkdir(parents=True, exist_ok=True)
         write_case(bench, arguments.output)
         print(f"{NAME}: {bench.cycle} cycles written to {arguments.output}")
         return
 
     with tempfile.TemporaryDirectory() as folder:
         write_case(bench, pathlib.Path(folder))
-        differ = []
         for suffix in SUFFIXES:
             committed = arguments.output / (NAME + suffix)
             if not committed.is_file():
