@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""The testbench on the RTL with the project's added cases, or on a copy with a planted fault that they must catch."""
+"""The testbench on the RTL with the project's added cases, or on a copy with a planted fault that they must catch.
+
+With --case-folder tests/cases and the derivative's design and defines, it runs release 2.0's cases on the
+derivative, whose outputs must be the same for them (design review, row Q1)."""
 import argparse
 import json
 import os
@@ -36,11 +39,11 @@ class CheckError(Exception):
     pass
 
 
-def case_cycles(name):
+def case_cycles(name, folder=CASES):
     """Cycle count in the case's header rows, which must agree."""
     counts = []
     for suffix in (".stim", ".expect"):
-        path = os.path.join(CASES, name + suffix)
+        path = os.path.join(folder, name + suffix)
         if not os.path.isfile(path):
             raise CheckError(f"case {name}: {path} is missing")
         rows = [line.strip() for line in open(path) if line.strip() and not line.startswith("//")]
@@ -86,11 +89,12 @@ def clock_period(design):
 def run(names, files, arguments, folder):
     """Outcome pass, fail (a port differs from the expectation) or error, and a detail."""
     label = ",".join(names)
-    cycles = {name: case_cycles(name) for name in names}
+    cycles = {name: case_cycles(name, arguments.case_folder) for name in names}
     log = os.path.join(folder, f"{label}.log")
     command = shlex.split(arguments.simulator) + [
+        *[f"+define+{define}" for define in arguments.defines],
         "--top", arguments.bench_top, arguments.bench, *files, *arguments.models,
-        f"+test={label}", f"+period_ns={arguments.period_ns:g}",
+        f"+test={label}", *arguments.plusargs, f"+period_ns={arguments.period_ns:g}",
     ]
     open(log + ".cmd", "w").write(shlex.join(command) + "\n")
     with open(log, "w") as output:
@@ -157,10 +161,13 @@ def main():
     parser.add_argument("--bench", default="tb/como_rbf_tb.sv")
     parser.add_argument("--bench-top", default="como_rbf_tb")
     parser.add_argument("--design", default="design.json", help="RTL file list and clock period")
+    parser.add_argument("--defines", nargs="*", default=[], help="the bench's defines as NAME=VALUE")
+    parser.add_argument("--case-folder", default=CASES, help="folder of the cases, as the bench reads it")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="further plusargs of every run, such as +cases=DIR")
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL that the file list names under rtl/")
     parser.add_argument("--cases", nargs="+", required=True, help="the added cases, each run alone")
     parser.add_argument("--runs", default="tb/runs.txt", help="the testbench's locked run list, for --faults")
-    parser.add_argument("--must-pass", default="first_line", help="locked run that must pass on the fault")
+    parser.add_argument("--must-pass", default="first_line", help="locked run that must pass on the fault, as its list")
     parser.add_argument("--faults", action="store_true", help="run on a copy of rtl/ with the planted fault too")
     parser.add_argument("--output", required=True, help="folder for the logs, the fault copy and the report")
     parser.add_argument("--timeout", type=int, default=120, help="seconds for each run")
@@ -183,7 +190,7 @@ def main():
         runs = [[name] for name in arguments.cases]
         if arguments.faults:
             runs += locked_runs(arguments.runs)
-            if [arguments.must_pass] not in runs:
+            if arguments.must_pass.split(",") not in runs:
                 raise CheckError(f"{arguments.must_pass} is not a run of {arguments.runs}")
 
         # the fault goes in first, so that a text that no longer matches stops the run before any simulation

@@ -1,4 +1,5 @@
-"""Bank and request clock-gate enables asserted on the RTL over every case, or on planted faults that must fail."""
+"""Bank and request clock-gate enables and the read-data register's capture edge asserted on the RTL over every
+case, or on planted faults that must fail."""
 import argparse
 import glob
 import json
@@ -25,6 +26,11 @@ FAULTS = [
      "assign bank_enabled = |channel_enabled;",
      "assign bank_enabled = 1'b1;"),
 ]
+
+# The read-data register of the two-cycle read capturing one edge early. In a simulation without delays the
+# macro's data is there already, so the ports keep their values and only the read assertions can fail.
+READ_FAULT = ("read_capture_early", "bank_controller.sv", ".enable(read_capture),", ".enable(read_pending),")
+READ_ASSERTIONS = ("read_capture_edge", "read_captured", "read_window_free")
 
 
 class CheckError(Exception):
@@ -65,7 +71,10 @@ def sources(design, rtl):
 
 
 def run(name, files, arguments, log):
+    """Outcome pass, fail (an assertion failed or a port differs) or error, a detail, and the assertions that
+    failed with the count of port mismatches."""
     command = shlex.split(arguments.simulator) + [
+        *[f"+define+{define}" for define in arguments.defines],
         "--top", "gate_activity_tb", arguments.bench, *files, *arguments.models, f"+test={name}",
     ]
     with open(log, "w") as output:
@@ -75,7 +84,7 @@ def run(name, files, arguments, log):
             status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
                                     timeout=arguments.timeout).returncode
         except subprocess.TimeoutExpired:
-            return "error", f"timed out after {arguments.timeout} s"
+            return "error", f"timed out after {arguments.timeout} s", {}, 0
         except OSError as error:
             raise CheckError(f"simulator did not start: {error}")
 
@@ -83,34 +92,45 @@ def run(name, files, arguments, log):
     failed = None
     asserted = None
     counts = None
+    loads = None
+    assertions = {}
     for line in open(log, errors="replace"):
+        match = re.match(r"assertion (\w+) failed in (\d+) bank cycles", line)
         if line.startswith("GATES PASS"):
             passed = line.strip()
         elif line.startswith("GATES FAIL"):
             failed = line.strip()
         elif line.startswith("GATES "):
-            return "error", f"unparsed bench line: {line.strip()}"
-        elif asserted is None and " gate open " in line:
+            return "error", f"unparsed bench line: {line.strip()}", {}, 0
+        elif match:
+            assertions[match.group(1)] = int(match.group(2))
+        elif asserted is None and re.search(r"cycle \d+: \w+: bank \d+ ", line):
             asserted = line.strip()
         elif re.match(r"\d+ cycles checked", line):
             counts = line.strip()
-    if failed and re.fullmatch(r"GATES FAIL test \w+: \d+ assertion failures in cycle \d+", failed):
-        return "fail", asserted or failed
+        elif re.match(r"\d+ read-data loads checked, \d+ port mismatches", line):
+            loads = line.strip()
+    pattern = r"GATES FAIL test \w+: (\d+) assertion failures from cycle -?\d+, (\d+) port mismatches"
+    match = re.fullmatch(pattern, failed or "")
+    if match and sum(assertions.values()) == int(match.group(1)):
+        detail = asserted or failed
+        if int(match.group(2)):
+            detail += f" ({match.group(2)} port mismatches)"
+        return "fail", detail, assertions, int(match.group(2))
     if failed:
-        return "error", failed
+        return "error", failed, {}, 0
     if status != 0:
-        return "error", f"simulator exit code {status}"
-    if passed != f"GATES PASS test {name}" or counts is None:
-        return "error", "no PASS line"
-    return "pass", counts
+        return "error", f"simulator exit code {status}", {}, 0
+    if passed != f"GATES PASS test {name}" or counts is None or loads is None:
+        return "error", "no PASS line", {}, 0
+    return "pass", f"{counts}; {loads}", {}, 0
 
 
 def run_cases(names, files, arguments, folder):
     os.makedirs(folder, exist_ok=True)
     results = []
     for name in names:
-        outcome, detail = run(name, files, arguments, os.path.join(folder, f"{name}.log"))
-        results.append((name, outcome, detail))
+        results.append((name, *run(name, files, arguments, os.path.join(folder, f"{name}.log"))))
     return results
 
 
@@ -133,13 +153,18 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--bench", default="tests/gates/gate_activity_tb.sv")
     parser.add_argument("--design", default="design.json", help="RTL file list")
+    parser.add_argument("--defines", nargs="*", default=[], help="the bench's defines as NAME=VALUE")
     parser.add_argument("--runs", default="tb/runs.txt", help="the testbench's run list")
+    parser.add_argument("--cases", default="tests/cases", help="folder of the cases that the bench reads")
     parser.add_argument("--faults", action="store_true", help="run on planted faults, each of which must fail")
+    parser.add_argument("--read-fault", action="store_true",
+                        help="run on a copy whose read-data register captures one edge early, which must fail the "
+                             "read assertions alone and keep every port")
     parser.add_argument("--output", required=True, help="folder for the logs, fault copies and report")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each run")
     arguments = parser.parse_args()
 
-    for option in ("bench", "design", "runs", "output"):
+    for option in ("bench", "design", "runs", "cases", "output"):
         setattr(arguments, option, os.path.abspath(getattr(arguments, option)))
     arguments.models = [os.path.abspath(path) for path in arguments.models]
     # the bench reads its cases from tests/cases under the working folder
@@ -152,34 +177,48 @@ def main():
         for path in arguments.models + [arguments.bench, arguments.design, arguments.runs]:
             if not os.path.isfile(path):
                 raise CheckError(f"missing input {path}")
-        names = case_names(arguments.runs, "tests/cases")
+        names = case_names(arguments.runs, arguments.cases)
+        faults = (FAULTS if arguments.faults else []) + ([READ_FAULT] if arguments.read_fault else [])
 
-        # the fault run starts on the unchanged RTL, so that a fault is judged by a bench that passes
-        folder = os.path.join(arguments.output, "unchanged") if arguments.faults else arguments.output
+        # the fault copies are made first, so that a text that no longer matches stops the run before any
+        # simulation; the fault run starts on the unchanged RTL, so that a fault is judged by a bench that passes
+        copies = [plant(fault, "rtl", os.path.join(arguments.output, fault[0])) for fault in faults]
+        folder = os.path.join(arguments.output, "unchanged") if faults else arguments.output
         results = run_cases(names, sources(arguments.design, None), arguments, folder)
-        for name, outcome, detail in results:
-            lines.append(f"{'unchanged RTL, ' if arguments.faults else ''}{name}: {outcome}, {detail}")
+        for name, outcome, detail, _, _ in results:
+            lines.append(f"{'unchanged RTL, ' if faults else ''}{name}: {outcome}, {detail}")
             if outcome != "pass":
                 failures.append(f"{name}: {detail}")
-        if any(outcome == "error" for name, outcome, detail in results):
+        if any(result[1] == "error" for result in results):
             status = 2
-        if failures and arguments.faults:
+        if failures and faults:
             raise CheckError("the unchanged RTL fails, so no fault was planted")
 
-        for fault in FAULTS if arguments.faults else []:
+        for fault, copy in zip(faults, copies):
             folder = os.path.join(arguments.output, fault[0])
-            copy = plant(fault, "rtl", folder)
             results = run_cases(names, sources(arguments.design, copy), arguments, folder)
-            caught = [name for name, outcome, detail in results if outcome == "fail"]
-            errors = [f"{name}: {detail}" for name, outcome, detail in results if outcome == "error"]
+            caught = [name for name, outcome, detail, _, _ in results if outcome == "fail"]
+            errors = [f"{name}: {detail}" for name, outcome, detail, _, _ in results if outcome == "error"]
             lines.append(f"fault {fault[0]} ({fault[1]}: '{fault[3]}'): failed {len(caught)} of {len(names)} runs "
                          f"({', '.join(caught)})")
-            lines += [f"  {name}: {detail}" for name, outcome, detail in results if outcome == "fail"][:3]
+            lines += [f"  {name}: {detail}" for name, outcome, detail, _, _ in results if outcome == "fail"][:3]
             if errors:
                 failures.append(f"fault {fault[0]}: runs that could not run: {'; '.join(errors)}")
                 status = 2
             elif not caught:
                 failures.append(f"fault {fault[0]} passed every run")
+            elif fault is READ_FAULT:
+                # only the read assertions may see it, and every port must keep its expected value
+                others = sorted({assertion for _, _, _, failed, _ in results for assertion in failed
+                                 if assertion not in READ_ASSERTIONS})
+                changed = [name for name, _, _, _, mismatches in results if mismatches]
+                if others:
+                    failures.append(f"fault {fault[0]} also fails {', '.join(others)}")
+                if changed:
+                    failures.append(f"fault {fault[0]} changes ports in {', '.join(changed)}")
+                lines.append(f"fault {fault[0]}: ports as expected in every run, read assertions failed in "
+                             f"{len(caught)} of {len(names)} runs" if not changed else
+                             f"fault {fault[0]}: ports differ in {len(changed)} runs")
     except CheckError as error:
         failures.append(f"cannot run: {error}")
         status = 2
@@ -192,7 +231,8 @@ def main():
 
     lines.append(f"seconds {time.time() - started:.0f}")
     lines += [f"FAIL {failure}" for failure in failures]
-    lines.append("GATE ACTIVITY " + ("FAULTS " if arguments.faults else "") + ("PASS" if status == 0 else "FAIL"))
+    kind = "FAULTS " if arguments.faults else ("READ FAULT " if arguments.read_fault else "")
+    lines.append("GATE ACTIVITY " + kind + ("PASS" if status == 0 else "FAIL"))
     os.makedirs(arguments.output, exist_ok=True)
     open(os.path.join(arguments.output, "gate_activity.txt"), "w").write("\n".join(lines) + "\n")
     print("\n".join(lines))

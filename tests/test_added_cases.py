@@ -76,3 +76,56 @@ def test_fault_text_that_no_longer_matches(tmp_path):
                   "--faults", "--rtl", str(rtl), "--output", str(tmp_path / "check")])
     assert result.returncode == 2
     assert "found 0 times" in result.stdout
+
+
+# the derivative's copy of the added case, and the cases that it shares with release 2.0
+
+CASE_GENERATOR = os.path.join(ROOT, "tests", "cases", "generate.py")
+D4K = os.path.join(ROOT, "tests", "cases", "d4k")
+
+
+def changed_copy(source, folder, name, suffix):
+    for ending in (".stim", ".expect"):
+        shutil.copy(os.path.join(source, name + ending), folder)
+    path = folder / (name + suffix)
+    rows = path.read_text().splitlines()
+    rows[-2] = rows[-2][:-1] + ("0" if rows[-2][-1] != "0" else "1")
+    path.write_text("\n".join(rows) + "\n")
+
+
+def test_derivative_copy_matches_committed_files():
+    assert run([GENERATOR, "--depth", "4096", "--check"]).returncode == 0
+
+
+def test_derivative_copy_must_equal_release_files(tmp_path):
+    changed_copy(os.path.join(ROOT, "tests", "cases"), tmp_path, CASE, ".expect")
+    result = run([GENERATOR, "--depth", "4096", "--check", "--release-cases", str(tmp_path)])
+    assert result.returncode == 1
+    assert "differs" in result.stderr
+
+
+@pytest.mark.parametrize("depth", ["2048", "4096"])
+def test_case_generator_check(depth):
+    assert run([CASE_GENERATOR, "--depth", depth, "--check", "--runs", "bank_masks", "sat_fir"]).returncode == 0
+
+
+@pytest.mark.parametrize("depth, name", [("2048", "bank_masks"), ("4096", "bank_masks"), ("4096", "sat_fir")])
+def test_case_generator_check_finds_a_changed_file(tmp_path, depth, name):
+    source = os.path.join(ROOT, "tests", "cases") if depth == "2048" else D4K
+    changed_copy(source, tmp_path, name, ".expect")
+    result = run([CASE_GENERATOR, "--depth", depth, "--check", "--runs", name, "--output", str(tmp_path)])
+    assert result.returncode == 1
+
+
+def test_shared_case_must_equal_release_file(tmp_path):
+    changed_copy(os.path.join(ROOT, "tests", "cases"), tmp_path, "sat_fir", ".stim")
+    result = run([CASE_GENERATOR, "--depth", "4096", "--check", "--runs", "sat_fir", "--release-cases",
+                  str(tmp_path)])
+    assert result.returncode == 1
+    assert "differs" in result.stderr
+
+
+def test_derivative_case_that_leaves_release_range_is_not_shared(tmp_path):
+    result = run([CASE_GENERATOR, "--depth", "4096", "--runs", "delay_sweep", "--output", str(tmp_path)])
+    assert result.returncode == 0
+    assert "equal to release 2.0's" not in result.stdout

@@ -1,9 +1,28 @@
 `timescale 1ns/1ps
 
+// design under test, its delay depth and the scope of como_rbf in it, as in the testbench
+`ifndef COMO_RBF_TOP
+`define COMO_RBF_TOP como_rbf
+`endif
+`ifndef COMO_RBF_DEPTH
+`define COMO_RBF_DEPTH 2048
+`endif
+`ifndef COMO_RBF_CORE
+`define COMO_RBF_CORE dut
+`endif
+
 module gate_activity_tb;
 
   localparam int MAX_CYCLES = 65536;
   localparam logic [31:0] FILE_TAG = 32'h434f4d4f;
+
+  localparam int DELAY_SAMPLES = `COMO_RBF_DEPTH;
+  localparam int ADDRESS_BITS = $clog2(DELAY_SAMPLES) - 3;
+  localparam string CASE_FOLDER = (DELAY_SAMPLES > 2048) ? "tests/cases/d4k/" : "tests/cases/";
+  // edge after the one that clocks a read at which the read-data register loads
+  localparam int CAPTURE_EDGE = (DELAY_SAMPLES > 2048) ? 2 : 1;
+  // cycles that a test access keeps its bank gate open after memtest_enable, one more with the two-cycle read
+  localparam int ACCESS_CYCLES = 3 + CAPTURE_EDGE;
 
   // stimulus row fields, as in tests/cases
   localparam int STIM_BS_DATA = 0;
@@ -17,6 +36,27 @@ module gate_activity_tb;
   localparam int STIM_CMD_VALID = 110;
   localparam int STIM_BS_VALID = 111;
   localparam int STIM_RST_N = 112;
+  localparam int STIM_MEMTEST_ADDRESS_HIGH = 113;
+
+  // expected row fields
+  localparam int EXP_MEMTEST_READ_DATA = 0;
+  localparam int EXP_MEMTEST_MASK = 32;
+  localparam int EXP_RF_DATA = 64;
+  localparam int EXP_RF_VALID = 80;
+  localparam int EXP_RF_FIRST = 81;
+  localparam int EXP_RF_ERROR = 82;
+  localparam int EXP_CMD_READY = 83;
+
+  // assertions, each counted on its own
+  localparam int BANK_GATE_IDLE = 0;
+  localparam int BANK_GATE_MASKED = 1;
+  localparam int REQUEST_GATE_SLOT = 2;
+  localparam int READ_CAPTURE_EDGE = 3;
+  localparam int READ_CAPTURED = 4;
+  localparam int READ_WINDOW_FREE = 5;
+  localparam int ASSERTIONS = 6;
+  localparam string ASSERTION_NAMES [ASSERTIONS] = '{"bank_gate_idle", "bank_gate_masked", "request_gate_slot",
+                                                     "read_capture_edge", "read_captured", "read_window_free"};
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -26,7 +66,7 @@ module gate_activity_tb;
   logic [31:0] cmd_data = '0;
   logic memtest_enable = 1'b0;
   logic [2:0] memtest_select = '0;
-  logic [7:0] memtest_address = '0;
+  logic [ADDRESS_BITS-1:0] memtest_address = '0;
   logic [31:0] memtest_write_data = '0;
   logic memtest_write = 1'b0;
   logic memtest_read = 1'b0;
@@ -39,7 +79,7 @@ module gate_activity_tb;
   logic [31:0] memtest_read_data;
   logic [7:0] scan_out;
 
-  como_rbf dut (
+  `COMO_RBF_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .bs_valid(bs_valid),
@@ -75,10 +115,13 @@ module gate_activity_tb;
   bit stopped = 1'b0;
 
   int cycle_now = -1;
-  int failures = 0;
+  int failures [ASSERTIONS] = '{default: 0};
+  int first_failure = -1;
+  int mismatches = 0;
   int checked_cycles = 0;
   int bank_open_cycles = 0;
   int request_cycles = 0;
+  int captures = 0;
 
   task automatic stop(input string message);
     if (!stopped) begin
@@ -86,6 +129,15 @@ module gate_activity_tb;
       $display("GATES FAIL test %s: %s", test_name, message);
       $fatal(1, "gate activity check failed");
     end
+  endtask
+
+  // the first few failures of each assertion are printed, all are counted
+  task automatic failed(input int assertion, input string message);
+    failures[assertion]++;
+    if (first_failure < 0)
+      first_failure = cycle_now;
+    if (failures[assertion] <= 3)
+      $error("cycle %0d: %s: %s", cycle_now, ASSERTION_NAMES[assertion], message);
   endtask
 
   task automatic apply_inputs(input logic [127:0] row);
@@ -96,10 +148,25 @@ module gate_activity_tb;
     cmd_data = row[STIM_CMD_DATA +: 32];
     memtest_enable = row[STIM_MEMTEST_ENABLE];
     memtest_select = row[STIM_MEMTEST_SELECT +: 3];
-    memtest_address = row[STIM_MEMTEST_ADDRESS +: 8];
+    memtest_address = ADDRESS_BITS'({row[STIM_MEMTEST_ADDRESS_HIGH], row[STIM_MEMTEST_ADDRESS +: 8]});
     memtest_write_data = row[STIM_MEMTEST_WRITE_DATA +: 32];
     memtest_write = row[STIM_MEMTEST_WRITE];
     memtest_read = row[STIM_MEMTEST_READ];
+  endtask
+
+  // the ports against the case's expected outputs, so that a fault run shows which faults keep them
+  task automatic compare_ports(input int cycle, input logic [95:0] row);
+    logic [31:0] mask;
+    mask = row[EXP_MEMTEST_MASK +: 32];
+    if (cmd_ready !== row[EXP_CMD_READY] || rf_valid !== row[EXP_RF_VALID] || rf_first !== row[EXP_RF_FIRST]
+        || rf_error !== row[EXP_RF_ERROR] || rf_data !== row[EXP_RF_DATA +: 16]
+        || ((memtest_read_data ^ row[EXP_MEMTEST_READ_DATA +: 32]) & mask) !== 32'h0) begin
+      mismatches++;
+      if (mismatches == 1)
+        $display("cycle %0d: port mismatch: cmd_ready %b, rf_valid %b, rf_first %b, rf_error %b, rf_data %h, %s",
+                 cycle, cmd_ready, rf_valid, rf_first, rf_error, rf_data,
+                 "memtest_read_data against the expected outputs");
+    end
   endtask
 
   // gate enables and the state they follow
@@ -110,21 +177,31 @@ module gate_activity_tb;
   logic line_now;
   logic slot_now;
 
+  // SRAM pins, the macro clock and the read-data register's clock of each bank
+  logic [7:0] sram_enable;
+  logic [7:0] sram_read;
+  logic [7:0] sram_clock;
+  logic [7:0] read_clock;
+
   for (genvar b = 0; b < 8; b++) begin : g_probe
-    assign bank_gate_now[b] = dut.g_bank[b].u_controller.u_bank_gate.enable;
-    assign request_gate_now[b] = dut.g_bank[b].u_controller.u_request_gate.enable;
-    assign enabled_now[b] = |dut.channel_mask[4 * b +: 4];
+    assign bank_gate_now[b] = `COMO_RBF_CORE.g_bank[b].u_controller.u_bank_gate.enable;
+    assign request_gate_now[b] = `COMO_RBF_CORE.g_bank[b].u_controller.u_request_gate.enable;
+    assign enabled_now[b] = |`COMO_RBF_CORE.channel_mask[4 * b +: 4];
     assign access_now[b] = memtest_enable && (memtest_write || memtest_read) && memtest_select == 3'(b);
+    assign sram_enable[b] = `COMO_RBF_CORE.g_bank[b].u_memory.g_rows.u_sram.A_MEN;
+    assign sram_read[b] = `COMO_RBF_CORE.g_bank[b].u_memory.g_rows.u_sram.A_REN;
+    assign sram_clock[b] = `COMO_RBF_CORE.g_bank[b].u_memory.g_rows.u_sram.A_CLK;
+    assign read_clock[b] = `COMO_RBF_CORE.g_bank[b].u_controller.read_clk;
   end
 
-  assign line_now = dut.u_line.line_run || dut.u_line.draining;
-  assign slot_now = dut.u_line.line_count[1:0] == 2'd0;
+  assign line_now = `COMO_RBF_CORE.u_line.line_run || `COMO_RBF_CORE.u_line.draining;
+  assign slot_now = `COMO_RBF_CORE.u_line.line_count[1:0] == 2'd0;
 
   // bit 0 of each history is the cycle being checked, bit 1 the one before
   bit checking = 1'b0;
-  logic [5:0] line_history = '0;
-  logic [5:0] memtest_history = '0;
-  logic [7:0][5:0] enabled_history = '0;
+  logic [6:0] line_history = '0;
+  logic [6:0] memtest_history = '0;
+  logic [7:0][6:0] enabled_history = '0;
   logic [7:0][1:0] access_history = '0;
   logic [7:0][1:0] bank_gate_history = '0;
 
@@ -140,61 +217,89 @@ module gate_activity_tb;
       bank_gate_history = '0;
     end else if (checking && !stopped) begin
       checked_cycles++;
-      line_history = {line_history[4:0], line_now};
-      memtest_history = {memtest_history[4:0], memtest_enable};
+      line_history = {line_history[5:0], line_now};
+      memtest_history = {memtest_history[5:0], memtest_enable};
       for (int b = 0; b < 8; b++) begin
-        enabled_history[b] = {enabled_history[b][4:0], enabled_now[b]};
+        enabled_history[b] = {enabled_history[b][5:0], enabled_now[b]};
         access_history[b] = {access_history[b][0], access_now[b]};
         bank_gate_history[b] = {bank_gate_history[b][0], bank_gate_now[b]};
         bank_open_cycles += int'(bank_gate_now[b] === 1'b1);
         request_cycles += int'(request_gate_now[b] === 1'b1);
 
-        // a line in the cycle itself for its start edge, up to four cycles back for a slot access in flight,
+        // a line in the cycle itself for its start edge, up to ACCESS_CYCLES back for a slot access in flight,
         // and memory test for the register of memtest_enable and an access in flight
-        bank_gate_idle : assert (!bank_gate_history[b][1] || |line_history[4:0] || |memtest_history[5:2])
-          else begin
-            failures++;
-            $error("cycle %0d: bank %0d gate open with no line and no memory test", cycle_now, b);
-          end
+        if (!(!bank_gate_history[b][1] || |line_history[ACCESS_CYCLES:0]
+              || |memtest_history[ACCESS_CYCLES + 1:2]))
+          failed(BANK_GATE_IDLE, $sformatf("bank %0d gate open with no line and no memory test", b));
 
-        bank_gate_masked : assert (!bank_gate_history[b][1] || !line_history[1] || |enabled_history[b][4:0]
-                                   || |memtest_history[5:2])
-          else begin
-            failures++;
-            $error("cycle %0d: bank %0d gate open in a line with no enabled channel in the bank", cycle_now, b);
-          end
+        if (!(!bank_gate_history[b][1] || !line_history[1] || |enabled_history[b][ACCESS_CYCLES:0]
+              || |memtest_history[ACCESS_CYCLES + 1:2]))
+          failed(BANK_GATE_MASKED, $sformatf("bank %0d gate open in a line with no enabled channel in the bank", b));
 
-        request_gate_slot : assert (!request_gate_now[b] || (line_history[0] && enabled_now[b] && slot_now)
-                                    || access_history[b][1])
-          else begin
-            failures++;
-            $error("cycle %0d: bank %0d request gate open outside a slot and with no test access", cycle_now,
-                   b);
-          end
+        if (!(!request_gate_now[b] || (line_history[0] && enabled_now[b] && slot_now) || access_history[b][1]))
+          failed(REQUEST_GATE_SLOT, $sformatf("bank %0d request gate open outside a slot and with no test access",
+                                              b));
       end
-      if (failures > 0)
-        stop($sformatf("%0d assertion failures in cycle %0d", failures, cycle_now));
+    end
+  end
+
+  // Read-data register against the macro's reads: the register loads exactly on edge E0 + CAPTURE_EDGE of a
+  // read clocked at E0, and with the two-cycle read no access reaches the macro at the edge between, which
+  // would change A_DOUT inside its multicycle window. The pins are taken before the edge, the clocks in its
+  // high phase.
+  logic [7:0][2:0] read_history = '0;
+  logic [7:0][2:0] access_edge_history = '0;
+
+  always @(posedge clk) begin
+    logic [7:0] enable_before;
+    logic [7:0] read_before;
+    enable_before = sram_enable;
+    read_before = sram_read;
+    #(period_ns * 0.25);
+    if (!rst_n) begin
+      read_history = '0;
+      access_edge_history = '0;
+    end else if (checking && !stopped) begin
+      for (int b = 0; b < 8; b++) begin
+        access_edge_history[b] = {access_edge_history[b][1:0], sram_clock[b] === 1'b1 && enable_before[b] === 1'b1};
+        read_history[b] = {read_history[b][1:0], access_edge_history[b][0] && read_before[b] === 1'b1};
+        captures += int'(read_clock[b] === 1'b1);
+
+        if (read_clock[b] === 1'b1 && !read_history[b][CAPTURE_EDGE])
+          failed(READ_CAPTURE_EDGE, $sformatf("bank %0d read-data register loads with no read %0d edges before",
+                                              b, CAPTURE_EDGE));
+
+        if (read_history[b][CAPTURE_EDGE] && read_clock[b] !== 1'b1)
+          failed(READ_CAPTURED, $sformatf("bank %0d read-data register does not load %0d edges after a read", b,
+                                          CAPTURE_EDGE));
+
+        if (CAPTURE_EDGE == 2 && read_history[b][2] && access_edge_history[b][1])
+          failed(READ_WINDOW_FREE, $sformatf("bank %0d macro accessed at the edge after a read", b));
+      end
     end
   end
 
   // configuration and clock
   initial begin
+    string case_folder;
     if (!$value$plusargs("test=%s", test_name))
       stop("no +test=NAME given");
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 6.25;
+    case_folder = CASE_FOLDER;
 
     stimulus[0] = '0;
     expected[0] = '0;
-    $readmemh({"tests/cases/", test_name, ".stim"}, stimulus);
-    $readmemh({"tests/cases/", test_name, ".expect"}, expected);
+    $readmemh({case_folder, test_name, ".stim"}, stimulus);
+    $readmemh({case_folder, test_name, ".expect"}, expected);
     if (stimulus[0][63:32] !== FILE_TAG || expected[0][63:32] !== FILE_TAG)
-      stop($sformatf("tests/cases/%s.stim or .expect missing or unreadable", test_name));
+      stop($sformatf("%s%s.stim or .expect missing or unreadable", case_folder, test_name));
     else if (stimulus[0][31:0] !== expected[0][31:0] || stimulus[0][31:0] > MAX_CYCLES)
-      stop($sformatf("tests/cases/%s: cycle counts %0d and %0d do not fit", test_name, stimulus[0][31:0],
+      stop($sformatf("%s%s: cycle counts %0d and %0d do not fit", case_folder, test_name, stimulus[0][31:0],
                      expected[0][31:0]));
     cycles = int'(stimulus[0][31:0]);
-    $display("test %s: %0d cycles, clock period %0.3f ns", test_name, cycles, period_ns);
+    $display("test %s: %0d cycles, clock period %0.3f ns, delay depth %0d", test_name, cycles, period_ns,
+             DELAY_SAMPLES);
     configured = 1'b1;
 
     forever begin
@@ -212,8 +317,9 @@ module gate_activity_tb;
     stop($sformatf("watchdog: %0d cycles not finished", cycles));
   end
 
-  // replay, driven 20% of the period after the rising edge as in the testbench
+  // replay, driven 20% of the period after the rising edge and compared 10% before the next, as in the testbench
   initial begin
+    int total;
     wait (configured);
     #(period_ns * 0.1);
     rst_n = 1'b0;
@@ -223,14 +329,26 @@ module gate_activity_tb;
       #(period_ns * 0.2);
       apply_inputs(stimulus[cycle + 1]);
       cycle_now = cycle;
+      #(period_ns * 0.7);
+      compare_ports(cycle, expected[cycle + 1]);
     end
     @(posedge clk);
 
     if (!checking)
       stop("no reset in the stimulus, so no cycle was checked");
     if (!stopped) begin
+      total = 0;
       $display("%0d cycles checked, bank gates open in %0d and request gates in %0d bank cycles", checked_cycles,
                bank_open_cycles, request_cycles);
+      $display("%0d read-data loads checked, %0d port mismatches", captures, mismatches);
+      for (int assertion = 0; assertion < ASSERTIONS; assertion++) begin
+        total += failures[assertion];
+        if (failures[assertion] > 0)
+          $display("assertion %s failed in %0d bank cycles", ASSERTION_NAMES[assertion], failures[assertion]);
+      end
+      if (total > 0 || mismatches > 0)
+        stop($sformatf("%0d assertion failures from cycle %0d, %0d port mismatches", total, first_failure,
+                       mismatches));
       $display("GATES PASS test %s", test_name);
       $finish;
     end
