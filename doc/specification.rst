@@ -764,51 +764,183 @@ Verification
 ------------
 
 The testbench compares every functional output in every cycle with the
-reference model, ``rf_data`` between samples included. Its twelve runs and
-their cases are locked with it. The project adds one case of its own,
-``mask_replace`` (``tests/cases/generate_mask_replace.py``). In it a
-``LINE`` packet whose last word is accepted in cycle *t0* - 1 replaces the
-armed mask ``0x0000FFFF`` with ``0xFFFF0000``, and a second line does the
-reverse, so that each half of the banks is newly enabled on the edge that
-takes *x* [0] (section *Timing plan*). The locked testbench runs it by name
-like any other case, in three places:
+reference model, ``rf_data`` between samples included. It takes the design's
+top module and delay depth as the defines ``COMO_RBF_TOP`` and
+``COMO_RBF_DEPTH``, so one testbench serves both levels. Release 2.0's
+twelve runs (``tb/runs.txt``) read their cases from ``tests/cases`` and the
+derivative's twelve runs (``tb/runs_d4k.txt``) read theirs from
+``tests/cases/d4k``, with expected outputs from the model at 4,096 samples.
+``tests/cases/generate.py`` writes both folders, and its check (``--check``,
+with ``--depth 4096`` for the derivative) fails unless every committed file
+equals its output. Release 2.0's case files are unchanged since release 2.0.
 
-* the sign-off runs it as an extra bench beside the twelve runs, so that
-  coverage and the mutation check count it;
+The project adds one case of its own, ``mask_replace``
+(``tests/cases/generate_mask_replace.py``). In it a ``LINE`` packet whose
+last word is accepted in cycle *t0* - 1 replaces the armed mask
+``0x0000FFFF`` with ``0xFFFF0000``, and a second line does the reverse, so
+that each half of the banks is newly enabled on the edge that takes *x* [0]
+(section *Timing plan*). The derivative's copy equals release 2.0's. The
+testbench runs it by name like any other case, in three places:
+
+* the sign-off runs it as an extra bench beside the twelve runs at each
+  level, so that coverage and the mutation check count it;
 * ``make added-cases`` runs it on the RTL at the functional period and
   checks the case files against their generator;
 * ``make added-cases-fault`` loads the bank gate's mask a cycle late in a
-  copy of the RTL, which ``mask_replace`` must catch while ``first_line``
-  and every locked run pass.
+  copy of the RTL, which ``mask_replace`` must catch while the run that
+  holds ``first_line`` passes.
+
+Both checks and the gate-activity check below take the defines and the case
+folder of the level from its design description.
+
+Runs of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's runs are release 2.0's twelve, with ``first_line_long``
+run after ``first_line`` and ``skip_bound_long`` after ``skip_bound``.
+Fourteen of its cases are release 2.0's cases, whose delays stay within 44
+to 2047 and which use no memory-test traffic. The generator writes them
+again at 4,096 samples and fails unless they equal release 2.0's files byte
+for byte, which is row Q1 of the design review on these streams. Six cases
+are the derivative's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - case
+     - what it covers
+   * - ``delay_sweep``
+     - Constant delays of 44 to 75, so that every channel sees all 32
+       phases at the short end with the later read. Delays of 4064 to 4095
+       in one line, all 32 phases at the long end, each start delay with
+       bit 11 set. A channel that holds from 4062 past 4095 after it has
+       added terms, and in lines of their own a start delay of 43, a start
+       delay of 0, a skip to 43 and a hold to 4096, each faulted and
+       flagged in *t0* + *n* + 5.
+   * - ``first_line_long``
+     - The first line after reset with delays of 44, 4095, 45 + *c* and
+       4048 + *c* across the channels *c*, a second line over the rows of
+       the first, and the first line again after a second reset. A last
+       line of 1,100 samples takes the read positions past 8,192, beyond
+       which only the line count tells their sign (section *Staging
+       margins*).
+   * - ``skip_bound_long``
+     - The skip bound at the longest delay. Channels skip at the fastest
+       rate from a settled buffer to exactly 24 below a peak of up to 4095,
+       at eight phases, or hold up to 4095 and then skip 24 at the end of
+       the line. One skip more faults a channel in each of two lines. In a
+       last line every channel skips once past the bound at a count of its
+       own, so that a channel whose fault is missed keeps adding terms.
+   * - ``recursion_bounds``
+     - Release 2.0's recursion bounds with 4095 as the longest delay. Skips
+       to 43, a return from 43 to 44 in the next count and holds past 4095
+       from odd start delays fault the channels at 32 distinct counts. A
+       line that ends 18 below its peak is followed by one that skips 12
+       and then holds, so that the excess restarts from zero.
+   * - ``reset_midline``
+     - Release 2.0's resets in mid-line and drain and its test accesses from
+       cycle *r* + *k*, with two test accesses to one macro two cycles
+       apart.
+       After a further reset, each channel in turn is enabled for a
+       one-sample line without its ``CHANNEL`` packet and must fault at
+       count 0, since reset leaves its start delay at zero (:doc:`interface`,
+       section *Reset*). Before that reset every channel held a table in
+       range with bit 11 of its start delay set, so a table register that
+       kept its value leaves the channel unfaulted. A line with no ``COEF``
+       packet after the reset must give zero in ``rf_data``.
+   * - ``memtest``
+     - All 512 rows of every macro, written and read back with the macro
+       changing in every cycle, so that requests come back to back to
+       different macros. Walking ones and zeros on the data and the nine
+       address bits, a write and read of one row in one request, and a read
+       two cycles behind a write with another macro between. A read and a
+       write right behind an access to the same macro are ignored and set
+       ``rf_error`` two cycles later, and so is every second one of reads
+       to one macro in every cycle. Then release 2.0's exit,
+       armed and line steps, with read data checked in *t* + 6. Test
+       accesses from the line's first cycle to the drain's last but one
+       are ignored, among them writes in every count from 32 on, which
+       meet the line's read slots, and one in the drain's last cycle is
+       performed.
+
+Release 2.0's cases that stay in range are also run unchanged on the
+derivative's RTL, each against release 2.0's own expected outputs
+(``scripts/added_cases.py`` with release 2.0's case folder and the
+derivative's design description). All fourteen and ``mask_replace`` pass,
+which shows row Q1 on the RTL beside the generator's comparison on the
+model.
+
+Mutants
+~~~~~~~
 
 The mutation check draws 30 changes of the RTL over all modules and 20 in
 the control logic, and the sign-off's bars are 26 and 14 caught. These are
-the draws on release 2.0's RTL, with ``mask_replace`` as the extra bench:
+the draws of run 021 at both levels, each with ``mask_replace`` as the extra
+bench:
 
-.. list-table:: Mutants caught, release 2.0
+.. list-table:: Mutants caught, run 021
    :header-rows: 1
 
    * - draw
-     - all modules, of 30
-     - control, of 20
+     - ``como_rbf_160``, all of 30
+     - ``como_rbf_160``, control of 20
+     - ``como_rbf_d4k``, all of 30
+     - ``como_rbf_d4k``, control of 20
    * - default (seed 0, the sign-off's)
      - 26
-     - 17
-   * - seed 1
-     - 26
-     - 19
-   * - seed 2
+     - 15
      - 29
      - 18
+   * - seed 1
+     - 24
+     - 19
+     - 28
+     - 18
+   * - seed 2
+     - 28
+     - 18
+     - 26
+     - 20
    * - seed 3
      - 23
+     - 19
+     - 26
      - 20
 
-The draw of seed 3 falls below the bar over all modules, as in release 1.2.
-Every survivor of the four draws is one of the changes below. No port can
-show them, because the changed value is always replaced before it is used or
-reaches only bits that :doc:`interface` leaves unspecified, so no testbench
-run can catch them:
+Release 2.0's RTL at commit ``67e8278`` caught 26 and 17 in the default
+draw and 26 and 19, 29 and 18, and 23 and 20 in seeds 1 to 3 (run 019).
+Every draw of the derivative meets both bars. At ``como_rbf_160`` the draws
+of seeds 1 and 3 fall below the bar over all modules, as seed 3 did in
+release 2.0, and the sign-off judges the default draw, which meets both.
+Coverage passed in all eight runs, with 99.6% of the lines and 98.9% (release
+2.0) and 99.0% (derivative) of the branches.
+
+Four survivors of the same draws, taken before the cases below were added,
+had a port that could show them, and the derivative's cases now catch them:
+
+.. list-table:: Survivors answered with a case, derivative
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change
+     - caught by
+   * - channel 26's table register without its reset
+     - ``reset_midline``, a channel enabled after reset without its
+       ``CHANNEL`` packet
+   * - bit 4 of channel 27's skip excess stuck at 0
+     - ``skip_bound_long``, every channel one skip past the bound
+   * - line control's idle state without its running term, so that test
+       accesses are taken in a line
+     - ``memtest``, test accesses in a line and its drain
+   * - a bank's test request stuck at 1 in its SRAM write enable
+     - ``memtest``, test writes in a line, which turn its slot reads into
+       writes
+
+Every other survivor is one of the changes below. No port can show them,
+because the changed value is always replaced before it is used, reaches only
+bits that :doc:`interface` leaves unspecified, or acts only in test mode, so
+no testbench run can catch them:
 
 * The packer word without its reset. The packer is not cleared between lines
   either, and its earlier content reaches only the bits that hold samples
@@ -833,10 +965,18 @@ run can catch them:
 * The halfband's inner partial sum without its reset. It is loaded in every
   count 8 *i* + 3 of a line, and the output register reads it only in the
   count after each load.
-* A packer's enable, or the enable of one of its byte gates, stuck at 1. The
-  packer then also shifts while the bank clock runs outside the channel's own
-  lines, and every write of the channel's line comes after its count 0, so
-  the changed bits are again those of samples from before the line.
+* The halfband's partial-sum gate open in every count of a line (its phase
+  term stuck at 1). The output register and the saturation flag read the
+  partial sums only in the count after the intended load, which still
+  loads them, and every other load is replaced before the next read.
+* A column register of the bank sums clocked in a line although neither of
+  its banks is enabled (the enable of one bank stuck at 1 in its gate). It
+  then loads the sum of two bank sums that hold zero, as it does already.
+* A packer's enable, its channel-mask term, or the enable of one of its
+  byte gates, stuck at 1. The packer then also shifts while the bank clock
+  runs outside the channel's own lines, and every write of the channel's
+  line comes after its count 0, so the changed bits are again those of
+  samples from before the line.
 * The recursion's excess not lowered by a hold. Within a line the rate is a
   saturated linear ramp, so the carries change direction at most once, and no
   skip follows a hold that lowers the excess. The excess is only compared
@@ -871,11 +1011,70 @@ run can catch them:
   simulation model treats ``A_MEN`` high with ``A_WEN`` and ``A_REN`` low as
   no access, so the rows and the read data are unchanged. The bank clock then
   runs while the block is idle, which costs power but changes no port.
-* A bank gate enabled in every cycle (its enable stuck at 1). Every gate
-  below it keeps its own enable, so only the registers that sit on the bank
-  clock itself are clocked more often: the memory-enable, read-pending and
-  data-ready registers, which then reload the values they hold, and the SRAM
-  clock, with ``A_MEN`` low. It costs power but changes no port.
+* A bank gate enabled in every cycle (its enable stuck at 1), or outside
+  lines whenever the armed mask has a channel in the bank (the bank's chain
+  enable, or its line-start term, stuck at 1). Every gate below it keeps its
+  own enable, so only the registers that sit on the bank clock itself are
+  clocked more often: the memory-enable, read-pending and data-ready
+  registers (and in the derivative the register of the read's second
+  cycle), which then reload the values they hold, and the SRAM clock, with
+  ``A_MEN`` low. It costs power but changes no port.
+* The stage's written test without the sign of the frame lead. A fetch needs
+  room, which allows a word at most two past the word of the read position,
+  and with a delay of at least 44 that word is never later than the current
+  frame. The frame lead is therefore never negative, and only its test
+  against zero takes effect.
+* The recursion's update gate opened in a line while the channel is faulted,
+  in place of once after the line (its line term inverted). The faulted
+  channel's registers then change only while its fetch, terms and fault are
+  masked. Its fault flag stays set after the line. Count 0 of the next line
+  ignores it and loads the flag again at its end, before line control first
+  reads the flags in count 1, or the channel is disabled and its flag is
+  masked.
+* A macro's ``A_MEN`` inverted at its pin. The macro then takes each access
+  one edge late and repeats it at every later edge of the bank clock until
+  the next request, with the same row, data and enables. In the derivative
+  the read data is still there at the capture edge in a simulation without
+  delays, so no port changes, but the read assertions of the gate-activity
+  check fail (below).
+* At 2,048 samples, a test request with neither a write nor a read taken as
+  an access. The bank's input registers then load with both enables low,
+  which the macro treats as no access, and no read data is due.
+* The derivative's register of the read's second cycle without its reset. A
+  stale 1 after reset opens the bank gate for one edge, at which the
+  register loads 0, and the read-data register and a staging word load once.
+  That staging word was not loaded in a line, so none of its bits is live,
+  and the memory-test port shows read data only for its own reads.
+* The reset synchronizer's bypass input (``rst_n``, which its output takes
+  only while ``test_mode`` is high) inverted or stuck at 1. Every functional
+  run holds ``test_mode`` low. The scan shift check drives that path on the
+  netlist, and a bank whose reset stayed asserted while the chains shift
+  would fail it.
+
+Four survivors of release 2.0's draws can show at a port, but release 2.0's
+cases stay as released and do not reach them. The derivative's cases reach
+two of them in its own logic:
+
+.. list-table:: Survivors of release 2.0's draws that a port can show
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change (draw)
+     - case that would show it
+   * - bit 4 of channel 27's delay stuck at 1 in the hold increment
+       (seed 1)
+     - a hold of channel 27 from a delay whose bit 4 is clear, within 17 of
+       the longest delay, which faults the channel early; no case of either
+       level has one yet
+   * - coefficient 27 without its reset (seed 2)
+     - a line after reset with no ``COEF`` packet, as in the derivative's
+       ``reset_midline``
+   * - the line-count term of the stage's valid test stuck at 0 (seeds 2
+       and 3)
+     - a line of more than 4,096 counts (8,192 in the derivative), as in
+       the derivative's ``first_line_long``
+   * - the stage's written test stuck at 1 (seed 3)
+     - not yet analysed
 
 Scan can show the missing resets on the netlist. The scan shift simulation
 applies a reset pattern for them. It shifts ones into all eight chains, holds
@@ -884,10 +1083,10 @@ and shifts the chains out. Every flip-flop must then read 0, and a flip-flop
 whose reset pin is tied off fails the check.
 
 The sign-off's testbench may only drive and observe the ports, and its
-mutation check removes assertions, so neither can see the two stuck gate
+mutation check removes assertions, so neither can see the stuck gate
 enables. They are covered by the project's gate-activity check
-(``make gate-activity``). It replays every case of the testbench on the RTL
-in a testbench of its own, which reads each bank's gate enables inside the
+(``make gate-activity``). It replays every case of the level on the RTL in
+a testbench of its own, which reads each bank's gate enables inside the
 design and asserts in every cycle after reset:
 
 * A bank gate is open only from a line start to three cycles after the end
@@ -900,13 +1099,45 @@ design and asserts in every cycle after reset:
   in the cycle after a test access to that bank is requested at the port
   (:doc:`interface`, section *Memory-test port*).
 
+In the derivative both windows of the bank gate are one cycle longer, for the
+read's second cycle. The same testbench also checks the two-cycle read
+(section *Two-cycle read*) in every cycle of every case. Each read-data
+register must load exactly on the second edge after the edge that clocks a
+read into its macro and on no other edge, and no access may reach that macro
+at the edge between. In release 2.0 the register must load on the first
+edge after the read.
+
 Its fault run (``make gate-activity-fault``) plants faults in copies of the
-RTL: the bank gate enable of bank 2 stuck at 1 and the request of bank 6
-stuck at 1, which are the two gate enables that the mutation check draws, and
-a bank gate that ignores the mask. Each of them must fail at least one run,
-and both stuck enables fail every run. On the netlist the gate enables rest
-on the equivalence check against the RTL, since no scan capture pattern is
-applied for them.
+RTL, each of which must fail at least one run:
+
+.. list-table:: Gate-activity faults, derivative
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - runs failed
+   * - bank gate enable of bank 2 stuck at 1
+     - 21 of 21
+   * - bank 0's gate open outside lines while the mask has a channel in it
+       (the chain enable's line-start term stuck at 1)
+     - 19 of 21
+   * - request of bank 6 stuck at 1
+     - 21 of 21
+   * - bank gate that ignores the mask
+     - 7 of 21
+   * - ``A_MEN`` of bank 6's macro inverted
+     - 19 of 21, by the read assertions alone
+   * - read-data register that loads on the first edge after a read
+     - 20 of 21, by the read assertions alone
+
+The stuck enables and the inverted ``A_MEN`` are changes that the mutation
+check draws. At ``como_rbf_160`` the same faults, the read fault aside,
+each fail at least 6 of the 19 runs. The read fault is run alone
+(``--read-fault``). In a simulation without delays the macro's
+data is already on ``A_DOUT`` at the early edge, so every port keeps its
+expected value and only the read assertions fail. On the netlist the gate
+enables and the read-data registers rest on the equivalence check against
+the RTL, since no scan capture pattern is applied for them.
 
 Size
 ----

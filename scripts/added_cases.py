@@ -79,6 +79,15 @@ def sources(design, rtl):
     return [f"+incdir+{folder}" for folder in description.get("inc", [])] + files
 
 
+def bench_settings(design):
+    """The bench's defines and case folder from the design description."""
+    bench = json.load(open(design)).get("bench") or {}
+    folders = bench.get("data") or []
+    if not folders:
+        raise CheckError(f"{design} names no case folder")
+    return [f"{name}={value}" for name, value in (bench.get("defines") or {}).items()], folders[0]
+
+
 def clock_period(design):
     clocks = json.load(open(design)).get("clocks") or []
     if not clocks or not clocks[0].get("period_ns"):
@@ -161,13 +170,14 @@ def main():
     parser.add_argument("--bench", default="tb/como_rbf_tb.sv")
     parser.add_argument("--bench-top", default="como_rbf_tb")
     parser.add_argument("--design", default="design.json", help="RTL file list and clock period")
-    parser.add_argument("--defines", nargs="*", default=[], help="the bench's defines as NAME=VALUE")
-    parser.add_argument("--case-folder", default=CASES, help="folder of the cases, as the bench reads it")
+    parser.add_argument("--defines", nargs="*", help="the bench's defines as NAME=VALUE (default: the design's)")
+    parser.add_argument("--case-folder", help="folder of the cases, as the bench reads it (default: the design's)")
     parser.add_argument("--plusargs", nargs="*", default=[], help="further plusargs of every run, such as +cases=DIR")
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL that the file list names under rtl/")
     parser.add_argument("--cases", nargs="+", required=True, help="the added cases, each run alone")
     parser.add_argument("--runs", default="tb/runs.txt", help="the testbench's locked run list, for --faults")
-    parser.add_argument("--must-pass", default="first_line", help="locked run that must pass on the fault, as its list")
+    parser.add_argument("--must-pass", default="first_line",
+                        help="run that must pass on the fault, as its list or as one of its cases")
     parser.add_argument("--faults", action="store_true", help="run on a copy of rtl/ with the planted fault too")
     parser.add_argument("--output", required=True, help="folder for the logs, the fault copy and the report")
     parser.add_argument("--timeout", type=int, default=120, help="seconds for each run")
@@ -187,11 +197,19 @@ def main():
             if not os.path.isfile(path):
                 raise CheckError(f"missing input {path}")
         arguments.period_ns = clock_period(arguments.design)
+        defines, case_folder = bench_settings(arguments.design)
+        arguments.defines = defines if arguments.defines is None else arguments.defines
+        arguments.case_folder = case_folder if arguments.case_folder is None else arguments.case_folder
         runs = [[name] for name in arguments.cases]
         if arguments.faults:
             runs += locked_runs(arguments.runs)
-            if arguments.must_pass.split(",") not in runs:
+            # the derivative chains first_line_long to first_line, so a case names the run that holds it
+            wanted = arguments.must_pass.split(",")
+            holding = [names for names in runs if names == wanted] or [names for names in runs
+                                                                        if set(wanted) <= set(names)]
+            if len(holding) != 1:
                 raise CheckError(f"{arguments.must_pass} is not a run of {arguments.runs}")
+            arguments.must_pass = ",".join(holding[0])
 
         # the fault goes in first, so that a text that no longer matches stops the run before any simulation
         if arguments.faults:

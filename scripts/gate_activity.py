@@ -13,18 +13,25 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# name, file under rtl/, text, replacement; the stuck enables are the two that the sign-off's mutation check
-# draws, in the same banks
+# name, file under rtl/, text, replacement; the stuck enables and the inverted memory enable are changes that the
+# sign-off's mutation check draws, in the same banks. With A_MEN inverted the derivative's macro takes each access
+# one edge late, which only the read assertions of the two-cycle read see.
 FAULTS = [
     ("bank_gate_stuck", "bank_controller.sv",
      "assign bank_enable = (chain_enable & bank_enabled)",
      "assign bank_enable = (BANK == 2) | (chain_enable & bank_enabled)"),
+    ("line_start_stuck", "bank_controller.sv",
+     "assign bank_enable = (chain_enable & bank_enabled)",
+     "assign bank_enable = ((BANK == 0) | chain_enable) & bank_enabled"),
     ("request_gate_stuck", "bank_controller.sv",
      "assign request = write_request | read_request | test_request;",
      "assign request = (BANK == 6) | write_request | read_request | test_request;"),
     ("mask_ignored", "bank_controller.sv",
      "assign bank_enabled = |channel_enabled;",
      "assign bank_enabled = 1'b1;"),
+    ("memory_enable_inverted", "como_rbf.sv",
+     ".men(sram_men),",
+     ".men((b == 6) ? !sram_men : sram_men),"),
 ]
 
 # The read-data register of the two-cycle read capturing one edge early. In a simulation without delays the
@@ -56,6 +63,20 @@ def case_names(run_list, cases):
             if not os.path.isfile(os.path.join(cases, name + suffix)):
                 raise CheckError(f"case {name}: {os.path.join(cases, name + suffix)} is missing")
     return names
+
+
+def bench_settings(design):
+    """The bench's defines and case folder from the design description, with the core's instance under a wrapper
+    top, which the bench reads the gate enables from."""
+    description = json.load(open(design))
+    bench = description.get("bench") or {}
+    defines = [f"{name}={value}" for name, value in (bench.get("defines") or {}).items()]
+    if description.get("top") != "como_rbf":
+        defines.append("COMO_RBF_CORE=dut.u_core")
+    folders = bench.get("data") or []
+    if not folders:
+        raise CheckError(f"{design} names no case folder")
+    return defines, folders[0]
 
 
 def sources(design, rtl):
@@ -153,9 +174,9 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--bench", default="tests/gates/gate_activity_tb.sv")
     parser.add_argument("--design", default="design.json", help="RTL file list")
-    parser.add_argument("--defines", nargs="*", default=[], help="the bench's defines as NAME=VALUE")
+    parser.add_argument("--defines", nargs="*", help="the bench's defines as NAME=VALUE (default: the design's)")
     parser.add_argument("--runs", default="tb/runs.txt", help="the testbench's run list")
-    parser.add_argument("--cases", default="tests/cases", help="folder of the cases that the bench reads")
+    parser.add_argument("--cases", help="folder of the cases that the bench reads (default: the design's)")
     parser.add_argument("--faults", action="store_true", help="run on planted faults, each of which must fail")
     parser.add_argument("--read-fault", action="store_true",
                         help="run on a copy whose read-data register captures one edge early, which must fail the "
@@ -164,6 +185,13 @@ def main():
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each run")
     arguments = parser.parse_args()
 
+    try:
+        defines, cases = bench_settings(arguments.design)
+    except (OSError, ValueError, CheckError) as error:
+        print(f"FAIL cannot run: {error}\nGATE ACTIVITY FAIL")
+        sys.exit(2)
+    arguments.defines = defines if arguments.defines is None else arguments.defines
+    arguments.cases = cases if arguments.cases is None else arguments.cases
     for option in ("bench", "design", "runs", "cases", "output"):
         setattr(arguments, option, os.path.abspath(getattr(arguments, option)))
     arguments.models = [os.path.abspath(path) for path in arguments.models]

@@ -1,4 +1,5 @@
 """The added cases' generator against its committed files, and the check on runs that must not pass."""
+import json
 import os
 import shutil
 import subprocess
@@ -129,3 +130,50 @@ def test_derivative_case_that_leaves_release_range_is_not_shared(tmp_path):
     result = run([CASE_GENERATOR, "--depth", "4096", "--runs", "delay_sweep", "--output", str(tmp_path)])
     assert result.returncode == 0
     assert "equal to release 2.0's" not in result.stdout
+
+
+# defines and case folder from the design description, which both checks must have
+
+GATES = os.path.join(ROOT, "scripts", "gate_activity.py")
+
+
+def design_without_cases(tmp_path):
+    description = json.load(open(os.path.join(ROOT, "design_d4k.json")))
+    del description["bench"]["data"]
+    path = tmp_path / "design.json"
+    path.write_text(json.dumps(description))
+    return str(path)
+
+
+def test_added_cases_without_case_folder_cannot_run(tmp_path):
+    result = run([CHECK, "--simulator", "true", "--models", os.path.join(ROOT, "design.json"), "--cases", CASE,
+                  "--design", design_without_cases(tmp_path), "--output", str(tmp_path / "check")])
+    assert result.returncode == 2
+    assert "names no case folder" in result.stdout
+
+
+def test_gate_activity_without_case_folder_cannot_run(tmp_path):
+    result = run([GATES, "--simulator", "true", "--models", os.path.join(ROOT, "design.json"),
+                  "--design", design_without_cases(tmp_path), "--output", str(tmp_path / "check")])
+    assert result.returncode == 2
+    assert "GATE ACTIVITY FAIL" in result.stdout
+
+
+def test_gate_activity_takes_the_derivative_settings(tmp_path):
+    # a stand-in simulator that prints its command line, so that the defines can be read from the log
+    result = run([GATES, "--simulator", "echo", "--models", os.path.join(ROOT, "design.json"),
+                  "--design", os.path.join(ROOT, "design_d4k.json"), "--runs", os.path.join(ROOT, "tb", "runs_d4k.txt"),
+                  "--output", str(tmp_path / "check")])
+    assert result.returncode == 2
+    log = (tmp_path / "check" / "reset_midline.log").read_text()
+    for define in ("COMO_RBF_TOP=como_rbf_d4k", "COMO_RBF_DEPTH=4096", "COMO_RBF_CORE=dut.u_core"):
+        assert f"+define+{define}" in log
+
+
+@pytest.mark.parametrize("must_pass, found", [("first_line", True), ("first_line_long", True), ("no_such_run", False)])
+def test_must_pass_case_names_its_run(tmp_path, must_pass, found):
+    result = run([CHECK, "--simulator", "true", "--models", os.path.join(ROOT, "design.json"), "--cases", CASE,
+                  "--design", os.path.join(ROOT, "design_d4k.json"), "--runs", os.path.join(ROOT, "tb", "runs_d4k.txt"),
+                  "--faults", "--must-pass", must_pass, "--timeout", "2", "--output", str(tmp_path / "check")])
+    assert result.returncode == 2
+    assert ("is not a run" in result.stdout) != found

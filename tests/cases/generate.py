@@ -877,7 +877,7 @@ def skip_bound(taps, factory):
     return bench
 
 
-def first_line(taps, factory, delay_max=DELAY_MAX, name="first_line"):
+def first_line(taps, factory, delay_max=DELAY_MAX, name="first_line", past_wrap=False):
     lines = Lines(4000)
     samples = long_line(delay_max)
     extremes = []
@@ -899,13 +899,23 @@ def first_line(taps, factory, delay_max=DELAY_MAX, name="first_line"):
     bench.load_channels(extremes)
     bench.arm(samples, FULL_MASK)
     bench.run_line(lines.bits(samples), samples)
+
+    # a line whose read positions pass the position register's range, where only the count tells their sign
+    if past_wrap:
+        samples = 1100
+        bench.check(8 * samples > 2 * (delay_max + 1) + DELAY_MIN + 31 + 256,
+                    "the long line does not pass the position's range")
+        bench.load_channels([channel_table(DELAY_MIN + channel, weight=15) for channel in range(CHANNELS)])
+        bench.arm(samples, FULL_MASK)
+        bench.run_line(lines.bits(samples), samples)
     bench.idle(8)
     return bench
 
 
-def reset_midline(taps, factory, spacing=0):
+def reset_midline(taps, factory, spacing=0, unloaded=False):
     """spacing is the idle cycles between two test accesses to one macro: none in release 2.0, one in the
-    derivative, where a macro takes one access in two cycles."""
+    derivative, where a macro takes one access in two cycles. unloaded adds lines after a reset with no CHANNEL
+    or COEF packet, in the derivative only."""
     samples = 32
     lines = Lines(5000)
     tables = plain_tables(51)
@@ -972,6 +982,26 @@ def reset_midline(taps, factory, spacing=0):
 
     load_and_arm()
     bench.run_line(lines.bits(samples), samples)
+
+    # Reset clears the tables and coefficients. Every channel had a table in range before it, with bit 11 of
+    # its start delay set, so a table register that kept its value would leave the channel unfaulted.
+    if unloaded:
+        bench.load_channels([channel_table(2048 + 60 + channel, start_depth=channel, weight=1 + channel % 15,
+                                           rate=200 * channel - 3000, rate_step=channel - 16)
+                             for channel in range(CHANNELS)])
+        release()
+        for channel in range(CHANNELS):
+            bench.arm(1, 1 << channel)
+            start = bench.run_line(lines.bits(1), 1, expect_error=True)
+            bench.check(not bench.error_at(start + 4) and bench.error_at(start + 5),
+                        f"channel {channel} enabled without its table not faulted at count 0")
+            bench.clear()
+        samples = 80
+        bench.load_channels([channel_table(50, weight=15)])
+        bench.arm(samples, 1)
+        start = bench.run_line(lines.bits(samples), samples)
+        bench.check(not any(bench.history[cycle]["rf_data"] for cycle in range(start, bench.cycle)),
+                    "rf_data not zero before any COEF packet")
     bench.idle(8)
     return bench
 
@@ -1608,6 +1638,25 @@ def skip_bound_long(taps, factory):
         bench.check(not bench.error_at(start + count + 4) and bench.error_at(start + count + 5),
                     f"skip fault at count {count} not flagged in t0 + n + 5")
         bench.clear()
+
+    # every channel one skip past the bound, each at its own count, so that a channel whose excess misses the
+    # bound keeps adding terms
+    samples = 128
+    counts = 8 * samples
+    tables = [channel_table(120 + 2 * channel, 300 + 17 * channel, 1 + channel % 15, -32768, 0)
+              for channel in range(CHANNELS)]
+    faults = [fault_count(table, counts, delay_max) for table in tables]
+    bench.check(None not in faults and len(set(faults)) == CHANNELS and max(faults) < counts - 128,
+                "skip faults not at 32 distinct counts well before the line end")
+    for table, count in zip(tables, faults):
+        bench.check(skip_depth(table, count + 1) == SKIP_BOUND + 1 and delay_track(table, count + 1)[-1] > DELAY_MIN,
+                    f"table {table} is not faulted by its skips")
+    bench.load_channels(tables)
+    bench.arm(samples, FULL_MASK)
+    start = bench.run_line(lines.bits(samples), samples, expect_error=True)
+    bench.check(not bench.error_at(start + min(faults) + 4) and bench.error_at(start + min(faults) + 5),
+                f"skip fault at count {min(faults)} not flagged in t0 + n + 5")
+    bench.clear()
     bench.idle(8)
     return bench
 
@@ -1757,10 +1806,36 @@ def memtest_d4k(taps, factory):
     bench.memtest_enable = 0
     bench.load_coefficients(probe_coefficients(taps))
     bench.load_channels(plain_tables(71))
-    bench.arm(16, 0x0000FF0F)
+    bench.arm(16, FULL_MASK)
     bench.memtest_enable = 1
     bench.idle(3)
-    bench.run_line(random_bits(128, 7001), 16)
+
+    # Test accesses in the line and its drain are ignored, except one in the drain's last cycle. Writes requested
+    # in every count from 32 on reach the bank controllers in the read slots too, where a read must stay a read.
+    samples = 16
+    start = bench.cycle + 2
+    drain = start + 8 * samples
+    ignored_reads = {start + 10: read(6, 10), start + 41: read(0, 3), drain + 9: read(6, 11),
+                     drain + DRAIN - 2: read(7, 20)}
+    accesses = {start + count: write(5, 143, 0x0DDBA110) for count in range(32, 8 * samples)}
+    accesses.update(ignored_reads)
+    accesses.update({start: read(1, 7), start + 40: write(5, 141, 0x0DDBA110), drain + 5: write(5, 142, 0x0DDBA110),
+                     drain + DRAIN - 1: read(4, 21)})
+    bench.memtest_queue.extend(accesses.get(cycle, {}) for cycle in range(bench.cycle, max(accesses) + 1))
+    bench.check(bench.run_line(random_bits(128, 7001), samples) == start, "line did not start as planned")
+    bench.idle(7)
+    for request in sorted(ignored_reads) + [start]:
+        bench.check(bench.memtest_read_result(request) == address_pattern(5, 140),
+                    f"read requested in t0 + {request - start} performed")
+    bench.check(bench.memtest_read_result(drain + DRAIN - 1) == address_pattern(4, 21),
+                "read in the drain's last cycle not performed")
+    requests = []
+    for row in (141, 142, 143):
+        requests.append((bench.cycle, address_pattern(5, row)))
+        bench.tick(memtest=read(5, row))
+        bench.idle(1)
+    reads_check(requests, "writes in the line and its drain performed")
+    bench.check(not bench.error(), "accesses in the line flagged")
 
     # rows that the line wrote, where the model defines them, and a row written after the line
     bench.tick(memtest=write(0, 500, 0xCAFEF00D))
@@ -1808,10 +1883,11 @@ SAME_AS_RELEASE = ("workload", "quarter", "idle", "commands", "skip_bound", "ban
 RUNS_D4K = {name: RUNS[name] for name in SAME_AS_RELEASE}
 RUNS_D4K.update({
     "delay_sweep": lambda taps, factory: delay_sweep(taps, factory, DELAY_MAX_D4K),
-    "first_line_long": lambda taps, factory: first_line(taps, factory, DELAY_MAX_D4K, "first_line_long"),
+    "first_line_long": lambda taps, factory: first_line(taps, factory, DELAY_MAX_D4K, "first_line_long",
+                                                        past_wrap=True),
     "skip_bound_long": skip_bound_long,
     "recursion_bounds": lambda taps, factory: recursion_bounds(taps, factory, DELAY_MAX_D4K),
-    "reset_midline": lambda taps, factory: reset_midline(taps, factory, spacing=1),
+    "reset_midline": lambda taps, factory: reset_midline(taps, factory, spacing=1, unloaded=True),
     "memtest": memtest_d4k,
 })
 
