@@ -3,6 +3,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 SETTINGS ?= flow/settings.mk
 include $(SETTINGS)
+# the derivative's settings include release 2.0's, so a stage depends on both
+SETTINGS_FILES := $(sort $(SETTINGS) flow/settings.mk)
 # a metal-only change's own settings, given by the targets that run it in its copy
 ECO_SETTINGS ?=
 ifneq ($(ECO_SETTINGS),)
@@ -12,7 +14,7 @@ include tools/tools.mk
 
 FLOW_DIR ?= build/flow
 # metal-only changes of this release (see the targets at the end)
-ECO_CHANGES = $(notdir $(wildcard eco/*))
+ECO_CHANGES ?= $(notdir $(wildcard eco/*))
 RTL_DIR ?= rtl
 STAGE = python3 flow/stage.py --dir $(FLOW_DIR)
 SYNTH_DIR = $(FLOW_DIR)/synth
@@ -37,19 +39,19 @@ outline: synth
 	python3 flow/outline.py --settings $(SETTINGS) --netlist $(NETLIST) --write
 
 floorplan: synth
-	@$(STAGE) floorplan --after synth --inputs flow/floorplan.tcl $(SETTINGS) constraints \
+	@$(STAGE) floorplan --after synth --inputs flow/floorplan.tcl $(SETTINGS_FILES) constraints \
 	  --outputs $(FLOW_DIR)/2_1_floorplan.odb -- \
 	  env NETLIST=$(NETLIST) OUTPUT_DB=$(FLOW_DIR)/2_1_floorplan.odb $(PNR_RUN) flow/floorplan.tcl
 
 macros: floorplan
-	@$(STAGE) macros --after floorplan --inputs flow/macros.tcl flow/macros.py flow/settings.py $(SETTINGS) \
+	@$(STAGE) macros --after floorplan --inputs flow/macros.tcl flow/names.tcl flow/macros.py flow/settings.py $(SETTINGS_FILES) \
 	  --outputs $(FLOW_DIR)/2_2_macros.odb -- sh -c '\
 	  python3 flow/macros.py --settings $(SETTINGS) --output $(FLOW_DIR)/macro_sites.tcl && \
 	  env MACRO_SITES=$(FLOW_DIR)/macro_sites.tcl INPUT_DB=$(FLOW_DIR)/2_1_floorplan.odb \
 	    OUTPUT_DB=$(FLOW_DIR)/2_2_macros.odb $(PNR_RUN) flow/macros.tcl'
 
 pins: macros
-	@$(STAGE) pins --after macros --inputs flow/pins.tcl flow/pins.py flow/macros.py flow/settings.py $(SETTINGS) \
+	@$(STAGE) pins --after macros --inputs flow/pins.tcl flow/pins.py flow/macros.py flow/settings.py $(SETTINGS_FILES) \
 	  --outputs $(FLOW_DIR)/2_3_pins.odb -- sh -c '\
 	  python3 flow/pins.py --settings $(SETTINGS) --netlist $(NETLIST) --output $(FLOW_DIR)/pin_sites.tcl && \
 	  env PIN_SITES=$(FLOW_DIR)/pin_sites.tcl INPUT_DB=$(FLOW_DIR)/2_2_macros.odb \
@@ -57,18 +59,18 @@ pins: macros
 
 # before the grid, after which scan replacement is known to crash
 scan_swap: pins
-	@$(STAGE) scan_swap --after pins --inputs flow/scan_swap.tcl $(SETTINGS) \
+	@$(STAGE) scan_swap --after pins --inputs flow/scan_swap.tcl $(SETTINGS_FILES) \
 	  --outputs $(FLOW_DIR)/2_4_scan_swap.odb -- \
 	  env INPUT_DB=$(FLOW_DIR)/2_3_pins.odb OUTPUT_DB=$(FLOW_DIR)/2_4_scan_swap.odb $(PNR_RUN) flow/scan_swap.tcl
 
 grid: scan_swap
-	@$(STAGE) grid --after scan_swap --inputs flow/pdn.tcl $(SETTINGS) \
+	@$(STAGE) grid --after scan_swap --inputs flow/pdn.tcl $(SETTINGS_FILES) \
 	  --outputs $(FLOW_DIR)/2_5_grid.odb -- \
 	  env INPUT_DB=$(FLOW_DIR)/2_4_scan_swap.odb OUTPUT_DB=$(FLOW_DIR)/2_5_grid.odb $(PNR_RUN) flow/pdn.tcl
 
 place: grid
 	@$(STAGE) place --after grid --inputs flow/global_place.tcl flow/ties.tcl flow/regions.tcl flow/regions.py flow/macros.py \
-	  flow/spares.tcl flow/spares.py flow/settings.py flow/open.tcl $(LAYER_RC_TCL) $(SETTINGS) constraints \
+	  flow/spares.tcl flow/spares.py flow/settings.py flow/open.tcl flow/names.tcl $(LAYER_RC_TCL) $(SETTINGS_FILES) constraints \
 	  --outputs $(FLOW_DIR)/3_1_place_global.odb $(FLOW_DIR)/3_1_place_global.def -- sh -c '\
 	  python3 flow/regions.py --settings $(SETTINGS) --output $(FLOW_DIR)/region_boxes.tcl && \
 	  python3 flow/spares.py --settings $(SETTINGS) --output $(FLOW_DIR)/spare_plan.tcl && \
@@ -77,23 +79,23 @@ place: grid
 	    $(PNR_RUN) flow/global_place.tcl'
 
 stitch: place
-	@$(STAGE) stitch --after place --inputs flow/scan_stitch.tcl flow/scan_chains.py flow/open.tcl $(LAYER_RC_TCL) \
-	  $(POST_SCAN_STITCH_TCL) $(SETTINGS) constraints \
+	@$(STAGE) stitch --after place --inputs flow/scan_stitch.tcl flow/scan_chains.py flow/open.tcl flow/names.tcl $(LAYER_RC_TCL) \
+	  $(POST_SCAN_STITCH_TCL) $(SETTINGS_FILES) constraints \
 	  --outputs $(FLOW_DIR)/3_2_scan.odb $(FLOW_DIR)/3_2_scan.v -- \
 	  env INPUT_DB=$(FLOW_DIR)/3_1_place_global.odb OUTPUT_DB=$(FLOW_DIR)/3_2_scan.odb \
 	    OUTPUT_NETLIST=$(FLOW_DIR)/3_2_scan.v $(PNR_RUN) flow/scan_stitch.tcl
 
 detail: stitch
-	@$(STAGE) detail --after stitch --inputs flow/detail_place.tcl flow/spares.tcl flow/open.tcl $(LAYER_RC_TCL) $(SETTINGS) constraints \
+	@$(STAGE) detail --after stitch --inputs flow/detail_place.tcl flow/spares.tcl flow/open.tcl flow/names.tcl $(LAYER_RC_TCL) $(SETTINGS_FILES) constraints \
 	  --outputs $(FLOW_DIR)/3_3_place_detail.odb $(FLOW_DIR)/3_3_place_detail.def -- \
 	  env INPUT_DB=$(FLOW_DIR)/3_2_scan.odb OUTPUT_DB=$(FLOW_DIR)/3_3_place_detail.odb \
 	    OUTPUT_DEF=$(FLOW_DIR)/3_3_place_detail.def $(PNR_RUN) flow/detail_place.tcl
 
 report: detail
-	@$(STAGE) report --after detail --inputs flow/report.tcl flow/open.tcl $(LAYER_RC_TCL) flow/paths_by_unit.py $(SETTINGS) constraints \
+	@$(STAGE) report --after detail --inputs flow/report.tcl flow/open.tcl flow/names.tcl $(LAYER_RC_TCL) flow/paths_by_unit.py $(SETTINGS_FILES) constraints \
 	  --outputs $(FLOW_DIR)/reports/timing.txt $(FLOW_DIR)/reports/units.txt -- sh -c '\
 	  env INPUT_DB=$(FLOW_DIR)/3_3_place_detail.odb $(PNR_RUN) flow/report.tcl && \
-	  python3 flow/paths_by_unit.py $(FLOW_DIR)/reports/timing.txt --slack 0.5 > $(FLOW_DIR)/reports/units.txt'
+	  python3 flow/paths_by_unit.py $(FLOW_DIR)/reports/timing.txt --slack 0.5 --prefix "$(INSTANCE_PREFIX)" > $(FLOW_DIR)/reports/units.txt'
 	@$(STAGE) pictures --after detail --inputs flow/picture.tcl \
 	  --outputs $(FLOW_DIR)/reports/3_1_place_global.png $(FLOW_DIR)/reports/3_3_place_detail.png -- sh -c '\
 	  for stage in 3_1_place_global 3_3_place_detail; do \
@@ -103,31 +105,31 @@ report: detail
 
 # clock tree: trunk and taps placed by the script, trees below the taps by the tool
 cts: detail
-	@$(STAGE) cts --after detail --inputs flow/clock_tree.tcl flow/open.tcl $(LAYER_RC_TCL) $(SETTINGS) constraints \
+	@$(STAGE) cts --after detail --inputs flow/clock_tree.tcl flow/open.tcl flow/names.tcl $(LAYER_RC_TCL) $(SETTINGS_FILES) constraints \
 	  --outputs $(FLOW_DIR)/4_1_cts.odb -- \
 	  env INPUT_DB=$(FLOW_DIR)/3_3_place_detail.odb OUTPUT_DB=$(FLOW_DIR)/4_1_cts.odb $(PNR_RUN) flow/clock_tree.tcl
 
 # limits, setup and hold at both corners with the clocks propagated
 clock_repair: cts
 	@$(STAGE) clock_repair --after cts --inputs flow/clock_repair.tcl flow/open_corners.tcl $(LAYER_RC_TCL) $(REPAIR_DESIGN_TCL) \
-	    $(SETTINGS) constraints --outputs $(FLOW_DIR)/4_2_clock_repair.odb -- \
+	    $(SETTINGS_FILES) constraints --outputs $(FLOW_DIR)/4_2_clock_repair.odb -- \
 	  env INPUT_DB=$(FLOW_DIR)/4_1_cts.odb OUTPUT_DB=$(FLOW_DIR)/4_2_clock_repair.odb $(PNR_RUN) flow/clock_repair.tcl
 
 global_route: clock_repair
 	@$(STAGE) global_route --after clock_repair --inputs flow/global_route.tcl flow/open_corners.tcl $(LAYER_RC_TCL) $(REPAIR_DESIGN_TCL) \
-	    $(SETTINGS) constraints --outputs $(FLOW_DIR)/5_1_global_route.odb -- \
+	    $(SETTINGS_FILES) constraints --outputs $(FLOW_DIR)/5_1_global_route.odb -- \
 	  env INPUT_DB=$(FLOW_DIR)/4_2_clock_repair.odb OUTPUT_DB=$(FLOW_DIR)/5_1_global_route.odb \
 	    $(PNR_RUN) flow/global_route.tcl
 
 detail_route: global_route
-	@$(STAGE) detail_route --after global_route --inputs flow/detail_route.tcl flow/open_corners.tcl $(LAYER_RC_TCL) $(SETTINGS) \
+	@$(STAGE) detail_route --after global_route --inputs flow/detail_route.tcl flow/open_corners.tcl $(LAYER_RC_TCL) $(SETTINGS_FILES) \
 	  constraints --outputs $(FLOW_DIR)/5_2_detail_route.odb -- \
 	  env INPUT_DB=$(FLOW_DIR)/5_1_global_route.odb OUTPUT_DB=$(FLOW_DIR)/5_2_detail_route.odb \
 	    $(PNR_RUN) flow/detail_route.tcl
 
 fill: detail_route
 	@$(STAGE) fill --after detail_route --inputs flow/fill.tcl flow/fill_rules.py $(FILL_CONFIG) flow/open_corners.tcl \
-	    $(LAYER_RC_TCL) $(SETTINGS) constraints --outputs $(FLOW_DIR)/5_3_fill.odb -- sh -c '\
+	    $(LAYER_RC_TCL) $(SETTINGS_FILES) constraints --outputs $(FLOW_DIR)/5_3_fill.odb -- sh -c '\
 	  python3 flow/fill_rules.py --rules $(FILL_CONFIG) --free $(FILL_FREE_LAYERS) --layers $(FILL_LAYERS) \
 	    --sizes $(FILL_SIZES) --space-to-fill $(FILL_SPACE) --space-to-non-fill $(FILL_WIRE_SPACE) \
 	    --output $(FLOW_DIR)/fill_rules.json && \
@@ -165,7 +167,7 @@ ECO_PATCH = python3 flow/eco_patch.py --base $(BASE_FINAL)/$(DESIGN_NAME).v --ne
   --def $(BASE_FINAL)/$(DESIGN_NAME).def $(foreach lib,$(LIB_FILES),--liberty $(lib)) \
   $(foreach lef,$(SC_LEF),--lef $(lef)) --hold scan_en=0 --hold test_mode=0 --ignore-port scan_out
 eco_patch: synth base
-	@$(STAGE) eco_patch --after synth base --inputs flow/eco_patch.py flow/eco_timing.tcl $(ECO_MAP_SCRIPT) $(SETTINGS) \
+	@$(STAGE) eco_patch --after synth base --inputs flow/eco_patch.py flow/eco_timing.tcl $(ECO_MAP_SCRIPT) $(SETTINGS_FILES) \
 	  constraints --outputs $(ECO_DIR)/edits.tcl $(ECO_DIR)/report.txt -- sh -c '\
 	  mkdir -p $(ECO_DIR) && \
 	  $(ECO_PATCH) --map-run "$(ECO_MAP_RUN)" --cuts-only $(ECO_DIR)/cuts.txt --out $(ECO_DIR) && \
@@ -176,7 +178,7 @@ eco_patch: synth base
 # the edits on the base's routed database, the touched nets routed again and the metal fill laid again
 eco: eco_patch
 	@$(STAGE) eco --after eco_patch --inputs flow/eco.tcl flow/fill_rules.py $(FILL_CONFIG) flow/open_corners.tcl \
-	    $(LAYER_RC_TCL) $(SETTINGS) constraints --outputs $(FLOW_DIR)/5_3_fill.odb $(FLOW_DIR)/scan_chains.tcl \
+	    $(LAYER_RC_TCL) $(SETTINGS_FILES) constraints --outputs $(FLOW_DIR)/5_3_fill.odb $(FLOW_DIR)/scan_chains.tcl \
 	    $(FLOW_DIR)/spare_plan.tcl -- sh -c '\
 	  cp $(BASE_FLOW)/scan_chains.tcl $(BASE_FLOW)/spare_plan.tcl $(FLOW_DIR)/ && \
 	  python3 flow/fill_rules.py --rules $(FILL_CONFIG) --free $(FILL_FREE_LAYERS) --layers $(FILL_LAYERS) \
@@ -186,7 +188,7 @@ eco: eco_patch
 	    OUTPUT_DB=$(FLOW_DIR)/5_3_fill.odb $(PNR_RUN) flow/eco.tcl'
 
 final: $(FINAL_FROM)
-	@$(STAGE) final --after $(FINAL_FROM) --inputs flow/final.tcl $(WRITE_GDS_TCL) $(SETTINGS) \
+	@$(STAGE) final --after $(FINAL_FROM) --inputs flow/final.tcl $(WRITE_GDS_TCL) $(SETTINGS_FILES) \
 	  --outputs $(FLOW_DIR)/6_final.odb $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v \
 	    $(FINAL_DIR)/$(DESIGN_NAME).gds -- \
 	  env INPUT_DB=$(FLOW_DIR)/5_3_fill.odb OUTPUT_DB=$(FLOW_DIR)/6_final.odb \
@@ -198,14 +200,14 @@ route: final
 # timing on extracted wires, each mode at each corner, and a picture of the final layout
 MODES = func capture shift
 final_report: final
-	@$(STAGE) extract --after final --inputs flow/extract.tcl $(SETTINGS) \
+	@$(STAGE) extract --after final --inputs flow/extract.tcl $(SETTINGS_FILES) \
 	  --outputs $(FINAL_DIR)/$(DESIGN_NAME).spef $(FINAL_DIR)/$(DESIGN_NAME)_slow.spef $(FINAL_DIR)/$(DESIGN_NAME)_fast.spef -- \
 	  env INPUT_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def OUTPUT_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef $(EXTRACT_RUN) flow/extract.tcl
 	@$(STAGE) final_report --after extract --inputs flow/final_report.tcl flow/open_corners.tcl $(LAYER_RC_TCL) \
-	    $(SETTINGS) constraints --outputs $(FLOW_DIR)/reports/final_summary.txt -- \
+	    $(SETTINGS_FILES) constraints --outputs $(FLOW_DIR)/reports/final_summary.txt -- \
 	  env INPUT_DB=$(FLOW_DIR)/6_final.odb SPEF_FILE=$(FINAL_DIR)/$(DESIGN_NAME).spef \
 	    $(PNR_RUN) flow/final_report.tcl
-	@$(STAGE) mode_timing --after extract --inputs flow/mode_timing.tcl constraints \
+	@$(STAGE) mode_timing --after extract --inputs flow/mode_timing.tcl constraints --values $(MODE_SDC_FILES) \
 	  --outputs $(foreach mode,$(MODES),$(foreach corner,slow fast,$(FLOW_DIR)/reports/timing_$(mode)_$(corner).txt \
 	    $(FLOW_DIR)/reports/paths_$(mode)_$(corner)_max.txt)) -- \
 	  sh -c 'for mode in $(MODES); do for corner in slow fast; do \
@@ -214,9 +216,9 @@ final_report: final
 	  done; done'
 	@$(STAGE) units --after mode_timing --inputs flow/paths_by_unit.py \
 	  --outputs $(FLOW_DIR)/reports/units_setup.txt $(FLOW_DIR)/reports/units_hold.txt -- sh -c '\
-	  python3 flow/paths_by_unit.py $(FLOW_DIR)/reports/paths_func_slow_max.txt --slack 1.0 \
+	  python3 flow/paths_by_unit.py $(FLOW_DIR)/reports/paths_func_slow_max.txt --slack 1.0 --prefix "$(INSTANCE_PREFIX)" \
 	    > $(FLOW_DIR)/reports/units_setup.txt && \
-	  python3 flow/paths_by_unit.py $(FLOW_DIR)/reports/paths_func_fast_min.txt --slack 0.2 \
+	  python3 flow/paths_by_unit.py $(FLOW_DIR)/reports/paths_func_fast_min.txt --slack 0.2 --prefix "$(INSTANCE_PREFIX)" \
 	    > $(FLOW_DIR)/reports/units_hold.txt'
 	@$(STAGE) final_picture --after final --inputs flow/picture.tcl \
 	  --outputs $(FLOW_DIR)/reports/6_final.png -- \
@@ -228,12 +230,22 @@ layer_rc: final_report
 	python3 flow/layer_rc.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --spef $(FINAL_DIR)/$(DESIGN_NAME).spef \
 	  --output $(LAYER_RC_TCL)
 
-# the whole sign-off on the final layout, then the project's own checks
+# both products from one checkout: each level is built and signed off with its own checks and views, and
+# the target fails if either fails
+LEVEL_SETTINGS = flow/settings.mk flow/settings_d4k.mk
+signoff:
+	@status=0; \
+	for settings in $(LEVEL_SETTINGS); do \
+	  $(MAKE) --no-print-directory level-signoff SETTINGS=$$settings || status=1; \
+	done; \
+	exit $$status
+
+# the whole sign-off of one level on its final layout, then the project's own checks
 SIGNOFF_DIR ?= build/signoff_full
 # --record for the run of record, --release for a release
 SIGNOFF_FLAGS ?=
 # the sign-off command stays off the line that calls make, which make -n would run
-signoff: final final_report
+level-signoff: final final_report
 	@rm -f $(FLOW_DIR)/signoff.failed
 	signoff run signoff/$(SIGNOFF_LEVEL).toml -D flow=$(FLOW_DIR) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) \
 	  || touch $(FLOW_DIR)/signoff.failed
@@ -242,14 +254,15 @@ signoff: final final_report
 	$(foreach change,$(ECO_CHANGES),$(MAKE) eco-signoff ECO_NAME=$(change) || touch $(FLOW_DIR)/signoff.failed;)
 	@test ! -e $(FLOW_DIR)/signoff.failed
 
-# the kit's extra and density DRC rules on the final layout, which the whole sign-off leaves out at this size
+# the kit's extra and density DRC rules on one level's final layout, which the whole sign-off leaves out at this
+# size: release 2.0's, or the derivative's with SETTINGS=flow/settings_d4k.mk
 DECKS_DIR ?= build/signoff_decks
 decks: final
 	signoff run signoff/$(SIGNOFF_LEVEL)_decks.toml -D flow=$(FLOW_DIR) --only drc -j $(THREADS) --out $(DECKS_DIR)
 
 # tool checks on the placed design: constraints, legal placement with the macros, supplies
 checks: detail
-	@$(STAGE) checks --after detail --inputs flow/checks.tcl flow/open.tcl $(LAYER_RC_TCL) $(SETTINGS) constraints -- \
+	@$(STAGE) checks --after detail --inputs flow/checks.tcl flow/open.tcl flow/names.tcl $(LAYER_RC_TCL) $(SETTINGS_FILES) constraints -- \
 	  env INPUT_DB=$(FLOW_DIR)/3_3_place_detail.odb $(PNR_CHECK_RUN) flow/checks.tcl
 	@mkdir -p $(FLOW_DIR)/reports
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(FLOW_DIR)/3_3_place_detail.def \
@@ -265,8 +278,9 @@ floorplan_fault: detail
 
 early_def: detail
 
+EARLY_DIR ?= build/signoff/$(SIGNOFF_LEVEL).early
 signoff_early: early_def
-	signoff run signoff/$(SIGNOFF_LEVEL).toml --early $(FLOW_DIR)/3_3_place_detail.def
+	signoff run signoff/$(SIGNOFF_LEVEL).toml --early $(FLOW_DIR)/3_3_place_detail.def --out $(EARLY_DIR)
 
 -include scripts/checks.mk
 include flow/views.mk
@@ -292,16 +306,24 @@ taps:
 	done
 	@cat $(FLOW_DIR)/taps/table.tsv
 
-# the README's test command, which CI runs
-.PHONY: test model_tests function floorplan_fault decks
-test: model_tests ci function gate-activity gate-activity-fault added-cases added-cases-fault $(foreach change,$(ECO_CHANGES),eco-test-$(change))
+# the README's test command, which CI runs: release 2.0's tests, then the derivative's function checks, its
+# flow through detailed placement with the tool and floorplan checks, its equivalence check and its early
+# sign-off
+.PHONY: test model_tests function floorplan_fault decks level-signoff derivative-test
+test: model_tests ci function gate-activity gate-activity-fault added-cases added-cases-fault \
+  $(foreach change,$(ECO_CHANGES),eco-test-$(change)) derivative-test
+
+D4K_SETTINGS = flow/settings_d4k.mk
+derivative-test:
+	$(MAKE) --no-print-directory SETTINGS=$(D4K_SETTINGS) function ci
 
 model_tests:
 	python3 -m pytest -q model/test_model.py tests/test_pin_table.py tests/test_power_breakdown.py \
 	  tests/test_eco_patch.py tests/test_gds_diff.py
 
+FUNCTION_DIR ?= build/signoff/function
 function:
-	signoff run signoff/$(SIGNOFF_LEVEL).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/$(SIGNOFF_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(FUNCTION_DIR)
 
 # metal-only changes: each folder of eco/ holds a change's patches to this tree and its settings. The tree is
 # copied to build/eco/NAME without its build folder and patched there; the copy's make then runs the change's

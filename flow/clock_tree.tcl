@@ -76,13 +76,13 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   set inst [$iterm getInst]
-  set name [plain_name $inst]
+  set name [core_name $inst]
   if {[regexp {^g_bank\[(\d+)\]\.u_controller\.u_bank_gate} $name -> bank]} {
     set tap bank$bank
   } elseif {[regexp {^(u_[a-z]+)\.} $name -> unit]} {
     set tap $unit
   } else {
-    error "clock tree: $name on clk belongs to no bank or unit"
+    error "clock tree: [plain_name $inst] on clk belongs to no bank or unit"
   }
   dict lappend taps $tap $iterm
 }

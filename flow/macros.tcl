@@ -1,4 +1,5 @@
 read_db $::env(INPUT_DB)
+source [file join [file dirname [info script]] names.tcl]
 
 source $::env(MACRO_SITES)
 
@@ -8,7 +9,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $::env(MACRO_MASTER)} {
     continue
   }
-  if {![regexp {g_bank\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bank]} {
+  if {![regexp {^g_bank\[(\d+)\]\.} [core_name $inst] -> bank]} {
     error "macros: [$inst getName] has no bank index"
   }
   lassign [dict get $macro_sites $bank] x y orientation

@@ -8,7 +8,11 @@ read_spef $::env(SPEF_FILE)
 
 # after the parasitics, which move the register that the port budgets count from
 set ::clock_tree_built 1
-read_sdc constraints/$::env(MODE).sdc
+foreach item $::env(MODE_SDC_FILES) {
+  lassign [split $item =] mode sdc
+  dict set mode_sdc $mode $sdc
+}
+read_sdc [dict get $mode_sdc $::env(MODE)]
 
 set report $::env(RESULTS_DIR)/reports/timing_$::env(MODE)_$::env(CORNER).txt
 report_worst_slack -max -digits 4 > $report

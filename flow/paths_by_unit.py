@@ -23,13 +23,15 @@ MODULES = {
 BANK_MODULES = {"u_sum": "bank_sum"}
 
 
-def unit(point):
+def unit(point, prefix):
     name = point.replace("\\", "")
     if "/" not in name and "." not in name and "$" not in name:
         return "port"
     if name.startswith("spare_"):
         return "spare cells"
-    parts = name.split(".")
+    if not name.startswith(prefix):
+        return "top"
+    parts = name[len(prefix):].split(".")
     for index, part in enumerate(parts):
         if index > 0 and parts[0].startswith("g_bank[") and part in BANK_MODULES:
             return BANK_MODULES[part]
@@ -42,6 +44,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="report_checks output with full paths")
     parser.add_argument("--slack", type=float, default=0.0, help="paths up to this slack count")
+    parser.add_argument("--prefix", default="", help="scope of the core in the instance names")
     arguments = parser.parse_args()
 
     text = open(arguments.report).read()
@@ -56,7 +59,7 @@ def main():
         slack = float(slack.group(1))
         if slack > arguments.slack:
             continue
-        key = (unit(start), unit(end))
+        key = (unit(start, arguments.prefix), unit(end, arguments.prefix))
         count, worst, example = groups.get(key, (0, 1e9, ""))
         if slack < worst:
             example = f"{start} -> {end}"

@@ -15,7 +15,7 @@ set_power_activity -input_ports [get_ports {bs_valid}] -activity 0 -duty 1
 
 # clock gate enables by the share of cycles that each gate is open in a line
 proc gate_duty {pattern duty} {
-  set pins [get_pins -quiet $pattern/GATE]
+  set pins [get_pins -quiet $::env(INSTANCE_PREFIX)$pattern/GATE]
   if {[llength $pins] == 0} {
     error "power: no clock gate matches $pattern"
   }

@@ -22,7 +22,7 @@ set unit {}
 set free {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
-  set found [unit_of [string map {\\ {}} [$inst getName]]]
+  set found [unit_of [core_name $inst]]
   if {$found ne ""} {
     dict set unit $inst $found
   } else {

@@ -10,7 +10,7 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   # the reset synchronizer's first stage is the one that no flop feeds
-  set first_stage [string match {u_reset.*} [string map {\\ {}} [$inst getName]]]
+  set first_stage [string match {u_reset.*} [core_name $inst]]
   set data [[$inst findITerm D] getNet]
   if {$first_stage && $data ne "NULL"} {
     foreach driver [$data getITerms] {
@@ -35,7 +35,7 @@ close $pins
 
 set chain_file $::env(RESULTS_DIR)/scan_chains.tcl
 exec python3 [file join [file dirname [info script]] scan_chains.py] --flops $flop_file --pins $pin_file \
-  --chains $::env(SCAN_CHAINS) --output $chain_file
+  --chains $::env(SCAN_CHAINS) --prefix $::env(INSTANCE_PREFIX) --output $chain_file
 source $chain_file
 
 # removes the cells that drove a scan output low, once nothing reads them

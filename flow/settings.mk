@@ -1,6 +1,8 @@
 export DESIGN_NAME = como_rbf
 # the sign-off level of this release, the 160 MHz grade
 export SIGNOFF_LEVEL = como_rbf_160
+# scope of the core in the flat netlist's instance names, which the derivative's wrapper sets
+export INSTANCE_PREFIX =
 # the FIR length nearest 32,000 placed cells with the spine under 25% of full-load power
 export FIR_TAPS ?= 32
 export NUM_CORES = 8
@@ -19,6 +21,8 @@ export LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.
 export FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 export SDC_FILE = constraints/func.sdc
+# each mode's constraints, as sign-off reads them
+export MODE_SDC_FILES = func=constraints/func.sdc capture=constraints/capture.sdc shift=constraints/shift.sdc
 export PLACE_SITE = CoreSite
 
 # wires: the kit's extraction rules and cut resistances, which sign-off uses too, and layer values fitted
@@ -87,6 +91,10 @@ export CLOCK_BRANCH_CELL = sg13g2_buf_8
 export CLOCK_LEAF_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_MAX_SKEW = 0.25
 export CLOCK_REPEATER_DISTANCE = 400
+# each SRAM clock hangs on its bank gate through one buffer, so that it leads the bank's registers. The
+# one-cycle read leaves about 1.1 ns from A_DOUT into the read-data register, which needs a lead of at
+# least 0.7 ns at the slow corner (the layout figures judge it)
+export SRAM_CLOCK_LEAD = 0.7
 
 # repair after the tree: the final extraction and timing read as sign-off's, within 12 ps in setup and 2 ps in
 # hold (run 009), and the estimates at global route read setup 0.29 ns worse and hold 0.02 ns better than that

@@ -2,15 +2,20 @@ import os
 import re
 
 
-def read_settings(path):
-    """Variables of a make settings file, with $(NAME) taken from earlier lines or the environment."""
-    values = {}
+def read_settings(path, values=None):
+    """Variables of a make settings file and the files it includes, with $(NAME) taken from earlier lines or
+    the environment."""
+    values = {} if values is None else values
 
     def expand(text):
         return re.sub(r"\$\((\w+)\)", lambda match: values.get(match.group(1), os.environ.get(match.group(1), "")), text)
 
     lines = open(path).read().replace("\\\n", " ").splitlines()
     for line in lines:
+        included = re.match(r"include\s+(\S+)\s*$", line)
+        if included:
+            read_settings(expand(included.group(1)), values)
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*(\?=|:=|=)\s*(.*)$", line)
         if not match or line.lstrip().startswith("#"):
             continue

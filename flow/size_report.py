@@ -10,8 +10,8 @@ from settings import lef_sizes, liberty_areas, netlist_masters, read_settings
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
 
-def bank_part(name):
-    return re.match(r"g_(bank|channel)\[", name) is not None
+def bank_part(name, prefix):
+    return re.match(re.escape(prefix) + r"g_(bank|channel)\[", name) is not None
 
 
 def connections(path):
@@ -26,7 +26,7 @@ def connections(path):
     return found
 
 
-def bank_cells(path, masters):
+def bank_cells(path, masters, prefix):
     """Names of the cells of the banks: their registers and macros, and the logic that feeds only them."""
     sys.setrecursionlimit(100000)
     pins = connections(path)
@@ -35,14 +35,15 @@ def bank_cells(path, masters):
         for pin, net in pin_nets.items():
             if pin not in OUTPUT_PINS and not pin.startswith("A_DOUT"):
                 loads.setdefault(net, []).append(name)
-    named = {name for name in pins if re.match(r"g_(bank|channel)\[", name) or re.match(r"u_\w+\.", name)}
+    core = re.escape(prefix)
+    named = {name for name in pins if re.match(core + r"g_(bank|channel)\[", name) or re.match(core + r"u_\w+\.", name)}
     owner = {}
 
     def reach(name, seen):
         if name in owner:
             return owner[name]
         if name in named:
-            return bank_part(name)
+            return bank_part(name, prefix)
         if name in seen:
             return None
         seen.add(name)
@@ -56,7 +57,7 @@ def bank_cells(path, masters):
     for name in pins:
         if name not in named:
             owner[name] = bool(reach(name, set()))
-    return {name for name in pins if (name in named and bank_part(name)) or owner.get(name)}
+    return {name for name in pins if (name in named and bank_part(name, prefix)) or owner.get(name)}
 
 
 def main():
@@ -80,7 +81,7 @@ def main():
 
     power = json.load(open(arguments.power))
     macro_names = {name for name, master in masters.items() if master in macros}
-    banks = bank_cells(arguments.netlist, masters)
+    banks = bank_cells(arguments.netlist, masters, settings.get("INSTANCE_PREFIX", ""))
     bank = rest = 0.0
     for item in power:
         name = item["name"].replace("\\", "")

@@ -10,8 +10,7 @@ proc place_spares {plan_file group_size} {
 
   # bank controllers' centres from global placement
   foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^g_bank\[(\d+)\]\.u_controller\.} $name -> bank]} {
+    if {[regexp {^g_bank\[(\d+)\]\.u_controller\.} [core_name $inst] -> bank]} {
       lassign [$inst getLocation] x y
       dict incr sum_x $bank $x
       dict incr sum_y $bank $y
