@@ -9,6 +9,9 @@ CORNERS = {"slow": "1.08 V, 125 C, max RC", "fast": "1.32 V, -40 C, min RC"}
 LOCAL_SOURCE = re.compile(r"^[ \t]*source[ \t]+\[file join \[file dirname \[info script\]\] (\S+)\][ \t]*$", re.M)
 OUTSIDE_SOURCE = re.compile(r"^[ \t]*source[ \t]+/\S+[ \t]*\n", re.M)
 REFERENCE = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\][ \t]*$", re.M)
+# the reset pin's bound takes the mean clock arrival at the corner that the file is read for
+RESET_ARRIVAL = re.compile(r"^if \{\[catch \{mean_clock_arrival \w+\} (\w+)\]\} \{\n"
+                           r"[ \t]*set \1 \[mean_clock_arrival \w+ slow\]\n\}[ \t]*$", re.M)
 PROPAGATED = re.compile(r"^if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n[ \t]*(set_propagated_clock .*)\n\}[ \t]*$", re.M)
 
 
@@ -40,8 +43,8 @@ def arrivals(path):
     return figures
 
 
-def view(folder, mode, figures):
-    text = inline(folder, f"{mode}.sdc")
+def view(path, mode, figures):
+    text = inline(os.path.dirname(path), os.path.basename(path))
     references = REFERENCE.findall(text)
     if len(references) != 1:
         sys.exit(f"views sdc: {mode} has {len(references)} at_mean_arrival references, one expected")
@@ -64,6 +67,7 @@ def view(folder, mode, figures):
     text = REFERENCE.sub("\n".join(lines), text)
     text, outside = OUTSIDE_SOURCE.subn("", text)
     text, propagated = PROPAGATED.subn(r"\1", text)
+    text = RESET_ARRIVAL.sub(r"set \1 $clock_arrival", text)
     pattern = re.compile(r"^(set_input_delay|set_output_delay) \{\*\}\$" + variable + r" (-max|-min) (\S+) (.+)$", re.M)
     text, delays = pattern.subn(lambda match: delay(match, "clock_arrival", clock), text)
 
@@ -72,12 +76,13 @@ def view(folder, mode, figures):
     if outside != 1 or propagated != 1 or not delays or leftovers:
         sys.exit(f"views sdc: {mode} not rewritten (outside source {outside}, propagated clock {propagated}, "
                  f"delays {delays}, left {leftovers})")
-    return f"# written by flow/views_sdc.py from the {mode} constraints\n" + text
+    return f"# written by flow/views_sdc.py from the {mode} constraints, {path}\n" + text
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--modes", nargs=len(MODES), required=True, metavar="MODE=SDC",
+                        help="each mode's constraints")
     parser.add_argument("--arrivals", nargs=2, required=True, metavar="CORNER=FILE")
     parser.add_argument("--design", required=True)
     parser.add_argument("--output", required=True, help="folder of the views")
@@ -92,10 +97,14 @@ def main():
     if set(figures) != set(CORNERS):
         sys.exit(f"views sdc: arrivals for {sorted(figures)}, {list(CORNERS)} needed")
 
+    sources = dict(item.partition("=")[::2] for item in arguments.modes)
+    if set(sources) != set(MODES) or not all(os.path.isfile(path) for path in sources.values()):
+        sys.exit(f"views sdc: constraints {arguments.modes}, one file for each of {list(MODES)} needed")
+
     os.makedirs(arguments.output, exist_ok=True)
     for mode in MODES:
         path = os.path.join(arguments.output, f"{arguments.design}_{mode}.sdc")
-        open(path, "w").write(view(arguments.constraints, mode, figures))
+        open(path, "w").write(view(sources[mode], mode, figures))
         print(f"views: {path}")
 
 

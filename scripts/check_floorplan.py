@@ -99,6 +99,8 @@ def main():
     layout = Layout(arguments.def_file)
     sizes = lef_sizes([settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split())
     macro_master = settings["MACRO_MASTER"]
+    # the core's scope in the instance names, where a wrapper holds it
+    prefix = settings.get("INSTANCE_PREFIX", "")
     macro_width, macro_height = sizes[macro_master]
     halo_x, halo_y = numbers(settings["MACRO_PLACE_HALO"])
     check = Check()
@@ -141,7 +143,7 @@ def main():
     macros = {}
     for name, (master, status, x, y, orient) in layout.components.items():
         if master == macro_master:
-            bank = re.match(r"g_bank\[(\d+)\]", name)
+            bank = re.match(re.escape(prefix) + r"g_bank\[(\d+)\]", name)
             macros[int(bank.group(1)) if bank else name] = (x, y, orient, status, box(x, y, macro_width, macro_height, orient))
     check(sorted(macros) == list(range(8)), f"eight macros found by bank: {sorted(macros)}")
     for bank, (x, y, orient, status, outline) in sorted(macros.items()):
@@ -242,7 +244,7 @@ def main():
             last = flops[-1]
             data = net_of.get((last, "D"), "")
             tied = any(layout.components.get(instance, ("",))[0].startswith("sg13g2_tie") for instance, pin in loads.get(data, []))
-            check(not (last.startswith("u_reset.") and tied), f"chain {chain} does not end on the reset synchronizer's first stage ({last})")
+            check(not (last.startswith(prefix + "u_reset.") and tied), f"chain {chain} does not end on the reset synchronizer's first stage ({last})")
         lengths.append(len(flops))
     flops_total = sum(1 for master, *_ in layout.components.values() if master.startswith("sg13g2_sdfrbpq"))
     check(lengths and max(lengths) - min(lengths) <= 1, f"chain lengths within one flop: {lengths}")

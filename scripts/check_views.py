@@ -380,6 +380,41 @@ def routing_layers(path):
     return layers
 
 
+def gds_top_cells(path):
+    """Structures of a GDS that no other structure places."""
+    data = read_bytes(path)
+    names, placed = set(), set()
+    position = 0
+    while position + 4 <= len(data):
+        length = (data[position] << 8) | data[position + 1]
+        kind = data[position + 2]
+        need(length >= 4, f"{path}: broken record at byte {position}")
+        # STRNAME, SNAME and ENDLIB records
+        if kind in (0x06, 0x12):
+            (names if kind == 0x06 else placed).add(data[position + 4:position + length].rstrip(b"\0").decode())
+        elif kind == 0x04:
+            break
+        position += length
+    need(names, f"{path}: no structures")
+    return sorted(names - placed)
+
+
+def read_bytes(path):
+    need(os.path.isfile(path), f"{path} is missing")
+    return open(path, "rb").read()
+
+
+def spef_design(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r'\*DESIGN\s+"?([^"\s]+)"?\s*$', line)
+            if match:
+                return match.group(1)
+            if line.startswith("*NAME_MAP") or line.startswith("*D_NET"):
+                break
+    return None
+
+
 def bits_of(ports):
     """Bit names and directions of netlist ports, and each bus's lowest and highest index."""
     bits = {}
@@ -420,7 +455,9 @@ def sdc_lines(folder, name, depth=0):
 
 KNOWN = {"set", "create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_timing_derate", "set_max_fanout",
          "set_max_transition", "set_case_analysis", "source", "set_driving_cell", "set_load", "set_input_delay",
-         "set_output_delay", "set_max_delay", "set_false_path", "if", "}"}
+         "set_output_delay", "set_max_delay", "set_false_path", "set_multicycle_path", "if", "}"}
+# values that name no port or budget: inner pins and cells for exceptions, and a clock arrival read from the layout
+INNER = re.compile(r"set \w+ (\[(get_pins|get_cells|mean_clock_arrival|at_mean_arrival) .*\]|\$clock_arrival)")
 
 
 def port_pattern(text):
@@ -429,7 +466,7 @@ def port_pattern(text):
 
 
 class Mode:
-    def __init__(self, folder, name):
+    def __init__(self, path, name):
         self.name = name
         self.values = {}
         self.collections = {}
@@ -440,7 +477,7 @@ class Mode:
         self.uncertainty = {}
         self.derates = {}
         self.load = None
-        for where, text in sdc_lines(folder, f"{name}.sdc"):
+        for where, text in sdc_lines(os.path.dirname(path), os.path.basename(path)):
             command = text.split()[0]
             need(command in KNOWN, f"{where}: can't read '{text}'")
             value = re.fullmatch(r"set (\w+) (-?[\d.]+)", text)
@@ -479,7 +516,7 @@ class Mode:
                 self.hold_false.add(false_hold.group(1))
             elif derate:
                 self.derates[derate.group(1)] = float(derate.group(2))
-            elif command == "set" and not re.fullmatch(r"set \w+ \[at_mean_arrival \w+\]", text):
+            elif command == "set" and not INNER.fullmatch(text):
                 raise Unreadable(f"{where}: can't read '{text}'")
         need(self.clock and set(self.uncertainty) == {"setup", "hold"} and set(self.derates) == {"early", "late"}
              and self.load is not None, f"{name}: no clock, uncertainty, cell derates or output load")
@@ -518,7 +555,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final layout")
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--modes", nargs=len(MODES), required=True, metavar="MODE=SDC",
+                        help="each mode's constraints, as the views were written from them")
     arguments = parser.parse_args()
     check = Check()
     try:
@@ -538,7 +576,10 @@ def run(arguments, check):
     lef = parse_lef(view + ".lef", arguments.design)
     libraries = {corner: Liberty(f"{view}_{corner}.lib", arguments.design) for corner in CORNERS}
     ports = netlist_ports(view + ".v", arguments.design)
-    modes = {mode: Mode(arguments.constraints, mode) for mode in MODES}
+    sources = dict(item.partition("=")[::2] for item in arguments.modes)
+    need(set(sources) == set(MODES),
+         f"constraints given for {sorted(sources)}, one file for each of {list(MODES)} needed")
+    modes = {mode: Mode(sources[mode], mode) for mode in MODES}
     arrivals = {}
     for mode in MODES:
         arrivals[mode], text = view_arrivals(f"{view}_{mode}.sdc")
@@ -551,6 +592,12 @@ def run(arguments, check):
         suffix = {"GDS": ".gds", "SPEF slow": "_slow.spef", "SPEF fast": "_fast.spef"}[name]
         path = view + suffix
         check(os.path.isfile(path) and os.path.getsize(path) > 0, f"{name} view {path}")
+    # the chip's layout and parasitics hold every block by its cell name, so each view names the design alone
+    tops = gds_top_cells(view + ".gds")
+    check(tops == [arguments.design], f"GDS view has the one top cell {arguments.design} ({tops[:3]})")
+    for corner in CORNERS:
+        design = spef_design(f"{view}_{corner}.spef")
+        check(design == arguments.design, f"SPEF {corner} view is the parasitics of {arguments.design} ({design})")
 
     # outline
     check(lef.get("class") == ["BLOCK"], f"abstract is a block ({lef.get('class')})")
@@ -757,7 +804,7 @@ def timing(check, libraries, modes, arrivals, bits):
              f"where it takes another value than in func")
     for name in hold_free:
         info(f"{name}: asynchronous, no hold check in the constraints; its release is judged as setup against "
-             f"its budget, the max_delay of one period from the pin is not judged here")
+             f"its budget, the max_delay from the pin is not judged here")
     scan = [name for name in inputs + outputs if name.startswith("scan_")]
     info(f"{len(scan)} scan ports: judged against the budgets that each mode gives them "
          f"(func {func.values.get('test_input')} / {func.values.get('test_output')} ns, "

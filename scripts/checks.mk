@@ -1,21 +1,28 @@
+SETTINGS ?= flow/settings.mk
 ifndef KIT_DIR
-include flow/settings.mk
+include $(SETTINGS)
 endif
 include tools/sim.mk
 
-CHECKS_DIR ?= build/checks
-FLOW_OUT ?= build/flow
+# the level's flow and design description, as its settings and sign-off configuration name them; each level's
+# checks sit beside its flow (build/checks for build/flow, build/checks_d4k for build/flow_d4k)
+FLOW_OUT ?= $(or $(FLOW_DIR),build/flow)
+CHECKS_DIR ?= $(or $(patsubst build/flow%,build/checks%,$(filter build/flow%,$(FLOW_OUT))),build/checks)
+DESIGN_JSON := $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$(SIGNOFF_LEVEL).toml)
+BENCH_RUNS ?= tb/runs$(patsubst design%.json,%,$(notdir $(DESIGN_JSON))).txt
+CASES_DIR ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["data"][0])' \
+  $(DESIGN_JSON) 2>/dev/null)
 
 # kit models for gate-level simulation
 CELL_MODELS ?= $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(KIT_DIR)/sg13g2_sram/verilog/$(MACRO_MASTER).v \
   $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 CHECKS_LEFS ?= $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 CHECKS_RC ?= $(PLATFORM_DIR)/setRC.tcl
 # corners: the SRAM's fast view is characterized at -55 C
-SRAM_LIB = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_LIB = $(KIT_DIR)/sg13g2_sram/lib/$(MACRO_MASTER)
 SLOW_LIBS ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib,$(SRAM_LIB)_slow_1p08V_125C.lib
 TYPICAL_LIBS ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib
 FAST_LIBS ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib,$(SRAM_LIB)_fast_1p32V_m55C.lib
@@ -42,7 +49,7 @@ FIGURES_SPEF ?= $(LATEST_SPEF)
 # each corner's scaled extraction, which a routed layout must have
 FIGURES_SLOW_SPEF ?= $(if $(FIGURES_SPEF),$(FINAL_OUT)/$(DESIGN_NAME)_slow.spef)
 FIGURES_FAST_SPEF ?= $(if $(FIGURES_SPEF),$(FINAL_OUT)/$(DESIGN_NAME)_fast.spef)
-CHECKS_SDC ?= constraints/func.sdc
+CHECKS_SDC ?= $(SDC_FILE)
 
 .PHONY: own-checks scan-shift xcheck power-ratio power-breakdown layout-figures spare-report mask-diff own-checks-faults \
   gate-activity gate-activity-fault added-cases added-cases-fault
@@ -58,16 +65,16 @@ own-checks:
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chain-list $(SCAN_CHAIN_LIST) \
 	  --simulator "$(SIM_RUN)" --models $(CELL_MODELS) --bench tests/scan/scan_shift_tb.sv --lef $(CHECKS_LEFS) \
-	  --output $(CHECKS_DIR)/scan
+	  --prefix "$(INSTANCE_PREFIX)" --output $(CHECKS_DIR)/scan
 
 xcheck:
 	python3 scripts/xcheck.py --netlist $(XCHECK_NETLISTS) --simulator "$(SIM_RUN)" --models $(CELL_MODELS) \
-	  --bench tests/xcheck/xcheck_tb.sv --stimulus tests/cases/$(XCHECK_RUN).stim --output $(CHECKS_DIR)/xcheck
+	  --bench tests/xcheck/xcheck_tb.sv --stimulus $(CASES_DIR)/$(XCHECK_RUN).stim --output $(CHECKS_DIR)/xcheck
 
 # bank and request gate enables asserted on the RTL over every case; the fault run plants stuck enables and an
 # ignored mask in copies of rtl/, and fails if any of them passes
 GATE_ACTIVITY = python3 scripts/gate_activity.py --simulator "$(SIM_RUN)" --models $(CELL_MODELS) \
-  --bench tests/gates/gate_activity_tb.sv --design design.json --runs tb/runs.txt
+  --bench tests/gates/gate_activity_tb.sv --design $(DESIGN_JSON) --runs $(BENCH_RUNS)
 
 gate-activity:
 	$(GATE_ACTIVITY) --output $(CHECKS_DIR)/gates
@@ -81,14 +88,14 @@ gate-activity-fault:
 # not pass
 ADDED_CASES ?= mask_replace
 ADDED_CASES_RUN = python3 scripts/added_cases.py --simulator "$(SIM_RUN)" --models $(CELL_MODELS) \
-  --bench tb/como_rbf_tb.sv --design design.json --cases $(ADDED_CASES)
+  --bench tb/como_rbf_tb.sv --design $(DESIGN_JSON) --cases $(ADDED_CASES)
 
 added-cases:
 	python3 tests/cases/generate_mask_replace.py --check
 	$(ADDED_CASES_RUN) --output $(CHECKS_DIR)/added_cases
 
 added-cases-fault:
-	$(ADDED_CASES_RUN) --faults --runs tb/runs.txt --must-pass first_line --output $(CHECKS_DIR)/added_cases_fault
+	$(ADDED_CASES_RUN) --faults --runs $(BENCH_RUNS) --must-pass first_line --output $(CHECKS_DIR)/added_cases_fault
 	python3 -m pytest -q tests/test_added_cases.py
 
 # judged at the slow corner, with the typical corner reported beside it, at the functional period
@@ -97,7 +104,7 @@ POWER_RATIO = python3 scripts/power_ratio.py --period-ns $(CLOCK_PERIOD) --netli
   $(if $(POWER_SLOW_SPEF),--slow-spef $(POWER_SLOW_SPEF)) $(if $(POWER_SPEF),--typical-spef $(POWER_SPEF)) \
   --sdc $(CHECKS_SDC) --lef $(CHECKS_LEFS) --slow-lib $(POWER_SLOW_LIBS) --typical-lib $(TYPICAL_LIBS) \
   --rc $(CHECKS_RC) --simulator "$(SIM_RUN)" --activity-options "$(SIM_ACTIVITY)" --models $(CELL_MODELS) \
-  --bench tb/como_rbf_tb.sv
+  --design $(DESIGN_JSON) --cases $(CASES_DIR) --prefix "$(INSTANCE_PREFIX)"
 
 power-ratio:
 	$(POWER_RATIO) --output $(CHECKS_DIR)/power
@@ -108,14 +115,18 @@ BREAKDOWN_SYNTH_NETLIST ?= $(wildcard $(FLOW_OUT)/synth/$(DESIGN_NAME).v)
 power-breakdown:
 	python3 scripts/power_breakdown.py --power $(CHECKS_DIR)/power --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
 	  --lef $(CHECKS_LEFS) --liberty $(POWER_SLOW_LIBS) \
-	  $(if $(BREAKDOWN_SYNTH_NETLIST),--synthesized $(BREAKDOWN_SYNTH_NETLIST)) --output $(CHECKS_DIR)/breakdown
+	  $(if $(BREAKDOWN_SYNTH_NETLIST),--synthesized $(BREAKDOWN_SYNTH_NETLIST)) --prefix "$(INSTANCE_PREFIX)" \
+	  --output $(CHECKS_DIR)/breakdown
 
+# the clock tree's least lead of each SRAM clock over its bank's registers at the slow corner, a value of the
+# settings, since the read path that sets it differs between the levels
 layout-figures:
+	@test -n "$(SRAM_CLOCK_LEAD)" || { echo "layout-figures: $(SETTINGS) gives no SRAM_CLOCK_LEAD"; exit 2; }
 	python3 scripts/layout_figures.py --layout $(FIGURES_LAYOUT) $(if $(FIGURES_SPEF),--spef $(FIGURES_SPEF)) \
 	  $(if $(FIGURES_SLOW_SPEF)$(FIGURES_FAST_SPEF),--corner-spef $(if $(FIGURES_SLOW_SPEF),slow=$(FIGURES_SLOW_SPEF)) \
 	    $(if $(FIGURES_FAST_SPEF),fast=$(FIGURES_FAST_SPEF))) \
 	  --lef $(CHECKS_LEFS) --sdc $(CHECKS_SDC) --rc $(CHECKS_RC) --corner slow=$(SLOW_LIBS) fast=$(FAST_LIBS) \
-	  --output $(CHECKS_DIR)/layout
+	  --sram-lead $(SRAM_CLOCK_LEAD) --prefix "$(INSTANCE_PREFIX)" --output $(CHECKS_DIR)/layout
 
 # spare cells by kind and region, those in use, the farthest point of the cell area from a cluster, and a picture
 SPARE_PLAN ?= $(FLOW_OUT)/spare_plan.tcl
@@ -143,7 +154,8 @@ mask-diff:
 # tests: with the full workload standing in for idle, the idle ratio must miss
 PLACED_FLOW ?= $(or $(ECO_BASE_FLOW),$(FLOW_OUT))
 own-checks-faults:
-	env OWN_CHECKS_PLACED_FLOW=$(PLACED_FLOW) python3 -m pytest -q tests/test_own_checks.py
+	env OWN_CHECKS_SETTINGS=$(SETTINGS) OWN_CHECKS_FLOW=$(FLOW_OUT) OWN_CHECKS_PLACED_FLOW=$(PLACED_FLOW) \
+	  python3 -m pytest -q tests/test_own_checks.py
 	$(POWER_RATIO) --idle-test workload --full-load-max-mw 40 --spine-budget-pct 10 --output $(CHECKS_DIR)/faults/power; \
 	  status=$$?; test $$status -eq 1 || { echo "power ratio exit code $$status with planted misses, 1 expected"; exit 1; }
 	@for miss in "idle power is" "full-load standard-cell power is" "the spine takes"; do \

@@ -95,7 +95,7 @@ def clock_figures(sections, log):
     }
 
 
-def arrival_figures(sections, log):
+def arrival_figures(sections, log, prefix):
     # each pin's arrival is taken midway between early and late, as the port budgets take it, which with
     # equal early and late derates is the arrival without them
     edge = None
@@ -140,11 +140,10 @@ def arrival_figures(sections, log):
     # its inputs are timed against
     leads = []
     for arrival, pin in macros:
-        match = re.match(r"^g_bank\[(\d+)\]\.", pin)
-        if not match:
-            raise CheckError(f"SRAM clock pin {pin} names no bank (see {log})")
-        bank = int(match.group(1))
-        own = [other for other, name in registers if bank_of(name) == bank]
+        bank = bank_of(pin, prefix)
+        if bank is None or not pin.startswith(prefix + "g_bank["):
+            raise CheckError(f"SRAM clock pin {pin} names no bank below '{prefix}' (see {log})")
+        own = [other for other, name in registers if bank_of(name, prefix) == bank]
         if not own:
             raise CheckError(f"no register of bank {bank} reached by the clock (see {log})")
         lead = sum(own) / len(own) - arrival
@@ -156,7 +155,10 @@ def arrival_figures(sections, log):
     return figures
 
 
-def bank_of(name):
+def bank_of(name, prefix):
+    if not name.startswith(prefix):
+        return None
+    name = name[len(prefix):]
     match = re.match(r"^g_bank\[(\d+)\]\.", name)
     if match:
         return int(match.group(1))
@@ -178,8 +180,11 @@ def main():
     parser.add_argument("--corner", nargs="+", required=True, metavar="NAME=LIB,LIB",
                         help="each corner's name and Liberty files")
     parser.add_argument("--clock-port", default="clk")
-    parser.add_argument("--sram-lead", type=float, default=0.7,
-                        help="least lead in ns of each SRAM clock over its bank's registers at the slow corner")
+    parser.add_argument("--sram-lead", type=float, required=True,
+                        help="least lead in ns of each SRAM clock over its bank's registers at the slow corner, "
+                        "the clock tree's target")
+    parser.add_argument("--prefix", default="", help="scope of the core in the instance names, such as u_core. "
+                        "where a wrapper holds it")
     parser.add_argument("--tcl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "layout_figures.tcl"))
     parser.add_argument("--output", required=True)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each corner")
@@ -263,7 +268,7 @@ def main():
         if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
             misses.append(f"die is {aspect:.4f}:1, the outline is {ASPECT:.0f}:1 with the long side south")
 
-        clock = {name: {**clock_figures(sections, log), **arrival_figures(sections, log)}
+        clock = {name: {**clock_figures(sections, log), **arrival_figures(sections, log, arguments.prefix)}
                  for name, log, _, sections in results}
         sinks = int(figures["clock_root_sinks"])
         values["clock_root_sinks"] = sinks
@@ -273,6 +278,7 @@ def main():
         for name, corner_values in clock.items():
             for key, value in corner_values.items():
                 values[f"{name}_{key}"] = value
+        values["sram_lead_target_ns"] = arguments.sram_lead
         lead = clock.get("slow", {}).get("sram_lead_min_ns")
         if lead is None:
             raise CheckError("no SRAM clock lead at the slow corner")

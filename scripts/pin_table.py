@@ -210,13 +210,16 @@ def tables(path, splits):
     return "\n".join(lines) + "\n"
 
 
-def update(document, text):
+def update(document, text, layout):
+    """Replaces the tables that name this DEF, so that a document can hold those of several layouts."""
     content = open(document).read()
-    start = content.find(BEGIN)
-    end = content.find(END)
-    if start < 0 or end < start:
-        raise TableError(f"{document} has no pin tables between the lines '{BEGIN}' and '{END}'")
-    open(document, "w").write(content[:start] + text + content[end + len(END) + 1:])
+    starts = [match.start() for match in re.finditer(re.escape(BEGIN) + r" from (\S+)", content)
+              if match.group(1) == layout]
+    end = content.find(END, starts[0]) if len(starts) == 1 else -1
+    if end < 0:
+        raise TableError(f"{document} has {len(starts)} places for the pin tables of {layout}, one between the "
+                         f"lines '{BEGIN} from {layout}' and '{END}' needed")
+    open(document, "w").write(content[:starts[0]] + text + content[end + len(END) + 1:])
 
 
 def main():
@@ -224,7 +227,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="the routed DEF")
     parser.add_argument("--split", nargs="+", default=[], metavar="BUS=BITS",
                         help="break a bus into rows of this many bits, from bit 0")
-    parser.add_argument("--update", metavar="RST", help="replace the pin tables in this document")
+    parser.add_argument("--update", metavar="RST", help="replace the pin tables of this DEF in this document")
     arguments = parser.parse_args()
 
     try:
@@ -236,7 +239,7 @@ def main():
             splits[bus] = int(bits)
         text = tables(arguments.layout, splits)
         if arguments.update:
-            update(arguments.update, text)
+            update(arguments.update, text, arguments.layout)
     except SideError as error:
         print(f"pin table: {error}", file=sys.stderr)
         sys.exit(1)

@@ -9,7 +9,7 @@ import time
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from power_ratio import CORNERS, RUNS, CheckError, Netlist, digest, owners, read_lef  # noqa: E402
+from power_ratio import CORNERS, RUNS, CheckError, Netlist, digest, local_name, owners, read_lef  # noqa: E402
 
 RUN_NAMES = {"idle": "idle", "quarter": "quarter", "workload": "full"}
 JUDGED = "slow"
@@ -307,14 +307,15 @@ def master_kind(master, lef_classes, liberty, blocks):
     return cell_kind(info)
 
 
-def named_unit(name):
-    if "." not in name:
+def named_unit(name, prefix=""):
+    local = local_name(name, prefix)
+    if local is None:
         return None
     for pattern, unit, place in UNIT_PATTERNS:
-        match = pattern.match(name)
+        match = pattern.match(local)
         if match:
             return unit, f"{place} {match.group(1)}" if place else None
-    path = name.split(".")[:-1]
+    path = local.split(".")[:-1]
     depth = next((index + 1 for index, level in enumerate(path) if level.startswith("u_")), len(path))
     return re.sub(r"\[\d+\]", "", ".".join(path[:depth])), None
 
@@ -326,8 +327,9 @@ def base_pin(pin):
 class Design:
     """Class, unit and bank-or-spine part of every instance, and the clock tree."""
 
-    def __init__(self, netlist, ports, outputs, blocks, lef_classes, liberty, components):
+    def __init__(self, netlist, ports, outputs, blocks, lef_classes, liberty, components, prefix=""):
         self.netlist = netlist
+        self.prefix = prefix
         self.liberty = liberty
         self.outputs = outputs
         missing = sorted(name for name in netlist.cells if name not in components)
@@ -349,9 +351,12 @@ class Design:
                     self.loads[net].append((name, pin))
 
         self.clock_tree()
-        self.part = owners(netlist, outputs)
+        self.part = owners(netlist, outputs, prefix)
         self.spine_source = {}
         self.units()
+        # a scope that the names do not start with would leave every unit unnamed
+        if not {unit for unit, _ in self.unit.values()} & set(UNITS):
+            raise CheckError(f"no instance names a unit below the core's scope '{prefix}'")
         self.classes()
 
         self.key = {}
@@ -447,7 +452,7 @@ class Design:
             if self.kind[name] in ("antenna", "fill", "decap", "tap"):
                 fixed[name] = (PHYSICAL_UNIT, None)
             else:
-                fixed[name] = named_unit(name)
+                fixed[name] = named_unit(name, self.prefix)
         followers = {}
         for name in self.netlist.cells:
             if fixed[name] is None:
@@ -710,7 +715,7 @@ def unit_rows(design):
 def unit_table(design, results, corner):
     copies = defaultdict(set)
     for name, (unit, place) in design.unit.items():
-        if named_unit(name):
+        if named_unit(name, design.prefix):
             copies[unit].add(place)
     counts = cells_by(design.counts, by_unit)
     registers = cells_by(design.counts, lambda cell_class, unit, part: unit if cell_class == "registers" else None)
@@ -880,6 +885,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the judged corner")
     parser.add_argument("--synthesized", help="synthesized netlist, for its cell count")
+    parser.add_argument("--prefix", default="", help="scope of the core in the instance names, as the power check "
+                        "took it")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -912,8 +919,11 @@ def main():
             raise CheckError(f"the netlist has {len(netlist.cells)} instances, the power check counted "
                              f"{values['instances']}")
         outputs, blocks = read_lef(arguments.lef)
+        if values.get("prefix", "") != arguments.prefix:
+            raise CheckError(f"the power check parted the instances below '{values.get('prefix', '')}', "
+                             f"not below '{arguments.prefix}'")
         design = Design(netlist, read_ports(arguments.netlist), outputs, blocks, read_lef_classes(arguments.lef),
-                        read_liberty(arguments.liberty), read_components(arguments.def_file))
+                        read_liberty(arguments.liberty), read_components(arguments.def_file), arguments.prefix)
 
         results = {}
         record_time = os.path.getmtime(record)

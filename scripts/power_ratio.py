@@ -19,7 +19,8 @@ SPINE_SHARE_BUDGET = 25.0
 FULL_LOAD_MAX_MW = 50.8
 ANNOTATED_MIN = 95.0
 STIMULUS_CMD_VALID = 110
-SCOPE = ("como_rbf_tb", "dut")
+# the design's instance in the testbench
+DUT = "dut"
 TOKEN = re.compile(r"\\(\S+)\s|(\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+)|([A-Za-z_][\w$]*)|(\d+)|(\S)")
 
 
@@ -87,6 +88,7 @@ class Netlist:
                 raise CheckError(f"{path}: statement starts with {word}")
             if word == "module":
                 modules += 1
+                self.module = statement[1][1]
             elif word in ("input", "output", "inout", "wire"):
                 self.declare(statement[1:])
             elif word != "assign":
@@ -181,13 +183,23 @@ def read_lef(lef_files):
     return outputs, blocks
 
 
+def local_name(name, prefix):
+    """An instance's RTL path below the core's scope, or None for a cell that synthesis or the layout made."""
+    if "." not in name:
+        return None
+    if not name.startswith(prefix):
+        raise CheckError(f"instance {name} lies outside the core's scope '{prefix}'")
+    return name[len(prefix):]
+
+
 # Registers, clock gates and macros keep their RTL path in the flat netlist, so their names place them.
 # Generated logic and buffers have no path: each goes with the part that most of its loads belong to.
-def owners(netlist, outputs):
+def owners(netlist, outputs, prefix=""):
     def named_part(name):
-        if "." not in name:
+        local = local_name(name, prefix)
+        if local is None:
             return None
-        return "bank" if re.match(r"g_(bank|channel)\[", name) else "spine"
+        return "bank" if re.match(r"g_(bank|channel)\[", local) else "spine"
 
     def driven(name):
         return [net for pin, net in netlist.pins[name].items()
@@ -226,17 +238,19 @@ def owners(netlist, outputs):
 # activity
 
 def window_start_ps(stimulus, period_ps):
+    """Start of the activity window, and the cycle count in the stimulus's header row."""
     last_command = None
     rows = [line.split()[0] for line in open(stimulus) if line.strip() and not line.startswith("//")]
     if not rows:
         raise CheckError(f"{stimulus}: no rows")
+    cycles = int(rows[0], 16) & 0xFFFFFFFF
     for cycle, row in enumerate(rows[1:]):
         if (int(row, 16) >> STIMULUS_CMD_VALID) & 1:
             last_command = cycle
     if last_command is None:
         raise CheckError(f"{stimulus}: no command word, so no end of the load")
     # the bench's cycle c starts at the rising edge (c + 0.5) periods after time 0
-    return round((last_command + 1.5) * period_ps)
+    return round((last_command + 1.5) * period_ps), cycles
 
 
 def read_net_activity(path):
@@ -258,14 +272,14 @@ def saif_name(name):
     return re.sub(r"([\[\]\\/()])", r"\\\1", name)
 
 
-def write_pin_activity(netlist, nets, duration, path):
+def write_pin_activity(netlist, nets, duration, path, scope):
     written = 0
     with open(path, "w") as saif:
         saif.write('(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DESIGN )\n'
                    '(PROGRAM_NAME "scripts/power_ratio.py")\n(DIVIDER / )\n(TIMESCALE 1 ps)\n'
                    f"(DURATION {duration})\n")
-        for scope in SCOPE:
-            saif.write(f"(INSTANCE {scope}\n")
+        for level in scope:
+            saif.write(f"(INSTANCE {level}\n")
         for name, pins in netlist.pins.items():
             rows = []
             for pin, net in pins.items():
@@ -275,19 +289,38 @@ def write_pin_activity(netlist, nets, duration, path):
             if rows:
                 saif.write(f"(INSTANCE {saif_name(name)}\n(NET\n" + "\n".join(rows) + "\n)\n)\n")
                 written += len(rows)
-        saif.write(")\n" * (len(SCOPE) + 1))
+        saif.write(")\n" * (len(scope) + 1))
     return written
+
+
+def read_bench(path):
+    """The testbench of a design description: its top, and the simulator's words for its files and defines."""
+    try:
+        bench = json.load(open(path))["bench"]
+        top = bench["top"]
+        files = list(bench["files"])
+        folders = list(bench.get("inc") or [])
+        defines = bench.get("defines") or []
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{path}: no testbench read ({type(error).__name__}: {error})")
+    if isinstance(defines, dict):
+        defines = [name if value in (None, "") else f"{name}={value}" for name, value in defines.items()]
+    for name in files:
+        if not os.path.isfile(name):
+            raise CheckError(f"{path}: missing bench file {name}")
+    words = [f"+incdir+{folder}" for folder in folders] + [f"+define+{define}" for define in defines]
+    return top, words + files, defines
 
 
 def run_bench(run, test, arguments, output, period_ps):
     stimulus = os.path.join(arguments.cases, f"{test}.stim")
     if not os.path.isfile(stimulus):
         raise CheckError(f"missing stimulus {stimulus}")
-    start_ps = window_start_ps(stimulus, period_ps)
+    start_ps, cycles = window_start_ps(stimulus, period_ps)
     activity = os.path.join(output, f"{run}.nets.saif")
     log = os.path.join(output, f"{run}.sim.log")
     options = arguments.activity_options.format(activity=activity, start_ps=start_ps)
-    command = shlex.split(arguments.simulator) + ["--top", arguments.bench_top, *arguments.bench,
+    command = shlex.split(arguments.simulator) + ["--top", arguments.bench_top, *arguments.bench_words,
                                                   arguments.netlist, *arguments.models, f"+test={test}",
                                                   f"+period_ns={period_ps / 1000:g}",
                                                   *shlex.split(options)]
@@ -311,10 +344,13 @@ def run_bench(run, test, arguments, output, period_ps):
     period = re.search(r"clock period ([\d.]+) ns", "\n".join(lines))
     if not period or abs(float(period.group(1)) * 1000 - period_ps) > 1:
         raise CheckError(f"{run}: the bench's clock period is not {period_ps} ps (see {log})")
+    # the window is read from this stimulus, so the bench must have run the same case
+    if not any(line.startswith(f"test {test}: {cycles} cycles,") for line in lines):
+        raise CheckError(f"{run}: the bench ran no {test} of {cycles} cycles, the count of {stimulus} (see {log})")
     return start_ps, activity
 
 
-def power_command(arguments, run, corner, libraries, parasitics, pin_activity):
+def power_command(arguments, run, corner, libraries, parasitics, pin_activity, scope):
     files = {name: os.path.join(arguments.output, f"{run}.{corner}.{name}")
              for name in ("power.rpt", "instances.json", "annotation.rpt", "sta.log")}
     environment = dict(os.environ)
@@ -326,7 +362,7 @@ def power_command(arguments, run, corner, libraries, parasitics, pin_activity):
         "SPEF_FILE": parasitics or "",
         "RC_FILE": arguments.rc,
         "SAIF_FILE": pin_activity,
-        "SAIF_SCOPE": "/".join(SCOPE),
+        "SAIF_SCOPE": "/".join(scope),
         "POWER_REPORT": files["power.rpt"],
         "INSTANCE_REPORT": files["instances.json"],
         "ANNOTATION_REPORT": files["annotation.rpt"],
@@ -406,9 +442,10 @@ def main():
     parser.add_argument("--activity-options", required=True,
                         help="simulator options that write net activity, with {activity} and {start_ps}")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
-    parser.add_argument("--bench", nargs="+", required=True)
-    parser.add_argument("--bench-top", default="como_rbf_tb")
-    parser.add_argument("--cases", default="tests/cases")
+    parser.add_argument("--design", required=True, help="design description, whose testbench gives the runs")
+    parser.add_argument("--cases", required=True, help="folder of the testbench's cases for this design")
+    parser.add_argument("--prefix", default="", help="scope of the core in the netlist's instance names, "
+                        "such as u_core. where a wrapper holds it")
     parser.add_argument("--idle-test", default="idle", help="the bench's run with the clock running and no line")
     parser.add_argument("--quarter-test", default="quarter", help="the bench's run with 8 channels open")
     parser.add_argument("--full-test", default="workload", help="the bench's run at full aperture")
@@ -435,7 +472,7 @@ def main():
         if bool(arguments.slow_spef) != bool(arguments.typical_spef):
             raise CheckError("extracted parasitics for one corner only, both or neither needed")
         inputs = [arguments.netlist, arguments.def_file, arguments.sdc, arguments.rc, arguments.tcl,
-                  *arguments.lef, *arguments.slow_lib, *arguments.typical_lib, *arguments.models, *arguments.bench]
+                  *arguments.lef, *arguments.slow_lib, *arguments.typical_lib, *arguments.models, arguments.design]
         inputs += [path for path in parasitics.values() if path]
         for path in inputs:
             if not os.path.isfile(path):
@@ -456,12 +493,18 @@ def main():
         if missing:
             raise CheckError(f"cells with no LEF: {' '.join(missing[:5])}")
         macros = {cell for cell in set(netlist.cells.values()) if cell in blocks}
-        part = owners(netlist, outputs)
+        part = owners(netlist, outputs, arguments.prefix)
+        values["prefix"] = arguments.prefix
         values["instances"] = len(netlist.cells)
         values["instances_bank"] = sum(1 for name in part if part[name] == "bank"
                                        and netlist.cells[name] not in macros)
         values["instances_spine"] = sum(1 for name in part if part[name] == "spine"
                                         and netlist.cells[name] not in macros)
+
+        arguments.bench_top, arguments.bench_words, defines = read_bench(arguments.design)
+        scope = (arguments.bench_top, DUT)
+        values["bench"] = f"{arguments.bench_top} of {arguments.design}, cases in {arguments.cases}"
+        values["bench_defines"] = " ".join(defines) or "none"
 
         # simulations one after another, each with the simulator's own threads
         period_ps = round(1000 * arguments.period_ns)
@@ -475,7 +518,7 @@ def main():
             values[f"{run}_window_ns"] = f"{start_ps / 1000:.1f} to {(start_ps + duration) / 1000:.1f}"
             values[f"{run}_window_cycles"] = round(duration / period_ps)
             pin_activity[run] = os.path.join(arguments.output, f"{run}.pins.saif")
-            write_pin_activity(netlist, nets, duration, pin_activity[run])
+            write_pin_activity(netlist, nets, duration, pin_activity[run], scope)
 
         # one analysis for each run and corner on the same activity. The corners are not read into one tool
         # run, because it would take cell_leakage_power from the first library read for every corner.
@@ -485,7 +528,7 @@ def main():
             while pending and len(processes) < arguments.jobs:
                 run, corner = pending.pop(0)
                 command, environment, files = power_command(arguments, run, corner, libraries[corner],
-                                                            parasitics[corner], pin_activity[run])
+                                                            parasitics[corner], pin_activity[run], scope)
                 log = open(files["sta.log"], "w")
                 processes[run, corner] = (subprocess.Popen(command, env=environment, stdout=log,
                                                            stderr=subprocess.STDOUT), files, time.time(), log)

@@ -132,8 +132,11 @@ def reset_sources(netlist, outputs):
     return sources
 
 
-# the RTL path of a register without its generate indices, down to its innermost module instance
-def unit(name):
+# the RTL path of a register below the core's scope without its generate indices, down to its innermost
+# module instance
+def unit(name, prefix):
+    if name.startswith(prefix):
+        name = name[len(prefix):]
     parts = [re.sub(r"\[\d+\]", "", part) for part in name.split(".")[:-1]]
     modules = [index for index, part in enumerate(parts) if part.startswith("u_")]
     if modules:
@@ -272,6 +275,8 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF, for pin directions")
     parser.add_argument("--chain-list", help="the flow's chain listing, whose lengths must agree")
+    parser.add_argument("--prefix", default="", help="scope of the core in the instance names, left out of the "
+                        "units that the reset lines name")
     parser.add_argument("--output", required=True, help="folder for the stimulus, log and report")
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
     arguments = parser.parse_args()
@@ -288,6 +293,7 @@ def main():
 
         lines[0] += f" (sha256 {digest(arguments.netlist)})"
         netlist = Netlist(arguments.netlist)
+        lines[0] += f", module {netlist.module}"
         outputs, macros = read_lef(arguments.lef)
         missing = sorted({cell for cell in netlist.cells.values() if cell not in outputs})
         if missing:
@@ -311,8 +317,10 @@ def main():
         write_stimulus(rows, stimulus)
 
         log = os.path.join(arguments.output, "scan_shift.log")
+        # the bench instantiates the netlist's own module, the design's top
         command = shlex.split(arguments.simulator) + [
-            "--top", "scan_shift_tb", arguments.bench, arguments.netlist, *arguments.models,
+            "--top", "scan_shift_tb", f"+define+SCAN_DUT={netlist.module}", arguments.bench, arguments.netlist,
+            *arguments.models,
             f"+stimulus={stimulus}", f"+cycles={len(rows)}",
         ]
         with open(log, "w") as output:
@@ -398,7 +406,7 @@ def main():
             misses = []
             for row, value in enumerate(observed[chain, marks["reset"]: marks["reset"] + length]):
                 name = structure[chain][length - 1 - row]
-                part = unit(name)
+                part = unit(name, arguments.prefix)
                 if sources[name] is None:
                     without_reset.setdefault(part, []).append(name)
                     continue

@@ -14,9 +14,21 @@ class CheckError(Exception):
     pass
 
 
+def design_top(netlist):
+    """The netlist's module and the width of its memory-test address, which the bench takes as defines."""
+    text = open(netlist).read()
+    module = re.search(r"^\s*module\s+(\w+)", text, re.M)
+    address = re.search(r"^\s*input\s+\[(\d+):0\]\s*memtest_address\s*;", text, re.M)
+    if not module or not address:
+        raise CheckError(f"{netlist}: no module with a memtest_address input")
+    return module.group(1), int(address.group(1)) + 1
+
+
 def run(netlist, arguments, log):
+    module, address_bits = design_top(netlist)
     command = shlex.split(arguments.simulator) + [
-        "--top", "xcheck_tb", arguments.bench, netlist, *arguments.models, f"+stimulus={arguments.stimulus}",
+        "--top", "xcheck_tb", f"+define+XCHECK_DUT={module}", f"+define+XCHECK_ADDRESS_BITS={address_bits}",
+        arguments.bench, netlist, *arguments.models, f"+stimulus={arguments.stimulus}",
     ]
     with open(log, "w") as output:
         output.write(" ".join(command) + "\n")
@@ -48,7 +60,7 @@ def run(netlist, arguments, log):
             raise CheckError(f"unparsed bench line: {line.strip()}")
     if summary is None:
         raise CheckError(f"simulation ended without its summary (see {log})")
-    return summary, unknown
+    return module, summary, unknown
 
 
 def main():
@@ -73,8 +85,8 @@ def main():
         os.makedirs(arguments.output, exist_ok=True)
         for index, netlist in enumerate(arguments.netlist):
             log = os.path.join(arguments.output, f"xcheck_{index}.log")
-            (cycles, unknown_cycles, samples), unknown = run(netlist, arguments, log)
-            lines.append(f"netlist {netlist} (sha256 {digest(netlist)}): {cycles} cycles, "
+            module, (cycles, unknown_cycles, samples), unknown = run(netlist, arguments, log)
+            lines.append(f"netlist {netlist} (sha256 {digest(netlist)}, module {module}): {cycles} cycles, "
                          f"{unknown_cycles} with an unknown output, {samples} RF samples checked")
             if unknown_cycles:
                 failures.append(f"{netlist}: unknown in {unknown_cycles} checks, first {'; '.join(unknown[:3])}")

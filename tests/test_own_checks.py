@@ -1,4 +1,4 @@
-"""Own checks on good inputs and on faulty copies of them, all taken from the flow's outputs in build/flow."""
+"""Own checks on good inputs and on faulty copies of them, all taken from the flow's outputs of one level."""
 import os
 import re
 import subprocess
@@ -7,22 +7,29 @@ import sys
 import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-FLOW = os.path.join(ROOT, "build", "flow")
-# a metal-only change keeps the base release's placement and stitched netlist (make passes their folder)
-PLACED_FLOW = os.path.join(ROOT, os.environ.get("OWN_CHECKS_PLACED_FLOW", os.path.join("build", "flow")))
-STITCHED = os.path.join(PLACED_FLOW, "3_2_scan.v")
-SYNTHESIZED = os.path.join(FLOW, "synth", "como_rbf.v")
-PLACED = os.path.join(PLACED_FLOW, "3_3_place_detail.def")
-ROUTED = os.path.join(FLOW, "final", "como_rbf.def")
-FLOP = re.compile(r"(sg13g2_sdfrbpq_\d+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.S)
-PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+# the level comes from its settings, and make passes its flow folder
+SETTINGS = os.environ.get("OWN_CHECKS_SETTINGS", "flow/settings.mk")
 
 
 def make_value(name):
-    result = subprocess.run(["make", "-s", "-f", "scripts/checks.mk", "--eval", "show-%: ; @echo $($*)",
-                             f"show-{name}"], cwd=ROOT, capture_output=True, text=True)
+    result = subprocess.run(["make", "-s", "-f", "scripts/checks.mk", f"SETTINGS={SETTINGS}", "--eval",
+                             "show-%: ; @echo $($*)", f"show-{name}"], cwd=ROOT, capture_output=True, text=True)
     assert result.returncode == 0, result.stderr
     return result.stdout.strip()
+
+
+FLOW = os.path.join(ROOT, os.environ.get("OWN_CHECKS_FLOW") or make_value("FLOW_OUT"))
+DESIGN = make_value("DESIGN_NAME")
+PREFIX = make_value("INSTANCE_PREFIX")
+SDC = make_value("CHECKS_SDC")
+# a metal-only change keeps the base release's placement and stitched netlist (make passes their folder)
+PLACED_FLOW = os.path.join(ROOT, os.environ.get("OWN_CHECKS_PLACED_FLOW") or FLOW)
+STITCHED = os.path.join(PLACED_FLOW, "3_2_scan.v")
+SYNTHESIZED = os.path.join(FLOW, "synth", f"{DESIGN}.v")
+PLACED = os.path.join(PLACED_FLOW, "3_3_place_detail.def")
+ROUTED = os.path.join(FLOW, "final", f"{DESIGN}.def")
+FLOP = re.compile(r"(sg13g2_sdfrbpq_\d+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 
 
 def need(path):
@@ -54,13 +61,13 @@ def rewire(text, match, pin, net):
 def scan_shift(netlist, output):
     return run(["scripts/scan_shift.py", "--netlist", netlist, "--simulator", make_value("SIM_RUN"),
                 "--models", *make_value("CELL_MODELS").split(), "--bench", "tests/scan/scan_shift_tb.sv",
-                "--lef", *make_value("CHECKS_LEFS").split(), "--output", str(output)])
+                "--lef", *make_value("CHECKS_LEFS").split(), "--prefix", PREFIX, "--output", str(output)])
 
 
 def xcheck(netlist, output):
     return run(["scripts/xcheck.py", "--netlist", netlist, "--simulator", make_value("SIM_RUN"),
                 "--models", *make_value("CELL_MODELS").split(), "--bench", "tests/xcheck/xcheck_tb.sv",
-                "--stimulus", "tests/cases/first_line.stim", "--output", str(output)])
+                "--stimulus", os.path.join(make_value("CASES_DIR"), "first_line.stim"), "--output", str(output)])
 
 
 def test_scan_shift_passes_on_the_stitched_netlist(tmp_path):
@@ -106,7 +113,7 @@ def test_xcheck_passes_on_the_synthesized_netlist(tmp_path):
 
 def test_xcheck_fails_when_a_control_flop_has_no_reset(tmp_path):
     text = open(need(SYNTHESIZED)).read()
-    start = text.index("\\u_line.rf_valid$_DFF_PP0_ ")
+    start = text.index(f"\\{PREFIX}u_line.rf_valid$_DFF_PP0_ ")
     end = text.index(");", start)
     netlist = tmp_path / "no_reset.v"
     netlist.write_text(text[:start] + re.sub(r"\.RESET_B\([^)]*\)", ".RESET_B(1'b1)", text[start:end]) + text[end:])
@@ -114,28 +121,38 @@ def test_xcheck_fails_when_a_control_flop_has_no_reset(tmp_path):
     assert "rf_valid" in (tmp_path / "out" / "xcheck.txt").read_text()
 
 
-def power_ratio(output, *extra):
-    return run(["scripts/power_ratio.py", "--netlist", need(STITCHED), "--sdc", "constraints/func.sdc",
+def power_ratio(output, *extra, prefix=PREFIX):
+    return run(["scripts/power_ratio.py", "--period-ns", make_value("CLOCK_PERIOD"), "--netlist", need(STITCHED),
+                "--sdc", SDC,
                 "--lef", *make_value("CHECKS_LEFS").split(), "--slow-lib", *make_value("SLOW_LIBS").split(","),
                 "--typical-lib", *make_value("TYPICAL_LIBS").split(),
                 "--rc", make_value("CHECKS_RC"), "--simulator", make_value("SIM_RUN"),
                 "--activity-options", make_value("SIM_ACTIVITY"), "--models", *make_value("CELL_MODELS").split(),
-                "--bench", "tb/como_rbf_tb.sv", "--output", str(output), *extra])
+                "--design", make_value("DESIGN_JSON"), "--cases", make_value("CASES_DIR"), "--prefix", prefix,
+                "--output", str(output), *extra])
 
 
 def test_power_ratio_cannot_run_without_its_layout(tmp_path):
     assert power_ratio(tmp_path, "--def", str(tmp_path / "missing.def")) == 2
+    assert "error=cannot run: missing input" in (tmp_path / "power_ratio.txt").read_text()
 
 
-def layout_figures(layout, sdc, output, *extra):
+def test_power_ratio_cannot_part_the_cells_below_another_scope(tmp_path):
+    assert power_ratio(tmp_path, "--def", need(PLACED), prefix="u_other.") == 2
+    assert "lies outside the core's scope 'u_other.'" in (tmp_path / "power_ratio.txt").read_text()
+
+
+def layout_figures(layout, sdc, output, *extra, lead=None, prefix=PREFIX):
     slow = make_value("SLOW_LIBS")
+    lead = lead or make_value("SRAM_CLOCK_LEAD")
+    assert lead, f"{SETTINGS} gives no SRAM_CLOCK_LEAD"
     return run(["scripts/layout_figures.py", "--layout", layout, "--lef", *make_value("CHECKS_LEFS").split(),
-                "--sdc", sdc, "--rc", make_value("CHECKS_RC"), "--corner", f"slow={slow}",
-                "--output", str(output), *extra])
+                "--sdc", sdc, "--rc", make_value("CHECKS_RC"), "--corner", f"slow={slow}", "--sram-lead", lead,
+                "--prefix", prefix, "--output", str(output), *extra])
 
 
 def test_layout_figures_fail_before_the_clock_tree(tmp_path):
-    assert layout_figures(need(PLACED), "constraints/func.sdc", tmp_path) == 2
+    assert layout_figures(need(PLACED), SDC, tmp_path) == 2
     assert "error=cannot run: no clock tree" in (tmp_path / "layout_figures.txt").read_text()
 
 
@@ -147,27 +164,31 @@ def test_layout_figures_fail_without_a_clock_report(tmp_path):
 
 
 def test_layout_figures_pass_after_the_clock_tree(tmp_path):
-    assert layout_figures(need(ROUTED), "constraints/func.sdc", tmp_path) == 0
+    assert layout_figures(need(ROUTED), SDC, tmp_path) == 0
     assert "slow_skew_ns=" in (tmp_path / "layout_figures.txt").read_text()
 
 
 def test_layout_figures_miss_an_sram_lead_under_the_target(tmp_path):
-    slow = need(os.path.join(FLOW, "final", "como_rbf_slow.spef"))
-    assert layout_figures(need(ROUTED), "constraints/func.sdc", tmp_path, "--corner-spef", f"slow={slow}",
-                          "--sram-lead", "2.0") == 1
+    slow = need(os.path.join(FLOW, "final", f"{DESIGN}_slow.spef"))
+    assert layout_figures(need(ROUTED), SDC, tmp_path, "--corner-spef", f"slow={slow}", lead="2.0") == 1
     assert "miss=an SRAM clock leads its bank's registers" in (tmp_path / "layout_figures.txt").read_text()
+
+
+def test_layout_figures_fail_when_no_sram_clock_lies_below_the_scope(tmp_path):
+    assert layout_figures(need(ROUTED), SDC, tmp_path, prefix="u_other.") == 2
+    assert "names no bank below 'u_other.'" in (tmp_path / "layout_figures.txt").read_text()
 
 
 def test_layout_figures_fail_without_the_corner_parasitics(tmp_path):
     missing = tmp_path / "missing_slow.spef"
-    assert layout_figures(need(ROUTED), "constraints/func.sdc", tmp_path, "--corner-spef", f"slow={missing}") == 2
+    assert layout_figures(need(ROUTED), SDC, tmp_path, "--corner-spef", f"slow={missing}") == 2
     assert "missing input" in (tmp_path / "layout_figures.txt").read_text()
 
 
 def spare_report(layout, output, *extra):
     return run(["scripts/spare_report.py", "--def", layout, "--plan", need(os.path.join(FLOW, "spare_plan.tcl")),
                 "--lef", *make_value("CHECKS_LEFS").split(), "--core", make_value("CORE_AREA"),
-                "--netlist", need(os.path.join(FLOW, "final", "como_rbf.v")), "--picture", str(output), *extra])
+                "--netlist", need(os.path.join(FLOW, "final", f"{DESIGN}.v")), "--picture", str(output), *extra])
 
 
 def test_spare_report_passes_on_the_routed_layout(tmp_path):

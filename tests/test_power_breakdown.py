@@ -168,7 +168,7 @@ def write_report(path, items):
                     "                            60.0%        40.0%         0.0%\n")
 
 
-def build(folder, cells=CELLS, layout_cells=None):
+def build(folder, cells=CELLS, layout_cells=None, prefix=""):
     """The inputs of the breakdown, with a power folder as the power check leaves it."""
     folder.mkdir(parents=True, exist_ok=True)
     paths = {name: folder / name for name in ("cells.lef", "cells.lib", "netlist.v", "layout.def")}
@@ -180,12 +180,13 @@ def build(folder, cells=CELLS, layout_cells=None):
 
     netlist = power_ratio.Netlist(str(paths["netlist.v"]))
     outputs, blocks = power_ratio.read_lef([str(paths["cells.lef"])])
-    part = power_ratio.owners(netlist, outputs)
+    part = power_ratio.owners(netlist, outputs, prefix)
     power = folder / "power"
     power.mkdir()
     values = {"netlist": str(paths["netlist.v"]), "layout": str(paths["layout.def"]),
               "slow_liberty": "cells.lib", "netlist_sha256": power_ratio.digest(str(paths["netlist.v"])),
-              "layout_sha256": power_ratio.digest(str(paths["layout.def"])), "instances": len(netlist.cells)}
+              "layout_sha256": power_ratio.digest(str(paths["layout.def"])), "instances": len(netlist.cells),
+              "prefix": prefix}
     for run in power_ratio.RUNS:
         for corner in power_ratio.CORNERS:
             items = power_items(layout_cells, run, corner)
@@ -209,11 +210,11 @@ def build(folder, cells=CELLS, layout_cells=None):
     return paths, power
 
 
-def breakdown(paths, power, output):
+def breakdown(paths, power, output, *extra):
     result = subprocess.run([sys.executable, "scripts/power_breakdown.py", "--power", str(power),
                              "--netlist", str(paths["netlist.v"]), "--def", str(paths["layout.def"]),
                              "--lef", str(paths["cells.lef"]), "--liberty", str(paths["cells.lib"]),
-                             "--output", str(output)], cwd=ROOT, capture_output=True, text=True)
+                             "--output", str(output), *extra], cwd=ROOT, capture_output=True, text=True)
     print(result.stdout[-3000:], result.stderr[-3000:])
     return result.returncode, result.stdout
 
@@ -241,6 +242,43 @@ def test_breakdown_passes_and_sorts_the_cells(tmp_path):
     table = (tmp_path / "out" / "breakdown.tsv").read_text().splitlines()
     assert table[0].split("\t")[:3] == ["section", "unit", "class"]
     assert "class\tall\tregisters\tfull\tslow\t4\t" in "\n".join(table)
+
+
+def wrapped(cells, prefix):
+    """The same cells inside a wrapper, so that every RTL path starts with the core's scope."""
+    return [("\\" + prefix + name.lstrip("\\") if "." in name else name, *rest) for name, *rest in cells]
+
+
+def test_breakdown_parts_a_wrapped_core_as_the_bare_one(tmp_path):
+    paths, power = build(tmp_path / "bare")
+    assert breakdown(paths, power, tmp_path / "bare_out")[0] == 0
+    paths, power = build(tmp_path / "wrapped", wrapped(CELLS, "u_core."), prefix="u_core.")
+    status, printed = breakdown(paths, power, tmp_path / "wrapped_out", "--prefix", "u_core.")
+    assert status == 0
+    bare = (tmp_path / "bare_out" / "breakdown.txt").read_text()
+    text = (tmp_path / "wrapped_out" / "breakdown.txt").read_text()
+    section = "By class at the slow corner"
+    assert text.split(section)[1].split("Made in")[0] == bare.split(section)[1].split("Made in")[0]
+    assert "channel packer" in text and "u_core" not in text.split(section)[1]
+
+
+def test_breakdown_fails_on_a_wrapped_core_without_its_scope(tmp_path):
+    paths, power = build(tmp_path / "unscoped", wrapped(CELLS, "u_core."))
+    status, printed = breakdown(paths, power, tmp_path / "out")
+    assert status == 2
+    assert "no instance names a unit below the core's scope ''" in printed
+
+
+def test_breakdown_fails_on_another_scope_than_the_power_checks(tmp_path):
+    paths, power = build(tmp_path / "bare")
+    status, printed = breakdown(paths, power, tmp_path / "out", "--prefix", "u_core.")
+    assert status == 2
+    assert "the power check parted the instances below ''" in printed
+
+
+def test_parts_fail_on_a_name_outside_the_scope(tmp_path):
+    with pytest.raises(power_ratio.CheckError, match="lies outside the core's scope 'u_top.'"):
+        build(tmp_path / "outside", wrapped(CELLS, "u_core."), prefix="u_top.")
 
 
 def rewrite(path, text):

@@ -1,6 +1,7 @@
 import argparse
 import os
 import re
+import struct
 import subprocess
 import sys
 import tempfile
@@ -58,6 +59,31 @@ def slow_into_fast(folder, design, name):
     path.write_text(fast[:anchor] + "".join(templates.values()) + fast[anchor:])
 
 
+def record(kind, data=b""):
+    data += b"\0" * (len(data) % 2)
+    return struct.pack(">HH", len(data) + 4, kind) + data
+
+
+def other_layout(folder, design):
+    # a layout of one empty cell named as the other product, where the design's own should be
+    other = "como_rbf" if design != "como_rbf" else "como_rbf_d4k"
+    path = folder / f"{design}.gds"
+    path.unlink()
+    path.write_bytes(record(0x0002, struct.pack(">H", 600)) + record(0x0102, b"\0" * 24) + record(0x0206, b"views")
+                     + record(0x0305, bytes(16)) + record(0x0502, b"\0" * 24) + record(0x0606, other.encode())
+                     + record(0x0700) + record(0x0400))
+
+
+def other_parasitics(folder, design, corner):
+    path = folder / f"{design}_{corner}.spef"
+    text = path.read_text()
+    path.unlink()
+    text, count = re.subn(r'^\*DESIGN "[^"]*"', '*DESIGN "como_rbf_other"', text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"view fault: no design line in {path.name}")
+    path.write_text(text)
+
+
 def faults(design):
     return {
         "a pin moved 40 um off the south edge in the abstract": (
@@ -80,6 +106,12 @@ def faults(design):
             lambda folder: replace(folder / f"{design}_fast.lib", r'    pin\("rf_first"\) \{.*?\n    \}\n(?=    pin\()', "",
                                    flags=re.S),
             "fast timing view pins are the netlist's ports"),
+        "a layout whose top cell is the other product's": (
+            lambda folder: other_layout(folder, design),
+            "GDS view has the one top cell"),
+        "fast parasitics of another design": (
+            lambda folder: other_parasitics(folder, design, "fast"),
+            "SPEF fast view is the parasitics of"),
         "a line the abstract reader does not know": (
             lambda folder: replace(folder / f"{design}.lef", r"\n  OBS\n", "\n  OBSTRUCTION\n  OBS\n"),
             "can't check the views"),
@@ -89,7 +121,7 @@ def faults(design):
 def run_check(arguments, folder):
     command = [sys.executable, "scripts/check_views.py", "--views", str(folder), "--design", arguments.design,
                "--def", arguments.def_file, "--settings", arguments.settings, "--tech-lef", arguments.tech_lef,
-               "--constraints", arguments.constraints]
+               "--modes", *arguments.modes]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -99,7 +131,7 @@ parser.add_argument("--design", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--settings", default="flow/settings.mk")
 parser.add_argument("--tech-lef", required=True)
-parser.add_argument("--constraints", default="constraints")
+parser.add_argument("--modes", nargs="+", required=True, metavar="MODE=SDC")
 arguments = parser.parse_args()
 
 views = Path(arguments.views)

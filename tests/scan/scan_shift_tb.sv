@@ -22,8 +22,8 @@ module scan_shift_tb;
   logic rf_error;
   logic [31:0] memtest_read_data;
 
-  // test mode throughout, every functional input held low
-  como_rbf dut (
+  // test mode throughout, every functional input held low; SCAN_DUT is the netlist's own module
+  `SCAN_DUT dut (
     .clk(clk),
     .rst_n(rst_n),
     .bs_valid(1'b0),
@@ -37,7 +37,7 @@ module scan_shift_tb;
     .rf_error(rf_error),
     .memtest_enable(1'b0),
     .memtest_select(3'h0),
-    .memtest_address(8'h0),
+    .memtest_address('0),
     .memtest_write_data(32'h0),
     .memtest_write(1'b0),
     .memtest_read(1'b0),

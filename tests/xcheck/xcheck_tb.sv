@@ -17,6 +17,10 @@ module xcheck_tb;
   localparam int STIM_CMD_VALID = 110;
   localparam int STIM_BS_VALID = 111;
   localparam int STIM_RST_N = 112;
+  localparam int STIM_MEMTEST_ADDRESS_HIGH = 113;
+
+  // XCHECK_DUT and XCHECK_ADDRESS_BITS are the netlist's module and address width, read by the script
+  localparam int ADDRESS_BITS = `XCHECK_ADDRESS_BITS;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -26,7 +30,7 @@ module xcheck_tb;
   logic [31:0] cmd_data = '0;
   logic memtest_enable = 1'b0;
   logic [2:0] memtest_select = '0;
-  logic [7:0] memtest_address = '0;
+  logic [ADDRESS_BITS - 1:0] memtest_address = '0;
   logic [31:0] memtest_write_data = '0;
   logic memtest_write = 1'b0;
   logic memtest_read = 1'b0;
@@ -39,7 +43,7 @@ module xcheck_tb;
   logic [31:0] memtest_read_data;
   logic [7:0] scan_out;
 
-  como_rbf dut (
+  `XCHECK_DUT dut (
     .clk(clk),
     .rst_n(rst_n),
     .bs_valid(bs_valid),
@@ -135,7 +139,7 @@ module xcheck_tb;
     cmd_data = row[STIM_CMD_DATA +: 32];
     memtest_enable = row[STIM_MEMTEST_ENABLE];
     memtest_select = row[STIM_MEMTEST_SELECT +: 3];
-    memtest_address = row[STIM_MEMTEST_ADDRESS +: 8];
+    memtest_address = ADDRESS_BITS'({row[STIM_MEMTEST_ADDRESS_HIGH], row[STIM_MEMTEST_ADDRESS +: 8]});
     memtest_write_data = row[STIM_MEMTEST_WRITE_DATA +: 32];
     memtest_write = row[STIM_MEMTEST_WRITE];
     memtest_read = row[STIM_MEMTEST_READ];
