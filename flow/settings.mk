@@ -5,6 +5,8 @@ export SIGNOFF_LEVEL = como_rbf_160
 export INSTANCE_PREFIX =
 # the FIR length nearest 32,000 placed cells with the spine under 25% of full-load power
 export FIR_TAPS ?= 32
+# the delay depth that the top sets, which the case generators and the derivative's own checks follow
+export DELAY_SAMPLES = 2048
 export NUM_CORES = 8
 
 # kit

@@ -5,6 +5,7 @@ export DESIGN_NAME = como_rbf_d4k
 export SIGNOFF_LEVEL = como_rbf_d4k
 # the wrapper's instance of como_rbf, with which every instance name of the flat netlist starts
 export INSTANCE_PREFIX = u_core.
+export DELAY_SAMPLES = 4096
 FLOW_DIR = build/flow_d4k
 SIGNOFF_DIR = build/signoff_d4k
 DECKS_DIR = build/signoff_d4k_decks

@@ -52,7 +52,7 @@ FIGURES_FAST_SPEF ?= $(if $(FIGURES_SPEF),$(FINAL_OUT)/$(DESIGN_NAME)_fast.spef)
 CHECKS_SDC ?= $(SDC_FILE)
 
 .PHONY: own-checks scan-shift xcheck power-ratio power-breakdown layout-figures spare-report mask-diff own-checks-faults \
-  gate-activity gate-activity-fault added-cases added-cases-fault
+  gate-activity gate-activity-fault added-cases added-cases-fault read-multicycle-fault same-as-release cases-check
 
 # every check runs, and the target fails if any of them failed
 own-checks:
@@ -82,6 +82,25 @@ gate-activity:
 gate-activity-fault:
 	$(GATE_ACTIVITY) --faults --output $(CHECKS_DIR)/gates_faults
 
+# the derivative's read-data registers, each moved to capture one edge early in a copy of rtl/: the read
+# assertions must fail and every port keep its values. At 2,048 samples the two edges are one, so the run
+# belongs to the derivative alone
+read-multicycle-fault:
+	@test $(DELAY_SAMPLES) -gt 2048 || { echo "read-multicycle-fault: the two-cycle read is the derivative's"; exit 1; }
+	$(GATE_ACTIVITY) --read-fault --output $(CHECKS_DIR)/read_multicycle_fault
+
+# release 2.0's case files whose delays stay within 44 to 2,047, run unchanged on the derivative's RTL
+# (design review, row Q1)
+same-as-release:
+	@test $(DELAY_SAMPLES) -gt 2048 || { echo "same-as-release: runs on the derivative"; exit 1; }
+	$(ADDED_CASES_RUN) --case-folder tests/cases --plusargs +cases=tests/cases/ \
+	  --cases $$(python3 tests/cases/generate.py --list-same) mask_replace --output $(CHECKS_DIR)/same_as_release
+
+# every committed case file against the generators at both depths
+cases-check:
+	python3 tests/cases/generate.py --check
+	python3 tests/cases/generate.py --depth 4096 --check
+
 # cases that the project adds to the locked testbench's, each run alone on the RTL, with their committed files
 # checked against the generator. The fault run loads a copy of the mask into the bank gate a cycle late, which
 # the added cases must catch while the locked first_line run passes, and then gives the check runs that must
@@ -91,7 +110,7 @@ ADDED_CASES_RUN = python3 scripts/added_cases.py --simulator "$(SIM_RUN)" --mode
   --bench tb/como_rbf_tb.sv --design $(DESIGN_JSON) --cases $(ADDED_CASES)
 
 added-cases:
-	python3 tests/cases/generate_mask_replace.py --check
+	python3 tests/cases/generate_mask_replace.py --depth $(DELAY_SAMPLES) --check
 	$(ADDED_CASES_RUN) --output $(CHECKS_DIR)/added_cases
 
 added-cases-fault:
