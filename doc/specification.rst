@@ -774,21 +774,61 @@ derivative's twelve runs (``tb/runs_d4k.txt``) read theirs from
 with ``--depth 4096`` for the derivative) fails unless every committed file
 equals its output. Release 2.0's case files are unchanged since release 2.0.
 
-The project adds one case of its own, ``mask_replace``
-(``tests/cases/generate_mask_replace.py``). In it a ``LINE`` packet whose
+The project adds two cases of its own, each written by its own generator in
+``tests/cases``, whose check (``--check``) fails unless the committed files
+equal its output. In ``mask_replace``
+(``tests/cases/generate_mask_replace.py``) a ``LINE`` packet whose
 last word is accepted in cycle *t0* - 1 replaces the armed mask
 ``0x0000FFFF`` with ``0xFFFF0000``, and a second line does the reverse, so
 that each half of the banks is newly enabled on the edge that takes *x* [0]
-(section *Timing plan*). The derivative's copy equals release 2.0's. The
-testbench runs it by name like any other case, in three places:
+(section *Timing plan*). The derivative's copy equals release 2.0's.
 
-* the sign-off runs it as an extra bench beside the twelve runs at each
-  level, so that coverage and the mutation check count it;
-* ``make added-cases`` runs it on the RTL at the functional period and
-  checks the case files against their generator;
+``reset_tables_long`` (``tests/cases/generate_reset_tables_long.py``)
+reaches changes that release 2.0's cases leave alone (section *Mutants*).
+It has three parts, here with release 2.0's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - part
+     - what it covers
+   * - holds past the longest delay
+     - Every channel holds at the fastest rate from a start delay of 2016,
+       1984, 1952 or 1920, whose lowest five to seven bits are clear, with
+       its start depth beyond the start delay, so that it adds terms before
+       the delay passes 2047. The channels fault at 32 distinct counts from
+       2112 to 2404. A delay register that sets a wrong bit on a hold
+       passes 2047 early and faults its channel early, which drops the
+       channel's last terms and, for the first channel, moves ``rf_error``.
+   * - a line past the position's range
+     - A line of 533 samples with delays of 44 + *c*, so that every channel
+       reads positions past 4096 + 8 *k*, from which only the line count
+       tells their sign. The generator checks that the bits read there
+       change ``rf_data``.
+   * - tables and coefficients after a reset
+     - Every channel's table in range and every coefficient at 900 or more
+       in magnitude before a reset. After it, each channel alone, enabled
+       without its ``CHANNEL`` packet, must fault at count 0, and a line of
+       56 samples with no ``COEF`` packet must give zero in ``rf_data``. The
+       generator checks that any one coefficient kept over the reset would
+       change ``rf_data`` in that line.
+
+The case has 9,433 cycles and runs in about 0.6 s. The derivative's copy
+(``--depth 4096``) has the same parts at the derivative's bounds: holds past
+4095 from start delays of 3968 to 4064, a line of 1,045 samples past count
+8192, and start delays with bit 11 set before the reset, in 15,577 cycles.
+
+The testbench runs both cases by name like any other case, in three places:
+
+* the sign-off runs them as an extra bench beside the twelve runs at each
+  level, so that coverage and the mutation check count them;
+* ``make added-cases`` runs them on the RTL at the functional period and
+  checks the case files against their generators;
 * ``make added-cases-fault`` loads the bank gate's mask a cycle late in a
   copy of the RTL, which ``mask_replace`` must catch while the run that
-  holds ``first_line`` passes.
+  holds ``first_line`` passes. ``reset_tables_long`` must only pass on the
+  unchanged RTL.
 
 Both checks and the gate-activity check below take the defines and the case
 folder of the level from its design description.
@@ -875,46 +915,46 @@ Mutants
 ~~~~~~~
 
 The mutation check draws 30 changes of the RTL over all modules and 20 in
-the control logic, and the sign-off's bars are 26 and 14 caught. These are
-the draws of run 021 at both levels, each with ``mask_replace`` as the extra
-bench:
+the control logic, and the sign-off's bars are 26 and 14 caught. The table
+gives the draws of run 021 at both levels, each with ``mask_replace`` as the
+extra bench, and the same draws at ``como_rbf_160`` with
+``reset_tables_long`` beside it:
 
-.. list-table:: Mutants caught, run 021
+.. list-table:: Mutants caught (all of 30, control of 20)
    :header-rows: 1
 
    * - draw
-     - ``como_rbf_160``, all of 30
-     - ``como_rbf_160``, control of 20
-     - ``como_rbf_d4k``, all of 30
-     - ``como_rbf_d4k``, control of 20
+     - ``como_rbf_160``, run 021
+     - ``como_rbf_160``, with ``reset_tables_long``
+     - ``como_rbf_d4k``, run 021
    * - default (seed 0, the sign-off's)
-     - 26
-     - 15
-     - 29
-     - 18
+     - 26, 15
+     - 26, 15
+     - 29, 18
    * - seed 1
-     - 24
-     - 19
-     - 28
-     - 18
+     - 24, 19
+     - 25, 19
+     - 28, 18
    * - seed 2
-     - 28
-     - 18
-     - 26
-     - 20
+     - 28, 18
+     - 29, 19
+     - 26, 20
    * - seed 3
-     - 23
-     - 19
-     - 26
-     - 20
+     - 23, 19
+     - 24, 19
+     - 26, 20
 
 Release 2.0's RTL at commit ``67e8278`` caught 26 and 17 in the default
 draw and 26 and 19, 29 and 18, and 23 and 20 in seeds 1 to 3 (run 019).
 Every draw of the derivative meets both bars. At ``como_rbf_160`` the draws
-of seeds 1 and 3 fall below the bar over all modules, as seed 3 did in
-release 2.0, and the sign-off judges the default draw, which meets both.
-Coverage passed in all eight runs, with 99.6% of the lines and 98.9% (release
-2.0) and 99.0% (derivative) of the branches.
+of seeds 1 and 3 still fall below the bar over all modules, as seed 3 did in
+release 2.0, because each of their remaining survivors is a change that no
+port can show (below). The sign-off judges the default draw, which meets
+both. At ``como_rbf_d4k`` the same four draws with the derivative's copy of
+``reset_tables_long`` beside ``mask_replace`` catch exactly the counts of
+run 021, since every survivor of the derivative's draws is such a change.
+Coverage passed in all sixteen runs, with 99.6% of the lines and 98.9%
+(release 2.0) and 99.0% (derivative) of the branches.
 
 Four survivors of the same draws, taken before the cases below were added,
 had a port that could show them, and the derivative's cases now catch them:
@@ -1019,6 +1059,11 @@ no testbench run can catch them:
   registers (and in the derivative the register of the read's second
   cycle), which then reload the values they hold, and the SRAM clock, with
   ``A_MEN`` low. It costs power but changes no port.
+* The stage's written test stuck at 1 in a channel with *k* of 1 to 3
+  (channel 31). Such a stage starts every line with its fetch index at word
+  -1 and fetches at most one word a frame, so in the read slot of frame *f*
+  the index is at most *f* - 1 and the test always holds. Only a stage with
+  *k* = 0 starts at word 0, where the test holds back a fetch in frame 0.
 * The stage's written test without the sign of the frame lead. A fetch needs
   room, which allows a word at most two past the word of the read position,
   and with a delay of at least 44 that word is never later than the current
@@ -1051,30 +1096,29 @@ no testbench run can catch them:
   netlist, and a bank whose reset stayed asserted while the chains shift
   would fail it.
 
-Four survivors of release 2.0's draws can show at a port, but release 2.0's
-cases stay as released and do not reach them. The derivative's cases reach
-two of them in its own logic:
+Four more survivors of release 2.0's draws in run 021 lie outside the
+reach of release 2.0's cases, which stay as released. ``reset_tables_long``
+catches three of them at ``como_rbf_160``, and the fourth changes no port:
 
-.. list-table:: Survivors of release 2.0's draws that a port can show
+.. list-table:: Survivors of release 2.0's draws answered with a case
    :header-rows: 1
-   :widths: 40 60
+   :widths: 45 55
 
    * - change (draw)
-     - case that would show it
+     - outcome with ``reset_tables_long``
    * - bit 4 of channel 27's delay stuck at 1 in the hold increment
        (seed 1)
-     - a hold of channel 27 from a delay whose bit 4 is clear, within 17 of
-       the longest delay, which faults the channel early; no case of either
-       level has one yet
+     - caught by the holds past the longest delay, ``rf_data`` in cycle
+       2491
    * - coefficient 27 without its reset (seed 2)
-     - a line after reset with no ``COEF`` packet, as in the derivative's
-       ``reset_midline``
+     - caught by the line without a ``COEF`` packet after the reset,
+       ``rf_data`` in cycle 9247
    * - the line-count term of the stage's valid test stuck at 0 (seeds 2
-       and 3)
-     - a line of more than 4,096 counts (8,192 in the derivative), as in
-       the derivative's ``first_line_long``
-   * - the stage's written test stuck at 1 (seed 3)
-     - not yet analysed
+       and 3, channels 8 and 13)
+     - caught by the line past the position's range, ``rf_data`` in cycle
+       7050
+   * - the stage's written test stuck at 1 in channel 31 (seed 3)
+     - survives, since no port can show it (see the list above)
 
 Scan can show the missing resets on the netlist. The scan shift simulation
 applies a reset pattern for them. It shifts ones into all eight chains, holds

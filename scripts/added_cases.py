@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The testbench on the RTL with the project's added cases, or on a copy with a planted fault that they must catch.
+"""The testbench on the RTL with the project's added cases, or on a copy with a planted fault that one must catch.
 
 With --case-folder tests/cases and the derivative's design and defines, it runs release 2.0's cases on the
 derivative, whose outputs must be the same for them (design review, row Q1)."""
@@ -33,6 +33,8 @@ LATE_MASK = "\n".join([
     "  assign bank_enabled = |channel_enabled_late;",
 ])
 FAULT = ("late_bank_gate", "bank_controller.sv", "  assign bank_enabled = |channel_enabled;", LATE_MASK)
+# the added case written for this fault; the others answer mutants and need only pass on the RTL
+CATCHING = "mask_replace"
 
 
 class CheckError(Exception):
@@ -176,6 +178,7 @@ def main():
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL that the file list names under rtl/")
     parser.add_argument("--cases", nargs="+", required=True, help="the added cases, each run alone")
     parser.add_argument("--runs", default="tb/runs.txt", help="the testbench's locked run list, for --faults")
+    parser.add_argument("--catching", default=CATCHING, help="added case that must fail on the planted fault")
     parser.add_argument("--must-pass", default="first_line",
                         help="run that must pass on the fault, as its list or as one of its cases")
     parser.add_argument("--faults", action="store_true", help="run on a copy of rtl/ with the planted fault too")
@@ -202,6 +205,8 @@ def main():
         arguments.case_folder = case_folder if arguments.case_folder is None else arguments.case_folder
         runs = [[name] for name in arguments.cases]
         if arguments.faults:
+            if arguments.catching not in arguments.cases:
+                raise CheckError(f"{arguments.catching}, the case for the fault, is not among the added cases")
             runs += locked_runs(arguments.runs)
             # the derivative chains first_line_long to first_line, so a case names the run that holds it
             wanted = arguments.must_pass.split(",")
@@ -242,15 +247,15 @@ def main():
                 if outcome == "error":
                     failures.append(f"{label} on the fault could not run: {detail}")
                     status = 2
-            missed = [name for name in arguments.cases if faulty[name][0] == "pass"]
+            missed = faulty[arguments.catching][0] == "pass"
             if missed:
-                failures.append(f"fault {FAULT[0]} passes {', '.join(missed)}")
+                failures.append(f"fault {FAULT[0]} passes {arguments.catching}")
             if faulty[arguments.must_pass][0] == "fail":
                 failures.append(f"{arguments.must_pass} fails on the fault too, so it plants more than a late mask")
             locked = [label for label in faulty if label not in arguments.cases]
             passing = [label for label in locked if faulty[label][0] == "pass"]
-            lines.append(f"the added cases catch the fault; {len(passing)} of {len(locked)} locked runs pass on it"
-                         if not missed else f"{len(passing)} of {len(locked)} locked runs pass on the fault")
+            summary = f"{len(passing)} of {len(locked)} locked runs pass on the fault"
+            lines.append(f"{arguments.catching} catches the fault; {summary}" if not missed else summary)
     except CheckError as error:
         failures.append(f"cannot run: {error}")
         status = 2

@@ -46,11 +46,12 @@ sdc = ["constraints/shift.sdc"]
 [power]
 workload = "test=workload"
 
-# the project's own case beside the locked runs: a LINE taken in t0 - 1 that enables new banks
+# the project's own cases beside the bench runs: a LINE taken in t0 - 1 that enables new banks, and holds past
+# the longest delay, a long line and tables cleared by reset
 [[extra_bench]]
 top = "como_rbf_tb"
 files = ["tb/como_rbf_tb.sv"]
-plusargs = ["+test=mask_replace"]
+plusargs = ["+test=mask_replace", "+test=reset_tables_long"]
 
 [[inserted]]
 hold = { scan_en = 0 }

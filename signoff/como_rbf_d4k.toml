@@ -46,13 +46,13 @@ sdc = ["constraints/shift.sdc"]
 [power]
 workload = "test=workload"
 
-# the project's own case beside the bench runs: a LINE taken in t0 - 1 that enables new banks, on the
-# derivative with its own expected outputs
+# the project's own cases beside the bench runs, on the derivative with its own expected outputs: a LINE taken
+# in t0 - 1 that enables new banks, and holds past the longest delay, a long line and tables cleared by reset
 [[extra_bench]]
 top = "como_rbf_tb"
 files = ["tb/como_rbf_tb.sv"]
 defines = { COMO_RBF_TOP = "como_rbf_d4k", COMO_RBF_DEPTH = 4096 }
-plusargs = ["+test=mask_replace"]
+plusargs = ["+test=mask_replace", "+test=reset_tables_long"]
 
 [[inserted]]
 hold = { scan_en = 0 }

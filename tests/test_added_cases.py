@@ -11,6 +11,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GENERATOR = os.path.join(ROOT, "tests", "cases", "generate_mask_replace.py")
 CHECK = os.path.join(ROOT, "scripts", "added_cases.py")
 CASE = "mask_replace"
+# each added case with its own generator
+GENERATORS = {CASE: GENERATOR,
+              "reset_tables_long": os.path.join(ROOT, "tests", "cases", "generate_reset_tables_long.py")}
 
 
 def run(arguments):
@@ -25,24 +28,27 @@ def check(simulator, tmp_path, case=CASE):
                 "--cases", case, "--timeout", "2", "--output", str(tmp_path / "check")])
 
 
-def test_generator_matches_committed_files():
-    assert run([GENERATOR, "--check"]).returncode == 0
+@pytest.mark.parametrize("case", list(GENERATORS))
+def test_generator_matches_committed_files(case):
+    assert run([GENERATORS[case], "--check"]).returncode == 0
 
 
+@pytest.mark.parametrize("case", list(GENERATORS))
 @pytest.mark.parametrize("suffix", [".stim", ".expect"])
-def test_generator_check_finds_a_changed_file(tmp_path, suffix):
-    for name in (CASE + ".stim", CASE + ".expect"):
+def test_generator_check_finds_a_changed_file(tmp_path, case, suffix):
+    for name in (case + ".stim", case + ".expect"):
         shutil.copy(os.path.join(ROOT, "tests", "cases", name), tmp_path)
-    path = tmp_path / (CASE + suffix)
+    path = tmp_path / (case + suffix)
     rows = path.read_text().splitlines()
     rows[-1] = rows[-1][:-1] + ("0" if rows[-1][-1] != "0" else "1")
     path.write_text("\n".join(rows) + "\n")
-    assert run([GENERATOR, "--check", "--output", str(tmp_path)]).returncode == 1
+    assert run([GENERATORS[case], "--check", "--output", str(tmp_path)]).returncode == 1
 
 
-def test_generator_check_finds_a_missing_file(tmp_path):
-    shutil.copy(os.path.join(ROOT, "tests", "cases", CASE + ".stim"), tmp_path)
-    assert run([GENERATOR, "--check", "--output", str(tmp_path)]).returncode == 1
+@pytest.mark.parametrize("case", list(GENERATORS))
+def test_generator_check_finds_a_missing_file(tmp_path, case):
+    shutil.copy(os.path.join(ROOT, "tests", "cases", case + ".stim"), tmp_path)
+    assert run([GENERATORS[case], "--check", "--output", str(tmp_path)]).returncode == 1
 
 
 def test_missing_case_cannot_run(tmp_path):
@@ -94,8 +100,16 @@ def changed_copy(source, folder, name, suffix):
     path.write_text("\n".join(rows) + "\n")
 
 
-def test_derivative_copy_matches_committed_files():
-    assert run([GENERATOR, "--depth", "4096", "--check"]).returncode == 0
+@pytest.mark.parametrize("case", list(GENERATORS))
+def test_derivative_copy_matches_committed_files(case):
+    assert run([GENERATORS[case], "--depth", "4096", "--check"]).returncode == 0
+
+
+def test_fault_without_its_case_cannot_run(tmp_path):
+    result = run([CHECK, "--simulator", "true", "--models", os.path.join(ROOT, "design.json"), "--cases",
+                  "reset_tables_long", "--faults", "--output", str(tmp_path / "check")])
+    assert result.returncode == 2
+    assert "mask_replace, the case for the fault, is not among the added cases" in result.stdout
 
 
 def test_derivative_copy_must_equal_release_files(tmp_path):
