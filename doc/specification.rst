@@ -658,14 +658,17 @@ Two inputs reach a register through logic in the pin window:
 ``bs_valid`` and ``memtest_enable`` also feed the ``cmd_ready`` register.
 ``bs_valid`` also enables the clock gate of the pin register, and
 ``memtest_enable`` that of the memory-test requests. No multicycle path is
-used. The only exceptions in ``func``, besides the case analysis of
-``test_mode`` and ``scan_en``, are on ``rst_n``. Its path to the
-synchronizer is bounded by a maximum delay of two periods, and its hold is
-not checked, since the assertion is asynchronous. The synchronizer takes the
-release in whichever cycle it lands, so the bound only keeps the pin's path
-short. It counts from the ideal clock edge while the input delay of 3.6 ns
-counts from the mean register clock arrival, which is why it is two periods.
-With one period the path missed by 0.069 ns in trial t0.
+used in release 2.0. The only exceptions in ``func``, besides the case
+analysis of ``test_mode`` and ``scan_en``, are on ``rst_n``. Its path to the
+synchronizer is bounded by a maximum delay, and its hold is not checked,
+since the assertion is asynchronous. The synchronizer takes the release in
+whichever cycle it lands, so the bound only keeps the pin's path to one
+period. It counts from the ideal clock edge while the input delay of 3.6 ns
+counts from the mean register clock arrival, so the bound is one period plus
+that arrival, about 8.35 ns at the slow corner. Release 2.0 set two periods
+after one period alone missed by 0.069 ns in trial t0, which the reason does
+not support (design review, row H1). The derivative adds the multicycle path
+of its two-cycle read (section *Derivative D4K*).
 
 The SRAM's hold requirement on its inputs is largest at the slow corner,
 where delay cells meet it. At the fast corner the same paths, from the
@@ -1717,5 +1720,47 @@ position and fetch index, a register stage of read control in each bank and
 the memory-test spacing check, 151 registers in all (11,550 flip-flops in
 its synthesized netlist against release 2.0's 11,399). Its outline is derived
 as release 2.0's, at 53% starting utilization from its own synthesized
-netlist, with the taller macros in release 2.0's topology (flow settings of
-the derivative).
+netlist of 48,345 cells, and was frozen with its RTL at commit ``4e9bbb6``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 2.0
+     - derivative
+   * - standard cells, counted as scan flip-flops
+     - 1,072,368 um2
+     - 1,097,159 um2
+   * - macros
+     - 395,908 um2
+     - 637,759 um2
+   * - core, 2:1, at 53%
+     - 2365.92 by 1171.80 um, 310 rows
+     - 2569.92 by 1273.86 um, 337 rows
+   * - die
+     - 2388.96 by 1194.48 um, 2.854 mm2
+     - 2593.08 by 1296.54 um, 3.362 mm2
+
+The macros, 191.34 um high, keep release 2.0's topology: a north row in
+orientation N at the north core edge and a south row in orientation FS at
+the south core edge, pins facing the central band, column *j* holding bank
+2 *j* north and 2 *j* + 1 south, the bank logic in front of its macro, the
+spine at the centre and the pin window between the south pairs. The pins
+keep release 2.0's order, with ``memtest_address[8]`` beside the rest of its
+bus. The grid keeps a strap pitch of 205.20 um, which two straps of each net
+over every macro still set, with a rail drop of 2.65 mV at the full-load
+ceiling. The spine is 843 um wide and 1274 um tall, so its spare clusters
+stand on a grid of 4 by 7 in place of 3 by 6, which keeps every point within
+139 um of a cluster.
+
+The derivative's read side needs no lead of the SRAM clock, since the
+two-cycle read leaves over 5 ns from ``A_DOUT`` to the read-data register.
+The lead serves the macro's inputs instead. ``A_DIN`` needs 0.76 ns of hold
+at the slow corner and 0.30 ns at the fast one at the layout's slews, which
+the controller's registers meet without delay cells when the SRAM clock
+leads the bank's registers by at least 0.6 ns at slow (about 0.24 ns at
+fast). The setup of the inputs, up to 0.97 ns, keeps over 3.4 ns. Release
+2.0's tap, one buffer beside the bank gate, gives 0.753 to 0.814 ns, so the
+clock tree is unchanged and 0.6 ns is the derivative's target in the layout
+figures.
