@@ -23,3 +23,5 @@ run,commit,stage reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,in
 018_trials_160_tB,cd7f0b1 (RTL; trial tree with one spare buf_4 a cluster),GDS and power check at 6.25 ns; four threads,0.228,0.000,0.081,0,0,1213855,60935,bank sums at n+3 with column register and FIR pair sums; full load 48.12 mW; quarter 43.8%; spine 24.2%; taken
 019_record_2_0,438bb16 (layout); b765ec3 (record),GDS and whole sign-off with --record; own checks and views; decks,0.345,0.000,0.072,0,0,1222378,62134,release 2.0 layout; SIGNOFF PASS (29 passed); full load 48.30 mW; idle 3.1%; quarter 44.2%; spine 24.7%; IR 0.21%; decks: Metal2 34.63% under its global minimum
 019_release_2_0,67e8278 (release 2.0); fill from fc1e57a,GDS and whole sign-off and --release from shallow clones of fc1e57a and 67e8278; decks; planted faults,0.345,0.000,0.072,0,0,1222378,62134,finer metal fill: Metal2 35.68%; GDS MD5 7b47d6f4; SIGNOFF PASS (30 passed) in make signoff and --release; decks open on AFil.g and TM2.c only
+020_trials_d4k_t0,3de377a (RTL); 4e9bbb6 (outline),GDS and whole sign-off at como_rbf_d4k; power check; eight threads,0.143,0.000,0.070,0,0,1255456,64032,derivative's first layout; broadcasts to the stages worst (+0.143 ns); full load 49.64 mW; quarter 43.9%; spine 24.6%; no broadcast copies; record check alone failed (no row yet)
+020_trials_d4k_r201,3de377a (RTL at 2048),GDS and whole sign-off at como_rbf_160; power check; eight threads,0.063,0.000,0.075,0,0,1232798,63424,release 2.0 built again from the parameterized RTL; FIR worst (+0.062 ns); full load 48.47 mW; quarter 44.0%; spine 24.8%; record check alone failed against run 019's row
