@@ -52,7 +52,7 @@ new name. Release 2.0.1's GDS has the MD5 checksum
 ``7b47d6f428aafa44ae9dccede448d7fe`` (run 019).
 
 **Reset bound.** The path from ``rst_n`` to every reset pin is bounded at one
-period plus the mean register clock arrival, 8.348 ns in release 2.0.1
+period plus the mean register clock arrival, 8.349 ns in release 2.0.1
 (run 021), where release 2.0 bounded it at two periods (12.5 ns). The
 section *Reset* gives the reason.
 
@@ -83,7 +83,7 @@ DEF of release 2.0.1 and of release 2.0.
      - 2.099 and 0.872 ns
      - 2.046 and 0.857 ns
    * - bound of the ``rst_n`` path
-     - 8.348 ns
+     - 8.349 ns
      - 12.5 ns
    * - full-load standard-cell power, slow corner
      - 48.47 mW
@@ -190,9 +190,9 @@ The sign-off checks the GDS by DRC and by LVS against the layout database
 (the SRAM layouts as the kit's black boxes). It runs the testbench on the
 RTL and on the final netlist, and compares that netlist with the
 synthesized one and with the RTL, with ``scan_en`` at 0 and the scan
-outputs not compared. In release 2.0's run 019, 64 of the 35,489 compare
-points against the RTL rested on 20,000 random cycles rather than a proof,
-the FIR's pair sums among them. It times the layout in every mode at the
+outputs not compared. In release 2.0.1's run 021, as in release 2.0's run
+019, 64 of the 35,489 compare points against the RTL rested on 20,000 random
+cycles rather than a proof, the FIR's pair sums among them. It times the layout in every mode at the
 slow, typical and fast corners from an extraction of its own. Release 2.0.1
 has new base layers, so its sign-off has no ``frozen`` check against an
 earlier layout. It holds the die area as a goal, and the pin tables below
@@ -667,8 +667,8 @@ pin at one period plus the mean register clock arrival, counted from the
 edge at the ``clk`` pin, because the input budget counts from the mean
 arrival and not from that edge. The synchronizer takes the release in
 whichever cycle it lands, so the bound only keeps the pin's path within one
-period. In release 2.0.1 the bound is 8.348 ns, and the worst path meets it
-with 2.205 ns to spare (run 021). Release 2.0 bounded the path at two
+period. In release 2.0.1 the bound is 8.349 ns, and the worst path meets it
+with 1.977 ns to spare at the slow corner (run 021). Release 2.0 bounded the path at two
 periods (12.5 ns). A reset ends a running line at once and leaves the SRAM
 contents as they are.
 
@@ -785,29 +785,33 @@ against 58.4% in release 2.0 (run 019).
 
 The sign-off runs the kit's main rules on the GDS. It leaves out the kit's
 extra and density rules at this size, and ``make decks`` runs them on the
-GDS. In release 2.0's run 019 every extra rule and every density rule over
-800 um windows passed, and two global rules did not:
+GDS. In release 2.0.1's run 021, from a clean clone, every extra rule and
+every density rule over 800 um windows passed, and two global rules did
+not:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 25 18 18 14 25
 
    * - rule
+     - release 2.0.1, run 021
      - release 2.0, run 019
      - minimum
      - left to
    * - AFil.g, Activ
+     - 34.24%
      - 34.19%
      - 35%
      - the chip's front-end fill
    * - TM2.c, TopMetal2
      - 0%
+     - 0%
      - 25%
      - the chip grid and its fill
 
-Metal2 covered 35.68% of release 2.0 against its global minimum of 35%
-(rule M2.j), after the metal fill's finer steps of shape size brought it
-over the minimum with the same wires (run 019). The global rules judge the
+Metal2 covers 35.38% of release 2.0.1 against its global minimum of 35%
+(rule M2.j), and covered 35.68% of release 2.0, after the metal fill's finer
+steps of shape size brought it over the minimum (run 019). The global rules judge the
 whole chip. With four slices in the chip, the chip's fill elsewhere must
 bring Activ above 35% over the whole die and keep Metal2 above it, and its
 TopMetal2 grid and fill must cover the slices too. The fill is not in the
@@ -822,12 +826,13 @@ extracted parasitics, as sign-off's extraction leaves it out as well.
    * - the SRAM layouts in DRC and LVS
      - taken as the kit's black boxes
    * - the kit's extra and density rules
-     - run by ``make decks`` on release 2.0's GDS in run 019 and on the
-       derivative's in run 021, with Activ and TopMetal2 left to the chip.
-       Their figures on release 2.0.1's GDS are not given in these notes
+     - run by ``make decks`` on the GDS of release 2.0.1 and of the
+       derivative in run 021, from a clean clone, with Activ and TopMetal2
+       left to the chip
    * - equivalence of the final netlist with the RTL
-     - in the sign-off's register check, 64 of release 2.0's 35,489
-       compare points (run 019) and 63 of the derivative's 35,958 (run 021),
+     - in the sign-off's register check, 64 of release 2.0.1's 35,489
+       compare points (run 021, as in release 2.0's run 019) and 63 of the
+       derivative's 35,958 (run 021),
        the FIR's pair sums among them, rest on 20,000 random cycles, not on
        a proof. The
        project's equivalence check proves the placed netlist equal to the
@@ -1198,7 +1203,7 @@ for the other.
 The port budgets are release 2.0.1's in ns (section *Clock*), counted from
 the derivative's own mean arrival. The bound of the ``rst_n`` path is
 8.364 ns, one period plus that arrival, and the worst path meets it with
-2.333 ns to spare.
+2.111 ns to spare at the slow corner.
 
 Power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -25,3 +25,6 @@ run,commit,stage reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,in
 019_release_2_0,67e8278 (release 2.0); fill from fc1e57a,GDS and whole sign-off and --release from shallow clones of fc1e57a and 67e8278; decks; planted faults,0.345,0.000,0.072,0,0,1222378,62134,finer metal fill: Metal2 35.68%; GDS MD5 7b47d6f4; SIGNOFF PASS (30 passed) in make signoff and --release; decks open on AFil.g and TM2.c only
 020_trials_d4k_t0,3de377a (RTL); 4e9bbb6 (outline),GDS and whole sign-off at como_rbf_d4k; power check; eight threads,0.143,0.000,0.070,0,0,1255456,64032,derivative's first layout; broadcasts to the stages worst (+0.143 ns); full load 49.64 mW; quarter 43.9%; spine 24.6%; no broadcast copies; record check alone failed (no row yet)
 020_trials_d4k_r201,3de377a (RTL at 2048),GDS and whole sign-off at como_rbf_160; power check; eight threads,0.063,0.000,0.075,0,0,1232798,63424,release 2.0 built again from the parameterized RTL; FIR worst (+0.062 ns); full load 48.47 mW; quarter 44.0%; spine 24.8%; record check alone failed against run 019's row
+021_record_d4k_2_0_1,6be74ea (record written into f219750),GDS and whole sign-off of both levels with --record from a shallow clone; own checks and views; --release at both levels; decks at both decks levels,0.144,0.000,0.070,0,0,1255456,64032,D4K 1.0: SIGNOFF PASS (28 passed with --record; 29 in --release); full load 49.64 mW; idle 3.3%; quarter 43.9%; spine 24.6%; IR 0.13%; GDS MD5 8abf5429; decks open on AFil.g (33.71%) and TM2.c only
+021_record_d4k_2_0_1,6be74ea (record written into f219750),the same run at como_rbf_160,0.063,0.000,0.075,0,0,1232798,63424,release 2.0.1: SIGNOFF PASS (28 passed with --record; 29 in --release); full load 48.47 mW; idle 3.4%; quarter 44.0%; spine 24.8%; IR 0.18%; GDS MD5 61ed78fe; decks open on AFil.g (34.24%) and TM2.c only
+021_release_d4k_2_0_1,f219750,make signoff from a shallow clone with build/ and HOME empty; both levels,0.144,0.000,0.070,0,0,1255456,64032,SIGNOFF PASS como_rbf_160 and como_rbf_d4k (29 passed each with the record); own checks and views pass; both GDS checksums as in the record run
