@@ -88,6 +88,19 @@ Registered copies of the broadcasts behind each bank gate, 72 registers in
 the plan, would add power to the banks for no timing need, against 1.16 mW of margin
 under the full-load ceiling, so the derivative takes none.
 
+The whole sign-off of level ``como_rbf_d4k`` on this layout failed only the
+record check, since ``runs/signoff.csv`` had no row for the level yet:
+
+.. code-block:: text
+
+    PASS  slack        57 of 57 items passed
+    PASS  power        3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for como_rbf_d4k: run once with --record, and commit it
+    SIGNOFF FAIL como_rbf_d4k (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
 SRAM clock lead
 ---------------
 
