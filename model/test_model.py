@@ -402,6 +402,19 @@ def start_line(bench, line_samples, mask, word=None):
     return t0
 
 
+def random_line(bench, rng, line_samples, channel):
+    """A line of random words on one channel at delay 100, run to its end. Returns the words."""
+    bench.send(model.channel_packet(channel, 0, 100, 1, 0, 0))
+    t0 = start_line(bench, line_samples, 1 << channel)
+    words = [0]
+    for _ in range(8 * line_samples - 1):
+        words.append(rng.getrandbits(32))
+        bench.step(bs_valid=1, bs_data=words[-1])
+    bench.idle(40)
+    assert bench.dut.state == model.IDLE and t0 > 0
+    return words
+
+
 def test_cmd_ready_around_line_start_and_held_word():
     bench = Bench()
     bench.reset()
@@ -695,14 +708,7 @@ def test_line_writes_delay_memory_rows():
     bench.step(memtest_enable=1, memtest_write=1, memtest_select=0,
                memtest_address=5, memtest_write_data=0x5)
     bench.step()
-    bench.send(model.channel_packet(6, 0, 100, 1, 0, 0))
-    t0 = start_line(bench, line_samples, 1 << 6)
-    words = [0]
-    for _ in range(8 * line_samples - 1):
-        words.append(rng.getrandbits(32))
-        bench.step(bs_valid=1, bs_data=words[-1])
-    bench.idle(40)
-    assert bench.dut.state == model.IDLE and t0 > 0
+    words = random_line(bench, rng, line_samples, 6)
     k = 2
     for q in range(-1, 6):
         value, known = bench.dut.memory_row(1, 64 * k + q % 64)
@@ -940,14 +946,7 @@ def test_line_writes_rings_of_the_depth(depth):
     ring = depth // 32
     bench = Bench(depth=depth)
     bench.reset()
-    bench.send(model.channel_packet(7, 0, 100, 1, 0, 0))
-    t0 = start_line(bench, line_samples, 1 << 7)
-    words = [0]
-    for _ in range(8 * line_samples - 1):
-        words.append(rng.getrandbits(32))
-        bench.step(bs_valid=1, bs_data=words[-1])
-    bench.idle(40)
-    assert bench.dut.state == model.IDLE and t0 > 0
+    words = random_line(bench, rng, line_samples, 7)
     k = 3
     frames = (8 * line_samples - 8 * k + 31) // 32
     for q in range(frames - 1 - ring, frames - 1):

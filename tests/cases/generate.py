@@ -444,6 +444,11 @@ class Bench:
     def error_at(self, cycle):
         return self.history[cycle]["rf_error"]
 
+    def check_fault(self, start, count, what):
+        """A fault at count n of the line that started in t0 shows in rf_error from t0 + n + 5 on."""
+        self.check(not self.error_at(start + count + 4) and self.error_at(start + count + 5),
+                   f"{what} at count {count} not flagged in t0 + n + 5")
+
     def rf_samples(self, first_cycle, last_cycle=None):
         last_cycle = self.cycle if last_cycle is None else last_cycle
         return [cycle for cycle in range(first_cycle, last_cycle) if self.history[cycle]["rf_valid"]]
@@ -504,14 +509,24 @@ class Bench:
     def depth(self):
         return self.model.depth
 
-    def memtest_read_result(self, request_cycle):
-        return self.history[request_cycle + (5 if self.depth == 2048 else 6)]["memtest_read_data"]
+    @property
+    def memtest_latency(self):
+        return 5 if self.depth == 2048 else 6
 
-    def write_files(self, directory):
+    def memtest_read_result(self, request_cycle):
+        return self.history[request_cycle + self.memtest_latency]["memtest_read_data"]
+
+    def check_reads(self, requests, what):
+        """requests: list of (cycle, expected data)."""
+        self.idle(self.memtest_latency + 1)
+        for cycle, data in requests:
+            self.check(self.memtest_read_result(cycle) == data, f"{what}: read in cycle {cycle}")
+
+    def write_files(self, directory, note=NOTE):
         self.check(self.cycle <= MAX_CYCLES, f"{self.cycle} cycles exceed the bench's {MAX_CYCLES}")
         for suffix, rows, digits in ((".stim", self.stimulus, 32), (".expect", self.expected, 24)):
             head = FILE_TAG << 32 | len(rows)
-            lines = [NOTE, f"{head:0{digits}x}"] + [f"{row:0{digits}x}" for row in rows]
+            lines = [note, f"{head:0{digits}x}"] + [f"{row:0{digits}x}" for row in rows]
             (directory / (self.name + suffix)).write_text("\n".join(lines) + "\n")
 
 
@@ -781,8 +796,7 @@ def delay_sweep(taps, factory, delay_max=DELAY_MAX):
     bench.load_channels(tables)
     bench.arm(samples, FULL_MASK)
     start = bench.run_line(lines.bits(samples), samples, expect_error=True)
-    bench.check(not bench.error_at(start + count + 4) and bench.error_at(start + count + 5),
-                f"channel fault at count {count} not flagged in t0 + n + 5")
+    bench.check_fault(start, count, "channel fault")
     bench.clear()
 
     # out of range, one faulted channel in each line
@@ -801,8 +815,7 @@ def delay_sweep(taps, factory, delay_max=DELAY_MAX):
         bench.load_channels(tables)
         bench.arm(samples, FULL_MASK)
         start = bench.run_line(lines.bits(samples), samples, expect_error=True)
-        bench.check(not bench.error_at(start + count + 4) and bench.error_at(start + count + 5),
-                    f"channel fault at count {count} not flagged in t0 + n + 5")
+        bench.check_fault(start, count, "channel fault")
         bench.clear()
     bench.idle(8)
     return bench
@@ -870,8 +883,7 @@ def skip_bound(taps, factory):
         bench.load_channels(faulted)
         bench.arm(samples, FULL_MASK)
         start = bench.run_line(lines.bits(samples), samples, expect_error=True)
-        bench.check(not bench.error_at(start + count + 4) and bench.error_at(start + count + 5),
-                    f"skip fault at count {count} not flagged in t0 + n + 5")
+        bench.check_fault(start, count, "skip fault")
         bench.clear()
     bench.idle(8)
     return bench
@@ -1070,36 +1082,100 @@ def bs_gaps(taps, factory):
     return bench
 
 
+def memtest_write(macro, row, data):
+    return memtest_access(macro, row, write_data=data)
+
+
+def memtest_read(macro, row):
+    return memtest_access(macro, row, read=True)
+
+
+def memtest_address_in_data(bench, rows, pattern):
+    """Every row of every macro, the macro changing in every cycle, and the enable rising with the first access."""
+    bench.idle(4)
+    bench.memtest_enable = 1
+    for row in range(rows):
+        for macro in range(8):
+            bench.tick(memtest=memtest_write(macro, row, pattern(macro, row)))
+    requests = []
+    for row in range(rows):
+        for macro in range(8):
+            requests.append((bench.cycle, pattern(macro, row)))
+            bench.tick(memtest=memtest_read(macro, row))
+    bench.check_reads(requests, "address in data")
+
+
+def memtest_same_cycle(bench):
+    """Write and read of row 77 in one cycle on every macro. Returns the read requests."""
+    requests = []
+    for macro in range(8):
+        access = memtest_write(macro, 77, 0xA5A50000 | macro)
+        access["memtest_read"] = 1
+        requests.append((bench.cycle, 0xA5A50000 | macro))
+        bench.tick(memtest=access)
+    return requests
+
+
+def memtest_exit_and_arming(bench, taps, pattern, mask):
+    """Leaving the memory test, arming during it, and arming before it, up to the line's first bs_valid."""
+    # the derivative's macros take one access in two cycles
+    gap = 0 if bench.depth == 2048 else 1
+
+    # exit: an access in the last enabled cycle is taken, one after it is ignored and not flagged
+    bench.tick(memtest=memtest_write(2, 200, 0x0BADCAFE))
+    bench.memtest_enable = 0
+    bench.tick(memtest={"memtest_enable": 0, "memtest_select": 2, "memtest_address": 201, "memtest_write": 1,
+                        "memtest_write_data": 0x0DEADBEE})
+    bench.idle(1)
+    bench.check(bench.history[-1]["cmd_ready"], "cmd_ready low after memtest_enable fell")
+    bench.memtest_enable = 1
+    bench.tick(memtest=memtest_read(2, 200))
+    bench.idle(gap)
+    bench.tick(memtest=memtest_read(2, 201))
+    bench.check_reads([(bench.cycle - 2 - gap, 0x0BADCAFE), (bench.cycle - 1, pattern(2, 201))], "exit")
+    bench.check(not bench.error(), "access after memtest_enable fell flagged")
+
+    # arming attempt during memory test waits for memtest_enable to fall
+    bench.commands.extend(line_packet(16, FULL_MASK))
+    bench.idle(40)
+    bench.check(len(bench.commands) == 4, "command word taken during memory test")
+    bench.memtest_enable = 0
+    bench.send([])
+    bench.idle(2)
+
+    # armed: test accesses are ignored, back to back to one macro too, and not flagged
+    bench.memtest_enable = 1
+    bench.tick(memtest=memtest_write(5, 140, 0x12345678))
+    request = bench.cycle
+    bench.tick(memtest=memtest_read(5, 10))
+    bench.idle(8)
+    bench.check(bench.memtest_read_result(request) == pattern(2, 201), "read while armed performed")
+    bench.check(not bench.error(), "accesses while armed flagged")
+    bench.memtest_enable = 0
+    bench.idle(2)
+    bench.send(disarm_packet())
+    bench.idle(2)
+    bench.memtest_enable = 1
+    bench.tick(memtest=memtest_read(5, 140))
+    bench.check_reads([(bench.cycle - 1, pattern(5, 140))], "write while armed performed")
+
+    # a line armed before memtest_enable rises starts on bs_valid, then the port works again
+    bench.memtest_enable = 0
+    bench.load_coefficients(probe_coefficients(taps))
+    bench.load_channels(plain_tables(71))
+    bench.arm(16, mask)
+    bench.memtest_enable = 1
+    bench.idle(3)
+
+
 def memtest(taps, factory):
     bench = start_run("memtest", taps, factory)
-
-    def write(macro, row, data):
-        return memtest_access(macro, row, write_data=data)
-
-    def read(macro, row):
-        return memtest_access(macro, row, read=True)
-
-    def reads_check(requests, what):
-        """requests: list of (cycle, expected data)."""
-        bench.idle(6)
-        for cycle, data in requests:
-            bench.check(bench.memtest_read_result(cycle) == data, f"{what}: read in cycle {cycle}")
+    write, read = memtest_write, memtest_read
 
     def address_pattern(macro, row):
         return (macro << 28) | (row << 16) | ((row ^ 0xFF) << 8) | (row ^ (macro << 5))
 
-    # enable rises with the first access in the same cycle
-    bench.idle(4)
-    bench.memtest_enable = 1
-    for row in range(256):
-        for macro in range(8):
-            bench.tick(memtest=write(macro, row, address_pattern(macro, row)))
-    requests = []
-    for row in range(256):
-        for macro in range(8):
-            requests.append((bench.cycle, address_pattern(macro, row)))
-            bench.tick(memtest=read(macro, row))
-    reads_check(requests, "address in data")
+    memtest_address_in_data(bench, 256, address_pattern)
 
     # walking ones and zeros on data and address
     for macro in range(8):
@@ -1114,63 +1190,17 @@ def memtest(taps, factory):
             bench.tick(memtest=write(macro, row, 0xFFFFFFFF ^ (1 << bit)))
             requests.append((bench.cycle, 0xFFFFFFFF ^ (1 << bit)))
             bench.tick(memtest=read(macro, row))
-        reads_check(requests, f"walking bits, macro {macro}")
+        bench.check_reads(requests, f"walking bits, macro {macro}")
 
-    # write and read of one row in one cycle, and a read right behind a write
-    requests = []
-    for macro in range(8):
-        access = write(macro, 77, 0xA5A50000 | macro)
-        access["memtest_read"] = 1
-        requests.append((bench.cycle, 0xA5A50000 | macro))
-        bench.tick(memtest=access)
+    # a read right behind a write
+    requests = memtest_same_cycle(bench)
     for macro in range(8):
         bench.tick(memtest=write(macro, 78, 0x5A5A0000 | macro))
         requests.append((bench.cycle, 0x5A5A0000 | macro))
         bench.tick(memtest=read(macro, 78))
-    reads_check(requests, "same-cycle access")
+    bench.check_reads(requests, "same-cycle access")
 
-    # exit: an access in the last enabled cycle is taken, one after it is ignored
-    bench.tick(memtest=write(2, 200, 0x0BADCAFE))
-    bench.memtest_enable = 0
-    bench.tick(memtest={"memtest_enable": 0, "memtest_select": 2, "memtest_address": 201, "memtest_write": 1,
-                        "memtest_write_data": 0x0DEADBEE})
-    bench.idle(1)
-    bench.check(bench.history[-1]["cmd_ready"], "cmd_ready low after memtest_enable fell")
-    bench.memtest_enable = 1
-    bench.tick(memtest=read(2, 200))
-    bench.tick(memtest=read(2, 201))
-    reads_check([(bench.cycle - 2, 0x0BADCAFE), (bench.cycle - 1, address_pattern(2, 201))], "exit")
-
-    # arming attempt during memory test waits for memtest_enable to fall
-    bench.commands.extend(line_packet(16, FULL_MASK))
-    bench.idle(40)
-    bench.check(len(bench.commands) == 4, "command word taken during memory test")
-    bench.memtest_enable = 0
-    bench.send([])
-    bench.idle(2)
-
-    # armed: test accesses are ignored, the line keeps its arming
-    bench.memtest_enable = 1
-    bench.tick(memtest=write(5, 140, 0x12345678))
-    request = bench.cycle
-    bench.tick(memtest=read(5, 10))
-    bench.idle(8)
-    bench.check(bench.memtest_read_result(request) == address_pattern(2, 201), "read while armed performed")
-    bench.memtest_enable = 0
-    bench.idle(2)
-    bench.send(disarm_packet())
-    bench.idle(2)
-    bench.memtest_enable = 1
-    bench.tick(memtest=read(5, 140))
-    reads_check([(bench.cycle - 1, address_pattern(5, 140))], "write while armed performed")
-
-    # a line armed before memtest_enable rises starts on bs_valid, then the port works again
-    bench.memtest_enable = 0
-    bench.load_coefficients(probe_coefficients(taps))
-    bench.load_channels(plain_tables(71))
-    bench.arm(16, 0x0000FF0F)
-    bench.memtest_enable = 1
-    bench.idle(3)
+    memtest_exit_and_arming(bench, taps, address_pattern, 0x0000FF0F)
     bench.run_line(random_bits(128, 7001), 16)
 
     # rows that the line wrote, where the model defines them, and a row written after the line
@@ -1261,8 +1291,7 @@ def recursion_bounds(taps, factory, delay_max=DELAY_MAX):
         bench.arm(samples, FULL_MASK)
         start = bench.run_line(lines.bits(samples), samples, expect_error=True)
         first = min(faults)
-        bench.check(not bench.error_at(start + first + 4) and bench.error_at(start + first + 5),
-                    f"{what}: fault at count {first} not flagged in t0 + n + 5")
+        bench.check_fault(start, first, f"{what}: fault")
         bench.clear()
 
     # every channel skips from an odd start delay down to 43, each at its own count
@@ -1635,8 +1664,7 @@ def skip_bound_long(taps, factory):
         bench.load_channels(faulted)
         bench.arm(samples, FULL_MASK)
         start = bench.run_line(lines.bits(samples), samples, expect_error=True)
-        bench.check(not bench.error_at(start + count + 4) and bench.error_at(start + count + 5),
-                    f"skip fault at count {count} not flagged in t0 + n + 5")
+        bench.check_fault(start, count, "skip fault")
         bench.clear()
 
     # every channel one skip past the bound, each at its own count, so that a channel whose excess misses the
@@ -1654,8 +1682,7 @@ def skip_bound_long(taps, factory):
     bench.load_channels(tables)
     bench.arm(samples, FULL_MASK)
     start = bench.run_line(lines.bits(samples), samples, expect_error=True)
-    bench.check(not bench.error_at(start + min(faults) + 4) and bench.error_at(start + min(faults) + 5),
-                f"skip fault at count {min(faults)} not flagged in t0 + n + 5")
+    bench.check_fault(start, min(faults), "skip fault")
     bench.clear()
     bench.idle(8)
     return bench
@@ -1665,17 +1692,7 @@ def memtest_d4k(taps, factory):
     """The memory test of the derivative, whose macros take one access in two cycles."""
     bench = start_run("memtest", taps, factory)
     rows = 512
-
-    def write(macro, row, data):
-        return memtest_access(macro, row, write_data=data)
-
-    def read(macro, row):
-        return memtest_access(macro, row, read=True)
-
-    def reads_check(requests, what):
-        bench.idle(7)
-        for cycle, data in requests:
-            bench.check(bench.memtest_read_result(cycle) == data, f"{what}: read in cycle {cycle}")
+    write, read = memtest_write, memtest_read
 
     def address_pattern(macro, row):
         return (macro << 28) | (row << 16) | ((row ^ 0x1FF) << 4) | ((row ^ macro) & 0xF)
@@ -1697,18 +1714,7 @@ def memtest_d4k(taps, factory):
         bench.clear()
         bench.memtest_enable = 1
 
-    # every row of every macro, the macro changing in every cycle, and the enable rising with the first access
-    bench.idle(4)
-    bench.memtest_enable = 1
-    for row in range(rows):
-        for macro in range(8):
-            bench.tick(memtest=write(macro, row, address_pattern(macro, row)))
-    requests = []
-    for row in range(rows):
-        for macro in range(8):
-            requests.append((bench.cycle, address_pattern(macro, row)))
-            bench.tick(memtest=read(macro, row))
-    reads_check(requests, "address in data")
+    memtest_address_in_data(bench, rows, address_pattern)
 
     # walking ones and zeros on data and the nine address bits, each macro every eighth cycle
     for bit in range(32):
@@ -1719,28 +1725,23 @@ def memtest_d4k(taps, factory):
             for macro in range(8):
                 requests.append((bench.cycle, data ^ macro))
                 bench.tick(memtest=read(macro, row))
-            reads_check(requests, f"walking bit {bit}")
+            bench.check_reads(requests, f"walking bit {bit}")
 
-    # write and read of one row in one cycle, and a read two cycles behind a write with another macro between
-    requests = []
-    for macro in range(8):
-        access = write(macro, 77, 0xA5A50000 | macro)
-        access["memtest_read"] = 1
-        requests.append((bench.cycle, 0xA5A50000 | macro))
-        bench.tick(memtest=access)
+    # a read two cycles behind a write with another macro between
+    requests = memtest_same_cycle(bench)
     for macro in range(8):
         bench.tick(memtest=write(macro, 478, 0x5A5A0000 | macro))
         requests.append((bench.cycle, 0xA5A50000 | (macro + 4) % 8))
         bench.tick(memtest=read((macro + 4) % 8, 77))
         requests.append((bench.cycle, 0x5A5A0000 | macro))
         bench.tick(memtest=read(macro, 478))
-    reads_check(requests, "same-cycle access")
+    bench.check_reads(requests, "same-cycle access")
 
     # a read right behind a write to the same macro is ignored and flagged, the next one is performed
     bench.tick(memtest=write(3, 300, 0x13579BDF))
     request = ignored(read(3, 300), "read behind a write")
     bench.tick(memtest=read(3, 300))
-    reads_check([(request + 1, 0x13579BDF)], "read two cycles behind a write")
+    bench.check_reads([(request + 1, 0x13579BDF)], "read two cycles behind a write")
     bench.check(bench.memtest_read_result(request) == 0x5A5A0007, "ignored read changed memtest_read_data")
     flagged_from(request, "read behind a write")
     clear_flag()
@@ -1750,7 +1751,7 @@ def memtest_d4k(taps, factory):
     request = ignored(write(5, 301, 0x0BADF00D), "write behind a write")
     bench.idle(1)
     bench.tick(memtest=read(5, 301))
-    reads_check([(request + 2, 0x00C0FFEE)], "write behind a write")
+    bench.check_reads([(request + 2, 0x00C0FFEE)], "write behind a write")
     flagged_from(request, "write behind a write")
     clear_flag()
     requests = []
@@ -1759,56 +1760,11 @@ def memtest_d4k(taps, factory):
         bench.tick(memtest=read(2, row))
     requests.append((bench.cycle, address_pattern(6, 104)))
     bench.tick(memtest=read(6, 104))
-    reads_check([requests[0], requests[2], requests[4], requests[6]],
-                "reads in every cycle")
+    bench.check_reads([requests[0], requests[2], requests[4], requests[6]], "reads in every cycle")
     flagged_from(requests[1][0], "reads in every cycle")
     clear_flag()
 
-    # exit: an access in the last enabled cycle is taken, one after it is ignored and not flagged
-    bench.tick(memtest=write(2, 200, 0x0BADCAFE))
-    bench.memtest_enable = 0
-    bench.tick(memtest={"memtest_enable": 0, "memtest_select": 2, "memtest_address": 201, "memtest_write": 1,
-                        "memtest_write_data": 0x0DEADBEE})
-    bench.idle(1)
-    bench.check(bench.history[-1]["cmd_ready"], "cmd_ready low after memtest_enable fell")
-    bench.memtest_enable = 1
-    bench.tick(memtest=read(2, 200))
-    bench.idle(1)
-    bench.tick(memtest=read(2, 201))
-    reads_check([(bench.cycle - 3, 0x0BADCAFE), (bench.cycle - 1, address_pattern(2, 201))], "exit")
-    bench.check(not bench.error(), "access after memtest_enable fell flagged")
-
-    # arming attempt during memory test waits for memtest_enable to fall
-    bench.commands.extend(line_packet(16, FULL_MASK))
-    bench.idle(40)
-    bench.check(len(bench.commands) == 4, "command word taken during memory test")
-    bench.memtest_enable = 0
-    bench.send([])
-    bench.idle(2)
-
-    # armed: test accesses are ignored, back to back to one macro too, and not flagged
-    bench.memtest_enable = 1
-    bench.tick(memtest=write(5, 140, 0x12345678))
-    request = bench.cycle
-    bench.tick(memtest=read(5, 10))
-    bench.idle(8)
-    bench.check(bench.memtest_read_result(request) == address_pattern(2, 201), "read while armed performed")
-    bench.check(not bench.error(), "accesses while armed flagged")
-    bench.memtest_enable = 0
-    bench.idle(2)
-    bench.send(disarm_packet())
-    bench.idle(2)
-    bench.memtest_enable = 1
-    bench.tick(memtest=read(5, 140))
-    reads_check([(bench.cycle - 1, address_pattern(5, 140))], "write while armed performed")
-
-    # a line armed before memtest_enable rises starts on bs_valid, then the port works again
-    bench.memtest_enable = 0
-    bench.load_coefficients(probe_coefficients(taps))
-    bench.load_channels(plain_tables(71))
-    bench.arm(16, FULL_MASK)
-    bench.memtest_enable = 1
-    bench.idle(3)
+    memtest_exit_and_arming(bench, taps, address_pattern, FULL_MASK)
 
     # Test accesses in the line and its drain are ignored, except one in the drain's last cycle. Writes requested
     # in every count from 32 on reach the bank controllers in the read slots too, where a read must stay a read.
@@ -1834,7 +1790,7 @@ def memtest_d4k(taps, factory):
         requests.append((bench.cycle, address_pattern(5, row)))
         bench.tick(memtest=read(5, row))
         bench.idle(1)
-    reads_check(requests, "writes in the line and its drain performed")
+    bench.check_reads(requests, "writes in the line and its drain performed")
     bench.check(not bench.error(), "accesses in the line flagged")
 
     # rows that the line wrote, where the model defines them, and a row written after the line
@@ -1903,6 +1859,47 @@ def differences(folder, reference, names):
             elif theirs.read_bytes() != (folder / (name + suffix)).read_bytes():
                 found.append(f"{theirs} differs from {folder / (name + suffix)}")
     return found
+
+
+def compare_written(bench, reference, note=NOTE):
+    """Differences between the files that bench writes and those of the same name in reference."""
+    with tempfile.TemporaryDirectory() as temporary:
+        folder = pathlib.Path(temporary)
+        bench.write_files(folder, note)
+        return differences(folder, reference, [bench.name])
+
+
+def write_case(bench, output, check, note, problems=()):
+    """Write one case's files into output, or with check or with problems found before compare them with output's.
+
+    Returns all problems; the caller stops on any.
+    """
+    problems = list(problems)
+    if not check and not problems:
+        output.mkdir(parents=True, exist_ok=True)
+        bench.write_files(output, note)
+        print(f"{bench.name}: {bench.cycle} cycles written to {output}")
+        return problems
+    problems += compare_written(bench, output, note)
+    if not problems:
+        print(f"{bench.name}: {bench.cycle} cycles, the files in {output} are the generator's")
+    return problems
+
+
+def case_arguments(description, depth_help, release_cases=False):
+    """The options of a generator of one case, with the output folder defaulting to the depth's."""
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--fir-taps", type=int, default=32, choices=(32, 40, 48, 56, 64), help="the design's FIR_TAPS")
+    parser.add_argument("--depth", type=int, default=2048, choices=(2048, 4096), help=depth_help)
+    parser.add_argument("--output", type=pathlib.Path, help="folder of the case files (default: the depth's)")
+    if release_cases:
+        parser.add_argument("--release-cases", type=pathlib.Path, default=CASES,
+                            help="release 2.0's case files, which the file at 4096 must equal")
+    parser.add_argument("--check", action="store_true",
+                        help="write into a temporary folder and fail if the files in --output differ")
+    arguments = parser.parse_args()
+    arguments.output = arguments.output or (CASES if arguments.depth == 2048 else CASES_D4K)
+    return arguments
 
 
 def in_release_range(bench):
