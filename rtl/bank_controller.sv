@@ -6,10 +6,11 @@ module bank_controller #(
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             test_mode,
-  input  logic             line_run,
+  input  logic             line_start,
+  input  logic             run_next,
+  input  logic [15:0]      count_next,
   input  logic             chain_enable,
   input  logic [3:0]       channel_enabled,
-  input  logic [$clog2(DELAY_SAMPLES)-1:0] line_count,
   input  logic [3:0][31:0] packer_word,
   input  logic [3:0]       fetch,
   input  logic [3:0][$clog2(DELAY_SAMPLES)-6:0] fetch_row,
@@ -22,6 +23,10 @@ module bank_controller #(
   input  logic             memtest_read,
   input  logic [31:0]      sram_dout,
   output logic             bank_clk,
+  output logic             first_next,
+  output logic             line_first,
+  output logic             line_run,
+  output logic [15:0]      line_count,
   output logic             sram_men,
   output logic             sram_wen,
   output logic             sram_ren,
@@ -37,6 +42,7 @@ module bank_controller #(
 
   logic        bank_enable;
   logic        bank_enabled;
+  logic        count_clk;
   logic        request_clk;
   logic        read_clk;
   logic        memory_enable;
@@ -66,6 +72,36 @@ module bank_controller #(
     .test_enable(scan_en),
     .gated_clk(bank_clk)
   );
+
+  // Line state of the bank's units, loaded from line control's next state on the edges that load line control's
+  // own registers, so that the copies equal them whenever the bank is enabled. The flags are forced low in a
+  // disabled bank, whose clock can still run for a test access during a line, and its units never read the count.
+  assign first_next = line_start & bank_enabled;
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_first <= 1'b0;
+      line_run <= 1'b0;
+    end else begin
+      line_first <= first_next;
+      line_run <= run_next & bank_enabled;
+    end
+  end
+
+  clock_gate u_count_gate (
+    .clk(bank_clk),
+    .enable(chain_enable),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_count <= '0;
+    end else begin
+      line_count <= count_next;
+    end
+  end
 
   // slot schedule
   // Channel k writes at slot 8 k and reads at 8 k + 4. Word q is written in frame

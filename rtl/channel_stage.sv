@@ -169,7 +169,7 @@ module channel_stage #(
 
   // a live bit must come from a word that has landed
   landed_word : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     !live_next || room_margin == '0 || room_margin == '1
       || (room_margin == INDEX_BITS'(1) && !$past(fetch, 1) && !$past(fetch, 2) && !$past(fetch, 3)
         && (READ_LATENCY < 5 || !$past(fetch, 4)))

@@ -51,13 +51,13 @@ module como_rbf #(
   logic                      line_hold;
   logic                      line_idle;
   logic                      line_enable;
+  logic                      line_start;
+  logic                      run_next;
+  logic [15:0]               count_next;
   logic                      line_first;
-  logic                      line_run;
   logic                      chain_run;
   logic                      chain_enable;
-  logic [15:0]               line_count;
   logic [2:0]                line_phase;
-  logic [3:0]                line_quarter;
   logic                      rf_load;
 
   logic                      memtest_enable_q;
@@ -70,6 +70,10 @@ module como_rbf #(
   logic                      memtest_fault;
 
   logic [7:0]                bank_clk;
+  logic [7:0]                bank_first_next;
+  logic [7:0]                bank_line_first;
+  logic [7:0]                bank_line_run;
+  logic [7:0][15:0]          bank_line_count;
   logic [7:0]                bank_enabled;
   logic [7:0][31:0]          bank_read_data;
   logic [31:0][31:0]         packer_word;
@@ -161,11 +165,12 @@ module como_rbf #(
     .line_hold(line_hold),
     .line_idle(line_idle),
     .line_enable(line_enable),
+    .line_start(line_start),
+    .run_next(run_next),
+    .count_next(count_next),
     .line_first(line_first),
-    .line_run(line_run),
     .chain_run(chain_run),
     .chain_enable(chain_enable),
-    .line_count(line_count),
     .line_phase(line_phase),
     .rf_load(rf_load),
     .rf_valid(rf_valid),
@@ -218,10 +223,11 @@ module como_rbf #(
       .rst_n(reset_n),
       .scan_en(scan_en),
       .test_mode(test_mode),
-      .line_run(line_run),
+      .line_start(line_start),
+      .run_next(run_next),
+      .count_next(count_next),
       .chain_enable(chain_enable),
       .channel_enabled(channel_mask[4 * b +: 4]),
-      .line_count(line_count[DELAY_BITS-1:0]),
       .packer_word(packer_word[4 * b +: 4]),
       .fetch(fetch[4 * b +: 4]),
       .fetch_row(fetch_row[4 * b +: 4]),
@@ -234,6 +240,10 @@ module como_rbf #(
       .memtest_read(memtest_read_q),
       .sram_dout(sram_dout),
       .bank_clk(bank_clk[b]),
+      .first_next(bank_first_next[b]),
+      .line_first(bank_line_first[b]),
+      .line_run(bank_line_run[b]),
+      .line_count(bank_line_count[b]),
       .sram_men(sram_men),
       .sram_wen(sram_wen),
       .sram_ren(sram_ren),
@@ -272,7 +282,7 @@ module como_rbf #(
       .rst_n(reset_n),
       .scan_en(scan_en),
       .chain_run(chain_run),
-      .line_first(line_first),
+      .line_first(bank_line_first[b]),
       .enabled(bank_enabled[b]),
       .stage_bit(stage_bit[4 * b +: 4]),
       .stage_live(stage_live[4 * b +: 4]),
@@ -286,9 +296,6 @@ module como_rbf #(
     end
   end
 
-  // quarter of the frame, which picks the packer byte that shifts
-  assign line_quarter = 4'b0001 << line_count[4:3];
-
   // channels, channel c in bank c / 4
   for (genvar c = 0; c < 32; c++) begin : g_channel
     channel_packer #(
@@ -297,8 +304,8 @@ module como_rbf #(
       .clk(bank_clk[c / 4]),
       .rst_n(reset_n),
       .scan_en(scan_en),
-      .enable(line_run && channel_mask[c]),
-      .quarter(line_quarter),
+      .enable(bank_line_run[c / 4] && channel_mask[c]),
+      .quarter(4'b0001 << bank_line_count[c / 4][4:3]),
       .sample(line_bits[c]),
       .word(packer_word[c])
     );
@@ -309,10 +316,10 @@ module como_rbf #(
       .clk(bank_clk[c / 4]),
       .rst_n(reset_n),
       .scan_en(scan_en),
-      .line_first(line_first),
-      .line_run(line_run),
+      .first_next(bank_first_next[c / 4]),
+      .line_run(bank_line_run[c / 4]),
       .enabled(channel_mask[c]),
-      .line_count(line_count),
+      .line_count(bank_line_count[c / 4]),
       .start_delay(start_delay[c]),
       .start_depth(start_depth[c]),
       .rate(rate[c]),
@@ -331,10 +338,10 @@ module como_rbf #(
       .clk(bank_clk[c / 4]),
       .rst_n(reset_n),
       .scan_en(scan_en),
-      .line_first(line_first),
-      .line_run(line_run),
+      .line_first(bank_line_first[c / 4]),
+      .line_run(bank_line_run[c / 4]),
       .enabled(channel_mask[c]),
-      .line_count(line_count),
+      .line_count(bank_line_count[c / 4]),
       .start_delay(start_delay[c]),
       .hold(hold[c]),
       .skip(skip[c]),

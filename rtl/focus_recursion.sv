@@ -4,7 +4,7 @@ module focus_recursion #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        line_first,
+  input  logic        first_next,
   input  logic        line_run,
   input  logic        enabled,
   input  logic [15:0] line_count,
@@ -23,8 +23,10 @@ module focus_recursion #(
   localparam logic [DELAY_BITS-1:0] SHORTEST_DELAY = DELAY_BITS'(44);
   localparam logic [4:0] LARGEST_EXCESS = 5'd24;
 
+  logic        line_first;
   logic        update_clk;
   logic        update_enable;
+  logic        delay_clk;
   logic [15:0] phase;
   logic [15:0] current_rate;
   logic [DELAY_BITS-1:0] delay;
@@ -45,6 +47,16 @@ module focus_recursion #(
   logic [DELAY_BITS-1:0] delay_next;
   logic [4:0]  excess_base;
   logic [4:0]  excess_next;
+
+  // The bank's line-start flag, registered again here because it selects the start values of every register
+  // below, which would otherwise hang on one bank-wide net.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_first <= 1'b0;
+    end else begin
+      line_first <= first_next;
+    end
+  end
 
   // aperture, held open from the count that equals the start depth
   assign depth_reached = line_count == start_depth;
@@ -130,17 +142,32 @@ module focus_recursion #(
     if (!rst_n) begin
       phase <= '0;
       current_rate <= '0;
-      delay <= '0;
-      excess <= '0;
       fault <= 1'b0;
       open_flag <= 1'b0;
     end else begin
       phase <= phase_next;
       current_rate <= rate_next;
-      delay <= delay_next;
-      excess <= excess_next;
       fault <= line_run & fault_now;
       open_flag <= open;
+    end
+  end
+
+  // Delay and excess change only at line start and with a hold or a skip, so they have a gate of their own
+  // below the update gate.
+  clock_gate u_delay_gate (
+    .clk(update_clk),
+    .enable(line_first | hold | skip),
+    .test_enable(scan_en),
+    .gated_clk(delay_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay <= '0;
+      excess <= '0;
+    end else begin
+      delay <= delay_next;
+      excess <= excess_next;
     end
   end
 

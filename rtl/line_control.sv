@@ -19,11 +19,12 @@ module line_control (
   output logic        line_hold,
   output logic        line_idle,
   output logic        line_enable,
+  output logic        line_start,
+  output logic        run_next,
+  output logic [15:0] count_next,
   output logic        line_first,
-  output logic        line_run,
   output logic        chain_run,
   output logic        chain_enable,
-  output logic [15:0] line_count,
   output logic [2:0]  line_phase,
   output logic        rf_load,
   output logic        rf_valid,
@@ -35,6 +36,8 @@ module line_control (
   localparam logic [4:0] DRAIN_LAST = 5'd26;
 
   logic       count_clk;
+  logic       line_run;
+  logic [15:0] line_count;
   logic       valid_previous;
   logic       draining;
   logic [4:0] drain_count;
@@ -42,14 +45,12 @@ module line_control (
   logic       fault_window;
   logic [7:0] bank_fault;
   logic [7:0] bank_fault_next;
-  logic       line_start;
   logic       missed_start;
   logic       last_count;
   logic       drain_end;
   logic       first_sample;
   logic       gap;
   logic       armed_next;
-  logic       run_next;
   logic       drain_next;
   logic       idle_next;
 
@@ -65,6 +66,7 @@ module line_control (
   assign chain_run = line_run || draining;
   assign chain_enable = line_start || chain_run;
   assign line_phase = line_count[2:0] + 3'd2;
+  assign count_next = line_start ? '0 : line_count + 16'd1;
   assign rf_load = chain_run && line_phase == 3'd3 && (rf_started || line_count[5]);
   assign first_sample = chain_run && line_phase == 3'd3 && line_count[5] && !rf_started;
   assign gap = line_run && !last_count && !pin_valid;
@@ -126,7 +128,7 @@ module line_control (
       fault_window <= 1'b0;
       bank_fault <= '0;
     end else begin
-      line_count <= line_start ? '0 : line_count + 1'b1;
+      line_count <= count_next;
       drain_count <= draining ? drain_count + 1'b1 : '0;
       rf_started <= !line_start && (rf_started || rf_load);
       fault_window <= line_run;
