@@ -310,17 +310,17 @@ taps:
 # flow through detailed placement with the tool and floorplan checks, its equivalence check and its early
 # sign-off
 .PHONY: test model_tests function floorplan_fault decks level-signoff derivative-test
-test: model_tests cases-check ci function gate-activity gate-activity-fault added-cases added-cases-fault \
+test: model_tests cases-check bench-list ci function gate-activity gate-activity-fault added-cases added-cases-fault \
   $(foreach change,$(ECO_CHANGES),eco-test-$(change)) derivative-test
 
 D4K_SETTINGS = flow/settings_d4k.mk
 derivative-test:
-	$(MAKE) --no-print-directory SETTINGS=$(D4K_SETTINGS) function ci gate-activity gate-activity-fault \
+	$(MAKE) --no-print-directory SETTINGS=$(D4K_SETTINGS) bench-list function ci gate-activity gate-activity-fault \
 	  read-multicycle-fault added-cases added-cases-fault same-as-release
 
 model_tests:
 	python3 -m pytest -q model/test_model.py tests/test_pin_table.py tests/test_power_breakdown.py \
-	  tests/test_eco_patch.py tests/test_gds_diff.py
+	  tests/test_eco_patch.py tests/test_gds_diff.py tests/test_bench_runs.py
 
 FUNCTION_DIR ?= build/signoff/function
 function:

@@ -132,3 +132,11 @@ export FILL_WIRE_SPACE = 0.45
 export GDS_FILES = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 export GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr)
+
+# power and layout targets
+export POWER_FULL_LOAD_MAX_MW = 46.5
+export POWER_QUARTER_MAX_PCT = 44.0
+export POWER_SPINE_MAX_PCT = 24.0
+export POWER_IDLE_MAX_PCT = 15
+export LAYOUT_PLACED_CELLS_MAX = 64050
+export LAYOUT_SETUP_MIN_NS = 0.20

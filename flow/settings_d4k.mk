@@ -64,3 +64,7 @@ export GDS_FILES = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 # the 512-row macro's layout leaves four more of its bit-kit cells empty, as the flow platform also allows
 export GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# power and layout targets
+export POWER_FULL_LOAD_MAX_MW = 47.6
+export LAYOUT_PLACED_CELLS_MAX = 64670

@@ -69,7 +69,8 @@ scan-shift:
 
 xcheck:
 	python3 scripts/xcheck.py --netlist $(XCHECK_NETLISTS) --simulator "$(SIM_RUN)" --models $(CELL_MODELS) \
-	  --bench tests/xcheck/xcheck_tb.sv --stimulus $(CASES_DIR)/$(XCHECK_RUN).stim --output $(CHECKS_DIR)/xcheck
+	  --bench tests/xcheck/xcheck_tb.sv --stimulus $(CASES_DIR)/$(XCHECK_RUN).stim --rtl $(DESIGN_JSON) \
+	  --output $(CHECKS_DIR)/xcheck
 
 # bank and request gate enables asserted on the RTL over every case; the fault run plants stuck enables and an
 # ignored mask in copies of rtl/, and fails if any of them passes
@@ -101,6 +102,12 @@ cases-check:
 	python3 tests/cases/generate.py --check
 	python3 tests/cases/generate.py --depth 4096 --check
 
+# the bench runs that the design description gives the sign-off, against the level's run list, with the
+# stimulus and expected files of every case (design review, row L4)
+.PHONY: bench-list
+bench-list:
+	python3 scripts/bench_runs.py --design $(DESIGN_JSON) --runs $(BENCH_RUNS) --output $(CHECKS_DIR)/bench_list
+
 # cases that the project adds to the locked testbench's, each run alone on the RTL, with their committed files
 # checked against the generator. The fault run loads a copy of the mask into the bank gate a cycle late, which
 # the added cases must catch while the locked first_line run passes, and then gives the check runs that must
@@ -118,7 +125,8 @@ added-cases-fault:
 	$(ADDED_CASES_RUN) --faults --runs $(BENCH_RUNS) --must-pass first_line --output $(CHECKS_DIR)/added_cases_fault
 	python3 -m pytest -q tests/test_added_cases.py
 
-# judged at the slow corner, with the typical corner reported beside it, at the functional period
+# at the functional period, judged at the slow and typical corners against the level's limits; an empty limit
+# is left off the command line, which the script then fails on
 CLOCK_PERIOD := $(shell sed -n 's/^set clock_period //p' constraints/func.sdc)
 POWER_RATIO = python3 scripts/power_ratio.py --period-ns $(CLOCK_PERIOD) --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
   $(if $(POWER_SLOW_SPEF),--slow-spef $(POWER_SLOW_SPEF)) $(if $(POWER_SPEF),--typical-spef $(POWER_SPEF)) \
@@ -126,8 +134,13 @@ POWER_RATIO = python3 scripts/power_ratio.py --period-ns $(CLOCK_PERIOD) --netli
   --rc $(CHECKS_RC) --simulator "$(SIM_RUN)" --activity-options "$(SIM_ACTIVITY)" --models $(CELL_MODELS) \
   --design $(DESIGN_JSON) --cases $(CASES_DIR) --prefix "$(INSTANCE_PREFIX)"
 
+POWER_LIMITS = $(if $(POWER_FULL_LOAD_MAX_MW),--full-load-max-mw $(POWER_FULL_LOAD_MAX_MW)) \
+  $(if $(POWER_QUARTER_MAX_PCT),--quarter-max-pct $(POWER_QUARTER_MAX_PCT)) \
+  $(if $(POWER_SPINE_MAX_PCT),--spine-max-pct $(POWER_SPINE_MAX_PCT)) \
+  $(if $(POWER_IDLE_MAX_PCT),--idle-max-pct $(POWER_IDLE_MAX_PCT))
+
 power-ratio:
-	$(POWER_RATIO) --output $(CHECKS_DIR)/power
+	$(POWER_RATIO) $(POWER_LIMITS) --output $(CHECKS_DIR)/power
 
 # classes, units and clock tree behind the power check's figures, read from its folder; it fails when that
 # folder is missing or was made from another netlist or layout
@@ -139,14 +152,20 @@ power-breakdown:
 	  --output $(CHECKS_DIR)/breakdown
 
 # the clock tree's least lead of each SRAM clock over its bank's registers at the slow corner, a value of the
-# settings, since the read path that sets it differs between the levels
+# settings, since the read path that sets it differs between the levels; the placed-cell ceiling and the setup
+# margin of every mode are the level's too, and an empty one is left off for the script to fail on
+FIGURES_NETLIST ?= $(LATEST_NETLIST)
 layout-figures:
 	@test -n "$(SRAM_CLOCK_LEAD)" || { echo "layout-figures: $(SETTINGS) gives no SRAM_CLOCK_LEAD"; exit 2; }
-	python3 scripts/layout_figures.py --layout $(FIGURES_LAYOUT) $(if $(FIGURES_SPEF),--spef $(FIGURES_SPEF)) \
+	python3 scripts/layout_figures.py --layout $(FIGURES_LAYOUT) --netlist $(FIGURES_NETLIST) \
+	  $(if $(FIGURES_SPEF),--spef $(FIGURES_SPEF)) \
 	  $(if $(FIGURES_SLOW_SPEF)$(FIGURES_FAST_SPEF),--corner-spef $(if $(FIGURES_SLOW_SPEF),slow=$(FIGURES_SLOW_SPEF)) \
 	    $(if $(FIGURES_FAST_SPEF),fast=$(FIGURES_FAST_SPEF))) \
-	  --lef $(CHECKS_LEFS) --sdc $(CHECKS_SDC) --rc $(CHECKS_RC) --corner slow=$(SLOW_LIBS) fast=$(FAST_LIBS) \
-	  --sram-lead $(SRAM_CLOCK_LEAD) --prefix "$(INSTANCE_PREFIX)" --output $(CHECKS_DIR)/layout
+	  --lef $(CHECKS_LEFS) --sdc $(CHECKS_SDC) $(if $(MODE_SDC_FILES),--mode $(MODE_SDC_FILES)) --rc $(CHECKS_RC) \
+	  --corner slow=$(SLOW_LIBS) fast=$(FAST_LIBS) --sram-lead $(SRAM_CLOCK_LEAD) \
+	  $(if $(LAYOUT_PLACED_CELLS_MAX),--placed-cells-max $(LAYOUT_PLACED_CELLS_MAX)) \
+	  $(if $(LAYOUT_SETUP_MIN_NS),--setup-min-ns $(LAYOUT_SETUP_MIN_NS)) \
+	  --prefix "$(INSTANCE_PREFIX)" --output $(CHECKS_DIR)/layout
 
 # spare cells by kind and region, those in use, the farthest point of the cell area from a cluster, and a picture
 SPARE_PLAN ?= $(FLOW_OUT)/spare_plan.tcl
@@ -170,15 +189,16 @@ mask-diff:
 	python3 scripts/gds_diff.py $(BASE_GDS) $(LATEST_GDS) --lyp $(PLATFORM_DIR)/sg13g2.lyp --allow $(MASK_ALLOW) \
 	  > $(CHECKS_DIR)/mask_diff.txt; status=$$?; cat $(CHECKS_DIR)/mask_diff.txt; exit $$status
 
-# each script once on a faulty input, which must fail; the power run takes minutes, so it stays out of the
-# tests: with the full workload standing in for idle, the idle ratio must miss
+# each script once on a faulty input, which must fail. The power check simulates for minutes, so it runs once
+# for real with the full workload standing in for idle, which must miss the idle limit at both corners; the
+# tests then judge that run's figures again with each limit planted alone
 PLACED_FLOW ?= $(or $(ECO_BASE_FLOW),$(FLOW_OUT))
 own-checks-faults:
-	env OWN_CHECKS_SETTINGS=$(SETTINGS) OWN_CHECKS_FLOW=$(FLOW_OUT) OWN_CHECKS_PLACED_FLOW=$(PLACED_FLOW) \
-	  python3 -m pytest -q tests/test_own_checks.py
-	$(POWER_RATIO) --idle-test workload --full-load-max-mw 40 --spine-budget-pct 10 --output $(CHECKS_DIR)/faults/power; \
-	  status=$$?; test $$status -eq 1 || { echo "power ratio exit code $$status with planted misses, 1 expected"; exit 1; }
-	@for miss in "idle power is" "full-load standard-cell power is" "the spine takes"; do \
-	  grep -q "^miss=slow corner: $$miss" $(CHECKS_DIR)/faults/power/power_ratio.txt \
-	    || { echo "power ratio: no miss for '$$miss' with a busy idle, a 40 mW ceiling and a 10% spine budget"; exit 1; }; \
+	$(POWER_RATIO) $(POWER_LIMITS) --idle-test workload --output $(CHECKS_DIR)/faults/power; \
+	  status=$$?; test $$status -eq 1 || { echo "power ratio exit code $$status with a busy idle, 1 expected"; exit 1; }
+	@for corner in slow typical; do \
+	  grep -q "^miss=$$corner corner: idle power is" $(CHECKS_DIR)/faults/power/power_ratio.txt \
+	    || { echo "power ratio: no idle miss at the $$corner corner with a busy idle"; exit 1; }; \
 	done
+	env OWN_CHECKS_SETTINGS=$(SETTINGS) OWN_CHECKS_FLOW=$(FLOW_OUT) OWN_CHECKS_PLACED_FLOW=$(PLACED_FLOW) \
+	  OWN_CHECKS_POWER=$(CHECKS_DIR)/faults/power python3 -m pytest -q tests/test_own_checks.py tests/test_bench_runs.py

@@ -6,15 +6,16 @@ import subprocess
 import sys
 import time
 
-from power_ratio import digest
+from power_ratio import Netlist, digest, read_lef
 
-# Judged or measured here: utilization of the core by cells and macros, the die's 2:1 aspect, and the
-# clock tree's insertion delay and skew at each corner, with the clock arrival at the registers and the
-# macros and its mean over the registers, from which the port budgets count, and each SRAM clock's lead over
-# its own bank's registers, which the tree must keep for the read path. Sign-off judges timing, port
-# budgets, skew at the port registers, slew, capacitance, fanout, routing layers and IR drop; the floorplan
-# check holds macro rows and orientations, the pin window and the utilization at floorplan; the scan chains
-# and the power ratios have scripts of their own.
+# Judged or measured here: utilization of the core by cells and macros, the die's 2:1 aspect, the placed
+# standard cells against the release's ceiling, the worst setup slack of each mode at the slow corner against
+# the release's margin, which is tighter than sign-off's zero, and the clock tree's insertion delay and skew
+# at each corner, with the clock arrival at the registers and the macros and its mean over the registers, from
+# which the port budgets count, and each SRAM clock's lead over its own bank's registers, which the tree must
+# keep for the read path. Sign-off judges timing, port budgets, skew at the port registers, slew, capacitance,
+# fanout, routing layers and IR drop; the floorplan check holds macro rows and orientations, the pin window
+# and the utilization at floorplan; the scan chains and the power ratios have scripts of their own.
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.001
 
@@ -46,13 +47,41 @@ def parse(log):
             sections[current] = []
         elif current:
             sections[current].append(line.rstrip("\n"))
-    for name in ("core_area_um2", "cell_area_um2", "macro_area_um2", "die_width_um", "die_height_um",
-                 "clock_root_sinks"):
+    for name in ("core_area_um2", "cell_area_um2", "cell_count", "macro_area_um2", "die_width_um",
+                 "die_height_um", "clock_root_sinks"):
         if name not in figures:
             raise CheckError(f"no {name} in {log}")
     if "end" not in sections:
         raise CheckError(f"the clock reports did not finish (see {log})")
     return figures, sections
+
+
+def setup_figures(log):
+    """Worst setup slack of one mode's session, and the start and end of the worst path."""
+    slack = None
+    paths = []
+    current = None
+    finished = False
+    for line in open(log, errors="replace"):
+        words = line.split()
+        if words[:1] == ["section"] and len(words) == 2:
+            current = words[1]
+            finished = finished or current == "end"
+        elif current == "setup" and words[:3] == ["worst", "slack", "max"] and len(words) == 4:
+            slack = number(words[3], "worst setup slack")
+        elif current == "setup" and words[:1] == ["path"] and len(words) == 4:
+            paths.append((number(words[1], "path slack"), words[2], words[3]))
+        elif current == "setup" and words and not re.match(r"\[(INFO|WARNING) ", line):
+            raise CheckError(f"unparsed line in the setup report: {line.strip()} (see {log})")
+    if not finished:
+        raise CheckError(f"the setup report did not finish (see {log})")
+    # a mode that times no path reports an infinite slack
+    if slack is None or not paths or abs(slack) > 1e6:
+        raise CheckError(f"no setup path timed (see {log})")
+    worst = min(paths)
+    if abs(worst[0] - slack) > 1e-3:
+        raise CheckError(f"worst path slack {worst[0]} differs from the worst slack {slack} (see {log})")
+    return slack, worst
 
 
 def clock_figures(sections, log):
@@ -171,8 +200,11 @@ def bank_of(name, prefix):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", required=True, help="DEF, or an OpenROAD database")
+    parser.add_argument("--netlist", required=True, help="the layout's netlist, whose standard cells are counted")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--sdc", required=True, help="functional constraints of the clock figures")
+    parser.add_argument("--mode", nargs="+", default=[], metavar="NAME=SDC",
+                        help="each mode's constraints, whose setup slack is judged at the slow corner")
     parser.add_argument("--spef", help="extracted parasitics; without them they are estimated from the placement")
     parser.add_argument("--corner-spef", nargs="+", default=[], metavar="NAME=SPEF",
                         help="a corner's own parasitics, which take the place of --spef at that corner")
@@ -183,42 +215,63 @@ def main():
     parser.add_argument("--sram-lead", type=float, required=True,
                         help="least lead in ns of each SRAM clock over its bank's registers at the slow corner, "
                         "the clock tree's target")
+    parser.add_argument("--placed-cells-max", type=int, help="most standard cells, spares and ties included")
+    parser.add_argument("--setup-min-ns", type=float, help="least setup slack of every mode at the slow corner")
     parser.add_argument("--prefix", default="", help="scope of the core in the instance names, such as u_core. "
                         "where a wrapper holds it")
     parser.add_argument("--tcl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "layout_figures.tcl"))
     parser.add_argument("--output", required=True)
-    parser.add_argument("--timeout", type=int, default=900, help="seconds for each corner")
+    parser.add_argument("--jobs", type=int, default=4, help="tool sessions side by side, one thread each")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for each session")
     arguments = parser.parse_args()
 
     started = time.time()
-    values = {"layout": arguments.layout, "parasitics": arguments.spef or "estimated from placement"}
+    values = {"layout": arguments.layout, "netlist": arguments.netlist,
+              "parasitics": arguments.spef or "estimated from placement"}
     failures = []
     misses = []
-    processes = []
+    running = {}
     try:
+        absent = [option for option, value in (("--placed-cells-max", arguments.placed_cells_max),
+                                               ("--setup-min-ns", arguments.setup_min_ns)) if value is None]
+        if absent:
+            raise CheckError(f"no limit given for {', '.join(absent)}: the level's settings must give each")
+        if not arguments.mode:
+            raise CheckError("no mode constraints given, so no setup slack is judged")
         corners = []
         for corner in arguments.corner:
             name, _, libs = corner.partition("=")
             if not name or not libs:
                 raise CheckError(f"corner {corner} is not NAME=LIB,LIB")
             corners.append((name, libs.split(",")))
+        if "slow" not in [name for name, _ in corners]:
+            raise CheckError("no slow corner, at which the SRAM clock lead and setup are judged")
         corner_spef = {}
         for corner in arguments.corner_spef:
             name, _, spef = corner.partition("=")
             if name not in [corner_name for corner_name, _ in corners] or not spef:
                 raise CheckError(f"corner parasitics {corner} are not NAME=SPEF for one of the corners")
             corner_spef[name] = spef
-        inputs = [arguments.layout, arguments.sdc, arguments.rc, arguments.tcl, *arguments.lef]
-        inputs += [lib for _, libs in corners for lib in libs]
+        modes = []
+        for mode in arguments.mode:
+            name, _, sdc = mode.partition("=")
+            if not name or not sdc or name in [mode_name for mode_name, _ in modes]:
+                raise CheckError(f"mode {mode} is not NAME=SDC of a mode of its own")
+            modes.append((name, sdc))
+        inputs = [arguments.layout, arguments.netlist, arguments.sdc, arguments.rc, arguments.tcl, *arguments.lef]
+        inputs += [lib for _, libs in corners for lib in libs] + [sdc for _, sdc in modes]
         inputs += [spef for spef in [arguments.spef, *corner_spef.values()] if spef]
         for path in inputs:
             if not os.path.isfile(path):
                 raise CheckError(f"missing input {path}")
         os.makedirs(arguments.output, exist_ok=True)
         values["layout_sha256"] = digest(arguments.layout)
+        values["netlist_sha256"] = digest(arguments.netlist)
         if arguments.spef:
             values["parasitics_sha256"] = digest(arguments.spef)
 
+        # the clock figures of each corner, and the setup of each mode at the slow corner's own extraction
+        sessions = []
         for name, libs in corners:
             spef = corner_spef.get(name, arguments.spef or "")
             if name in corner_spef:
@@ -228,33 +281,42 @@ def main():
                 values[f"{name}_parasitics"] = f"{spef}, not scaled to the corner, as none of its own was given"
             else:
                 values[f"{name}_parasitics"] = "estimated from placement"
-            log = os.path.join(arguments.output, f"{name}.log")
-            environment = dict(os.environ)
-            environment.update({
-                "LEF_FILES": " ".join(arguments.lef),
-                "LIB_FILES": " ".join(libs),
-                "LAYOUT_FILE": arguments.layout,
-                "SDC_FILE": arguments.sdc,
-                "SPEF_FILE": spef,
-                "RC_FILE": arguments.rc,
-                "CLOCK_PORT": arguments.clock_port,
-            })
-            handle = open(log, "w")
-            command = ["openroad", "-no_init", "-threads", "1", "-exit", arguments.tcl]
-            processes.append((name, log, handle, subprocess.Popen(command, env=environment, stdout=handle,
-                                                                  stderr=subprocess.STDOUT)))
-        results = []
-        for name, log, handle, process in processes:
-            try:
-                status = process.wait(timeout=max(1, arguments.timeout - (time.time() - started)))
-            except subprocess.TimeoutExpired:
-                for _, _, _, other in processes:
-                    other.kill()
-                raise CheckError(f"{name}: timed out after {arguments.timeout} s")
-            handle.close()
-            if status != 0:
-                raise CheckError(f"{name}: OpenROAD exit code {status} (see {log})")
-            results.append((name, log, *parse(log)))
+            sessions.append((name, libs, spef, arguments.sdc, ""))
+        slow_libs = dict(corners)["slow"]
+        if "slow" in corner_spef:
+            sessions += [(f"setup_{mode}", slow_libs, corner_spef["slow"], sdc, sdc) for mode, sdc in modes]
+        logs = {}
+        pending = list(sessions)
+        while pending or running:
+            while pending and len(running) < arguments.jobs:
+                name, libs, spef, sdc, mode_sdc = pending.pop(0)
+                logs[name] = os.path.join(arguments.output, f"{name}.log")
+                environment = dict(os.environ)
+                environment.update({
+                    "LEF_FILES": " ".join(arguments.lef),
+                    "LIB_FILES": " ".join(libs),
+                    "LAYOUT_FILE": arguments.layout,
+                    "SDC_FILE": sdc,
+                    "MODE_SDC": mode_sdc,
+                    "SPEF_FILE": spef,
+                    "RC_FILE": arguments.rc,
+                    "CLOCK_PORT": arguments.clock_port,
+                })
+                handle = open(logs[name], "w")
+                command = ["openroad", "-no_init", "-threads", "1", "-exit", arguments.tcl]
+                running[name] = (subprocess.Popen(command, env=environment, stdout=handle, stderr=subprocess.STDOUT),
+                                 handle, time.time())
+            for name, (process, handle, begun) in list(running.items()):
+                if process.poll() is None:
+                    if time.time() - begun > arguments.timeout:
+                        raise CheckError(f"{name}: timed out after {arguments.timeout} s")
+                    continue
+                handle.close()
+                del running[name]
+                if process.returncode != 0:
+                    raise CheckError(f"{name}: OpenROAD exit code {process.returncode} (see {logs[name]})")
+            time.sleep(1)
+        results = [(name, logs[name], *parse(logs[name])) for name, _ in corners]
 
         name, log, figures, _ = results[0]
         used = figures["cell_area_um2"] + figures["macro_area_um2"]
@@ -275,6 +337,20 @@ def main():
         if sinks > TREE_ROOT_SINKS_MAX:
             raise CheckError(f"no clock tree: the clock port drives {sinks} pins directly, so insertion delay "
                              f"and skew are not measured")
+
+        # standard cells as the power check counts them: the netlist's instances other than macros, spares,
+        # ties and antenna diodes among them; the layout must hold the same cells beside its fill
+        netlist = Netlist(arguments.netlist)
+        _, blocks = read_lef(arguments.lef)
+        placed = sum(1 for cell in netlist.cells.values() if cell not in blocks)
+        if placed != int(figures["cell_count"]):
+            raise CheckError(f"{arguments.netlist} holds {placed} standard cells and the layout "
+                             f"{int(figures['cell_count'])} beside its fill, so it is not the layout's netlist")
+        values["placed_cells"] = placed
+        values["placed_cells_max"] = arguments.placed_cells_max
+        if placed > arguments.placed_cells_max:
+            misses.append(f"{placed:,} standard cells are placed, at most {arguments.placed_cells_max:,} allowed")
+
         for name, corner_values in clock.items():
             for key, value in corner_values.items():
                 values[f"{name}_{key}"] = value
@@ -289,16 +365,32 @@ def main():
         elif float(lead) < arguments.sram_lead:
             misses.append(f"an SRAM clock leads its bank's registers by {lead} ns at the slow corner, "
                           f"under the tree's target of {arguments.sram_lead} ns")
+
+        if "slow" not in corner_spef:
+            raise CheckError("setup is judged on the slow corner's own extraction, and none was given")
+        slacks = {}
+        for mode, _ in modes:
+            slack, (_, start, end) = setup_figures(logs[f"setup_{mode}"])
+            slacks[mode] = slack
+            values[f"setup_{mode}_slack_ns"] = f"{slack:+.3f}"
+            values[f"setup_{mode}_path"] = f"{start} to {end}"
+            if slack < arguments.setup_min_ns:
+                misses.append(f"setup slack in mode {mode} is {slack:+.3f} ns at the slow corner, at least "
+                              f"{arguments.setup_min_ns:+.2f} ns needed ({start} to {end})")
+        worst = min(slacks, key=slacks.get)
+        values["setup_slack_ns"] = f"{slacks[worst]:+.3f}"
+        values["setup_worst_mode"] = worst
+        values["setup_slack_min_ns"] = f"{arguments.setup_min_ns:+.2f}"
     except CheckError as error:
         failures.append(f"cannot run: {error}")
     # a fault of this script is a failure to run as well, never a miss
     except Exception as error:
         failures.append(f"cannot run: {type(error).__name__}: {error}")
     finally:
-        for *_, process in processes:
+        for process, _, _ in running.values():
             process.kill()
 
-    # 0 when the figures are made and the die is 2:1, 1 when it is not, 2 when a figure could not be made
+    # 0 when the figures are made and meet their targets, 1 when one misses, 2 when a figure could not be made
     status = 2 if failures else 1 if misses else 0
     values["seconds"] = round(time.time() - started)
     values["result"] = ["PASS", "MISS", "ERROR"][status]

@@ -13,8 +13,26 @@ if {[string match *.odb $::env(LAYOUT_FILE)]} {
 }
 set block [ord::get_db_block]
 
-# areas: cells without fill and decap, macros, core
+# one mode's setup at this corner in a session of its own, with the constraints read after the parasitics as
+# sign-off reads them, so that the port budgets count from the built tree
+if {$::env(MODE_SDC) ne ""} {
+  read_spef $::env(SPEF_FILE)
+  set ::clock_tree_built 1
+  read_sdc $::env(MODE_SDC)
+  puts "section setup"
+  report_worst_slack -max -digits 4
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
+    set from [get_full_name [get_property $path_end startpoint]]
+    set to [get_full_name [get_property $path_end endpoint]]
+    puts "path [get_property $path_end slack] $from $to"
+  }
+  puts "section end"
+  exit
+}
+
+# areas and cells: cells without fill and decap, macros, core
 set cell_area 0
+set cell_count 0
 set macro_area 0
 set macro_masters {}
 foreach inst [$block getInsts] {
@@ -25,12 +43,14 @@ foreach inst [$block getInsts] {
     dict set macro_masters [$master getName] 1
   } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
+    incr cell_count
   }
 }
 set core [$block getCoreArea]
 set die [$block getDieArea]
 puts "figure core_area_um2 [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]"
 puts "figure cell_area_um2 $cell_area"
+puts "figure cell_count $cell_count"
 puts "figure macro_area_um2 $macro_area"
 puts "figure die_width_um [ord::dbu_to_microns [$die dx]]"
 puts "figure die_height_um [ord::dbu_to_microns [$die dy]]"

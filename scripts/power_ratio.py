@@ -11,12 +11,16 @@ import time
 
 RUNS = ("idle", "quarter", "workload")
 CORNERS = ("slow", "typical")
-JUDGED = "slow"
-IDLE_RATIO_MAX = 15.0
-QUARTER_RATIO_MAX = 45.0
-SPINE_SHARE_BUDGET = 25.0
-# release 2.0's ceiling: release 1.2.1's full-load standard-cell power at 160 MHz and 5% for the grade
-FULL_LOAD_MAX_MW = 50.8
+# each limit, its option and the corners that judge it; the level's settings give every one
+LIMITS = {
+    "full_load_max_mw": ("--full-load-max-mw", ("slow",)),
+    "quarter_ratio_max_pct": ("--quarter-max-pct", ("slow", "typical")),
+    "spine_share_max_pct": ("--spine-max-pct", ("slow", "typical")),
+    "idle_ratio_max_pct": ("--idle-max-pct", ("slow", "typical")),
+}
+# keys of a record that judging writes, which a later judgement of its figures writes afresh
+JUDGEMENT_KEY = re.compile(r"judged_corners?|figures_from|seconds|result|(slow|typical)_note|spine_share_budget_pct"
+                           r"|\w+_max_(mw|pct)|(slow|typical)_(idle_ratio|quarter_ratio|spine_share)_pct")
 ANNOTATED_MIN = 95.0
 STIMULUS_CMD_VALID = 110
 # the design's instance in the testbench
@@ -414,7 +418,7 @@ def read_power(report, instances, netlist, part, macros):
 
 
 def table(values):
-    rows = [f"{'power mW':<18}{'slow, judged':>18}    {'typical':>18}",
+    rows = [f"{'power mW':<18}{'slow':>18}    {'typical':>18}",
             f"{'':<18}" + "    ".join(f"{'cells':>9}{'macros':>9}" for _ in CORNERS)]
     for run in RUNS:
         rows.append(f"{run:<18}" + "    ".join(f"{values.get(f'{corner}_{run}_cells_mw', '-'):>9}"
@@ -426,6 +430,170 @@ def table(values):
     return rows
 
 
+def measure(arguments, values, processes):
+    libraries = {"slow": arguments.slow_lib, "typical": arguments.typical_lib}
+    parasitics = {"slow": arguments.slow_spef, "typical": arguments.typical_spef}
+    for corner in CORNERS:
+        values[f"{corner}_liberty"] = " ".join(os.path.basename(path) for path in libraries[corner])
+        values[f"{corner}_parasitics"] = parasitics[corner] or "estimated from placement"
+    inputs = [arguments.netlist, arguments.def_file, arguments.sdc, arguments.rc, arguments.tcl,
+              *arguments.lef, *arguments.slow_lib, *arguments.typical_lib, *arguments.models, arguments.design]
+    inputs += [path for path in parasitics.values() if path]
+    for path in inputs:
+        if not os.path.isfile(path):
+            raise CheckError(f"missing input {path}")
+    os.makedirs(arguments.output, exist_ok=True)
+    values["netlist_sha256"] = digest(arguments.netlist)
+    values["layout_sha256"] = digest(arguments.def_file)
+    for corner in CORNERS:
+        if parasitics[corner]:
+            values[f"{corner}_parasitics_sha256"] = digest(parasitics[corner])
+    # before the flow writes a maximum RC extraction, the slow corner can only read the nominal one
+    if arguments.slow_spef and values["slow_parasitics_sha256"] == values["typical_parasitics_sha256"]:
+        values["slow_parasitics_note"] = "the nominal extraction, not maximum RC"
+
+    netlist = Netlist(arguments.netlist)
+    outputs, blocks = read_lef(arguments.lef)
+    missing = sorted({cell for cell in netlist.cells.values() if cell not in outputs})
+    if missing:
+        raise CheckError(f"cells with no LEF: {' '.join(missing[:5])}")
+    macros = {cell for cell in set(netlist.cells.values()) if cell in blocks}
+    part = owners(netlist, outputs, arguments.prefix)
+    values["prefix"] = arguments.prefix
+    values["instances"] = len(netlist.cells)
+    values["instances_bank"] = sum(1 for name in part if part[name] == "bank" and netlist.cells[name] not in macros)
+    values["instances_spine"] = sum(1 for name in part if part[name] == "spine"
+                                    and netlist.cells[name] not in macros)
+
+    arguments.bench_top, arguments.bench_words, defines = read_bench(arguments.design)
+    scope = (arguments.bench_top, DUT)
+    values["bench"] = f"{arguments.bench_top} of {arguments.design}, cases in {arguments.cases}"
+    values["bench_defines"] = " ".join(defines) or "none"
+
+    # simulations one after another, each with the simulator's own threads
+    period_ps = round(1000 * arguments.period_ns)
+    tests = {"idle": arguments.idle_test, "quarter": arguments.quarter_test, "workload": arguments.full_test}
+    pin_activity = {}
+    for run in RUNS:
+        values[f"{run}_test"] = tests[run]
+        start_ps, activity = run_bench(run, tests[run], arguments, arguments.output, period_ps)
+        duration, nets = read_net_activity(activity)
+        # activity from the cycle after the last command word, when the tables are loaded, to the end
+        values[f"{run}_window_ns"] = f"{start_ps / 1000:.1f} to {(start_ps + duration) / 1000:.1f}"
+        values[f"{run}_window_cycles"] = round(duration / period_ps)
+        pin_activity[run] = os.path.join(arguments.output, f"{run}.pins.saif")
+        write_pin_activity(netlist, nets, duration, pin_activity[run], scope)
+
+    # one analysis for each run and corner on the same activity. The corners are not read into one tool
+    # run, because it would take cell_leakage_power from the first library read for every corner.
+    pending = [(run, corner) for run in RUNS for corner in CORNERS]
+    results = {}
+    while pending or processes:
+        while pending and len(processes) < arguments.jobs:
+            run, corner = pending.pop(0)
+            command, environment, files = power_command(arguments, run, corner, libraries[corner],
+                                                        parasitics[corner], pin_activity[run], scope)
+            log = open(files["sta.log"], "w")
+            processes[run, corner] = (subprocess.Popen(command, env=environment, stdout=log,
+                                                       stderr=subprocess.STDOUT), files, time.time(), log)
+        for (run, corner), (process, files, begun, log) in list(processes.items()):
+            if process.poll() is None:
+                if time.time() - begun > arguments.timeout:
+                    process.kill()
+                    raise CheckError(f"{run}, {corner} corner: power analysis timed out after "
+                                     f"{arguments.timeout} s")
+                continue
+            log.close()
+            del processes[run, corner]
+            if process.returncode != 0:
+                raise CheckError(f"{run}, {corner} corner: power analysis exit code {process.returncode} "
+                                 f"(see {files['sta.log']})")
+            results[run, corner] = (read_annotation(files["annotation.rpt"]),
+                                    *read_power(files["power.rpt"], files["instances.json"], netlist, part, macros))
+        time.sleep(1)
+
+    for run in RUNS:
+        coverage = min(results[run, corner][0] for corner in CORNERS)
+        values[f"{run}_annotated_pct"] = f"{coverage:.1f}"
+        if coverage < ANNOTATED_MIN:
+            raise CheckError(f"{run}: activity on {coverage:.1f}% of the pins, {ANNOTATED_MIN}% needed")
+    for corner in CORNERS:
+        for run in RUNS:
+            _, layout_only, figures = results[run, corner]
+            values["layout_only_instances"] = layout_only
+            cells = figures["bank"] + figures["spine"]
+            values[f"{corner}_{run}_cells_mw"] = f"{cells:.3f}"
+            values[f"{corner}_{run}_spine_mw"] = f"{figures['spine']:.3f}"
+            values[f"{corner}_{run}_bank_mw"] = f"{figures['bank']:.3f}"
+            values[f"{corner}_{run}_cells_leakage_mw"] = f"{figures['leakage']:.3f}"
+            values[f"{corner}_{run}_macro_mw"] = f"{figures['macro']:.3f}"
+            values[f"{corner}_{run}_layout_only_mw"] = f"{figures['layout_only']:.4f}"
+
+
+def earlier_figures(arguments, values):
+    """The figures of an earlier run of this check, which must have been made on the same netlist and layout."""
+    folder = arguments.figures_from
+    record = os.path.join(folder, "power_ratio.txt")
+    if os.path.realpath(folder) == os.path.realpath(arguments.output):
+        raise CheckError(f"the output folder is {folder} itself, whose record would be overwritten")
+    for path in (record, arguments.netlist, arguments.def_file):
+        if not os.path.isfile(path):
+            raise CheckError(f"missing input {path}")
+    earlier = {}
+    for number, line in enumerate(open(record), 1):
+        text = line.rstrip("\n")
+        if not text.strip() or text.startswith("#"):
+            continue
+        key, equals, value = text.partition("=")
+        if not equals or not re.fullmatch(r"[a-z0-9_]+", key):
+            raise CheckError(f"{record}:{number}: unparsed line: {text[:80]}")
+        if key not in ("miss", "error"):
+            earlier[key] = value
+    if earlier.get("result") not in ("PASS", "MISS"):
+        raise CheckError(f"{record}: the earlier run ended with {earlier.get('result', 'no result')}, "
+                         "so its figures are incomplete")
+    given = [("netlist_sha256", arguments.netlist), ("layout_sha256", arguments.def_file),
+             ("slow_parasitics_sha256", arguments.slow_spef), ("typical_parasitics_sha256", arguments.typical_spef)]
+    for key, path in given:
+        if path and digest(path) != earlier.get(key):
+            raise CheckError(f"{path} is not the file that {record} was made from ({key} {digest(path)}, "
+                             f"recorded {earlier.get(key, 'none')})")
+    for corner in CORNERS:
+        for key in [f"{corner}_{run}_cells_mw" for run in RUNS] + [f"{corner}_workload_spine_mw"]:
+            if key not in earlier:
+                raise CheckError(f"{record}: no {key}")
+    values.update({key: value for key, value in earlier.items() if not JUDGEMENT_KEY.fullmatch(key)})
+    values["figures_from"] = record
+
+
+def judge(values, limits):
+    misses = []
+    for corner in CORNERS:
+        full = float(values[f"{corner}_workload_cells_mw"])
+        figures = {
+            "full_load_max_mw": full,
+            "idle_ratio_max_pct": 100.0 * float(values[f"{corner}_idle_cells_mw"]) / full,
+            "quarter_ratio_max_pct": 100.0 * float(values[f"{corner}_quarter_cells_mw"]) / full,
+            "spine_share_max_pct": 100.0 * float(values[f"{corner}_workload_spine_mw"]) / full,
+        }
+        # two decimals, so that a ratio just over its limit does not print as the limit
+        values[f"{corner}_idle_ratio_pct"] = f"{figures['idle_ratio_max_pct']:.2f}"
+        values[f"{corner}_quarter_ratio_pct"] = f"{figures['quarter_ratio_max_pct']:.2f}"
+        values[f"{corner}_spine_share_pct"] = f"{figures['spine_share_max_pct']:.2f}"
+        texts = {
+            "full_load_max_mw": f"full-load standard-cell power is {full:.2f} mW",
+            "idle_ratio_max_pct": f"idle power is {values[f'{corner}_idle_ratio_pct']}% of full load",
+            "quarter_ratio_max_pct": f"quarter-aperture power is {values[f'{corner}_quarter_ratio_pct']}% "
+                                     "of full load",
+            "spine_share_max_pct": f"the spine takes {values[f'{corner}_spine_share_pct']}% of full load",
+        }
+        for key, (_, corners) in LIMITS.items():
+            unit = " mW" if key.endswith("_mw") else "%"
+            if corner in corners and figures[key] > limits[key]:
+                misses.append(f"{corner} corner: {texts[key]}, at most {limits[key]:g}{unit} allowed")
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="netlist that the runs simulate")
@@ -435,7 +603,7 @@ def main():
                         "without both they are estimated from the placement")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--slow-lib", nargs="+", required=True, help="Liberty files of the slow corner, judged")
+    parser.add_argument("--slow-lib", nargs="+", required=True, help="Liberty files of the slow corner")
     parser.add_argument("--typical-lib", nargs="+", required=True, help="Liberty files of the typical corner")
     parser.add_argument("--rc", required=True, help="layer resistance and capacitance for the estimate")
     parser.add_argument("--simulator", required=True, help="simulator command line, options included")
@@ -450,8 +618,13 @@ def main():
     parser.add_argument("--quarter-test", default="quarter", help="the bench's run with 8 channels open")
     parser.add_argument("--full-test", default="workload", help="the bench's run at full aperture")
     parser.add_argument("--period-ns", type=float, required=True, help="the functional clock's period")
-    parser.add_argument("--full-load-max-mw", type=float, default=FULL_LOAD_MAX_MW)
-    parser.add_argument("--spine-budget-pct", type=float, default=SPINE_SHARE_BUDGET)
+    parser.add_argument("--full-load-max-mw", type=float, help="ceiling on full-load standard-cell power at slow")
+    parser.add_argument("--quarter-max-pct", type=float, help="quarter-aperture power in % of full load")
+    parser.add_argument("--spine-max-pct", type=float, help="the spine's share of full-load power in %")
+    parser.add_argument("--idle-max-pct", type=float, help="idle power in % of full load")
+    parser.add_argument("--figures-from", metavar="FOLDER",
+                        help="judge the figures of an earlier run in FOLDER, made on the same netlist and layout, "
+                        "without simulating")
     parser.add_argument("--tcl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_ratio.tcl"))
     parser.add_argument("--output", required=True)
     parser.add_argument("--jobs", type=int, default=3, help="power runs side by side, one thread each")
@@ -459,143 +632,24 @@ def main():
     arguments = parser.parse_args()
 
     started = time.time()
-    libraries = {"slow": arguments.slow_lib, "typical": arguments.typical_lib}
-    parasitics = {"slow": arguments.slow_spef, "typical": arguments.typical_spef}
-    values = {"netlist": arguments.netlist, "layout": arguments.def_file, "judged_corner": JUDGED}
-    for corner in CORNERS:
-        values[f"{corner}_liberty"] = " ".join(os.path.basename(path) for path in libraries[corner])
-        values[f"{corner}_parasitics"] = parasitics[corner] or "estimated from placement"
+    values = {"netlist": arguments.netlist, "layout": arguments.def_file,
+              "judged_corners": "slow and typical"}
+    limits = {key: getattr(arguments, option[2:].replace("-", "_")) for key, (option, _) in LIMITS.items()}
     failures = []
     misses = []
     processes = {}
     try:
+        absent = [option for key, (option, _) in LIMITS.items() if limits[key] is None]
+        if absent:
+            raise CheckError(f"no limit given for {', '.join(absent)}: the level's settings must give each")
         if bool(arguments.slow_spef) != bool(arguments.typical_spef):
             raise CheckError("extracted parasitics for one corner only, both or neither needed")
-        inputs = [arguments.netlist, arguments.def_file, arguments.sdc, arguments.rc, arguments.tcl,
-                  *arguments.lef, *arguments.slow_lib, *arguments.typical_lib, *arguments.models, arguments.design]
-        inputs += [path for path in parasitics.values() if path]
-        for path in inputs:
-            if not os.path.isfile(path):
-                raise CheckError(f"missing input {path}")
-        os.makedirs(arguments.output, exist_ok=True)
-        values["netlist_sha256"] = digest(arguments.netlist)
-        values["layout_sha256"] = digest(arguments.def_file)
-        for corner in CORNERS:
-            if parasitics[corner]:
-                values[f"{corner}_parasitics_sha256"] = digest(parasitics[corner])
-        # before the flow writes a maximum RC extraction, the slow corner can only read the nominal one
-        if arguments.slow_spef and values["slow_parasitics_sha256"] == values["typical_parasitics_sha256"]:
-            values["slow_parasitics_note"] = "the nominal extraction, not maximum RC"
-
-        netlist = Netlist(arguments.netlist)
-        outputs, blocks = read_lef(arguments.lef)
-        missing = sorted({cell for cell in netlist.cells.values() if cell not in outputs})
-        if missing:
-            raise CheckError(f"cells with no LEF: {' '.join(missing[:5])}")
-        macros = {cell for cell in set(netlist.cells.values()) if cell in blocks}
-        part = owners(netlist, outputs, arguments.prefix)
-        values["prefix"] = arguments.prefix
-        values["instances"] = len(netlist.cells)
-        values["instances_bank"] = sum(1 for name in part if part[name] == "bank"
-                                       and netlist.cells[name] not in macros)
-        values["instances_spine"] = sum(1 for name in part if part[name] == "spine"
-                                        and netlist.cells[name] not in macros)
-
-        arguments.bench_top, arguments.bench_words, defines = read_bench(arguments.design)
-        scope = (arguments.bench_top, DUT)
-        values["bench"] = f"{arguments.bench_top} of {arguments.design}, cases in {arguments.cases}"
-        values["bench_defines"] = " ".join(defines) or "none"
-
-        # simulations one after another, each with the simulator's own threads
-        period_ps = round(1000 * arguments.period_ns)
-        tests = {"idle": arguments.idle_test, "quarter": arguments.quarter_test, "workload": arguments.full_test}
-        pin_activity = {}
-        for run in RUNS:
-            values[f"{run}_test"] = tests[run]
-            start_ps, activity = run_bench(run, tests[run], arguments, arguments.output, period_ps)
-            duration, nets = read_net_activity(activity)
-            # activity from the cycle after the last command word, when the tables are loaded, to the end
-            values[f"{run}_window_ns"] = f"{start_ps / 1000:.1f} to {(start_ps + duration) / 1000:.1f}"
-            values[f"{run}_window_cycles"] = round(duration / period_ps)
-            pin_activity[run] = os.path.join(arguments.output, f"{run}.pins.saif")
-            write_pin_activity(netlist, nets, duration, pin_activity[run], scope)
-
-        # one analysis for each run and corner on the same activity. The corners are not read into one tool
-        # run, because it would take cell_leakage_power from the first library read for every corner.
-        pending = [(run, corner) for run in RUNS for corner in CORNERS]
-        results = {}
-        while pending or processes:
-            while pending and len(processes) < arguments.jobs:
-                run, corner = pending.pop(0)
-                command, environment, files = power_command(arguments, run, corner, libraries[corner],
-                                                            parasitics[corner], pin_activity[run], scope)
-                log = open(files["sta.log"], "w")
-                processes[run, corner] = (subprocess.Popen(command, env=environment, stdout=log,
-                                                           stderr=subprocess.STDOUT), files, time.time(), log)
-            for (run, corner), (process, files, begun, log) in list(processes.items()):
-                if process.poll() is None:
-                    if time.time() - begun > arguments.timeout:
-                        process.kill()
-                        raise CheckError(f"{run}, {corner} corner: power analysis timed out after "
-                                         f"{arguments.timeout} s")
-                    continue
-                log.close()
-                del processes[run, corner]
-                if process.returncode != 0:
-                    raise CheckError(f"{run}, {corner} corner: power analysis exit code {process.returncode} "
-                                     f"(see {files['sta.log']})")
-                results[run, corner] = (read_annotation(files["annotation.rpt"]),
-                                        *read_power(files["power.rpt"], files["instances.json"], netlist, part,
-                                                    macros))
-            time.sleep(1)
-
-        for run in RUNS:
-            coverage = min(results[run, corner][0] for corner in CORNERS)
-            values[f"{run}_annotated_pct"] = f"{coverage:.1f}"
-            if coverage < ANNOTATED_MIN:
-                raise CheckError(f"{run}: activity on {coverage:.1f}% of the pins, {ANNOTATED_MIN}% needed")
-        for corner in CORNERS:
-            for run in RUNS:
-                _, layout_only, figures = results[run, corner]
-                values["layout_only_instances"] = layout_only
-                cells = figures["bank"] + figures["spine"]
-                values[f"{corner}_{run}_cells_mw"] = f"{cells:.3f}"
-                values[f"{corner}_{run}_spine_mw"] = f"{figures['spine']:.3f}"
-                values[f"{corner}_{run}_bank_mw"] = f"{figures['bank']:.3f}"
-                values[f"{corner}_{run}_cells_leakage_mw"] = f"{figures['leakage']:.3f}"
-                values[f"{corner}_{run}_macro_mw"] = f"{figures['macro']:.3f}"
-                values[f"{corner}_{run}_layout_only_mw"] = f"{figures['layout_only']:.4f}"
-
-        values["idle_ratio_max_pct"] = IDLE_RATIO_MAX
-        values["quarter_ratio_max_pct"] = QUARTER_RATIO_MAX
-        values["spine_share_budget_pct"] = arguments.spine_budget_pct
-        values["full_load_max_mw"] = arguments.full_load_max_mw
-        for corner in CORNERS:
-            full = float(values[f"{corner}_workload_cells_mw"])
-            idle_ratio = 100.0 * float(values[f"{corner}_idle_cells_mw"]) / full
-            quarter_ratio = 100.0 * float(values[f"{corner}_quarter_cells_mw"]) / full
-            spine_share = 100.0 * float(values[f"{corner}_workload_spine_mw"]) / full
-            values[f"{corner}_idle_ratio_pct"] = f"{idle_ratio:.1f}"
-            values[f"{corner}_quarter_ratio_pct"] = f"{quarter_ratio:.1f}"
-            values[f"{corner}_spine_share_pct"] = f"{spine_share:.1f}"
-            over = []
-            if full > arguments.full_load_max_mw:
-                over.append(f"full-load standard-cell power is {full:.2f} mW, "
-                            f"at most {arguments.full_load_max_mw} mW allowed")
-            if idle_ratio > IDLE_RATIO_MAX:
-                over.append(f"idle power is {idle_ratio:.1f}% of full load, at most {IDLE_RATIO_MAX}% allowed")
-            if quarter_ratio > QUARTER_RATIO_MAX:
-                over.append(f"quarter-aperture power is {quarter_ratio:.1f}% of full load, "
-                            f"at most {QUARTER_RATIO_MAX}% allowed")
-            # the share is the plan's budget behind the quarter ratio
-            if spine_share > arguments.spine_budget_pct:
-                over.append(f"the spine takes {spine_share:.1f}% of full load, "
-                            f"over the {arguments.spine_budget_pct}% budget")
-            # the typical corner is reported, not judged
-            if corner == JUDGED:
-                misses += [f"{corner} corner: {text}" for text in over]
-            elif over:
-                values[f"{corner}_note"] = "; ".join(over) + " (not judged)"
+        if arguments.figures_from:
+            earlier_figures(arguments, values)
+        else:
+            measure(arguments, values, processes)
+        values.update(limits)
+        misses = judge(values, limits)
     except CheckError as error:
         failures.append(f"cannot run: {error}")
     # a fault of this script is a failure to run as well, never a miss
@@ -605,7 +659,7 @@ def main():
         for process, *_ in processes.values():
             process.kill()
 
-    # 0 when the slow corner meets every target, 1 when one misses, 2 when the figures could not be made
+    # 0 when both corners meet every limit judged there, 1 when one misses, 2 when the figures could not be made
     status = 2 if failures else 1 if misses else 0
     values["seconds"] = round(time.time() - started)
     values["result"] = ["PASS", "MISS", "ERROR"][status]
@@ -613,8 +667,8 @@ def main():
     lines += [f"miss={miss}" for miss in misses] + [f"error={failure}" for failure in failures]
     os.makedirs(arguments.output, exist_ok=True)
     open(os.path.join(arguments.output, "power_ratio.txt"), "w").write(
-        "# generated by scripts/power_ratio.py, power in mW, judged at the slow corner with the typical corner "
-        "beside it\n" + "\n".join(lines) + "\n")
+        "# generated by scripts/power_ratio.py, power in mW, judged at the slow and typical corners\n"
+        + "\n".join(lines) + "\n")
     print("\n".join(lines))
     print("\n".join(table(values)))
     print("POWER RATIO " + values["result"])

@@ -64,10 +64,11 @@ def scan_shift(netlist, output):
                 "--lef", *make_value("CHECKS_LEFS").split(), "--prefix", PREFIX, "--output", str(output)])
 
 
-def xcheck(netlist, output):
+def xcheck(netlist, output, stimulus=None):
+    stimulus = stimulus or os.path.join(make_value("CASES_DIR"), "first_line.stim")
     return run(["scripts/xcheck.py", "--netlist", netlist, "--simulator", make_value("SIM_RUN"),
                 "--models", *make_value("CELL_MODELS").split(), "--bench", "tests/xcheck/xcheck_tb.sv",
-                "--stimulus", os.path.join(make_value("CASES_DIR"), "first_line.stim"), "--output", str(output)])
+                "--stimulus", str(stimulus), "--output", str(output)])
 
 
 def test_scan_shift_passes_on_the_stitched_netlist(tmp_path):
@@ -121,14 +122,26 @@ def test_xcheck_fails_when_a_control_flop_has_no_reset(tmp_path):
     assert "rf_valid" in (tmp_path / "out" / "xcheck.txt").read_text()
 
 
-def power_ratio(output, *extra, prefix=PREFIX):
-    return run(["scripts/power_ratio.py", "--period-ns", make_value("CLOCK_PERIOD"), "--netlist", need(STITCHED),
-                "--sdc", SDC,
+POWER_LIMITS = {"--full-load-max-mw": "POWER_FULL_LOAD_MAX_MW", "--quarter-max-pct": "POWER_QUARTER_MAX_PCT",
+                "--spine-max-pct": "POWER_SPINE_MAX_PCT", "--idle-max-pct": "POWER_IDLE_MAX_PCT"}
+# the power check's figures that the planted limits judge again: the fault run's own, or the level's
+POWER_FIGURES = os.path.join(ROOT, os.environ.get("OWN_CHECKS_POWER") or os.path.join(make_value("CHECKS_DIR"),
+                                                                                       "power"))
+FINAL_NETLIST = os.path.join(FLOW, "final", f"{DESIGN}.v")
+SLOW_SPEF = os.path.join(FLOW, "final", f"{DESIGN}_slow.spef")
+TYPICAL_SPEF = os.path.join(FLOW, "final", f"{DESIGN}.spef")
+
+
+def power_ratio(output, *extra, prefix=PREFIX, netlist=None, limits=None):
+    limits = limits if limits is not None else {option: make_value(name) for option, name in POWER_LIMITS.items()}
+    return run(["scripts/power_ratio.py", "--period-ns", make_value("CLOCK_PERIOD"),
+                "--netlist", netlist or need(STITCHED), "--sdc", SDC,
                 "--lef", *make_value("CHECKS_LEFS").split(), "--slow-lib", *make_value("SLOW_LIBS").split(","),
                 "--typical-lib", *make_value("TYPICAL_LIBS").split(),
                 "--rc", make_value("CHECKS_RC"), "--simulator", make_value("SIM_RUN"),
                 "--activity-options", make_value("SIM_ACTIVITY"), "--models", *make_value("CELL_MODELS").split(),
                 "--design", make_value("DESIGN_JSON"), "--cases", make_value("CASES_DIR"), "--prefix", prefix,
+                *[word for option, value in limits.items() for word in (option, value)],
                 "--output", str(output), *extra])
 
 
@@ -142,12 +155,75 @@ def test_power_ratio_cannot_part_the_cells_below_another_scope(tmp_path):
     assert "lies outside the core's scope 'u_other.'" in (tmp_path / "power_ratio.txt").read_text()
 
 
-def layout_figures(layout, sdc, output, *extra, lead=None, prefix=PREFIX):
+def test_power_ratio_cannot_run_without_a_limit(tmp_path):
+    limits = {option: make_value(name) for option, name in POWER_LIMITS.items()}
+    del limits["--spine-max-pct"]
+    assert power_ratio(tmp_path, "--def", need(PLACED), limits=limits) == 2
+    assert "error=cannot run: no limit given for --spine-max-pct" in (tmp_path / "power_ratio.txt").read_text()
+
+
+# limits that no figure reaches, and each limit planted alone under its figure with the misses it must give:
+# full load is judged at the slow corner, the ratios and the spine share at both
+LOOSE = {option: "1000" for option in POWER_LIMITS}
+PLANTED = [
+    ("--full-load-max-mw", "10", ["slow corner: full-load standard-cell power is"]),
+    ("--quarter-max-pct", "10", ["slow corner: quarter-aperture power is", "typical corner: quarter-aperture power is"]),
+    ("--spine-max-pct", "5", ["slow corner: the spine takes", "typical corner: the spine takes"]),
+    ("--idle-max-pct", "0.1", ["slow corner: idle power is", "typical corner: idle power is"]),
+]
+
+
+def judge_again(output, limits, netlist=None):
+    return power_ratio(output, "--def", need(ROUTED), "--slow-spef", need(SLOW_SPEF), "--typical-spef",
+                       need(TYPICAL_SPEF), "--figures-from", POWER_FIGURES, netlist=netlist or need(FINAL_NETLIST),
+                       limits=limits)
+
+
+def misses(output, name):
+    return [line[len("miss="):] for line in (output / name).read_text().splitlines() if line.startswith("miss=")]
+
+
+def test_power_ratio_judges_earlier_figures_that_meet_every_limit(tmp_path):
+    need(os.path.join(POWER_FIGURES, "power_ratio.txt"))
+    assert judge_again(tmp_path, LOOSE) == 0
+    report = (tmp_path / "power_ratio.txt").read_text()
+    assert "figures_from=" in report and "result=PASS" in report
+
+
+@pytest.mark.parametrize("option, value, expected", PLANTED, ids=[option for option, _, _ in PLANTED])
+def test_power_ratio_misses_a_planted_limit(tmp_path, option, value, expected):
+    need(os.path.join(POWER_FIGURES, "power_ratio.txt"))
+    assert judge_again(tmp_path, {**LOOSE, option: value}) == 1
+    found = misses(tmp_path, "power_ratio.txt")
+    assert len(found) == len(expected), found
+    for start in expected:
+        assert any(line.startswith(start) for line in found), f"no miss '{start}' in {found}"
+
+
+def test_power_ratio_judges_no_figures_of_another_netlist(tmp_path):
+    need(os.path.join(POWER_FIGURES, "power_ratio.txt"))
+    assert judge_again(tmp_path, LOOSE, netlist=need(STITCHED)) == 2
+    assert "is not the file that" in (tmp_path / "power_ratio.txt").read_text()
+
+
+MODES = dict(item.split("=", 1) for item in make_value("MODE_SDC_FILES").split())
+# limits that no layout reaches, for the runs that plant one fault alone
+LOOSE_LAYOUT = {"cells": "1000000", "setup": "-10"}
+
+
+def layout_figures(layout, sdc, output, *extra, lead=None, prefix=PREFIX, netlist=None, modes=None, cells=None,
+                   setup=None, slow_spef=False):
     slow = make_value("SLOW_LIBS")
     lead = lead or make_value("SRAM_CLOCK_LEAD")
     assert lead, f"{SETTINGS} gives no SRAM_CLOCK_LEAD"
-    return run(["scripts/layout_figures.py", "--layout", layout, "--lef", *make_value("CHECKS_LEFS").split(),
-                "--sdc", sdc, "--rc", make_value("CHECKS_RC"), "--corner", f"slow={slow}", "--sram-lead", lead,
+    modes = MODES if modes is None else modes
+    extra = list(extra) + (["--corner-spef", f"slow={need(SLOW_SPEF)}"] if slow_spef else [])
+    return run(["scripts/layout_figures.py", "--layout", layout, "--netlist", netlist or need(FINAL_NETLIST),
+                "--lef", *make_value("CHECKS_LEFS").split(), "--sdc", sdc,
+                "--mode", *[f"{name}={path}" for name, path in modes.items()], "--rc", make_value("CHECKS_RC"),
+                "--corner", f"slow={slow}", "--sram-lead", lead,
+                "--placed-cells-max", cells or make_value("LAYOUT_PLACED_CELLS_MAX"),
+                "--setup-min-ns", setup or make_value("LAYOUT_SETUP_MIN_NS"),
                 "--prefix", prefix, "--output", str(output), *extra])
 
 
@@ -164,14 +240,64 @@ def test_layout_figures_fail_without_a_clock_report(tmp_path):
 
 
 def test_layout_figures_pass_after_the_clock_tree(tmp_path):
-    assert layout_figures(need(ROUTED), SDC, tmp_path) == 0
-    assert "slow_skew_ns=" in (tmp_path / "layout_figures.txt").read_text()
+    assert layout_figures(need(ROUTED), SDC, tmp_path, lead="0.0", cells=LOOSE_LAYOUT["cells"],
+                          setup=LOOSE_LAYOUT["setup"], slow_spef=True) == 0
+    report = (tmp_path / "layout_figures.txt").read_text()
+    assert "slow_skew_ns=" in report and "placed_cells=" in report
+    for mode in MODES:
+        assert f"setup_{mode}_slack_ns=" in report
 
 
 def test_layout_figures_miss_an_sram_lead_under_the_target(tmp_path):
-    slow = need(os.path.join(FLOW, "final", f"{DESIGN}_slow.spef"))
-    assert layout_figures(need(ROUTED), SDC, tmp_path, "--corner-spef", f"slow={slow}", lead="2.0") == 1
-    assert "miss=an SRAM clock leads its bank's registers" in (tmp_path / "layout_figures.txt").read_text()
+    assert layout_figures(need(ROUTED), SDC, tmp_path, lead="2.0", modes={"func": MODES["func"]},
+                          cells=LOOSE_LAYOUT["cells"], setup=LOOSE_LAYOUT["setup"], slow_spef=True) == 1
+    found = misses(tmp_path, "layout_figures.txt")
+    assert len(found) == 1 and found[0].startswith("an SRAM clock leads its bank's registers"), found
+
+
+def test_layout_figures_miss_a_placed_cell_ceiling(tmp_path):
+    assert layout_figures(need(ROUTED), SDC, tmp_path, lead="0.0", modes={"func": MODES["func"]}, cells="60000",
+                          setup=LOOSE_LAYOUT["setup"], slow_spef=True) == 1
+    found = misses(tmp_path, "layout_figures.txt")
+    assert len(found) == 1 and found[0].endswith("standard cells are placed, at most 60,000 allowed"), found
+
+
+def test_layout_figures_miss_a_setup_target_in_every_mode(tmp_path):
+    assert layout_figures(need(ROUTED), SDC, tmp_path, lead="0.0", cells=LOOSE_LAYOUT["cells"], setup="30.0",
+                          slow_spef=True) == 1
+    found = misses(tmp_path, "layout_figures.txt")
+    assert len(found) == len(MODES), found
+    for mode in MODES:
+        assert any(line.startswith(f"setup slack in mode {mode} is ") for line in found), found
+
+
+def test_layout_figures_fail_when_a_mode_reports_no_setup(tmp_path):
+    sdc = tmp_path / "no_clock.sdc"
+    sdc.write_text("set_load 0.020 [all_outputs]\n")
+    assert layout_figures(need(ROUTED), SDC, tmp_path / "out", modes={"func": MODES["func"], "shift": str(sdc)},
+                          slow_spef=True) == 2
+    assert "no setup path timed (see " in (tmp_path / "out" / "layout_figures.txt").read_text()
+    assert "setup_shift.log" in (tmp_path / "out" / "layout_figures.txt").read_text()
+
+
+def test_layout_figures_fail_without_a_mode_sdc(tmp_path):
+    modes = {**MODES, "shift": str(tmp_path / "missing_shift.sdc")}
+    assert layout_figures(need(ROUTED), SDC, tmp_path, modes=modes, slow_spef=True) == 2
+    assert "missing input" in (tmp_path / "layout_figures.txt").read_text()
+
+
+def test_layout_figures_fail_without_a_limit(tmp_path):
+    assert run(["scripts/layout_figures.py", "--layout", need(ROUTED), "--netlist", need(FINAL_NETLIST),
+                "--lef", *make_value("CHECKS_LEFS").split(), "--sdc", SDC, "--rc", make_value("CHECKS_RC"),
+                "--corner", f"slow={make_value('SLOW_LIBS')}", "--sram-lead", make_value("SRAM_CLOCK_LEAD"),
+                "--mode", *[f"{name}={path}" for name, path in MODES.items()], "--placed-cells-max", "64050",
+                "--output", str(tmp_path)]) == 2
+    assert "no limit given for --setup-min-ns" in (tmp_path / "layout_figures.txt").read_text()
+
+
+def test_layout_figures_fail_on_another_netlist(tmp_path):
+    assert layout_figures(need(ROUTED), SDC, tmp_path, netlist=need(STITCHED)) == 2
+    assert "so it is not the layout's netlist" in (tmp_path / "layout_figures.txt").read_text()
 
 
 def test_layout_figures_fail_when_no_sram_clock_lies_below_the_scope(tmp_path):
@@ -215,3 +341,46 @@ def test_spare_report_fails_when_a_cluster_is_missing(tmp_path):
 
 def test_spare_report_fails_when_part_of_the_area_is_out_of_reach(tmp_path):
     assert spare_report(need(ROUTED), tmp_path / "spares.png", "--reach", "100") == 1
+
+
+def xcheck_with_reset_tied_high(register, tmp_path):
+    """The check on a copy of the synthesized netlist in which one bit of an output register never resets."""
+    text = open(need(SYNTHESIZED)).read()
+    start = text.index(f"\\{PREFIX}{register}$_DFF_PP0_ ")
+    end = text.index(");", start)
+    netlist = tmp_path / "no_reset.v"
+    netlist.write_text(text[:start] + re.sub(r"\.RESET_B\([^)]*\)", ".RESET_B(1'b1)", text[start:end]) + text[end:])
+    status = xcheck(str(netlist), tmp_path / "out")
+    return status, (tmp_path / "out" / "xcheck.txt").read_text()
+
+
+def test_xcheck_judges_every_reset_phase(tmp_path):
+    assert xcheck(need(SYNTHESIZED), tmp_path) == 0
+    report = (tmp_path / "xcheck.txt").read_text()
+    for phase in ("reset_clock_stopped", "reset_clock_running", "release"):
+        assert re.search(rf"^  {phase}: [1-9]\d* checks, 0 with an unknown output$", report, re.M), phase
+
+
+def test_xcheck_fails_when_rf_data_has_no_reset(tmp_path):
+    status, report = xcheck_with_reset_tied_high("u_fir.rf_data[5]", tmp_path)
+    assert status == 1
+    assert "reset_clock_stopped: 2 checks, 2 with an unknown output" in report
+    assert "reset_clock_stopped, right after rst_n fell: rf_data=" in report
+
+
+def test_xcheck_fails_when_memtest_read_data_has_no_reset(tmp_path):
+    status, report = xcheck_with_reset_tied_high("u_memtest.memtest_read_data[17]", tmp_path)
+    assert status == 1
+    assert "reset_clock_stopped: 2 checks, 2 with an unknown output" in report
+    assert "reset_clock_stopped, right after rst_n fell: memtest_read_data=" in report
+
+
+def test_xcheck_cannot_run_on_a_stimulus_without_reset(tmp_path):
+    rows = [line.strip() for line in open(os.path.join(ROOT, make_value("CASES_DIR"), "first_line.stim"))
+            if line.strip() and not line.startswith("//")]
+    # rst_n is bit 112 of each row after the header
+    held = [rows[0]] + [format(int(row, 16) | 1 << 112, f"0{len(row)}x") for row in rows[1:]]
+    stimulus = tmp_path / "no_reset.stim"
+    stimulus.write_text("\n".join(held) + "\n")
+    assert xcheck(need(SYNTHESIZED), tmp_path / "out", stimulus) == 2
+    assert "gave no check in phase reset_clock_running" in (tmp_path / "out" / "xcheck.txt").read_text()

@@ -1,0 +1,124 @@
+"""The bench runs that a design description gives the sign-off, against the level's run list and case files."""
+import argparse
+import json
+import os
+import re
+import sys
+
+RUN = re.compile(r"\+test=(\w+(?:,\w+)*)")
+
+
+class CheckError(Exception):
+    pass
+
+
+def parse_runs(entries, where):
+    runs = []
+    for number, entry in entries:
+        match = RUN.fullmatch(entry)
+        if not match:
+            raise CheckError(f"{where}:{number}: unparsed run: {entry[:80]}")
+        runs.append(match.group(1))
+    if not runs:
+        raise CheckError(f"{where}: no run")
+    return runs
+
+
+def design_runs(path):
+    """The bench's runs and its case folder in a design description."""
+    try:
+        bench = json.load(open(path))["bench"]
+        entries = bench["plusargs"]
+        folders = bench["data"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{path}: no bench runs read ({type(error).__name__}: {error})")
+    if not isinstance(entries, list) or not all(isinstance(entry, str) for entry in entries):
+        raise CheckError(f"{path}: bench plusargs are not a list of strings")
+    if not isinstance(folders, list) or not folders:
+        raise CheckError(f"{path}: the bench names no case folder")
+    return parse_runs(list(enumerate(entries, 1)), f"{path} bench plusargs"), folders[0]
+
+
+def listed_runs(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CheckError(f"{path}: not read ({error})")
+    entries = [(number, line.strip()) for number, line in enumerate(lines, 1) if line.strip()]
+    return parse_runs(entries, path)
+
+
+def compare(design, designed, run_list, listed):
+    misses = []
+    for run in designed:
+        if run not in listed:
+            misses.append(f"+test={run} is a run of {design} and not of {run_list}")
+    for run in listed:
+        if run not in designed:
+            misses.append(f"+test={run} is a run of {run_list} and not of {design}")
+    for name, runs in ((design, designed), (run_list, listed)):
+        for run in sorted({run for run in runs if runs.count(run) > 1}):
+            misses.append(f"+test={run} stands {runs.count(run)} times in {name}")
+    # the order counts only where both name the same runs
+    if not misses and designed != listed:
+        position = next(index for index, (first, second) in enumerate(zip(designed, listed)) if first != second)
+        misses.append(f"the runs stand in another order: run {position + 1} is +test={designed[position]} in "
+                      f"{design} and +test={listed[position]} in {run_list}")
+    return misses
+
+
+def missing_files(runs, cases):
+    misses = []
+    for run in runs:
+        for name in run.split(","):
+            for suffix in (".stim", ".expect"):
+                path = os.path.join(cases, name + suffix)
+                if not os.path.isfile(path):
+                    misses.append(f"case {name} of +test={run}: {path} is missing")
+    return misses
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True, help="design description, whose bench section gives the runs")
+    parser.add_argument("--runs", required=True, help="the testbench's run list of the same level")
+    parser.add_argument("--cases", help="case folder; by default the first of the bench's data folders")
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    values = {"design": arguments.design, "run_list": arguments.runs}
+    failures = []
+    misses = []
+    try:
+        designed, folder = design_runs(arguments.design)
+        listed = listed_runs(arguments.runs)
+        cases = arguments.cases or folder
+        if not os.path.isdir(cases):
+            raise CheckError(f"no case folder {cases}")
+        values["cases"] = cases
+        values["design_runs"] = len(designed)
+        values["listed_runs"] = len(listed)
+        values["case_names"] = len({name for run in designed + listed for name in run.split(",")})
+        misses = compare(arguments.design, designed, arguments.runs, listed)
+        misses += missing_files(list(dict.fromkeys(designed + listed)), cases)
+    except CheckError as error:
+        failures.append(f"cannot run: {error}")
+    # a fault of this script is a failure to run as well, never a miss
+    except Exception as error:
+        failures.append(f"cannot run: {type(error).__name__}: {error}")
+
+    # 0 when the lists agree and every case has its files, 1 when not, 2 when they could not be read
+    status = 2 if failures else 1 if misses else 0
+    values["result"] = ["PASS", "MISS", "ERROR"][status]
+    lines = [f"{key}={value}" for key, value in values.items()]
+    lines += [f"miss={miss}" for miss in misses] + [f"error={failure}" for failure in failures]
+    os.makedirs(arguments.output, exist_ok=True)
+    open(os.path.join(arguments.output, "bench_runs.txt"), "w").write(
+        "# generated by scripts/bench_runs.py\n" + "\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print("BENCH RUNS " + values["result"])
+    sys.exit(status)
+
+
+if __name__ == "__main__":
+    main()
