@@ -75,8 +75,23 @@ module xcheck_tb;
   int unknown_cycles = 0;
   int samples = 0;
 
-  task automatic check_known(input string when);
+  // In reset and until the synchronized reset has released, every output bit is judged. rst_n is driven 0.2
+  // of a period after an edge, and the synchronizer's second stage rises on the second edge after that, so
+  // the registers hold their reset values in the cycle of the rise and the two cycles after it.
+  localparam int RELEASE_CYCLES = 3;
+  localparam int CLOCK_STOPPED = 0;
+  localparam int CLOCK_RUNNING = 1;
+  localparam int RELEASE = 2;
+  localparam int RUN = 3;
+  localparam string PHASE_NAMES [4] = '{"reset_clock_stopped", "reset_clock_running", "release", "run"};
+  int phase_checks [4] = '{0, 0, 0, 0};
+  int phase_unknown [4] = '{0, 0, 0, 0};
+  int high_cycles = 0;
+
+  task automatic check_known(input int phase, input string when);
     string unknown;
+    bit in_reset;
+    in_reset = phase != RUN;
     unknown = "";
     if ($isunknown(cmd_ready))
       unknown = {unknown, " cmd_ready"};
@@ -86,12 +101,16 @@ module xcheck_tb;
       unknown = {unknown, " rf_first"};
     if ($isunknown(rf_error))
       unknown = {unknown, " rf_error"};
-    if (rf_valid === 1'b1 && $isunknown(rf_data))
-      unknown = {unknown, " rf_data"};
+    if ((in_reset || rf_valid === 1'b1) && $isunknown(rf_data))
+      unknown = {unknown, $sformatf(" rf_data=%h", rf_data)};
+    if (in_reset && $isunknown(memtest_read_data))
+      unknown = {unknown, $sformatf(" memtest_read_data=%h", memtest_read_data)};
+    phase_checks[phase]++;
     if (unknown != "") begin
+      phase_unknown[phase]++;
       unknown_cycles++;
       if (unknown_cycles <= 20)
-        $display("XCHECK UNKNOWN %s:%s", when, unknown);
+        $display("XCHECK UNKNOWN %s, %s:%s", PHASE_NAMES[phase], when, unknown);
     end
   endtask
 
@@ -109,24 +128,35 @@ module xcheck_tb;
     cycles = int'(stimulus[0][31:0]);
     $display("XCHECK START %0d cycles, period %0.3f ns", cycles, period_ns);
 
-    // reset with the clock stopped: the control outputs must clear without an edge
+    // reset with the clock stopped: every output must clear without an edge
     #(period_ns);
     rst_n = 1'b0;
-    #(period_ns);
-    check_known("reset before the first clock edge");
+    #(period_ns * 0.1);
+    check_known(CLOCK_STOPPED, "right after rst_n fell");
+    #(period_ns * 0.9);
+    check_known(CLOCK_STOPPED, "one period after rst_n fell");
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       clk = 1'b1;
       #(period_ns * 0.2);
       apply_row(stimulus[cycle + 1]);
+      high_cycles = rst_n === 1'b1 ? high_cycles + 1 : 0;
       #(period_ns * 0.3);
       clk = 1'b0;
       #(period_ns * 0.4);
-      check_known($sformatf("cycle %0d", cycle));
+      if (rst_n !== 1'b1)
+        check_known(CLOCK_RUNNING, $sformatf("cycle %0d", cycle));
+      else if (high_cycles <= RELEASE_CYCLES)
+        check_known(RELEASE, $sformatf("cycle %0d (r + %0d)", cycle, high_cycles - 1));
+      else
+        check_known(RUN, $sformatf("cycle %0d", cycle));
       if (rf_valid === 1'b1)
         samples++;
       #(period_ns * 0.1);
     end
+    foreach (PHASE_NAMES[phase])
+      $display("XCHECK PHASE %s %0d checks, %0d with an unknown output", PHASE_NAMES[phase], phase_checks[phase],
+               phase_unknown[phase]);
     $display("XCHECK END %0d cycles, %0d with an unknown output, %0d RF samples", cycles, unknown_cycles, samples);
     $finish;
   end
