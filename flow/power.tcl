@@ -24,10 +24,12 @@ proc gate_duty {pattern duty} {
 }
 gate_duty {g_bank*.u_controller.u_bank_gate.u_cell} 1
 gate_duty {g_bank*.u_controller.u_request_gate.u_cell} 0.25
+gate_duty {g_bank*.u_controller.u_count_gate.u_cell} 1
 gate_duty {g_bank*.u_controller.u_read_gate.u_cell} 0.125
 gate_duty {g_bank*.u_sum.u_sum_gate.u_cell} 1
 gate_duty {g_channel*.u_packer.g_group*.u_gate.u_cell} 0.25
 gate_duty {g_channel*.u_recursion.u_update_gate.u_cell} 1
+gate_duty {g_channel*.u_recursion.u_delay_gate.u_cell} [expr {1.0 / 16}]
 gate_duty {g_channel*.u_stage.u_stage_gate.u_cell} 1
 gate_duty {g_channel*.u_stage.g_word*.u_gate.u_cell} [expr {1.0 / 32}]
 gate_duty {u_bitstream.*.u_cell} 1
@@ -37,7 +39,7 @@ gate_duty {u_cic.u_integrator_gate.u_cell} 1
 gate_duty {u_cic.g_comb_gate*.u_cell} 0.25
 gate_duty {u_halfband.*.u_cell} 0.125
 gate_duty {u_fir.u_datapath_gate.u_cell} 1
-gate_duty {u_fir.u_delay_gate.u_cell} 0.125
+gate_duty {u_fir.g_slot*.u_gate.u_cell} [expr {1.0 / 64}]
 gate_duty {u_fir.u_output_gate.u_cell} 0.125
 gate_duty {u_command.*.u_cell} 0
 gate_duty {u_memtest.*.u_cell} 0

@@ -20,27 +20,33 @@ module fir_filter #(
   localparam int ACCUMULATOR_WIDTH = $clog2(FIR_TAPS * PRODUCT_LIMIT + 1025) + 1;
   localparam int FILL_WIDTH = $clog2(FIR_TAPS + 1);
   localparam int ROUNDED_WIDTH = ACCUMULATOR_WIDTH - 11;
+  localparam int DIGITS = 6;
+  localparam int ROW_WIDTH = 17;
 
-  logic                                delay_clk;
+  // Each row carries its sign bit inverted at weight 2^(16 + 2 d), and the -2^(16 + 2 d) that this leaves
+  // of all twelve rows of a pair is added as one constant.
+  localparam longint ROW_SIGNS = 2 * (((longint'(1) << 28) - (longint'(1) << 16)) / 3);
+  localparam logic [PRODUCT_SUM_WIDTH-1:0] SIGN_CONSTANT = PRODUCT_SUM_WIDTH'(-ROW_SIGNS);
+
   logic                                datapath_clk;
   logic                                output_clk;
-  logic [FIR_TAPS-1:0][15:0]           delay_line;
+  logic                                shift;
+  logic [2:0]                          write_pointer;
+  logic [2:0]                          next_pointer;
+  logic [2:0]                          read_slot;
+  logic [MULTIPLIERS-1:0][15:0]        slot_samples [8];
   logic [FILL_WIDTH-1:0]               fill;
   logic signed [15:0]                  operand_sample [MULTIPLIERS];
   logic signed [11:0]                  operand_coefficient [MULTIPLIERS];
+  logic [DIGITS-1:0][2:0]              row_select [MULTIPLIERS];
+  logic [DIGITS-1:0][ROW_WIDTH-1:0]    row_bits [MULTIPLIERS];
+  logic [PRODUCT_SUM_WIDTH-1:0]        row_negate [MULTIPLIERS];
   logic signed [PRODUCT_SUM_WIDTH-1:0] pair_sum [MULTIPLIERS / 2];
   logic signed [PRODUCT_SUM_WIDTH-1:0] pair_sum_next [MULTIPLIERS / 2];
   logic signed [PRODUCT_SUM_WIDTH-1:0] product_sum;
   logic signed [PRODUCT_SUM_WIDTH-1:0] product_sum_next;
   logic signed [ACCUMULATOR_WIDTH-1:0] accumulator;
   logic signed [ROUNDED_WIDTH-1:0]     rounded;
-
-  clock_gate u_delay_gate (
-    .clk(clk),
-    .enable(chain_run && line_phase == 3'd7),
-    .test_enable(scan_en),
-    .gated_clk(delay_clk)
-  );
 
   clock_gate u_datapath_gate (
     .clk(clk),
@@ -56,13 +62,40 @@ module fir_filter #(
     .gated_clk(output_clk)
   );
 
-  // delay line, H[j - i] in entry i
-  always_ff @(posedge delay_clk or negedge rst_n) begin
+  // Delay line as a ring of 8 slots per group of 8 taps. A shift writes only the slot under the next
+  // pointer, so tap 8 k + g sits in slot (write_pointer - g) mod 8 of group k.
+  assign shift = chain_run && line_phase == 3'd7;
+  assign next_pointer = write_pointer + 3'd1;
+  assign read_slot = write_pointer - line_phase;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay_line <= '0;
-    end else begin
-      delay_line <= {delay_line[FIR_TAPS-2:0], halfband_out};
+      write_pointer <= '0;
+    end else if (line_phase == 3'd7) begin
+      write_pointer <= next_pointer;
     end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    logic                         slot_clk;
+    logic [MULTIPLIERS-1:0][15:0] delay_line;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(shift && next_pointer == 3'(s)),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delay_line <= '0;
+      end else begin
+        delay_line <= {delay_line[MULTIPLIERS-2:0], halfband_out};
+      end
+    end
+
+    assign slot_samples[s] = delay_line;
   end
 
   // entries of an earlier line stay in the delay line
@@ -79,11 +112,9 @@ module fir_filter #(
 
   // multiplier k takes tap 8 k + g in group g
   for (genvar k = 0; k < MULTIPLIERS; k++) begin : g_multiplier
-    logic [7:0][15:0] group_samples;
     logic [7:0][11:0] group_coefficients;
     logic             tap_loaded;
 
-    assign group_samples = delay_line[8 * k +: 8];
     assign group_coefficients = coefficients[8 * k +: 8];
     assign tap_loaded = 32'(8 * k) + 32'(line_phase) < 32'(fill);
 
@@ -92,18 +123,47 @@ module fir_filter #(
         operand_sample[k] <= '0;
         operand_coefficient[k] <= '0;
       end else begin
-        operand_sample[k] <= group_samples[line_phase];
+        operand_sample[k] <= slot_samples[read_slot][k];
         operand_coefficient[k] <= tap_loaded ? group_coefficients[line_phase] : '0;
       end
     end
   end
 
-  // Products are added in pairs in the cycle that multiplies, and the pairs in the next one, so no
-  // cycle holds more than a multiplier and an adder. Pair sums take about half the registers of products.
+  // Booth digit d of a coefficient reads its bits 2 d + 1, 2 d and 2 d - 1 as once, twice and negate.
+  // Synthesis names a register after the first wire in sort order that copies it, and the selects of digit 0
+  // copy coefficient bits, so the select and row names must sort after operand_*.
+  function automatic logic [2:0] booth_select(logic [11:0] coefficient, int digit);
+    logic [12:0] bits;
+    logic [2:0]  triple;
+    bits = {coefficient, 1'b0};
+    triple = bits[2 * digit +: 3];
+    booth_select[0] = triple[1] ^ triple[0];
+    booth_select[1] = triple[2] ? !triple[1] && !triple[0] : triple[1] && triple[0];
+    booth_select[2] = triple[2] && !(triple[1] && triple[0]);
+  endfunction
+
+  for (genvar k = 0; k < MULTIPLIERS; k++) begin : g_booth
+    for (genvar d = 0; d < DIGITS; d++) begin : g_digit
+      assign row_select[k][d] = booth_select(operand_coefficient[k], d);
+      assign row_bits[k][d] = (({ROW_WIDTH{row_select[k][d][0]}} & {operand_sample[k][15], operand_sample[k]})
+        | ({ROW_WIDTH{row_select[k][d][1]}} & {operand_sample[k], 1'b0})) ^ {ROW_WIDTH{row_select[k][d][2]}};
+      assign row_negate[k][2 * d] = row_select[k][d][2];
+      assign row_negate[k][2 * d + 1] = 1'b0;
+    end
+
+    assign row_negate[k][PRODUCT_SUM_WIDTH-1:2 * DIGITS] = '0;
+  end
+
+  // Both products of a pair go into one sum of rows, negate bits and the sign constant, so each pair has
+  // a single carry-propagate adder. The sum equals the two products added, modulo the pair sum's width.
   always_comb begin
     for (int p = 0; p < MULTIPLIERS / 2; p++) begin
-      pair_sum_next[p] = PRODUCT_SUM_WIDTH'(operand_sample[2 * p] * operand_coefficient[2 * p])
-        + PRODUCT_SUM_WIDTH'(operand_sample[2 * p + 1] * operand_coefficient[2 * p + 1]);
+      pair_sum_next[p] = SIGN_CONSTANT + row_negate[2 * p] + row_negate[2 * p + 1];
+      for (int d = 0; d < DIGITS; d++) begin
+        pair_sum_next[p] = pair_sum_next[p]
+          + (PRODUCT_SUM_WIDTH'({!row_bits[2 * p][d][16], row_bits[2 * p][d][15:0]}) << (2 * d))
+          + (PRODUCT_SUM_WIDTH'({!row_bits[2 * p + 1][d][16], row_bits[2 * p + 1][d][15:0]}) << (2 * d));
+      end
     end
   end
 
