@@ -1,5 +1,5 @@
-"""Bank and request clock-gate enables and the read-data register's capture edge asserted on the RTL over every
-case, or on planted faults that must fail."""
+"""Clock-gate enables, the banks' copies of the line state and the read-data register's capture edge asserted on
+the RTL over every case, or on planted faults that must fail."""
 import argparse
 import glob
 import json
@@ -13,9 +13,9 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# name, file under rtl/, text, replacement; the stuck enables and the inverted memory enable are changes that the
-# sign-off's mutation check draws, in the same banks. With A_MEN inverted the derivative's macro takes each access
-# one edge late, which only the read assertions of the two-cycle read see.
+# name, file under rtl/, text, replacement; the stuck bank and request enables and the inverted memory enable are
+# changes that the sign-off's mutation check draws, in the same banks. With A_MEN inverted the derivative's macro
+# takes each access one edge late, which only the read assertions of the two-cycle read see.
 FAULTS = [
     ("bank_gate_stuck", "bank_controller.sv",
      "assign bank_enable = (chain_enable & bank_enabled)",
@@ -32,6 +32,32 @@ FAULTS = [
     ("memory_enable_inverted", "como_rbf.sv",
      ".men(sram_men),",
      ".men((b == 6) ? !sram_men : sram_men),"),
+    # The line_run copy without its mask is left out: only the 2,048-sample memtest case clocks a disabled bank
+    # during a line, so no derivative case can tell it from the RTL.
+    ("count_gate_stuck", "bank_controller.sv",
+     ".enable(chain_enable),",
+     ".enable((BANK == 3) | chain_enable),"),
+    ("count_gate_closed", "bank_controller.sv",
+     ".enable(chain_enable),",
+     ".enable((BANK != 4) & chain_enable),"),
+    ("line_first_unmasked", "bank_controller.sv",
+     "assign first_next = line_start & bank_enabled;",
+     "assign first_next = line_start;"),
+    ("recursion_first_gated", "focus_recursion.sv",
+     "always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      line_first <= 1'b0;",
+     "always_ff @(posedge update_clk or negedge rst_n) begin\n    if (!rst_n) begin\n      line_first <= 1'b0;"),
+    ("delay_gate_stuck", "focus_recursion.sv",
+     ".enable(line_first | hold | skip),",
+     ".enable(1'b1),"),
+    ("delay_gate_no_hold", "focus_recursion.sv",
+     ".enable(line_first | hold | skip),",
+     ".enable(line_first | skip),"),
+    ("slot_gate_stuck", "fir_filter.sv",
+     ".enable(shift && next_pointer == 3'(s)),",
+     ".enable((s == 5) | (shift && next_pointer == 3'(s))),"),
+    ("slot_gates_swapped", "fir_filter.sv",
+     ".enable(shift && next_pointer == 3'(s)),",
+     ".enable(shift && next_pointer == 3'(s ^ 1)),"),
 ]
 
 # The read-data register of the two-cycle read capturing one edge early. In a simulation without delays the
@@ -114,9 +140,10 @@ def run(name, files, arguments, log):
     asserted = None
     counts = None
     loads = None
+    pulses = None
     assertions = {}
     for line in open(log, errors="replace"):
-        match = re.match(r"assertion (\w+) failed in (\d+) bank cycles", line)
+        match = re.match(r"assertion (\w+) failed in (\d+) checks", line)
         if line.startswith("GATES PASS"):
             passed = line.strip()
         elif line.startswith("GATES FAIL"):
@@ -125,12 +152,14 @@ def run(name, files, arguments, log):
             return "error", f"unparsed bench line: {line.strip()}", {}, 0
         elif match:
             assertions[match.group(1)] = int(match.group(2))
-        elif asserted is None and re.search(r"cycle \d+: \w+: bank \d+ ", line):
+        elif asserted is None and re.search(r"cycle \d+: \w+: (bank \d+|channel \d+|FIR) ", line):
             asserted = line.strip()
         elif re.match(r"\d+ cycles checked", line):
             counts = line.strip()
         elif re.match(r"\d+ read-data loads checked, \d+ port mismatches", line):
             loads = line.strip()
+        elif re.match(r"\d+ bank count-gate, \d+ delay-gate and \d+ FIR slot-gate pulses checked", line):
+            pulses = line.strip()
     pattern = r"GATES FAIL test \w+: (\d+) assertion failures from cycle -?\d+, (\d+) port mismatches"
     match = re.fullmatch(pattern, failed or "")
     if match and sum(assertions.values()) == int(match.group(1)):
@@ -142,9 +171,9 @@ def run(name, files, arguments, log):
         return "error", failed, {}, 0
     if status != 0:
         return "error", f"simulator exit code {status}", {}, 0
-    if passed != f"GATES PASS test {name}" or counts is None or loads is None:
+    if passed != f"GATES PASS test {name}" or counts is None or loads is None or pulses is None:
         return "error", "no PASS line", {}, 0
-    return "pass", f"{counts}; {loads}", {}, 0
+    return "pass", f"{counts}; {loads}; {pulses}", {}, 0
 
 
 def run_cases(names, files, arguments, folder):
@@ -227,7 +256,8 @@ def main():
             results = run_cases(names, sources(arguments.design, copy), arguments, folder)
             caught = [name for name, outcome, detail, _, _ in results if outcome == "fail"]
             errors = [f"{name}: {detail}" for name, outcome, detail, _, _ in results if outcome == "error"]
-            lines.append(f"fault {fault[0]} ({fault[1]}: '{fault[3]}'): failed {len(caught)} of {len(names)} runs "
+            replacement = " ".join(fault[3].split())
+            lines.append(f"fault {fault[0]} ({fault[1]}: '{replacement}'): failed {len(caught)} of {len(names)} runs "
                          f"({', '.join(caught)})")
             lines += [f"  {name}: {detail}" for name, outcome, detail, _, _ in results if outcome == "fail"][:3]
             if errors:

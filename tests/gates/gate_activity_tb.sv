@@ -54,9 +54,24 @@ module gate_activity_tb;
   localparam int READ_CAPTURE_EDGE = 3;
   localparam int READ_CAPTURED = 4;
   localparam int READ_WINDOW_FREE = 5;
-  localparam int ASSERTIONS = 6;
+  localparam int LINE_FIRST_COPY = 6;
+  localparam int LINE_RUN_COPY = 7;
+  localparam int LINE_COUNT_COPY = 8;
+  localparam int FIRST_NEXT_MASKED = 9;
+  localparam int RECURSION_FIRST_COPY = 10;
+  localparam int COUNT_GATE_LINE = 11;
+  localparam int COUNT_GATE_ENABLE = 12;
+  localparam int DELAY_GATE_CAUSE = 13;
+  localparam int DELAY_GATE_TAKEN = 14;
+  localparam int SLOT_GATE_SHIFT = 15;
+  localparam int SLOT_GATE_ORDER = 16;
+  localparam int ASSERTIONS = 17;
   localparam string ASSERTION_NAMES [ASSERTIONS] = '{"bank_gate_idle", "bank_gate_masked", "request_gate_slot",
-                                                     "read_capture_edge", "read_captured", "read_window_free"};
+                                                     "read_capture_edge", "read_captured", "read_window_free",
+                                                     "line_first_copy", "line_run_copy", "line_count_copy",
+                                                     "first_next_masked", "recursion_first_copy", "count_gate_line",
+                                                     "count_gate_enable", "delay_gate_cause", "delay_gate_taken",
+                                                     "slot_gate_shift", "slot_gate_order"};
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -122,6 +137,9 @@ module gate_activity_tb;
   int bank_open_cycles = 0;
   int request_cycles = 0;
   int captures = 0;
+  int count_pulses = 0;
+  int delay_pulses = 0;
+  int slot_pulses = 0;
 
   task automatic stop(input string message);
     if (!stopped) begin
@@ -197,6 +215,60 @@ module gate_activity_tb;
   assign line_now = `COMO_RBF_CORE.u_line.line_run || `COMO_RBF_CORE.u_line.draining;
   assign slot_now = `COMO_RBF_CORE.u_line.line_count[1:0] == 2'd0;
 
+  // line state copies in the banks against line control's own registers
+  logic [7:0] first_copy_now;
+  logic [7:0] first_next_now;
+  logic [7:0] run_copy_now;
+  logic [7:0][15:0] count_copy_now;
+  logic [7:0] count_clock;
+  logic line_count_clock;
+  logic line_start_now;
+  logic line_first_now;
+  logic line_run_now;
+  logic chain_run_now;
+  logic chain_enable_now;
+  logic [15:0] line_count_now;
+
+  for (genvar b = 0; b < 8; b++) begin : g_copy_probe
+    assign first_copy_now[b] = `COMO_RBF_CORE.g_bank[b].u_controller.line_first;
+    assign first_next_now[b] = `COMO_RBF_CORE.g_bank[b].u_controller.first_next;
+    assign run_copy_now[b] = `COMO_RBF_CORE.g_bank[b].u_controller.line_run;
+    assign count_copy_now[b] = `COMO_RBF_CORE.g_bank[b].u_controller.line_count;
+    assign count_clock[b] = `COMO_RBF_CORE.g_bank[b].u_controller.u_count_gate.gated_clk;
+  end
+
+  assign line_count_clock = `COMO_RBF_CORE.u_line.u_count_gate.gated_clk;
+  assign line_start_now = `COMO_RBF_CORE.u_line.line_start;
+  assign line_first_now = `COMO_RBF_CORE.u_line.line_first;
+  assign line_run_now = `COMO_RBF_CORE.u_line.line_run;
+  assign chain_run_now = `COMO_RBF_CORE.u_line.chain_run;
+  assign chain_enable_now = `COMO_RBF_CORE.u_line.chain_enable;
+  assign line_count_now = `COMO_RBF_CORE.u_line.line_count;
+
+  // delay gate of each recursion below its update gate
+  logic [31:0] update_clock;
+  logic [31:0] delay_clock;
+  logic [31:0] delay_cause_now;
+  logic [31:0] recursion_first_now;
+
+  for (genvar c = 0; c < 32; c++) begin : g_recursion_probe
+    assign update_clock[c] = `COMO_RBF_CORE.g_channel[c].u_recursion.u_update_gate.gated_clk;
+    assign delay_clock[c] = `COMO_RBF_CORE.g_channel[c].u_recursion.u_delay_gate.gated_clk;
+    assign delay_cause_now[c] = `COMO_RBF_CORE.g_channel[c].u_recursion.line_first
+      | `COMO_RBF_CORE.g_channel[c].u_recursion.hold | `COMO_RBF_CORE.g_channel[c].u_recursion.skip;
+    assign recursion_first_now[c] = `COMO_RBF_CORE.g_channel[c].u_recursion.line_first;
+  end
+
+  // FIR delay ring, one gate per slot; a shift is taken from line control's outputs, not from the filter's
+  logic [7:0] slot_clock;
+  logic shift_now;
+
+  for (genvar s = 0; s < 8; s++) begin : g_slot_probe
+    assign slot_clock[s] = `COMO_RBF_CORE.u_fir.g_slot[s].u_gate.gated_clk;
+  end
+
+  assign shift_now = `COMO_RBF_CORE.chain_run && `COMO_RBF_CORE.line_phase == 3'd7;
+
   // bit 0 of each history is the cycle being checked, bit 1 the one before
   bit checking = 1'b0;
   logic [6:0] line_history = '0;
@@ -205,9 +277,21 @@ module gate_activity_tb;
   logic [7:0][1:0] access_history = '0;
   logic [7:0][1:0] bank_gate_history = '0;
 
+  // enables of the cycle before an edge, for the gate outputs taken in the edge's high phase
+  logic chain_enable_before = 1'b0;
+  logic [7:0] enabled_before = '0;
+  logic [31:0] delay_cause_before = '0;
+  logic shift_before = 1'b0;
+
   // The gate cell latches its enable while the clock is low, so the enables are taken at the falling edge,
   // after the inputs driven in this cycle have settled. The enable of cycle t - 1 opens the clock of cycle t.
   always @(negedge clk) begin
+    chain_enable_before = chain_enable_now === 1'b1;
+    enabled_before = enabled_now;
+    for (int c = 0; c < 32; c++)
+      delay_cause_before[c] = delay_cause_now[c] === 1'b1;
+    shift_before = shift_now === 1'b1;
+
     if (configured && !stopped && !rst_n) begin
       checking = 1'b1;
       line_history = '0;
@@ -239,6 +323,32 @@ module gate_activity_tb;
         if (!(!request_gate_now[b] || (line_history[0] && enabled_now[b] && slot_now) || access_history[b][1]))
           failed(REQUEST_GATE_SLOT, $sformatf("bank %0d request gate open outside a slot and with no test access",
                                               b));
+
+        // A disabled bank's flags are low and its count is never read, so it may be stale.
+        if (first_copy_now[b] !== (line_first_now && enabled_now[b]))
+          failed(LINE_FIRST_COPY, $sformatf("bank %0d line_first %b, line control %b, bank enabled %b", b,
+                                            first_copy_now[b], line_first_now, enabled_now[b]));
+
+        if (run_copy_now[b] !== (line_run_now && enabled_now[b]))
+          failed(LINE_RUN_COPY, $sformatf("bank %0d line_run %b, line control %b, bank enabled %b", b,
+                                          run_copy_now[b], line_run_now, enabled_now[b]));
+
+        // first_next also feeds the recursions' own flags, so its mask is checked before an edge loads it. No
+        // derivative case clocks a disabled bank during a line, where only the copies would show a lost mask.
+        if (first_next_now[b] !== (line_start_now && enabled_now[b]))
+          failed(FIRST_NEXT_MASKED, $sformatf("bank %0d first_next %b, line_start %b, bank enabled %b", b,
+                                              first_next_now[b], line_start_now, enabled_now[b]));
+
+        if (enabled_now[b] && chain_run_now && count_copy_now[b] !== line_count_now)
+          failed(LINE_COUNT_COPY, $sformatf("bank %0d line_count %0d, line control %0d", b, count_copy_now[b],
+                                            line_count_now));
+      end
+
+      // each recursion registers the line-start flag again, on its bank's clock
+      for (int c = 0; c < 32; c++) begin
+        if (recursion_first_now[c] !== first_copy_now[c / 4])
+          failed(RECURSION_FIRST_COPY, $sformatf("channel %0d line_first %b, bank %0d line_first %b", c,
+                                                 recursion_first_now[c], c / 4, first_copy_now[c / 4]));
       end
     end
   end
@@ -249,6 +359,7 @@ module gate_activity_tb;
   // high phase.
   logic [7:0][2:0] read_history = '0;
   logic [7:0][2:0] access_edge_history = '0;
+  int last_slot = -1;
 
   always @(posedge clk) begin
     logic [7:0] enable_before;
@@ -259,6 +370,7 @@ module gate_activity_tb;
     if (!rst_n) begin
       read_history = '0;
       access_edge_history = '0;
+      last_slot = -1;
     end else if (checking && !stopped) begin
       for (int b = 0; b < 8; b++) begin
         access_edge_history[b] = {access_edge_history[b][1:0], sram_clock[b] === 1'b1 && enable_before[b] === 1'b1};
@@ -275,6 +387,51 @@ module gate_activity_tb;
 
         if (CAPTURE_EDGE == 2 && read_history[b][2] && access_edge_history[b][1])
           failed(READ_WINDOW_FREE, $sformatf("bank %0d macro accessed at the edge after a read", b));
+
+        count_pulses += int'(count_clock[b] === 1'b1);
+
+        if (enabled_before[b] === 1'b1 && (count_clock[b] === 1'b1) != (line_count_clock === 1'b1))
+          failed(COUNT_GATE_LINE, $sformatf("bank %0d count gate %b, line control's count gate %b", b,
+                                            count_clock[b], line_count_clock));
+
+        if (count_clock[b] === 1'b1 && !chain_enable_before)
+          failed(COUNT_GATE_ENABLE, $sformatf("bank %0d count gate open without chain_enable", b));
+      end
+
+      for (int c = 0; c < 32; c++) begin
+        delay_pulses += int'(delay_clock[c] === 1'b1);
+
+        if (delay_clock[c] === 1'b1 && !(update_clock[c] === 1'b1 && delay_cause_before[c]))
+          failed(DELAY_GATE_CAUSE, $sformatf("channel %0d delay gate open, update gate %b, line_first | hold | skip %b",
+                                             c, update_clock[c], delay_cause_before[c]));
+
+        if (update_clock[c] === 1'b1 && delay_cause_before[c] && delay_clock[c] !== 1'b1)
+          failed(DELAY_GATE_TAKEN, $sformatf("channel %0d delay gate %b with the update gate open and %s", c,
+                                             delay_clock[c], "line_first | hold | skip high"));
+      end
+
+      begin
+        int opened;
+        int slot;
+        opened = 0;
+        slot = -1;
+        for (int s = 0; s < 8; s++) begin
+          if (slot_clock[s] === 1'b1) begin
+            opened++;
+            slot = s;
+          end
+        end
+        slot_pulses += opened;
+
+        if (opened != int'(shift_before))
+          failed(SLOT_GATE_SHIFT, $sformatf("FIR slot gates %b open, shift %b", slot_clock, shift_before));
+
+        // the ring runs on across lines, so the order is checked from the first shift after reset
+        if (opened == 1) begin
+          if (last_slot >= 0 && slot != (last_slot + 1) % 8)
+            failed(SLOT_GATE_ORDER, $sformatf("FIR slot %0d opens after slot %0d", slot, last_slot));
+          last_slot = slot;
+        end
       end
     end
   end
@@ -341,10 +498,12 @@ module gate_activity_tb;
       $display("%0d cycles checked, bank gates open in %0d and request gates in %0d bank cycles", checked_cycles,
                bank_open_cycles, request_cycles);
       $display("%0d read-data loads checked, %0d port mismatches", captures, mismatches);
+      $display("%0d bank count-gate, %0d delay-gate and %0d FIR slot-gate pulses checked", count_pulses,
+               delay_pulses, slot_pulses);
       for (int assertion = 0; assertion < ASSERTIONS; assertion++) begin
         total += failures[assertion];
         if (failures[assertion] > 0)
-          $display("assertion %s failed in %0d bank cycles", ASSERTION_NAMES[assertion], failures[assertion]);
+          $display("assertion %s failed in %0d checks", ASSERTION_NAMES[assertion], failures[assertion]);
       end
       if (total > 0 || mismatches > 0)
         stop($sformatf("%0d assertion failures from cycle %0d, %0d port mismatches", total, first_failure,
