@@ -39,7 +39,8 @@ module focus_recursion #(
   logic        carry_down;
   logic        advance;
   logic [15:0] phase_next;
-  logic [15:0] rate_base;
+  logic [16:0] first_sum;
+  logic [16:0] running_sum;
   logic [16:0] rate_sum;
   logic [15:0] rate_stepped;
   logic [15:0] rate_next;
@@ -84,8 +85,11 @@ module focus_recursion #(
   end
 
   // rate update, saturated
-  assign rate_base = line_first ? rate : current_rate;
-  assign rate_sum = {rate_base[15], rate_base} + {rate_step[15], rate_step};
+  // The line-start flag picks between two sums rather than ahead of one adder, since it reaches every channel
+  // of the bank late and the adder is the recursion's longest chain.
+  assign first_sum = {rate[15], rate} + {rate_step[15], rate_step};
+  assign running_sum = {current_rate[15], current_rate} + {rate_step[15], rate_step};
+  assign rate_sum = line_first ? first_sum : running_sum;
 
   always_comb begin
     if (rate_sum[16] == rate_sum[15]) begin
