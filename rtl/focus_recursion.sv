@@ -156,11 +156,11 @@ module focus_recursion #(
     end
   end
 
-  // Delay and excess change only at line start and with a hold or a skip, so they have a gate of their own
-  // below the update gate.
+  // Delay and excess change only at line start and with a hold or a skip, so they have a gate of their own. It
+  // sits beside the update gate rather than below it, so that it adds no level to the clock tree.
   clock_gate u_delay_gate (
-    .clk(update_clk),
-    .enable(line_first | hold | skip),
+    .clk(clk),
+    .enable(update_enable & (line_first | hold | skip)),
     .test_enable(scan_en),
     .gated_clk(delay_clk)
   );
