@@ -69,7 +69,9 @@ set core_low [microns [$core yMin]]
 set core_high [microns [$core yMax]]
 
 # taps: one for each bank, at its gate, and one for each shared unit, which feeds the unit's gates
-# and free registers
+# and free registers. The small shared units share one tap, since the tree builder pads each tap near
+# the root with a chain of buffers to the banks' latency
+set shared_units $::env(CLOCK_SHARED_TAP_UNITS)
 set taps {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -80,7 +82,7 @@ foreach iterm [$clock_net getITerms] {
   if {[regexp {^g_bank\[(\d+)\]\.u_controller\.u_bank_gate} $name -> bank]} {
     set tap bank$bank
   } elseif {[regexp {^(u_[a-z]+)\.} $name -> unit]} {
-    set tap $unit
+    set tap [expr {$unit in $shared_units ? "u_shared" : $unit}]
   } else {
     error "clock tree: [plain_name $inst] on clk belongs to no bank or unit"
   }

@@ -93,6 +93,9 @@ export CLOCK_BRANCH_CELL = sg13g2_buf_8
 export CLOCK_LEAF_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_MAX_SKEW = 0.25
 export CLOCK_REPEATER_DISTANCE = 400
+# shared units of few or free-running registers on one tap (run 023: their six taps drew about 0.8 mW of
+# clock buffers for 350 registers, most of it in chains that pad them to the banks' latency)
+export CLOCK_SHARED_TAP_UNITS = u_line u_bitstream u_memtest u_reset u_sum u_cic
 # each SRAM clock hangs on its bank gate through one buffer, so that it leads the bank's registers. The
 # one-cycle read leaves about 1.1 ns from A_DOUT into the read-data register, which needs a lead of at
 # least 0.7 ns at the slow corner (the layout figures judge it)
