@@ -132,13 +132,14 @@ bench-list:
 # checked against the generator. The fault run loads a copy of the mask into the bank gate a cycle late, which
 # the added cases must catch while the locked first_line run passes, and then gives the check runs that must
 # not pass
-ADDED_CASES ?= mask_replace reset_tables_long
+ADDED_CASES ?= mask_replace reset_tables_long $(if $(filter 4096,$(DELAY_SAMPLES)),delay_midrange)
 ADDED_CASES_RUN = python3 scripts/added_cases.py --simulator "$(SIM_RUN)" --models $(CELL_MODELS) \
   --bench tb/como_rbf_tb.sv --design $(DESIGN_JSON) --cases $(ADDED_CASES)
 
 added-cases:
 	python3 tests/cases/generate_mask_replace.py --depth $(DELAY_SAMPLES) --check
 	python3 tests/cases/generate_reset_tables_long.py --depth $(DELAY_SAMPLES) --check
+	$(if $(filter 4096,$(DELAY_SAMPLES)),python3 tests/cases/generate_delay_midrange.py --depth 4096 --check)
 	$(ADDED_CASES_RUN) --output $(CHECKS_DIR)/added_cases
 
 added-cases-fault:

@@ -52,7 +52,7 @@ workload = "test=workload"
 top = "como_rbf_tb"
 files = ["tb/como_rbf_tb.sv"]
 defines = { COMO_RBF_TOP = "como_rbf_d4k", COMO_RBF_DEPTH = 4096 }
-plusargs = ["+test=mask_replace", "+test=reset_tables_long"]
+plusargs = ["+test=mask_replace", "+test=reset_tables_long", "+test=delay_midrange"]
 
 [[inserted]]
 hold = { scan_en = 0 }
