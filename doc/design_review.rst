@@ -692,3 +692,117 @@ of release 2.0.1.
        level. A ratio past its limit is mended at the unit whose power grew,
        by the power breakdown before and after, never in the workload.
      - power check and power breakdown at both levels, runs 020 and 021
+
+Release 2.1 and D4K 1.1 review
+------------------------------
+
+The plan for releases 2.1 and D4K 1.1 was read against the requirements,
+the specification, runs 012, 020 and 021, the RTL and the power check's
+script, and rows K1 to K5 are the result. Rows L1 to L5 come from a reading
+of D4K 1.0 and release 2.0.1 as they landed, with a shallow clone of commit
+``7a15a3b`` signed off again. Run 022 is the breakdown before any change,
+run 023 the trials and run 024 the sign-off of record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - Only the FIR was to be fixed, but release 2.0.1's broadcasts from
+       line control reach the recursions at +0.218 ns and the stages at
+       +0.225 ns, where release 2.0 had +0.495 ns, so a rebuild with new
+       buffers on those nets will not hold a target of +0.20 ns.
+     - high
+     - Registered copies of the line-start flag, run flag and count in
+       each bank controller behind the bank gate, loaded on the original's
+       edges, and a copy of the flag in each recursion, in the shared RTL
+       of both products.
+     - routed timing by unit at both levels, runs 023 and 024; the locked
+       testbench; the copies' assertions in the gate-activity check
+   * - K2
+     - The activity has no cell delays, so removing a register between
+       arithmetic stages always lowers the measured power while glitching
+       rises unseen.
+     - medium
+     - No register between arithmetic stages is removed. The FIR keeps every
+       register, width and cycle, and its ring replaces a shift register
+       that held the samples ahead of the operand select.
+     - the FIR's comparison with release 2.0.1's in every cycle (``make
+       fir-equivalence``); the breakdown by unit before and after, runs
+       022 and 023
+   * - K3
+     - Copies behind every bank gate are 144 registers and 8 gates (about
+       0.5 mW), and the cell limits were the counts of the time exactly.
+     - medium
+     - The banks' saving counts the copies, and the cell ceilings are 1%
+       over release 2.0.1's and D4K 1.0's counts. The copies came to 176
+       registers with the recursions' own flags.
+     - placed cells and the power breakdown at both levels, runs 023 and
+       024
+   * - K4
+     - The power check hard-coded 45% and defaulted to 50.8 mW and 25%, and
+       reported typical as not judged, so a layout at 48 mW, 44.8% and
+       24.9% printed POWER RATIO PASS.
+     - medium
+     - Each level's settings give its ceiling, quarter ratio, spine share
+       and idle limit; the check judges them at slow and the ratios and
+       spine share at typical, and fails with a missing limit.
+     - ``make power-ratio`` at both levels, run 024; ``make
+       own-checks-faults``, which plants a miss of each limit alone
+   * - K5
+     - Clock buffers taken out below the bank gates make the bank's
+       registers clock earlier and shrink the SRAM clock lead.
+     - medium
+     - The lead targets stay at 0.7 and 0.6 ns. The tree's savings come
+       from the shared taps of the spine and from one gate level less above
+       the recursion's delay registers.
+     - the layout figures' SRAM clock lead at both levels, runs 023 and 024
+   * - L1
+     - Release 2.0.1 met setup by 0.063 ns on the FIR's own paths, which had
+       0.345 ns in release 2.0 with the same logic, because the netlist
+       placed differently.
+     - high
+     - The FIR's pair sums are one Booth sum each, with no operand bit
+       driving a whole row. A density sweep of the trial layouts found the
+       recursion's rate path moving from -0.021 to +0.494 ns, and the
+       line-start flag now picks between two sums after the adders.
+     - routed timing of the trials at densities of 0.58 to 0.62, run 023;
+       the layout figures' setup target in every mode, run 024
+   * - L2
+     - Row H3 asked for the thin spine and quarter margins to be fixed at
+       cause, and run 021 answered that no ratio crossed its limit.
+     - medium
+     - This release's targets replace row H3: the spine falls with the
+       FIR's ring and Booth sums and the shared clock tap, and the banks
+       with the recursion's delay gate.
+     - the power check and breakdown at both levels, runs 022 to 024
+   * - L3
+     - The testbench fails in cycle 0 from a fully random two-state start.
+     - medium
+     - Traced: ``rf_data`` and ``memtest_read_data`` sit behind gates that
+       are shut in reset and clear only on a falling edge of the
+       synchronized reset, which a random start can skip. The cure is in
+       the locked testbench and stays open. The four-state check now
+       judges every output bit in and right after reset.
+     - ``tests/random_start/random_start.py``; ``make xcheck`` and its
+       planted reset faults (specification, section *Reset in simulation*)
+   * - L4
+     - Nothing tied the bench runs of the design descriptions to the run
+       lists, so a run could drop out of the sign-off while the locked list
+       still named it.
+     - medium
+     - ``make test`` checks that they are equal at both levels.
+     - ``make bench-list`` and its tests with planted differences
+   * - L5
+     - Release 2.0.1's draws of seeds 1 and 3 caught 25 and 24 of 30
+       mutants, below the bar of 26.
+     - medium
+     - Every survivor that a port can show gets a new case beside the
+       locked ones, and the others keep their written reason.
+     - the mutation check at seeds 0 to 3 at both levels, run 024
+       (specification, section *Mutants*)

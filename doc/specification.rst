@@ -228,7 +228,9 @@ RF sample *j* of the line is *F* [*j*], and a saturated *F* [*j*] sets
 the reference model reproduces it bit for bit. The FIR delay line is not
 cleared at line start. A fill counter instead gives a zero coefficient to
 every tap that still holds a sample of the previous line, which has the same
-result at about 700 fewer cells.
+result at about 700 fewer cells. Since release 2.1 the delay line is a ring
+and each pair of products is one Booth sum (section *Release 2.1 and D4K
+1.1*).
 
 Delay memory
 ------------
@@ -390,6 +392,9 @@ register shifts.
    * - bank line register (below the bank gate)
      - 8
      - line armed or running, and an enabled channel in the bank
+   * - bank line count (below the bank gate)
+     - 8
+     - line start, running or draining
    * - bank sum (below the bank gate)
      - 8
      - line running or draining, and an enabled channel in the bank
@@ -412,6 +417,9 @@ register shifts.
    * - recursion update
      - 32
      - count 0, or channel open and not faulted; once after a faulted line
+   * - recursion delay and excess
+     - 32
+     - the update enable, with line start, a hold or a skip
    * - bitstream pin register
      - 1
      - ``bs_valid``
@@ -427,9 +435,10 @@ register shifts.
    * - halfband stages
      - 5
      - each in its own count of every eighth
-   * - FIR delay line, datapath, output
-     - 3
-     - every eighth count; line running or draining; an RF sample
+   * - FIR ring slots, datapath, output
+     - 8 + 2
+     - every eighth count, the slot under the next write pointer; line
+       running or draining; an RF sample
    * - command word, parser
      - 2
      - ``cmd_ready``; a word to process outside a line
@@ -445,7 +454,7 @@ register shifts.
      - 1
      - a performed read reaching the port
 
-With ``FIR_TAPS`` at 32 the block has 418 gates. A register that is loaded on
+With ``FIR_TAPS`` at 32 the block has 465 gates (418 up to release 2.0.1). A register that is loaded on
 every cycle of its gate's enable needs no hold multiplexer, which is why the
 tables and coefficients have a gate each. A gate below another opens only
 in cycles in which its parent is open, so the gates whose enables are rare
@@ -458,7 +467,10 @@ The root enters at the centre of the pin window and a buffered trunk runs
 north along the centre spine, with nodes at a quarter, half and three
 quarters of the core's height. Each node has an east and a west branch, with
 repeaters every 400 um, to the centre of each bank's registers, where the bank
-gate sits, and to the centre of each shared unit's registers. Every level
+gate sits, and to the centre of each shared unit's registers. Line control,
+the pin register, the memory-test port, the reset synchronizer, the column
+sums and the CIC share one tap at the centre of their registers, since the
+tool pads each tap near the root to the banks' latency. Every level
 drives 8 at most. The tool's tree builds and levels the leaves below the taps.
 The SRAM clock ``A_CLK`` hangs on its bank gate through one buffer beside the
 gate, so it arrives ahead of the bank's registers, which the read path and
@@ -686,11 +698,13 @@ of release 1.2.1. Release 1.2.1 drew 42.35 mW in standard cells at full load
 at 140 MHz, which is 48.4 mW at 160 MHz, and 5% is added for the registers and
 drive that the grade adds, which gives 50.8 mW. The ratios keep their limits
 of 15% for idle and 45% for 8 open channels, and the spine's share of full
-load stays at most 25%. The power check (``scripts/power_ratio.py``) runs the
-testbench's ``idle``, ``quarter`` and ``workload`` activity at the functional
-period read from the constraints, on the routed netlist with extracted
-parasitics, and judges the ceiling and the spine budget beside both ratios at
-the slow corner.
+load stays at most 25%. Release 2.1 and D4K 1.1 have tighter limits, given
+in each level's settings (section *Release 2.1 and D4K 1.1*). The power
+check (``scripts/power_ratio.py``) runs the testbench's ``idle``,
+``quarter`` and ``workload`` activity at the functional period read from the
+constraints, on the routed netlist with extracted parasitics. It judges the
+level's ceiling at the slow corner, and both ratios and the spine share at
+the slow and typical corners, and a miss at either corner fails it.
 
 .. list-table:: Power of release 2.0 at 160 MHz, run 019
    :header-rows: 1
@@ -777,7 +791,7 @@ derivative's twelve runs (``tb/runs_d4k.txt``) read theirs from
 with ``--depth 4096`` for the derivative) fails unless every committed file
 equals its output. Release 2.0's case files are unchanged since release 2.0.
 
-The project adds two cases of its own, each written by its own generator in
+The project adds cases of its own, each written by its own generator in
 ``tests/cases``, whose check (``--check``) fails unless the committed files
 equal its output. In ``mask_replace``
 (``tests/cases/generate_mask_replace.py``) a ``LINE`` packet whose
@@ -832,6 +846,15 @@ The testbench runs both cases by name like any other case, in three places:
   copy of the RTL, which ``mask_replace`` must catch while the run that
   holds ``first_line`` passes. ``reset_tables_long`` must only pass on the
   unchanged RTL.
+
+``delay_midrange`` (``tests/cases/generate_delay_midrange.py``) belongs to
+the derivative alone, since it needs delays above 2047. Three lines of 16
+samples enable every channel: constant start delays of 2048 to 2091, the
+fastest holds from 2047 - *c* past 2048, and about twenty skips from
+2048 + *c* / 2 to below 2048 within the skip bound. No line faults. The
+generator checks that a delay register without bit 11 faults every channel
+in each line, at count 1 or where its holds reach 2048. The case has 925
+cycles, and the derivative's sign-off runs it in the same extra bench.
 
 Both checks and the gate-activity check below take the defines and the case
 folder of the level from its design description.
@@ -919,45 +942,44 @@ Mutants
 
 The mutation check draws 30 changes of the RTL over all modules and 20 in
 the control logic, and the sign-off's bars are 26 and 14 caught. The table
-gives the draws of run 021 at both levels, each with ``mask_replace`` as the
-extra bench, and the same draws at ``como_rbf_160`` with
-``reset_tables_long`` beside it:
+gives the draws of releases 2.1 and D4K 1.1 (RTL of commit ``42453c1``) with
+each level's extra bench, and in parentheses with the design's own bench
+alone, which a release is judged on:
 
-.. list-table:: Mutants caught (all of 30, control of 20)
+.. list-table:: Mutants caught, releases 2.1 and D4K 1.1 (all of 30, control of 20)
    :header-rows: 1
 
    * - draw
-     - ``como_rbf_160``, run 021
-     - ``como_rbf_160``, with ``reset_tables_long``
-     - ``como_rbf_d4k``, run 021
+     - ``como_rbf_160``
+     - ``como_rbf_d4k``, before ``delay_midrange``
+     - ``como_rbf_d4k``, with ``delay_midrange``
    * - default (seed 0, the sign-off's)
-     - 26, 15
-     - 26, 15
-     - 29, 18
+     - 27 (27), 15 (15)
+     - 29 (29), 18 (18)
+     - 29 (29), 18 (18)
    * - seed 1
-     - 24, 19
-     - 25, 19
-     - 28, 18
+     - 26 (25), 19 (19)
+     - 29 (29), 19 (19)
+     - 29 (29), 19 (19)
    * - seed 2
-     - 28, 18
-     - 29, 19
-     - 26, 20
+     - 29 (29), 19 (18)
+     - 27 (27), 20 (20)
+     - 27 (27), 20 (20)
    * - seed 3
-     - 23, 19
-     - 24, 19
-     - 26, 20
+     - 24 (23), 19 (19)
+     - 26 (26), 20 (20)
+     - 27 (26), 20 (20)
 
-Release 2.0's RTL at commit ``67e8278`` caught 26 and 17 in the default
-draw and 26 and 19, 29 and 18, and 23 and 20 in seeds 1 to 3 (run 019).
-Every draw of the derivative meets both bars. At ``como_rbf_160`` the draws
-of seeds 1 and 3 still fall below the bar over all modules, as seed 3 did in
-release 2.0, because each of their remaining survivors is a change that no
-port can show (below). The sign-off judges the default draw, which meets
-both. At ``como_rbf_d4k`` the same four draws with the derivative's copy of
-``reset_tables_long`` beside ``mask_replace`` catch exactly the counts of
-run 021, since every survivor of the derivative's draws is such a change.
-Coverage passed in all sixteen runs, with 99.6% of the lines and 98.9%
-(release 2.0) and 99.0% (derivative) of the branches.
+Every draw of the derivative meets both bars. At ``como_rbf_160`` the draw
+of seed 3 falls below the bar over all modules, and seed 1 meets it only
+with ``reset_tables_long``, because each of their remaining survivors is a
+change that no port can show (below). The sign-off judges the default draw,
+which meets both bars at both levels. ``reset_tables_long`` adds one catch
+in each of seeds 1 to 3 at ``como_rbf_160``: bit 4 of channel 27's delay
+stuck at 1 in the hold increment, and the line-count term of the stage's
+valid test stuck at 0 in channels 8 and 13. Release 2.0.1's draws (run 021)
+caught 26, 25, 29 and 24 of 30 at ``como_rbf_160`` and 29, 28, 26 and 26 at
+``como_rbf_d4k``.
 
 Four survivors of the same draws, taken before the cases below were added,
 had a port that could show them, and the derivative's cases now catch them:
@@ -979,6 +1001,10 @@ had a port that could show them, and the derivative's cases now catch them:
    * - a bank's test request stuck at 1 in its SRAM write enable
      - ``memtest``, test writes in a line, which turn its slot reads into
        writes
+   * - bit 11 of channel 23's delay register stuck at 0 (seed 3, release
+       D4K 1.1)
+     - ``delay_midrange``, start delays of 2048 to 2091, which a delay
+       register without bit 11 faults at count 1, ``rf_error`` in cycle 181
 
 Every other survivor is one of the changes below. No port can show them,
 because the changed value is always replaced before it is used, reaches only
@@ -1054,14 +1080,20 @@ no testbench run can catch them:
   simulation model treats ``A_MEN`` high with ``A_WEN`` and ``A_REN`` low as
   no access, so the rows and the read data are unchanged. The bank clock then
   runs while the block is idle, which costs power but changes no port.
-* A bank gate enabled in every cycle (its enable stuck at 1), or outside
-  lines whenever the armed mask has a channel in the bank (the bank's chain
-  enable, or its line-start term, stuck at 1). Every gate below it keeps its
-  own enable, so only the registers that sit on the bank clock itself are
-  clocked more often: the memory-enable, read-pending and data-ready
-  registers (and in the derivative the register of the read's second
-  cycle), which then reload the values they hold, and the SRAM clock, with
-  ``A_MEN`` low. It costs power but changes no port.
+* A bank gate enabled in every cycle (its enable, or a term of it such as
+  the read-pending flag, stuck at 1), or outside lines whenever the armed
+  mask has a channel in the bank (the bank's chain enable, or its
+  line-start term, stuck at 1). Every gate below it keeps its own enable,
+  so only the registers that sit on the bank clock itself are clocked more
+  often: the bank's line-start and run flags, each recursion's line-start
+  flag, the memory-enable, read-pending and data-ready registers (and in
+  the derivative the register of the read's second cycle), which then
+  reload the values they hold, and the SRAM clock, with ``A_MEN`` low. A
+  stuck chain enable also opens the bank's count gate, so the bank's count
+  copy loads line control's count plus one outside lines. There every
+  reader of the copy is masked by the bank's run flag, which stays low,
+  and the copy loads 0 on the line-start edge. It costs power but changes
+  no port.
 * The stage's written test stuck at 1 in a channel with *k* of 1 to 3
   (channel 31). Such a stage starts every line with its fetch index at word
   -1 and fetches at most one word a frame, so in the read slot of frame *f*
@@ -1764,3 +1796,278 @@ fast). The setup of the inputs, up to 0.97 ns, keeps over 3.4 ns. Release
 2.0's tap, one buffer beside the bank gate, gives 0.753 to 0.814 ns, so the
 clock tree is unchanged and 0.6 ns is the derivative's target in the layout
 figures.
+
+Release 2.1 and D4K 1.1
+-----------------------
+
+Release 2.1 (level ``como_rbf_160``) and D4K 1.1 (level ``como_rbf_d4k``)
+draw less at full load and keep more margin on their thinnest paths. Every
+port gives release 2.0.1's and D4K 1.0's values in every cycle, and the model,
+constraints, port budgets, outlines, macro places and pin order are
+unchanged. The changes are in the RTL of the banks and the FIR and in the
+clock tree's shared taps.
+
+Targets
+~~~~~~~
+
+The targets below are each level's settings for the power check and the
+layout figures (``POWER_*`` and ``LAYOUT_*`` in ``flow/settings.mk`` and
+``flow/settings_d4k.mk``). Power is the standard cells' at full load, at the
+slow corner and, for the ratios and the spine share, at the typical corner
+too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 2.1
+     - D4K 1.1
+     - release 2.0.1, D4K 1.0
+   * - full load, slow
+     - at most 46.5 mW
+     - at most 47.6 mW
+     - 48.47, 49.64 mW
+   * - spine share of full load
+     - at most 24.0%
+     - at most 24.0%
+     - 24.8%, 24.6%
+   * - 8 channels open
+     - at most 44.0%
+     - at most 44.0%
+     - 44.0%, 43.9%
+   * - idle
+     - at most 15%
+     - at most 15%
+     - 3.4%, 3.3%
+   * - setup slack, every mode, slow, extracted
+     - at least +0.20 ns
+     - at least +0.20 ns
+     - +0.063, +0.144 ns
+   * - placed cells, spares included
+     - at most 64,050
+     - at most 64,670
+     - 63,424, 64,032
+   * - SRAM clock lead over its bank's registers, slow
+     - at least 0.7 ns
+     - at least 0.6 ns
+     - 0.766, 0.753 ns
+
+With the spine at 24% the quarter ratio is 24 + 76 / 4 = 43%, and the
+layouts sit about 0.3 points above that formula.
+
+Line state in the banks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Line control's line-start flag, run flag and 16-bit count reached every
+recursion, stage and bank controller from one register each, at +0.218 to
++0.225 ns in release 2.0.1 and +0.143 ns in D4K 1.0. Each bank controller
+now holds copies of them, loaded from line control's next values on the
+edges that load line control's own registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - copy
+     - clock
+     - next value
+   * - ``line_first``
+     - bank clock
+     - line start, and an enabled channel in the bank
+   * - ``line_run``
+     - bank clock
+     - running in the next cycle, and an enabled channel in the bank
+   * - ``line_count``
+     - count gate below the bank clock, open with line start, running or
+       draining
+     - line control's next count
+
+Each recursion also holds its own copy of the bank's line-start flag, loaded
+from the same next value on the bank clock. The bank's units read only the
+copies. The bank clock runs in every cycle from the line start edge to the
+end of the drain for an enabled bank, so the flags equal line control's in
+every cycle, masked by the bank's channels, and the count equals line
+control's whenever the bank is enabled and the chain runs. A disabled bank's
+clock can still run for a test access during a line, and its flags then stay
+low; its units read the count only with the run flag high. The gate-activity
+check asserts these equalities on every case at both depths (section
+*Verification*). The copies are 18 registers and one gate in each bank and
+one register in each recursion, 176 registers and 8 gates in all.
+
+The recursion adds its rate step to the table's rate and to the running rate
+side by side, and the line-start flag picks one of the two sums, where it
+had picked the operand of one adder. The flag's path no longer runs through
+the 16-bit carry chain. Synthesis spends about 1,600 cells on the second
+adders, whose inputs are static during a line.
+
+Power
+~~~~~
+
+Run 022 broke run 021's layouts down by class, unit and register. Registers
+drew 27.3 mW of release 2.0.1's 48.47 mW and the clock tree 10.7 mW, almost
+all of it below the clock gates, so the tree follows the registers clocked
+in a cycle. The changes:
+
+* The recursion's delay and excess change only at line start and with a
+  hold or a skip, yet all 16 or 17 bits of every channel were clocked in
+  every cycle of the aperture (2.43 mW in release 2.0.1). They now have a
+  gate of their own on the bank clock, enabled by the update gate's enable
+  with line start, hold or skip.
+* The FIR's 512-bit delay line shifted every entry once in eight cycles.
+  It is now a ring of eight slots in each group of eight taps, written in
+  turn behind a gate each, so that a shift clocks 64 bits (section *FIR
+  pair sums and ring*).
+* The six small shared units (line control, pin register, memory-test port,
+  reset, column sums and CIC) share one clock tap. With a tap each, the tree
+  builder padded each of them near the root to the banks' latency.
+* The recursion's delay gate sits beside its update gate, not below it. A
+  third level of gating raised the tree's latency, to which every other
+  branch was padded.
+
+No register between arithmetic stages was removed (design review, row K2).
+The copies cost about 0.5 mW in the banks. The figures of run 024 are in
+the table of section *Release figures*.
+
+FIR pair sums and ring
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each pair of the FIR's multipliers forms its pair sum as one radix-4 Booth
+sum. The 12-bit coefficient is recoded in the multiply cycle into six digits,
+each of which selects once, twice or none of the 16-bit sample and negates
+it. A row carries its sign bit inverted, and one constant per pair restores
+the sign extension of all twelve rows. The twelve rows, the twelve negate
+bits and the constant add into the 30-bit pair sum with one carry-propagate
+adder. No coefficient bit drives more than two recoders, where the sign bit
+of release 2.0.1's operand reached its multiplier's partial products
+through nine fan-out buffers (1.6 ns). The registers, their widths and their
+cycles are release 2.0.1's, so ``rf_data`` and the saturation flag still
+load at the end of cycle 8 *j* + 35.
+
+Tap 8 *k* + *g* of group *k* lies in slot (*w* - *g*) mod 8, where *w* is
+the 3-bit write pointer. At each shift the pointer advances, slot *w* of
+group 0 takes the halfband's output and slot *w* of group *k* + 1 takes slot
+*w* of group *k*. Multiplier *k* reads slot (*w* - *g*) mod 8 of its group,
+which is the entry that the shift register held in the same cycle.
+
+Release figures
+~~~~~~~~~~~~~~~
+
+The figures of record are run 024's and are given in the run record and the
+integration notes.
+
+Verification of this release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench, its run lists and every case file are release 2.0.1's and
+D4K 1.0's, and both levels' runs pass on the new RTL. Beside them:
+
+* ``make fir-equivalence`` runs the FIR beside release 2.0.1's
+  (``tests/fir/fir_filter_2_0_1.sv``, written from commit ``cd7f0b1`` by
+  ``make fir-reference``) under one random stimulus with resets, line
+  starts, gaps and extreme operands, and compares ``rf_data``, the
+  saturation flag, every operand, pair sum, product sum and accumulator and
+  every tap in its slot in every cycle: 2,000,000 cycles at 32 taps and
+  500,000 at 64. ``make fir-equivalence-fault`` plants an inverted negate
+  bit and slots clocked on the current pointer, and each must fail.
+* The gate-activity check asserts the copies' equalities above, that a
+  bank's count gate opens exactly with line control's, that the recursion's
+  delay gate opens only and always with its update enable and a line start,
+  hold or skip, and that exactly one FIR slot gate opens at each shift, in
+  turn. Its fault run plants eight faults in these gates and copies, and
+  each must fail. An unmasked run flag is not among them: no case of the
+  derivative runs a disabled bank's clock during a line, so no run of the
+  derivative could catch it, while release 2.0.1's ``memtest`` case does.
+* ``make bench-list`` checks that the runs of each design description equal
+  the level's run list, with each case's files present; its tests plant a
+  dropped run, an added run, swapped runs and a missing file (design review,
+  row L4).
+* The power check judges the level's full-load ceiling, quarter ratio,
+  spine share and idle ratio at slow, and both ratios and the spine share at
+  typical, from the level's settings, and fails with a missing limit. Its
+  fault run plants a miss of each limit alone (design review, row K4). The
+  layout figures judge the placed-cell ceiling and the setup target in every
+  mode.
+
+Reset in simulation
+~~~~~~~~~~~~~~~~~~~
+
+Every register clears while the synchronized reset ``reset_n`` is low, as
+the kit's flip-flops do: ``sg13g2_sdfrbpq_1`` clears on the level of
+``RESET_B``, whatever its clock does. The RTL writes each clear as a process
+on the falling edge of ``reset_n`` and the rising edge of the register's
+clock, and a simulator runs it only on one of those events. Registers whose
+clock gate stays shut in reset (``rf_data`` behind the FIR's output gate,
+``memtest_read_data`` behind the memory-test port's output gate) therefore
+clear in simulation only when ``reset_n`` falls.
+
+A four-state simulation starts the synchronizer unknown, and the first
+assertion of ``rst_n`` takes ``reset_n`` from X to 0, which is a falling
+edge. A two-state simulation that starts every variable at a random value
+(Verilator with ``+verilator+rand+reset+2``) can start the synchronizer's
+second stage at 0, and whether it then sees a falling edge depends on the
+start value that it keeps for edge detection. ``reset_n`` is then low from
+the start without falling, and a register behind a shut gate keeps its
+random value until the gate first opens. The testbench asserts ``rst_n``
+once, before the first clock edge, so such a start fails in cycle 0 on
+``rf_data``. No chip can show this, and the sign-off's runs do not, since
+they start the RTL at zero and the netlists with cell models that clear on
+the level. ``tests/random_start/random_start.py`` builds the testbench with
+the sign-off's options of the open simulator and runs it from random starts
+(on release 2.0.1's tree, commit ``7a15a3b``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - seeds 1 to 12, runs ``workload`` and ``commands``
+     - outcome
+   * - testbench as it stands
+     - seeds 2 and 4 fail in cycle 0 with ``rf_data`` at 0x9ede and 0x190a;
+       over seeds 1 to 40, 8 seeds fail, and the derivative fails the same
+       way
+   * - ``rst_n`` asserted, released for two edges and asserted again
+     - every run passes at both levels
+   * - as above, seeds 1 to 40
+     - seed 13 failed at the first edge on the staging assertion
+       ``landed_word``, which judged the random state before reset; the
+       assertion is now disabled in reset, and with it every seed passes
+
+The testbench is locked for this release and keeps its single assertion of
+``rst_n``, so a two-state run from a random start is not part of the
+sign-off, and the cure in the testbench stays open.
+
+The four-state check (``make xcheck``) replays ``first_line`` from an
+unknown start on the synthesized and routed netlists with the kit's cell
+models, and on the RTL, and judges the outputs in four phases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - phase
+     - when
+     - outputs that must be known
+   * - reset, clock stopped
+     - right after ``rst_n`` falls and one period later
+     - every bit of ``cmd_ready``, ``rf_valid``, ``rf_first``,
+       ``rf_error``, ``rf_data`` and ``memtest_read_data``
+   * - reset, clock running
+     - every cycle with ``rst_n`` low
+     - every bit of all six
+   * - release
+     - cycles *r* to *r* + 2
+     - every bit of all six
+   * - after release
+     - the rest of the run
+     - the four control outputs, and ``rf_data`` while ``rf_valid`` is
+       high
+
+Cycle *r* is the first with ``rst_n`` high. The synchronizer's first stage
+takes the release on the edge that starts *r* + 1 and its second stage raises
+``reset_n`` on the edge that starts *r* + 2, so the registers hold their
+reset values up to cycle *r* + 2. The check fails on any unknown output and
+cannot pass if the stimulus gives no check in one of the three reset phases.
+Its planted faults tie ``RESET_B`` high on one bit of ``rf_data`` and on one
+bit of ``memtest_read_data`` in a copy of the synthesized netlist, and both
+must fail.
