@@ -1061,6 +1061,12 @@ no testbench run can catch them:
   clock, at the end of count 0. A stale value therefore enters the
   accumulator only in count 0 and is dropped when the accumulator restarts
   in count 1, while ``rf_data`` first loads from it in count 33.
+* A slot of the FIR's delay line without its reset. The delay line keeps an
+  earlier line's samples at line start as well. The fill counter is cleared
+  by reset and at line start and counts the shifts since, and every tap that
+  it has not reached gets a zero coefficient, whose Booth rows are zero
+  whatever the sample. A stale sample moves one tap on with each shift, as
+  the count does, so it never meets a coefficient other than zero.
 * The stage's live flag without its reset. A stale 1 opens the stage gate by
   itself, so the flag falls at the first bank clock edge after reset, and the
   bank sum first reads it in count 1 of a line.
