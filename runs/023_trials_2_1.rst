@@ -57,6 +57,13 @@ at the slow corner and full load in mW, timing the worst setup slack of
      - 46.75, 11.24 (24.04%)
      - +0.218, FIR
      - +0.326, line control to the FIR
+   * - t6
+     - the six small shared units on one clock tap (``9e9246e``, flow
+       only, on t5's RTL)
+     - 45.26, 10.82 (23.89%)
+     - 46.38, 11.11 (23.96%)
+     - +0.357, FIR
+     - see run 024
 
 What each trial decided
 -----------------------
@@ -211,7 +218,21 @@ Timing by unit of t5, setup at slow
 Hold at the fast corner is at least +0.074 ns in t5 (the SRAM data inputs),
 the SRAM clock leads its bank's registers by at least 0.762 ns (2.1) and
 0.761 ns (D4K 1.1) at slow, and the layouts place 60,587 and 61,803 cells.
-Run 024 signs off t5's RTL, and its pictures are t5's layouts.
+Run 024 signs off t5's RTL with t6's clock tree, and its pictures are t6's
+layouts.
+
+Shared clock tap (t6)
+---------------------
+
+t5's clock tree report gave each of the six small shared units (line
+control, the pin register, the memory-test port, reset, the column sums and
+the CIC) a tap of its own near the root, and the tree builder padded each of
+those taps with buffers to the banks' latency. t6 (``9e9246e``) gives the six
+one tap at the centre of their registers, with the RTL of t5 unchanged. The
+spine falls by 0.21 mW at release 2.1 (11.03 to 10.82 mW) and by 0.13 mW at
+D4K 1.1 (11.24 to 11.11 mW), and the spine share to 23.89% and 23.96% at
+slow, under the 24% target at both levels. The release 2.1 layout of t6 is
+the one that run 024 signs off, with the same figures.
 
 Not run in these trials: the sign-off itself, the decks and the mutation
 check, which run 024 covers.
