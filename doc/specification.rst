@@ -942,44 +942,42 @@ Mutants
 
 The mutation check draws 30 changes of the RTL over all modules and 20 in
 the control logic, and the sign-off's bars are 26 and 14 caught. The table
-gives the draws of releases 2.1 and D4K 1.1 (RTL of commit ``42453c1``) with
-each level's extra bench, and in parentheses with the design's own bench
-alone, which a release is judged on:
+gives the draws of releases 2.1 and D4K 1.1 (run 024, RTL of commit
+``eb51d8b``) with each level's extra bench, and in parentheses with the
+design's own bench alone, which a release is judged on:
 
 .. list-table:: Mutants caught, releases 2.1 and D4K 1.1 (all of 30, control of 20)
    :header-rows: 1
 
    * - draw
      - ``como_rbf_160``
-     - ``como_rbf_d4k``, before ``delay_midrange``
-     - ``como_rbf_d4k``, with ``delay_midrange``
+     - ``como_rbf_d4k``
    * - default (seed 0, the sign-off's)
      - 27 (27), 15 (15)
      - 29 (29), 18 (18)
-     - 29 (29), 18 (18)
    * - seed 1
-     - 26 (25), 19 (19)
-     - 29 (29), 19 (19)
+     - 25 (24), 19 (19)
      - 29 (29), 19 (19)
    * - seed 2
      - 29 (29), 19 (18)
      - 27 (27), 20 (20)
-     - 27 (27), 20 (20)
    * - seed 3
      - 24 (23), 19 (19)
-     - 26 (26), 20 (20)
      - 27 (26), 20 (20)
 
-Every draw of the derivative meets both bars. At ``como_rbf_160`` the draw
-of seed 3 falls below the bar over all modules, and seed 1 meets it only
-with ``reset_tables_long``, because each of their remaining survivors is a
-change that no port can show (below). The sign-off judges the default draw,
-which meets both bars at both levels. ``reset_tables_long`` adds one catch
-in each of seeds 1 to 3 at ``como_rbf_160``: bit 4 of channel 27's delay
-stuck at 1 in the hold increment, and the line-count term of the stage's
-valid test stuck at 0 in channels 8 and 13. Release 2.0.1's draws (run 021)
-caught 26, 25, 29 and 24 of 30 at ``como_rbf_160`` and 29, 28, 26 and 26 at
-``como_rbf_d4k``.
+Every draw of the derivative meets both bars. At ``como_rbf_160`` the draws
+of seeds 1 and 3 fall below the bar over all modules, because each of their
+remaining survivors is a change that no port can show (below). The sign-off
+judges the default draw, which meets both bars at both levels. At
+``como_rbf_160`` the extra bench adds one catch to each of seeds 1 to 3:
+bit 4 of channel 27's delay stuck at 1 in the hold increment, and the
+line-count term of the stage's valid test stuck at 0 in channels 8 and 13,
+all three by ``reset_tables_long``. Release 2.0.1's draws (run 021) caught 26, 25, 29 and 24 of 30
+at ``como_rbf_160`` and 29, 28, 26 and 26 at ``como_rbf_d4k``. A second run
+of seed 1 at ``como_rbf_160`` on the same RTL caught 24 of 30: the
+sign-off set the recursion's fault flag without its reset aside by its own
+rule in one run and counted it a survivor in the other, so the figures of a
+draw can differ by one between runs.
 
 Four survivors of the same draws, taken before the cases below were added,
 had a port that could show them, and the derivative's cases now catch them:
@@ -1955,6 +1953,14 @@ the 3-bit write pointer. At each shift the pointer advances, slot *w* of
 group 0 takes the halfband's output and slot *w* of group *k* + 1 takes slot
 *w* of group *k*. Multiplier *k* reads slot (*w* - *g*) mod 8 of its group,
 which is the entry that the shift register held in the same cycle.
+
+The pairs are ``FIR_TAPS``/16, rounded down. With ``FIR_TAPS`` of 40 or 56
+the multipliers are odd in number, and the last multiplier's product is
+added to no pair sum, so those two lengths leave out eight taps. Release
+2.0.1's FIR had the same pairing (``tests/fir/fir_filter_2_0_1.sv``), so the
+fault is not new; both release levels build with 32 taps, which this does
+not affect, and the lengths of 40 and 56 are open until the last product is
+added alone. The FIR equivalence runs compare 32 and 64 taps only.
 
 Release figures
 ~~~~~~~~~~~~~~~
