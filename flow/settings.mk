@@ -44,6 +44,11 @@ export IO_PLACER_V = Metal2
 
 # floorplan
 export CORE_UTILIZATION = 53
+# the outline is frozen with the RTL of its derivation (below), and a later release's netlist may fill the same
+# core above 53%: releases 2.1 and D4K 1.1 add 179 registers (the banks' line-state copies and the recursions'
+# own flags) and the recursions' second rate adders, and fill it at 53.70% and 53.50%; at most one point over the
+# target (the floorplan check judges it)
+export CORE_UTILIZATION_FROZEN_MAX ?= 54
 export MACRO_PLACE_HALO = 10 10
 
 # placement: the cells fill 0.49 of the free rows after timing repair, so 0.60 leaves room to spread

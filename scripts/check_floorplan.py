@@ -130,7 +130,17 @@ def main():
         used += width * height
     utilization = 100 * used / core_area
     target = float(settings["CORE_UTILIZATION"])
-    check(abs(utilization - target) <= UTILIZATION_TOLERANCE, f"utilization at floorplan {utilization:.2f}% against {target:.0f}%")
+    frozen_max = settings.get("CORE_UTILIZATION_FROZEN_MAX", "")
+    if frozen_max:
+        # the outline was derived at the target from the netlist of its RTL freeze and is frozen; a later netlist
+        # may fill the same core above the target, up to the settings' ceiling, and never below the target's band
+        frozen_max = float(frozen_max)
+        check(target - UTILIZATION_TOLERANCE <= utilization <= frozen_max,
+              f"utilization at floorplan {utilization:.2f}% on the outline frozen at {target:.0f}%, "
+              f"within {target - UTILIZATION_TOLERANCE:.1f}% to {frozen_max:.1f}%")
+    else:
+        check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+              f"utilization at floorplan {utilization:.2f}% against {target:.0f}%")
     placed = sum(
         sizes[master][0] * sizes[master][1]
         for master, *_ in layout.components.values()

@@ -54,3 +54,14 @@ if result.returncode != 1 or not any("bank 2" in line for line in failures) \
         or not any(f"spare flops with the clock on a tie cell ({spares - 1} of {spares})" in line for line in failures):
     sys.exit("floorplan fault: the check did not catch the planted faults")
 print("floorplan check fails on the planted faults, as it should")
+
+# the unspoilt placement against a ceiling on the frozen outline's utilization that lies below the band's floor
+ceiling = float(read_settings(args.settings)["CORE_UTILIZATION"]) - 0.6
+result = subprocess.run([sys.executable, "scripts/check_floorplan.py", "--settings", args.settings,
+                         "--def", args.def_file, "--netlist", args.netlist],
+                        capture_output=True, text=True, env=dict(os.environ, CORE_UTILIZATION_FROZEN_MAX=f"{ceiling:.1f}"))
+failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+print("\n".join(failures))
+if result.returncode != 1 or len(failures) != 1 or "utilization at floorplan" not in failures[0]:
+    sys.exit("floorplan fault: the check did not catch a utilization over the frozen outline's ceiling")
+print("floorplan check fails on a utilization over its ceiling, as it should")
