@@ -787,7 +787,8 @@ run 023 the trials and run 024 the sign-off of record.
      - Traced: ``rf_data`` and ``memtest_read_data`` sit behind gates that
        are shut in reset and clear only on a falling edge of the
        synchronized reset, which a random start can skip. The cure is in
-       the locked testbench and stays open. The four-state check now
+       the locked testbench and stays open, with a row in
+       ``signoff/pending``. The four-state check now
        judges every output bit in and right after reset.
      - ``tests/random_start/random_start.py``; ``make xcheck`` and its
        planted reset faults (specification, section *Reset in simulation*)

@@ -6,22 +6,181 @@ above the analog front end and adds their RF streams. The block's behaviour
 at its ports is given in the interface document, and the processing,
 clocking and floorplan in the specification.
 
-Two products are built from this tree. Release 2.0.1 is the slice's 160 MHz
-grade with 2,048 samples of delay per channel, at the level
-``como_rbf_160`` with the top module ``como_rbf``. The derivative D4K 1.0
-holds 4,096 samples, at the level ``como_rbf_d4k`` with the top module
-``como_rbf_d4k``. Everything below holds for both, except where the section
+Two products are built from this tree. Release 2.1 is the slice's 160 MHz
+grade with 2,048 samples of delay per channel, at the level ``como_rbf_160``
+with the top module ``como_rbf``. D4K 1.1 holds 4,096 samples, at the level
+``como_rbf_d4k`` with the top module ``como_rbf_d4k``. They are release
+2.0.1 and D4K 1.0 with less power at full load and more setup margin, and
+the same ports, pins, outlines, function and constraints (section *Release
+2.1 and D4K 1.1*). Everything below holds for both, except where the section
 *Derivative D4K 1.0* gives the derivative's own figure or rule.
 
-The figures of release 2.0.1 and of the derivative come from run 021, the
-layouts that ``make`` builds with 8 threads from this tree. Release 2.0's
-figures, from run 019, stand beside them where the chip team would compare
-the two. The pin tables and the clock figures are written by scripts and are
-regenerated from the final layout by the commands given with them. Release
-2.0 rebuilds from commit ``67e8278``, and these notes as they stood for it
-with run 019's figures are those of commit ``f8dcbc3``. Releases 1.2 and
-1.2.1, with their notes, are rebuilt from commit ``c0256e1``, the last one
-with the 140 MHz level.
+The figures of releases 2.1 and D4K 1.1 come from run 024, the layouts that
+``make`` builds with 8 threads from this tree, and are given in the next
+section. The sections after it give release 2.0.1's and D4K 1.0's figures
+from run 021 where this release did not change them: the pins, the views,
+the scan, the memory test, the reset and the lines across slices are the
+same, while the power, clock and timing figures of this release are those
+of the next section. Releases 2.0.1 and D4K 1.0 rebuild from commit
+``f219750``. The pin tables and the clock figures are written by scripts
+and are regenerated from the final layout by the commands given with them.
+Release 2.0 rebuilds from commit ``67e8278``, and these notes as they stood
+for it with run 019's figures are those of commit ``f8dcbc3``. Releases 1.2
+and 1.2.1, with their notes, are rebuilt from commit ``c0256e1``, the last
+one with the 140 MHz level.
+
+Release 2.1 and D4K 1.1
+-----------------------
+
+**What changed.** Only the inside of the block. Each bank controller
+registers its own copy of line control's line-start flag, run flag and
+count behind the bank's gate, and each recursion its own line-start flag;
+the recursion's delay and excess have a clock gate of their own; the FIR
+forms each pair sum as one Booth sum and keeps its delay line as a ring of
+slots written in turn; and the clock tree gives the six small shared units
+one tap. The block has 465 clock gates against 418. Every port gives
+release 2.0.1's and D4K 1.0's value in every cycle, with ``rf_first`` 36
+cycles after the first sample and one RF sample every 8 cycles; the model,
+the constraints, the port budgets and the reset pin's rule are unchanged.
+
+**Outline and pins.** The dies, cores, macro places and orientations, the
+pins with their order and the supply straps are release 2.0.1's and D4K
+1.0's. The pin tables of the sections *Pins* and *Outline and pins* were
+generated again from run 024's final DEFs and read the same; only the
+checksum of the DEF in their header lines changed.
+
+**GDS.** Release 2.1's GDS has the MD5 checksum
+``4da46496f16ce0ed737c87d8acd75450`` and D4K 1.1's
+``17362d21b0ada00f7ae40f7781d01095`` (run 024, commit ``088a8de``).
+Release 2.0.1's and D4K 1.0's remain ``61ed78fe01a3ad5cb76f2b654b574a76``
+and ``8abf54290ee6984ce401fee70faa864a`` (commit ``f219750``). The SRAM
+instance names are D4K 1.0's and release 2.0.1's
+(``g_bank[b].u_memory.g_rows.u_sram``, under ``u_core`` in the derivative).
+
+.. list-table:: Releases 2.1 and D4K 1.1 (run 024) against 2.0.1 and D4K 1.0 (run 021), slow corner unless named
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - figure
+     - release 2.1
+     - release 2.0.1
+     - D4K 1.1
+     - D4K 1.0
+   * - setup slack, ``func``
+     - +0.357 ns
+     - +0.063 ns
+     - +0.615 ns
+     - +0.144 ns
+   * - hold slack, fast corner, ``func``
+     - +0.070 ns
+     - +0.075 ns
+     - +0.079 ns
+     - +0.070 ns
+   * - full-load standard-cell power
+     - 45.26 mW
+     - 48.47 mW
+     - 46.38 mW
+     - 49.64 mW
+   * - full-load power, typical corner
+     - 54.07 mW
+     - 58.00 mW
+     - 55.46 mW
+     - 59.43 mW
+   * - SRAM power at full load
+     - 6.85 mW
+     - 6.85 mW
+     - 8.52 mW
+     - 8.52 mW
+   * - idle, slow and typical
+     - 1.48 mW (3.27%), 3.24%
+     - 3.4%, 3.4%
+     - 1.64 mW (3.54%), 3.53%
+     - 3.3%, 3.2%
+   * - 8 channels open, slow and typical
+     - 19.49 mW (43.06%), 42.94%
+     - 44.0%, 43.9%
+     - 20.09 mW (43.31%), 43.20%
+     - 43.9%, 43.8%
+   * - spine share of full load, slow and typical
+     - 23.89%, 23.74%
+     - 24.8%, 24.7%
+     - 23.96%, 23.85%
+     - 24.6%, 24.5%
+   * - mean clock arrival at the registers, slow and fast
+     - 2.188, 0.910 ns
+     - 2.099, 0.872 ns
+     - 2.214, 0.923 ns
+     - 2.114, 0.882 ns
+   * - insertion delay, earliest to latest, slow
+     - 1.308 to 2.450 ns
+     - 1.204 to 2.323 ns
+     - 1.198 to 2.498 ns
+     - 1.207 to 2.349 ns
+   * - insertion delay, earliest to latest, fast
+     - 0.559 to 1.020 ns
+     - 0.510 to 0.973 ns
+     - 0.505 to 1.056 ns
+     - 0.514 to 0.992 ns
+   * - SRAM clock lead over its bank's registers, slow
+     - 0.762 to 0.828 ns
+     - 0.766 to 0.831 ns
+     - 0.771 to 1.024 ns
+     - 0.753 to 0.814 ns
+   * - bound of the ``rst_n`` path, slack
+     - 8.438 ns, +2.180 ns
+     - 8.349 ns, +1.977 ns
+     - 8.464 ns, +2.183 ns
+     - 8.364 ns, +2.111 ns
+   * - static IR drop, worst rail, typical corner
+     - 0.15% (1.79 mV)
+     - 0.18% (2.15 mV)
+     - 0.19% (2.26 mV)
+     - 0.13% (1.54 mV)
+   * - placed standard cells
+     - 60,258
+     - 63,424
+     - 62,987
+     - 64,032
+   * - registers, all on eight scan chains
+     - 11,578
+     - 11,399
+     - 11,729
+     - 11,550
+   * - utilization of the core, cells and macros
+     - 58.34%
+     - 58.7%
+     - 57.83%
+     - 57.8%
+   * - spare cells, tie cells, clusters
+     - 710, 224, 66
+     - 710, 224, 66
+     - 860, 264, 76
+     - 860, 264, 76
+
+**Clock.** The mean clock arrival at the registers is 0.089 ns later than
+release 2.0.1's at the slow corner and 0.038 ns later at the fast one, and
+0.100 and 0.041 ns later than D4K 1.0's, since the banks' copies hang on a
+gate of their own. A chip tree balanced for release 2.0.1 or D4K 1.0 must be
+balanced again. The port budgets keep their values in ns and count from the
+new mean, as the views' constraints write it in. The spread of the
+registers' arrival is 0.248 ns (release 2.1) and 0.294 ns (D4K 1.1) at the
+slow corner. Each SRAM clock still hangs on its bank gate through one
+buffer, and leads its bank's registers by at least 0.762 ns (target 0.7 ns)
+and 0.771 ns (target 0.6 ns).
+
+**Power.** The power figures come from the routed netlist with its
+extracted parasitics and the testbench's ``idle``, ``quarter`` and
+``workload`` runs at 6.25 ns (section *Power*). Full load falls by 6.6% at
+both levels. At full load the standard cells take about 2.26 nJ per RF
+sample in release 2.1 (2.42 nJ in release 2.0.1). With the measured drop the
+chip grid may spend up to 4.85% over a slice of release 2.1 and 4.81% over
+one of D4K 1.1. Glitch power is not counted.
+
+**Timing.** The worst setup path of release 2.1 runs inside the FIR, from
+a coefficient operand register to a pair sum, and that of D4K 1.1 from a
+channel table's rate step to its recursion's rate register. The worst hold
+path at both levels runs from a bank controller's data register into its
+SRAM's data input.
 
 Release 2.0.1
 -------------
@@ -254,7 +413,7 @@ The tables are regenerated from the final layout by::
 
     python3 scripts/pin_table.py --def build/flow/final/como_rbf.def --split bs_data=4 --update doc/integration.rst
 
-.. pin tables generated by scripts/pin_table.py from build/flow/final/como_rbf.def (sha256 530cc16bb226)
+.. pin tables generated by scripts/pin_table.py from build/flow/final/como_rbf.def (sha256 876b154bb557)
 
 .. list-table:: Signal pins from west to east, 0.20 by 0.80 um, at a pitch of 1.92 um
    :header-rows: 1
@@ -934,7 +1093,7 @@ derivative's final DEF (run 021) and are regenerated by::
 
     python3 scripts/pin_table.py --def build/flow_d4k/final/como_rbf_d4k.def --split bs_data=4 --update doc/integration.rst
 
-.. pin tables generated by scripts/pin_table.py from build/flow_d4k/final/como_rbf_d4k.def (sha256 db923ff870dc)
+.. pin tables generated by scripts/pin_table.py from build/flow_d4k/final/como_rbf_d4k.def (sha256 1b58b38f83d3)
 
 .. list-table:: Signal pins from west to east, 0.20 by 0.80 um, at a pitch of 1.92 um
    :header-rows: 1

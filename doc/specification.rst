@@ -1965,8 +1965,97 @@ added alone. The FIR equivalence runs compare 32 and 64 taps only.
 Release figures
 ~~~~~~~~~~~~~~~
 
-The figures of record are run 024's and are given in the run record and the
-integration notes.
+Run 024 signs off both levels from commit ``088a8de``. Its figures, at the
+slow corner unless named, against the targets and run 021:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - figure
+     - 2.1 target
+     - release 2.1
+     - release 2.0.1
+     - D4K 1.1 target
+     - D4K 1.1
+     - D4K 1.0
+   * - full load, standard cells
+     - 46.5 mW
+     - 45.26 mW
+     - 48.47 mW
+     - 47.6 mW
+     - 46.38 mW
+     - 49.64 mW
+   * - spine at full load
+     - 11.16 mW (plan)
+     - 10.82 mW
+     - 12.02 mW
+     - 11.42 mW (plan)
+     - 11.11 mW
+     - 12.22 mW
+   * - spine share, slow and typical
+     - 24.0%
+     - 23.89%, 23.74%
+     - 24.8%, 24.7%
+     - 24.0%
+     - 23.96%, 23.85%
+     - 24.6%, 24.5%
+   * - 8 channels open, slow and typical
+     - 44.0%
+     - 43.06%, 42.94%
+     - 44.0%, 43.9%
+     - 44.0%
+     - 43.31%, 43.20%
+     - 43.9%, 43.8%
+   * - idle, slow and typical
+     - 15%
+     - 3.27%, 3.24%
+     - 3.4%, 3.4%
+     - 15%
+     - 3.54%, 3.53%
+     - 3.3%, 3.2%
+   * - banks at full load
+     -
+     - 34.45 mW
+     - 36.45 mW
+     -
+     - 35.27 mW
+     - 37.42 mW
+   * - setup slack, every mode
+     - +0.20 ns
+     - +0.357 ns
+     - +0.063 ns
+     - +0.20 ns
+     - +0.615 ns
+     - +0.144 ns
+   * - hold slack, fast
+     - 0
+     - +0.070 ns
+     - +0.075 ns
+     - 0
+     - +0.079 ns
+     - +0.070 ns
+   * - placed cells
+     - 64,050
+     - 60,258
+     - 63,424
+     - 64,670
+     - 62,987
+     - 64,032
+   * - SRAM clock lead
+     - 0.7 ns
+     - 0.762 ns
+     - 0.766 ns
+     - 0.6 ns
+     - 0.771 ns
+     - 0.753 ns
+
+The FIR's class is +0.356 ns at release 2.1 and +0.632 ns at D4K 1.1
+(release 2.0.1: +0.063 ns, row L1), and line control's broadcasts are
++0.520 ns and over at both levels (D4K 1.0: +0.144 ns, row K1). The spine
+share keeps 0.11 and 0.04 points at slow. The trials of run 023 moved the
+spine by up to 0.35 mW with the placement alone, so the margin is thin and
+is listed as open.
 
 Verification of this release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2000,6 +2089,11 @@ D4K 1.0's, and both levels' runs pass on the new RTL. Beside them:
   fault run plants a miss of each limit alone (design review, row K4). The
   layout figures judge the placed-cell ceiling and the setup target in every
   mode.
+* The floorplan check holds the starting utilization of a frozen outline
+  between 52.5% and the settings' ceiling of 54%, where it had held it to
+  53% +-0.5: the outlines stay as frozen with their RTL, and this release's
+  netlists fill them at 53.70% (release 2.1) and 53.50% (D4K 1.1). Its
+  fault run plants a ceiling under the measured figure, which must fail.
 
 Reset in simulation
 ~~~~~~~~~~~~~~~~~~~

@@ -30,3 +30,6 @@ run,commit,stage reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,in
 021_release_d4k_2_0_1,f219750,make signoff from a shallow clone with build/ and HOME empty; both levels,0.144,0.000,0.070,0,0,1255456,64032,SIGNOFF PASS como_rbf_160 and como_rbf_d4k (29 passed each with the record); own checks and views pass; both GDS checksums as in the record run
 022_power_breakdown,6be74ea,make power-breakdown on run 021's layouts at both levels,,,,,,,,breakdown by class and unit before any change for releases 2.1 and D4K 1.1: release 2.0.1 registers 27.27 of 48.47 mW and clock buffers 10.67; recursion delay and excess 2.43 mW clocked every cycle; FIR 6.74 of the spine's 12.02 mW
 023_trials_2_1,9c78f6c,routed and extracted trials t1 to t5 at both levels with power check and breakdown,0.218,0.000,0.074,0,0,1229539,60587,t5 (9c78f6c): release 2.1 full load 45.58 mW with the spine at 24.19% (11.03 mW); D4K 1.1 46.75 mW at 24.04%; worst setup +0.218 (FIR) and +0.326 ns; SRAM lead 0.762 and 0.761 ns; density sweep of t3 found the recursion class at -0.021 ns which t4 mends
+023_trials_2_1_t6,9e9246e,routed and extracted trial t6 (t5's RTL with one clock tap for the six small shared units) at both levels with power check and breakdown,0.357,0.000,0.070,0,0,1221487,60258,release 2.1 full load 45.26 mW with the spine at 23.89% (10.82 mW); D4K 1.1 46.38 mW at 23.96% (11.11 mW); the layouts that run 024 signs off
+024_record_2_1,dd6fab3 (record written into 088a8de),make signoff SIGNOFF_FLAGS=--record from a shallow clone with build/ and HOME empty and the locked limits beside it; como_rbf_160,0.357,0.000,0.070,0,0,1221487,60258,release 2.1: SIGNOFF PASS (29 passed with --record; the lock included); full load 45.26 mW; idle 3.27%; quarter 43.06%; spine 23.89% (typical 23.74%); IR 0.15%; SRAM lead 0.762 ns; GDS MD5 4da46496
+024_record_d4k_1_1,dd6fab3 (record written into 088a8de),the same run at como_rbf_d4k,0.615,0.000,0.079,0,0,1255280,62987,D4K 1.1: SIGNOFF PASS (29 passed with --record; the lock included); full load 46.38 mW; idle 3.54%; quarter 43.31%; spine 23.96% (typical 23.85%); IR 0.19%; SRAM lead 0.771 ns; GDS MD5 17362d21; decks open on AFil.g (33.66%) and TM2.c only
