@@ -116,7 +116,7 @@ so the share of 24% asks for a spine of 10.94 and 11.22 mW. t5 misses it by
 spine.
 
 t5 by class and unit, release 2.1, slow corner
----------------------------------------------
+----------------------------------------------
 
 .. code-block:: text
 
@@ -170,7 +170,7 @@ t5 by class and unit, release 2.1, slow corner
     spine, power check                  17,842    4,202    1.298   10.298   11.027
 
 t5 by unit, D4K 1.1, slow corner
--------------------------------
+--------------------------------
 
 .. code-block:: text
 
