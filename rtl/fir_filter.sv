@@ -15,6 +15,8 @@ module fir_filter #(
 );
 
   localparam int MULTIPLIERS = FIR_TAPS / 8;
+  // multipliers 2 p and 2 p + 1 share pair sum p; with an odd count the last pair's second is a zero product
+  localparam int PAIRS = (MULTIPLIERS + 1) / 2;
   localparam longint PRODUCT_LIMIT = longint'(1) << 26;
   localparam int PRODUCT_SUM_WIDTH = $clog2(MULTIPLIERS * PRODUCT_LIMIT + 1) + 1;
   localparam int ACCUMULATOR_WIDTH = $clog2(FIR_TAPS * PRODUCT_LIMIT + 1025) + 1;
@@ -39,10 +41,10 @@ module fir_filter #(
   logic signed [15:0]                  operand_sample [MULTIPLIERS];
   logic signed [11:0]                  operand_coefficient [MULTIPLIERS];
   logic [DIGITS-1:0][2:0]              row_select [MULTIPLIERS];
-  logic [DIGITS-1:0][ROW_WIDTH-1:0]    row_bits [MULTIPLIERS];
-  logic [PRODUCT_SUM_WIDTH-1:0]        row_negate [MULTIPLIERS];
-  logic signed [PRODUCT_SUM_WIDTH-1:0] pair_sum [MULTIPLIERS / 2];
-  logic signed [PRODUCT_SUM_WIDTH-1:0] pair_sum_next [MULTIPLIERS / 2];
+  logic [DIGITS-1:0][ROW_WIDTH-1:0]    row_bits [2 * PAIRS];
+  logic [PRODUCT_SUM_WIDTH-1:0]        row_negate [2 * PAIRS];
+  logic signed [PRODUCT_SUM_WIDTH-1:0] pair_sum [PAIRS];
+  logic signed [PRODUCT_SUM_WIDTH-1:0] pair_sum_next [PAIRS];
   logic signed [PRODUCT_SUM_WIDTH-1:0] product_sum;
   logic signed [PRODUCT_SUM_WIDTH-1:0] product_sum_next;
   logic signed [ACCUMULATOR_WIDTH-1:0] accumulator;
@@ -154,10 +156,18 @@ module fir_filter #(
     assign row_negate[k][PRODUCT_SUM_WIDTH-1:2 * DIGITS] = '0;
   end
 
+  // the zero product that completes the last pair at 40 or 56 taps: all its rows are zero with their sign bits
+  // inverted, which the pair's sign constant takes away
+  if (MULTIPLIERS % 2 == 1) begin : g_zero_product
+    assign row_bits[MULTIPLIERS] = '0;
+    assign row_negate[MULTIPLIERS] = '0;
+  end
+
   // Both products of a pair go into one sum of rows, negate bits and the sign constant, so each pair has
-  // a single carry-propagate adder. The sum equals the two products added, modulo the pair sum's width.
+  // a single carry-propagate adder. The sum equals the two products added, modulo the pair sum's width, and
+  // the pair sums added give every multiplier's product.
   always_comb begin
-    for (int p = 0; p < MULTIPLIERS / 2; p++) begin
+    for (int p = 0; p < PAIRS; p++) begin
       pair_sum_next[p] = SIGN_CONSTANT + row_negate[2 * p] + row_negate[2 * p + 1];
       for (int d = 0; d < DIGITS; d++) begin
         pair_sum_next[p] = pair_sum_next[p]
@@ -169,7 +179,7 @@ module fir_filter #(
 
   always_comb begin
     product_sum_next = '0;
-    for (int p = 0; p < MULTIPLIERS / 2; p++) begin
+    for (int p = 0; p < PAIRS; p++) begin
       product_sum_next = product_sum_next + pair_sum[p];
     end
   end
@@ -177,13 +187,13 @@ module fir_filter #(
   // group 0 restarts the sum with the rounding constant
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int p = 0; p < MULTIPLIERS / 2; p++) begin
+      for (int p = 0; p < PAIRS; p++) begin
         pair_sum[p] <= '0;
       end
       product_sum <= '0;
       accumulator <= '0;
     end else begin
-      for (int p = 0; p < MULTIPLIERS / 2; p++) begin
+      for (int p = 0; p < PAIRS; p++) begin
         pair_sum[p] <= pair_sum_next[p];
       end
       product_sum <= product_sum_next;
