@@ -310,7 +310,7 @@ taps:
 # flow through detailed placement with the tool and floorplan checks, its equivalence check and its early
 # sign-off
 .PHONY: test model_tests function floorplan_fault decks level-signoff derivative-test
-test: model_tests cases-check bench-list fir-equivalence fir-equivalence-fault ci function gate-activity gate-activity-fault \
+test: model_tests cases-check bench-list fir-equivalence fir-equivalence-fault fir-taps fir-taps-fault ci function gate-activity gate-activity-fault \
   added-cases added-cases-fault \
   $(foreach change,$(ECO_CHANGES),eco-test-$(change)) derivative-test
 

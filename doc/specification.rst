@@ -859,6 +859,31 @@ cycles, and the derivative's sign-off runs it in the same extra bench.
 Both checks and the gate-activity check below take the defines and the case
 folder of the level from its design description.
 
+``fir_taps_40`` and ``fir_taps_56`` (``tests/cases/generate_fir_taps.py``,
+in ``tests/cases/fir_taps``) hold the FIR lengths with an odd number of
+multipliers to the model, each with the model at its length. The testbench
+runs each on ``como_rbf_taps`` (``tests/fir/como_rbf_taps.sv``), a top that
+builds ``como_rbf`` at 2,048 samples with the length of the define
+``COMO_RBF_FIR_TAPS``. Each case has three lines of ``FIR_TAPS`` + 32
+samples over all 32 channels:
+
+* a step, each channel at weight 15 and delay 44 on all ones, with taps
+  ``FIR_TAPS`` - 8 to ``FIR_TAPS`` - 1 at 256 and the others at zero, so
+  that the RF samples are zero up to sample ``FIR_TAPS`` - 4, follow the
+  step from the next and hold 30720 over the last 16;
+* random tables, coefficients over the whole 12-bit range and random
+  bitstreams;
+* the step's tables with random coefficients and the last eight at 2047 and
+  -2048, on all ones for half the line and random bits after, which takes
+  35 and 57 RF samples to a bound.
+
+The generator checks that the RF samples of each line equal the model's sum
+and that the last eight taps change some of them (31 to 34 in each line).
+``make fir-taps`` runs both cases on the RTL and checks their files against
+the generator, and ``make fir-taps-fault`` runs them on a copy of the RTL whose product sum
+leaves out the last pair sum, where each must fail on ``rf_data``. The cases
+are not among the sign-off's runs, which build the design at 32 taps.
+
 Runs of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1954,13 +1979,14 @@ group 0 takes the halfband's output and slot *w* of group *k* + 1 takes slot
 *w* of group *k*. Multiplier *k* reads slot (*w* - *g*) mod 8 of its group,
 which is the entry that the shift register held in the same cycle.
 
-The pairs are ``FIR_TAPS``/16, rounded down. With ``FIR_TAPS`` of 40 or 56
-the multipliers are odd in number, and the last multiplier's product is
-added to no pair sum, so those two lengths leave out eight taps. Release
-2.0.1's FIR had the same pairing (``tests/fir/fir_filter_2_0_1.sv``), so the
-fault is not new; both release levels build with 32 taps, which this does
-not affect, and the lengths of 40 and 56 are open until the last product is
-added alone. The FIR equivalence runs compare 32 and 64 taps only.
+The pairs are ``FIR_TAPS``/16, rounded up. With ``FIR_TAPS`` of 40 or 56
+the multipliers are odd in number, and the last pair takes a zero product in
+place of its second: six rows of zeros with their sign bits inverted and no
+negate bits, which the pair's constant takes away, so that pair sum is the
+last multiplier's product. At 32, 48 and 64 taps no such rows are built.
+The FIR comparison runs at 32 and 64 taps, and the cases ``fir_taps_40`` and
+``fir_taps_56`` hold the other two lengths to the model (section
+*Verification*).
 
 Release figures
 ~~~~~~~~~~~~~~~

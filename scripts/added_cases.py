@@ -176,6 +176,8 @@ def main():
     parser.add_argument("--case-folder", help="folder of the cases, as the bench reads it (default: the design's)")
     parser.add_argument("--plusargs", nargs="*", default=[], help="further plusargs of every run, such as +cases=DIR")
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL that the file list names under rtl/")
+    parser.add_argument("--extra-files", nargs="*", default=[],
+                        help="sources after the design's, such as a top that sets a parameter of the design")
     parser.add_argument("--cases", nargs="+", required=True, help="the added cases, each run alone")
     parser.add_argument("--runs", default="tb/runs.txt", help="the testbench's locked run list, for --faults")
     parser.add_argument("--catching", default=CATCHING, help="added case that must fail on the planted fault")
@@ -189,6 +191,7 @@ def main():
     for option in ("bench", "design", "rtl", "runs", "output"):
         setattr(arguments, option, os.path.abspath(getattr(arguments, option)))
     arguments.models = [os.path.abspath(path) for path in arguments.models]
+    arguments.extra_files = [os.path.abspath(path) for path in arguments.extra_files]
     # the testbench reads its cases from tests/cases under the working folder
     os.chdir(ROOT)
     started = time.time()
@@ -196,7 +199,7 @@ def main():
     failures = []
     status = 0
     try:
-        for path in arguments.models + [arguments.bench, arguments.design]:
+        for path in arguments.models + arguments.extra_files + [arguments.bench, arguments.design]:
             if not os.path.isfile(path):
                 raise CheckError(f"missing input {path}")
         arguments.period_ns = clock_period(arguments.design)
@@ -221,7 +224,7 @@ def main():
             copy = plant(arguments.rtl, os.path.join(arguments.output, FAULT[0]))
 
         folder = os.path.join(arguments.output, "unchanged") if arguments.faults else arguments.output
-        unchanged = run_all(runs, sources(arguments.design, arguments.rtl), arguments, folder)
+        unchanged = run_all(runs, sources(arguments.design, arguments.rtl) + arguments.extra_files, arguments, folder)
         for label, (outcome, detail) in unchanged.items():
             if outcome == "error":
                 failures.append(f"{label} on the RTL could not run: {detail}")
@@ -235,7 +238,7 @@ def main():
             raise CheckError("the unchanged RTL does not pass, so no fault was planted")
         else:
             folder = os.path.join(arguments.output, FAULT[0])
-            faulty = run_all(runs, sources(arguments.design, copy), arguments, folder)
+            faulty = run_all(runs, sources(arguments.design, copy) + arguments.extra_files, arguments, folder)
             rows = []
             for label, (outcome, detail) in faulty.items():
                 kind = "added" if label in arguments.cases else "locked"
