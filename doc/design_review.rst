@@ -784,12 +784,13 @@ run 023 the trials and run 024 the sign-off of record.
    * - L3
      - The testbench fails in cycle 0 from a fully random two-state start.
      - medium
-     - Traced: ``rf_data`` and ``memtest_read_data`` sit behind gates that
-       are shut in reset and clear only on a falling edge of the
-       synchronized reset, which a random start can skip. The cure is in
-       the locked testbench and stays open, with a row in
-       ``signoff/pending``. The four-state check now
-       judges every output bit in and right after reset.
+     - Traced: until the synchronized reset falls or a clock edge comes,
+       every register keeps its start value, and one behind a gate shut in
+       reset keeps it until the gate opens (specification, section *Reset
+       in simulation*). The cure, clock edges with ``rst_n`` high before its
+       first assertion, is in the locked testbench and stays open, with a
+       row in ``signoff/pending``. The four-state check now judges every
+       output bit in and right after reset.
      - ``tests/random_start/random_start.py``; ``make xcheck`` and its
        planted reset faults (specification, section *Reset in simulation*)
    * - L4

@@ -828,8 +828,8 @@ arrival and not from that edge. The synchronizer takes the release in
 whichever cycle it lands, so the bound only keeps the pin's path within one
 period. In release 2.0.1 the bound is 8.349 ns, and the worst path meets it
 with 1.977 ns to spare at the slow corner (run 021). Release 2.0 bounded the path at two
-periods (12.5 ns). A reset ends a running line at once and leaves the SRAM
-contents as they are.
+periods (12.5 ns). A reset ends a running line at once; what it does to the
+SRAM contents is given in the interface, section *Reset*.
 
 All four slices share one ``rst_n``. With an asynchronous release a slice
 may leave reset one cycle after another, which is harmless, since the
@@ -926,8 +926,9 @@ macro ``memtest_select`` (0 to 7, 256 rows of 32 bits each). A read returns
 its data on ``memtest_read_data`` five cycles after the request. Requests may
 be given in every cycle, from the second cycle after reset on, with no wait
 after ``memtest_enable`` rises. Raising ``memtest_enable`` also holds off the
-command stream from the next cycle. Reset leaves the SRAM contents as they
-are. The four slices can be tested side by side.
+command stream from the next cycle. What a reset does to the SRAM contents
+and to an access in flight is given in the interface, section *Reset*. The
+four slices can be tested side by side.
 
 Fill, density and checks not run
 --------------------------------

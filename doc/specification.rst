@@ -84,9 +84,10 @@ Units
      - wrapper of ``sg13g2_slgcp_1``
 
 A bank is one macro with its controller and four channels. Bank *b* (0 to 7)
-serves channels 4 *b* + *k* for *k* = 0 to 3. ``FIR_TAPS`` is the only
-parameter of the design (32, 40, 48, 56 or 64). It was chosen after the first
-synthesis, as the section *Size* explains.
+serves channels 4 *b* + *k* for *k* = 0 to 3. The design has two
+parameters, ``FIR_TAPS`` (32, 40, 48, 56 or 64) and ``DELAY_SAMPLES`` (2,048,
+or 4,096 in the derivative), and no other value is supported. ``FIR_TAPS``
+was chosen after the first synthesis, as the section *Size* explains.
 
 Line count and notation
 -----------------------
@@ -774,8 +775,9 @@ Reset
 
 ``rst_n`` clears every register asynchronously; its release passes the
 two-stage ``reset_sync``. The block has one reset, so a reset always acts on
-the whole block, and the SRAM contents survive it. The cycles at which ports
-come out of reset are given in :doc:`interface`, section *Reset*.
+the whole block. The cycles at which ports come out of reset, and what a
+reset does to the SRAM contents and to a memory test access in flight, are
+given in :doc:`interface`, section *Reset*.
 
 Verification
 ------------
@@ -880,9 +882,10 @@ samples over all 32 channels:
 The generator checks that the RF samples of each line equal the model's sum
 and that the last eight taps change some of them (31 to 34 in each line).
 ``make fir-taps`` runs both cases on the RTL and checks their files against
-the generator, and ``make fir-taps-fault`` runs them on a copy of the RTL whose product sum
-leaves out the last pair sum, where each must fail on ``rf_data``. The cases
-are not among the sign-off's runs, which build the design at 32 taps.
+the generator, and ``make fir-taps-fault`` runs them on a copy of the RTL
+whose product sum leaves out the last pair sum, where each must fail on
+``rf_data``. The cases are not among the sign-off's runs, which build the
+design at 32 taps.
 
 Runs of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1649,15 +1652,14 @@ it out.
 Derivative D4K
 --------------
 
-The derivative ``como_rbf_d4k`` holds 4,096 samples of delay per channel, for
-probes steered to wide angles, and is release 2.0 in everything else: the
-clock, the function, the command stream, the ports and the floorplan's
+The derivative ``como_rbf_d4k`` holds 4,096 samples of delay per channel,
+for probes steered to wide angles, and is release 2.0 in everything else:
+the clock, the function, the command stream, the ports and the floorplan's
 topology. It is built and signed off beside release 2.0 from the same RTL.
 The delay depth is the parameter ``DELAY_SAMPLES`` of ``como_rbf`` and of
-the units that depend on it, 2,048 for release 2.0 and 4,096 for the
-derivative. The top module ``como_rbf_d4k`` instantiates ``como_rbf`` with
-4,096 as ``u_core`` and names every hand-off view, so that its views never
-meet release 2.0's.
+the units that depend on it (section *Units*). The top module
+``como_rbf_d4k`` instantiates ``como_rbf`` with 4,096 as ``u_core`` and
+names every hand-off view, so that its views never meet release 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -2128,10 +2130,15 @@ Every register clears while the synchronized reset ``reset_n`` is low, as
 the kit's flip-flops do: ``sg13g2_sdfrbpq_1`` clears on the level of
 ``RESET_B``, whatever its clock does. The RTL writes each clear as a process
 on the falling edge of ``reset_n`` and the rising edge of the register's
-clock, and a simulator runs it only on one of those events. Registers whose
-clock gate stays shut in reset (``rf_data`` behind the FIR's output gate,
-``memtest_read_data`` behind the memory-test port's output gate) therefore
-clear in simulation only when ``reset_n`` falls.
+clock, and a simulator runs it only on one of those events. Until
+``reset_n`` falls or a clock edge comes, every register therefore keeps its
+start value, and a register behind a clock gate that is shut in reset keeps
+it until that gate opens. Behind such gates lie ``rf_data`` (the FIR's
+output gate), ``memtest_read_data`` (the memory-test port's output gate) and
+control state that can set ``rf_error`` after the release without any
+command: line control's bank fault flags behind its count gate, and the
+parser's packet state behind the parser's clock gate, which can hold the
+parser inside a packet so that the first good header reads as a truncation.
 
 A four-state simulation starts the synchronizer unknown, and the first
 assertion of ``rst_n`` takes ``reset_n`` from X to 0, which is a falling
@@ -2139,14 +2146,20 @@ edge. A two-state simulation that starts every variable at a random value
 (Verilator with ``+verilator+rand+reset+2``) can start the synchronizer's
 second stage at 0, and whether it then sees a falling edge depends on the
 start value that it keeps for edge detection. ``reset_n`` is then low from
-the start without falling, and a register behind a shut gate keeps its
-random value until the gate first opens. The testbench asserts ``rst_n``
-once, before the first clock edge, so such a start fails in cycle 0 on
-``rf_data``. No chip can show this, and the sign-off's runs do not, since
-they start the RTL at zero and the netlists with cell models that clear on
-the level. ``tests/random_start/random_start.py`` builds the testbench with
-the sign-off's options of the open simulator and runs it from random starts
-(on release 2.0.1's tree, commit ``7a15a3b``):
+the start without falling, and the registers keep their random values as
+above, so that any output, ``cmd_ready`` included, can read its start value
+in reset. The testbench asserts ``rst_n`` once, before the first clock edge,
+so such a start can fail from cycle 0. A first edge of ``rst_n`` from high
+does not cure it, since the synchronizer may already hold 0 and then gives
+``reset_n`` no falling edge, and neither does a clock running in reset,
+which reaches no register behind a shut gate. What cures it is clock edges
+with ``rst_n`` high before its first assertion, so that ``reset_n`` rises
+and then falls (the second row of the table below). No chip can show this,
+and the sign-off's runs do not, since they start the RTL at zero and the
+netlists with cell models that clear on the level.
+``tests/random_start/random_start.py`` builds the testbench with the
+sign-off's options of the open simulator and runs it from random starts (on
+release 2.0.1's tree, commit ``7a15a3b``):
 
 .. list-table::
    :header-rows: 1
