@@ -33,3 +33,5 @@ run,commit,stage reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,in
 023_trials_2_1_t6,9e9246e,routed and extracted trial t6 (t5's RTL with one clock tap for the six small shared units) at both levels with power check and breakdown,0.357,0.000,0.070,0,0,1221487,60258,release 2.1 full load 45.26 mW with the spine at 23.89% (10.82 mW); D4K 1.1 46.38 mW at 23.96% (11.11 mW); the layouts that run 024 signs off
 024_record_2_1,dd6fab3 (record written into 088a8de),make signoff SIGNOFF_FLAGS=--record from a shallow clone with build/ and HOME empty and the locked limits beside it; como_rbf_160,0.357,0.000,0.070,0,0,1221487,60258,release 2.1: SIGNOFF PASS (29 passed with --record; the lock included); full load 45.26 mW; idle 3.27%; quarter 43.06%; spine 23.89% (typical 23.74%); IR 0.15%; SRAM lead 0.762 ns; GDS MD5 4da46496
 024_record_d4k_1_1,dd6fab3 (record written into 088a8de),the same run at como_rbf_d4k,0.615,0.000,0.079,0,0,1255280,62987,D4K 1.1: SIGNOFF PASS (29 passed with --record; the lock included); full load 46.38 mW; idle 3.54%; quarter 43.31%; spine 23.96% (typical 23.85%); IR 0.19%; SRAM lead 0.771 ns; GDS MD5 17362d21; decks open on AFil.g (33.66%) and TM2.c only
+025_fir_taps_160,82efbb2,make signoff from a shallow clone with build/ and HOME empty and the locked limits beside it (LEVEL_SETTINGS=flow/settings.mk); routed netlist against the mended RTL; como_rbf_160,0.357,0.000,0.070,0,0,1221487,60258,FIR at 40 and 56 taps mended; synthesized netlist byte-identical to 23ddde2's; routed netlist EQUIVALENT to the RTL; SIGNOFF PASS (30 passed); GDS MD5 4da46496 as release 2.1
+025_fir_taps_d4k,82efbb2,the same run at como_rbf_d4k in a second clone beside it (LEVEL_SETTINGS=flow/settings_d4k.mk),0.615,0.000,0.079,0,0,1255280,62987,synthesized netlist byte-identical to 23ddde2's; routed netlist EQUIVALENT to the RTL; SIGNOFF PASS (30 passed); GDS MD5 17362d21 as D4K 1.1
