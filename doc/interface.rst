@@ -153,18 +153,17 @@ two edges after ``rst_n`` is first sampled high.
 
 Reset clears the command parser, the line state (idle), ``rf_error``, all
 tables and coefficients (to zero) and ``memtest_read_data``. It does not
-change the contents of the SRAM macros, with two exceptions. A memory test
-access is registered at the pins, formed in the next cycle and clocked into
-its macro at the end of cycle *t* + 2 for a request in cycle *t*, and reset
-clears all three stages: a write requested in cycle *t* is lost if ``rst_n``
-falls in cycle *t*, *t* + 1 or *t* + 2 and lands if it falls later, and a read
-whose data is due after ``rst_n`` falls never shows it, ``memtest_read_data``
-staying 0 until a read requested from *r* + 2 on returns. And since ``rst_n``
-is asserted asynchronously, an assertion at the edge that clocks a macro
-access, of a line or of a test, changes the macro's inputs inside its setup
-and hold window and can change any row of that macro. No line reads rows
-written before it starts, so neither harms a line. A reset during a line ends
-the line at once with no further RF samples.
+change the contents of the SRAM macros, but it clears a memory test access
+in flight, which is clocked into its macro at the end of cycle *t* + 2 for a
+request in cycle *t*: a write is lost if ``rst_n`` falls in cycle *t* to
+*t* + 2 and lands if it falls later, and a read whose data is due after
+``rst_n`` falls never shows it, ``memtest_read_data`` staying 0 until a read
+requested from *r* + 2 on returns. Since ``rst_n`` is asserted
+asynchronously, an assertion at the edge that clocks a macro access, of a
+line or of a test, falls inside the macro's setup and hold window and can
+change any row of that macro; no line reads rows written before it starts,
+so neither harms a line. A reset during a line ends the line at once with no
+further RF samples.
 
 Command stream
 --------------
